@@ -1,0 +1,416 @@
+// Cartmel-OFE top level
+
+module cartmel_ofe
+  import ofe_pkg::*;
+#(
+  parameter int IN_STAGES [LANES] = '{1, 1, 2, 2},
+  parameter int VOTE_STAGES [LANES] = '{3, 2, 2, 1},
+  parameter int HIST_IDLE_STAGES = 3
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     reg_clk,
+  input  logic                     reg_rst_n,
+  input  logic [63:0]              ev_data,
+  input  logic                     ev_valid,
+  output logic                     ev_ready,
+  output logic [127:0]             hist_data,
+  output logic                     hist_valid,
+  output logic                     hist_last,
+  input  logic                     hist_ready,
+  input  logic                     reg_req,
+  input  logic                     reg_we,
+  input  logic [7:0]               reg_addr,
+  input  logic [31:0]              reg_wdata,
+  output logic                     reg_ack,
+  output logic [31:0]              reg_rdata,
+  input  logic                     scan_en,
+  input  logic                     test_mode,
+  input  logic [BLOCK_CHAINS-1:0]  scan_in,
+  output logic [BLOCK_CHAINS-1:0]  scan_out
+);
+
+  // Stages from the reset synchronizer to the partitions' rst_n pins
+  localparam int RESET_STAGES = 2;
+  localparam int CFG_WIDTH = 2 * STALE_BITS + CFG_MIN_NEIGHBOURS_BITS + CFG_SPEED_SHIFT_BITS;
+
+  // Resets
+  logic                              core_rst_n_sync;
+  logic                              reg_rst_n_sync;
+  logic [RESET_STAGES-1:0]           reset_pipe_q;
+  logic                              partition_rst_n;
+  logic                              core_rst_n;
+
+  // Router and lane links
+  logic                              router_ready;
+  logic                              port_open;
+  logic                              enable;
+  logic [LANES-1:0]                  router_valid;
+  logic [LANES-1:0][IN_WIDTH-1:0]    router_data;
+  logic [LANES-1:0]                  router_credit;
+  logic                              event_accepted;
+  logic                              word_dropped;
+  logic                              window_accepted;
+  logic                              router_idle;
+
+  logic [LANES-1:0]                  lane_in_valid;
+  logic [LANES-1:0][IN_WIDTH-1:0]    lane_in_data;
+  logic [LANES-1:0]                  lane_in_credit;
+  logic [LANES-1:0][CFG_WIDTH-1:0]   lane_cfg;
+  logic [LANES-1:0]                  lane_idle;
+  logic [LANES-1:0]                  lane_idle_seen;
+  logic [LANES-1:0]                  lane_vote_valid;
+  logic [LANES-1:0][VOTE_WIDTH-1:0]  lane_vote_data;
+  logic [LANES-1:0]                  lane_vote_credit;
+  logic [LANES-1:0]                  lane_scan_out;
+
+  logic [LANES-1:0]                  hist_vote_valid;
+  logic [LANES-1:0][VOTE_WIDTH-1:0]  hist_vote_data;
+  logic [LANES-1:0]                  hist_vote_credit;
+  logic [LANES-1:0]                  event_link_busy;
+  logic [LANES-1:0]                  vote_link_busy;
+
+  // Configuration
+  logic [CFG_TS_SHIFT_BITS-1:0]       cfg_ts_shift;
+  logic [STALE_BITS-1:0]              cfg_stale_age;
+  logic [STALE_BITS-1:0]              cfg_outlier_step;
+  logic [CFG_MIN_NEIGHBOURS_BITS-1:0] cfg_min_neighbours;
+  logic [CFG_SPEED_SHIFT_BITS-1:0]    cfg_speed_shift;
+
+  // Histogram
+  logic                              hist_out_valid;
+  logic [127:0]                      hist_out_data;
+  logic                              hist_out_last;
+  logic                              hist_out_ready;
+  logic                              hist_idle;
+  logic [HIST_IDLE_STAGES-1:0]       hist_idle_q;
+  logic [HIST_CHAINS-1:0]            hist_scan_out;
+  logic                              hist_head_valid;
+
+  // Register port crossing
+  logic                              core_alive;
+  logic                              access_req;
+  logic                              access_we;
+  logic [7:0]                        access_addr;
+  logic [STALE_BITS-1:0]             access_wdata;
+  logic                              access_ack;
+  logic [31:0]                       access_rdata;
+
+  // Synchronize the resets
+  rst_sync u_core_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_rst_n_sync)
+  );
+
+  rst_sync u_reg_reset (
+    .clk       (reg_clk),
+    .rst_n_in  (reg_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (reg_rst_n_sync)
+  );
+
+  // Stage the core reset to the partitions
+  // Each partition registers rst_n once more inside, so the top's own logic takes one extra stage.
+  always_ff @(posedge clk) begin
+    reset_pipe_q <= {reset_pipe_q[RESET_STAGES-2:0], core_rst_n_sync};
+    core_rst_n <= reset_pipe_q[RESET_STAGES-1];
+  end
+
+  assign partition_rst_n = reset_pipe_q[RESET_STAGES-1];
+
+  // Event port and router
+  ev_router u_router (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .ev_data         (ev_data),
+    .ev_valid        (ev_valid),
+    .ev_ready        (router_ready),
+    .port_open       (port_open),
+    .enable          (enable),
+    .ts_shift        (cfg_ts_shift),
+    .lane_valid      (router_valid),
+    .lane_data       (router_data),
+    .lane_credit     (router_credit),
+    .event_accepted  (event_accepted),
+    .word_dropped    (word_dropped),
+    .window_accepted (window_accepted),
+    .idle            (router_idle)
+  );
+
+  assign ev_ready = router_ready && core_rst_n_sync;
+
+  // Event links, configuration and idle to each lane
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_event_link
+    logic [IN_STAGES[lane]:0]                valid;
+    logic [IN_STAGES[lane]:0][IN_WIDTH-1:0]  data;
+    logic [IN_STAGES[lane]:0]                credit;
+    logic [IN_STAGES[lane]:0][CFG_WIDTH-1:0] cfg_q;
+    logic [IN_STAGES[lane]:0]                idle_q;
+
+    assign valid[0] = router_valid[lane];
+    assign data[0] = router_data[lane];
+    assign router_credit[lane] = credit[0];
+    assign lane_in_valid[lane] = valid[IN_STAGES[lane]];
+    assign lane_in_data[lane] = data[IN_STAGES[lane]];
+    assign credit[IN_STAGES[lane]] = lane_in_credit[lane];
+
+    for (genvar stage = 0; stage < IN_STAGES[lane]; stage++) begin : g_stage
+      link_stage #(
+        .WIDTH (IN_WIDTH)
+      ) u_stage (
+        .clk         (clk),
+        .rst_n       (core_rst_n),
+        .up_valid    (valid[stage]),
+        .up_data     (data[stage]),
+        .up_credit   (credit[stage]),
+        .down_valid  (valid[stage + 1]),
+        .down_data   (data[stage + 1]),
+        .down_credit (credit[stage + 1])
+      );
+    end
+
+    // Carry the configuration through as many stages as the events
+    assign cfg_q[0] = {cfg_stale_age, cfg_outlier_step, cfg_min_neighbours, cfg_speed_shift};
+
+    always_ff @(posedge clk) begin
+      for (int stage = 1; stage <= IN_STAGES[lane]; stage++) begin
+        cfg_q[stage] <= cfg_q[stage - 1];
+      end
+    end
+
+    assign lane_cfg[lane] = cfg_q[IN_STAGES[lane]];
+
+    // Bring the lane's idle back the same way
+    assign idle_q[IN_STAGES[lane]] = lane_idle[lane];
+
+    always_ff @(posedge clk) begin
+      for (int stage = 0; stage < IN_STAGES[lane]; stage++) begin
+        if (!core_rst_n) begin
+          idle_q[stage] <= 1'b0;
+        end else begin
+          idle_q[stage] <= idle_q[stage + 1];
+        end
+      end
+    end
+
+    assign lane_idle_seen[lane] = idle_q[0];
+    assign event_link_busy[lane] = valid[IN_STAGES[lane]:1] != '0 || credit[IN_STAGES[lane]-1:0] != '0;
+  end
+
+  // Lanes
+  ofe_lane u_lane0 (
+    .clk                (clk),
+    .rst_n              (partition_rst_n),
+    .in_valid           (lane_in_valid[0]),
+    .in_data            (lane_in_data[0]),
+    .in_credit          (lane_in_credit[0]),
+    .vote_valid         (lane_vote_valid[0]),
+    .vote_data          (lane_vote_data[0]),
+    .vote_credit        (lane_vote_credit[0]),
+    .cfg_stale_age      (lane_cfg[0][CFG_WIDTH-1 -: STALE_BITS]),
+    .cfg_outlier_step   (lane_cfg[0][CFG_WIDTH-STALE_BITS-1 -: STALE_BITS]),
+    .cfg_min_neighbours (lane_cfg[0][CFG_SPEED_SHIFT_BITS +: CFG_MIN_NEIGHBOURS_BITS]),
+    .cfg_speed_shift    (lane_cfg[0][0 +: CFG_SPEED_SHIFT_BITS]),
+    .idle               (lane_idle[0]),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .scan_in            (scan_in[0]),
+    .scan_out           (lane_scan_out[0])
+  );
+
+  ofe_lane u_lane1 (
+    .clk                (clk),
+    .rst_n              (partition_rst_n),
+    .in_valid           (lane_in_valid[1]),
+    .in_data            (lane_in_data[1]),
+    .in_credit          (lane_in_credit[1]),
+    .vote_valid         (lane_vote_valid[1]),
+    .vote_data          (lane_vote_data[1]),
+    .vote_credit        (lane_vote_credit[1]),
+    .cfg_stale_age      (lane_cfg[1][CFG_WIDTH-1 -: STALE_BITS]),
+    .cfg_outlier_step   (lane_cfg[1][CFG_WIDTH-STALE_BITS-1 -: STALE_BITS]),
+    .cfg_min_neighbours (lane_cfg[1][CFG_SPEED_SHIFT_BITS +: CFG_MIN_NEIGHBOURS_BITS]),
+    .cfg_speed_shift    (lane_cfg[1][0 +: CFG_SPEED_SHIFT_BITS]),
+    .idle               (lane_idle[1]),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .scan_in            (scan_in[1]),
+    .scan_out           (lane_scan_out[1])
+  );
+
+  ofe_lane u_lane2 (
+    .clk                (clk),
+    .rst_n              (partition_rst_n),
+    .in_valid           (lane_in_valid[2]),
+    .in_data            (lane_in_data[2]),
+    .in_credit          (lane_in_credit[2]),
+    .vote_valid         (lane_vote_valid[2]),
+    .vote_data          (lane_vote_data[2]),
+    .vote_credit        (lane_vote_credit[2]),
+    .cfg_stale_age      (lane_cfg[2][CFG_WIDTH-1 -: STALE_BITS]),
+    .cfg_outlier_step   (lane_cfg[2][CFG_WIDTH-STALE_BITS-1 -: STALE_BITS]),
+    .cfg_min_neighbours (lane_cfg[2][CFG_SPEED_SHIFT_BITS +: CFG_MIN_NEIGHBOURS_BITS]),
+    .cfg_speed_shift    (lane_cfg[2][0 +: CFG_SPEED_SHIFT_BITS]),
+    .idle               (lane_idle[2]),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .scan_in            (scan_in[2]),
+    .scan_out           (lane_scan_out[2])
+  );
+
+  ofe_lane u_lane3 (
+    .clk                (clk),
+    .rst_n              (partition_rst_n),
+    .in_valid           (lane_in_valid[3]),
+    .in_data            (lane_in_data[3]),
+    .in_credit          (lane_in_credit[3]),
+    .vote_valid         (lane_vote_valid[3]),
+    .vote_data          (lane_vote_data[3]),
+    .vote_credit        (lane_vote_credit[3]),
+    .cfg_stale_age      (lane_cfg[3][CFG_WIDTH-1 -: STALE_BITS]),
+    .cfg_outlier_step   (lane_cfg[3][CFG_WIDTH-STALE_BITS-1 -: STALE_BITS]),
+    .cfg_min_neighbours (lane_cfg[3][CFG_SPEED_SHIFT_BITS +: CFG_MIN_NEIGHBOURS_BITS]),
+    .cfg_speed_shift    (lane_cfg[3][0 +: CFG_SPEED_SHIFT_BITS]),
+    .idle               (lane_idle[3]),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .scan_in            (scan_in[3]),
+    .scan_out           (lane_scan_out[3])
+  );
+
+  // Vote links to the histogram
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_vote_link
+    logic [VOTE_STAGES[lane]:0]                 valid;
+    logic [VOTE_STAGES[lane]:0][VOTE_WIDTH-1:0] data;
+    logic [VOTE_STAGES[lane]:0]                 credit;
+
+    assign valid[0] = lane_vote_valid[lane];
+    assign data[0] = lane_vote_data[lane];
+    assign lane_vote_credit[lane] = credit[0];
+    assign hist_vote_valid[lane] = valid[VOTE_STAGES[lane]];
+    assign hist_vote_data[lane] = data[VOTE_STAGES[lane]];
+    assign credit[VOTE_STAGES[lane]] = hist_vote_credit[lane];
+
+    for (genvar stage = 0; stage < VOTE_STAGES[lane]; stage++) begin : g_stage
+      link_stage #(
+        .WIDTH (VOTE_WIDTH)
+      ) u_stage (
+        .clk         (clk),
+        .rst_n       (core_rst_n),
+        .up_valid    (valid[stage]),
+        .up_data     (data[stage]),
+        .up_credit   (credit[stage]),
+        .down_valid  (valid[stage + 1]),
+        .down_data   (data[stage + 1]),
+        .down_credit (credit[stage + 1])
+      );
+    end
+
+    assign vote_link_busy[lane] = valid[VOTE_STAGES[lane]:1] != '0 || credit[VOTE_STAGES[lane]-1:0] != '0;
+  end
+
+  // Histogram partition
+  ofe_hist u_hist (
+    .clk          (clk),
+    .rst_n        (partition_rst_n),
+    .vote0_valid  (hist_vote_valid[0]),
+    .vote0_data   (hist_vote_data[0]),
+    .vote0_credit (hist_vote_credit[0]),
+    .vote1_valid  (hist_vote_valid[1]),
+    .vote1_data   (hist_vote_data[1]),
+    .vote1_credit (hist_vote_credit[1]),
+    .vote2_valid  (hist_vote_valid[2]),
+    .vote2_data   (hist_vote_data[2]),
+    .vote2_credit (hist_vote_credit[2]),
+    .vote3_valid  (hist_vote_valid[3]),
+    .vote3_data   (hist_vote_data[3]),
+    .vote3_credit (hist_vote_credit[3]),
+    .out_valid    (hist_out_valid),
+    .out_data     (hist_out_data),
+    .out_last     (hist_out_last),
+    .out_ready    (hist_out_ready),
+    .idle         (hist_idle),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in[5:4]),
+    .scan_out     (hist_scan_out)
+  );
+
+  // Bring the histogram's idle back to the register file
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      hist_idle_q <= '0;
+    end else begin
+      hist_idle_q <= {hist_idle_q[HIST_IDLE_STAGES-2:0], hist_idle};
+    end
+  end
+
+  // Histogram port
+  hist_out u_hist_out (
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .in_valid   (hist_out_valid),
+    .in_data    (hist_out_data),
+    .in_last    (hist_out_last),
+    .in_ready   (hist_out_ready),
+    .hist_valid (hist_head_valid),
+    .hist_data  (hist_data),
+    .hist_last  (hist_last),
+    .hist_ready (hist_ready)
+  );
+
+  assign hist_valid = hist_head_valid && core_rst_n_sync;
+
+  // Register port and register file
+  reg_port u_reg_port (
+    .reg_clk    (reg_clk),
+    .rst_n      (reg_rst_n_sync),
+    .core_rst_n (core_rst_n_sync),
+    .core_alive (core_alive),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata[STALE_BITS-1:0]),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .req        (access_req),
+    .req_we     (access_we),
+    .req_addr   (access_addr),
+    .req_wdata  (access_wdata),
+    .ack        (access_ack),
+    .ack_rdata  (access_rdata)
+  );
+
+  reg_file u_reg_file (
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .port_rst_n         (core_rst_n_sync),
+    .core_alive         (core_alive),
+    .req                (access_req),
+    .req_we             (access_we),
+    .req_addr           (access_addr),
+    .req_wdata          (access_wdata),
+    .ack                (access_ack),
+    .ack_rdata          (access_rdata),
+    .router_idle        (router_idle),
+    .links_idle         (event_link_busy == '0 && vote_link_busy == '0),
+    .lane_idle          (lane_idle_seen),
+    .hist_idle          (hist_idle_q[HIST_IDLE_STAGES-1]),
+    .event_accepted     (event_accepted),
+    .word_dropped       (word_dropped),
+    .window_accepted    (window_accepted),
+    .enable             (enable),
+    .port_open          (port_open),
+    .cfg_ts_shift       (cfg_ts_shift),
+    .cfg_stale_age      (cfg_stale_age),
+    .cfg_outlier_step   (cfg_outlier_step),
+    .cfg_min_neighbours (cfg_min_neighbours),
+    .cfg_speed_shift    (cfg_speed_shift)
+  );
+
+  // Scan chains are stitched in the layout flow
+  assign scan_out = '0;
+
+endmodule
