@@ -1,0 +1,17 @@
+# Tool commands of the flow
+
+THREADS ?= 8
+
+# Synthesis: a Tcl script, the words after it land in argv
+SYNTH = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_EFFORT ?= medium
+
+# Place and route: takes OpenROAD's command line and Tcl
+PNR = laypnr -threads $(THREADS) -no_splash -exit
+
+# Simulation and equivalence
+SIM = poppy sim
+EQUIV = eqcheck
+EQUIV_REF = gatesyn ref
+EQUIV_JOB = tools/equivalence.yaml
