@@ -1,0 +1,81 @@
+# Block top, functional mode
+
+# Core clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Register port clock
+create_clock -name reg_clk -period 5000 [get_ports reg_clk]
+set_clock_uncertainty -setup 30 [get_clocks reg_clk]
+set_clock_uncertainty -hold 8 [get_clocks reg_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Scan held off: scan enable low in this mode
+set_case_analysis 0 [get_ports scan_en]
+# Scan held off: test mode off, so the reset synchronizers are in use
+set_case_analysis 0 [get_ports test_mode]
+
+# Neighbour drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 3 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Event port
+set core [at_mean_arrival clk]
+set_input_delay {*}$core -max 400 [get_ports {ev_data[*] ev_valid}]
+set_input_delay {*}$core -min 0 [get_ports {ev_data[*] ev_valid}]
+set_output_delay {*}$core -max 400 [get_ports ev_ready]
+set_output_delay {*}$core -min 0 [get_ports ev_ready]
+
+# Histogram port
+set_input_delay {*}$core -max 450 [get_ports hist_ready]
+set_input_delay {*}$core -min 0 [get_ports hist_ready]
+set_output_delay {*}$core -max 450 [get_ports {hist_data[*] hist_valid hist_last}]
+set_output_delay {*}$core -min 0 [get_ports {hist_data[*] hist_valid hist_last}]
+
+# Scan ports, at the event port's budget
+set_input_delay {*}$core -max 400 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# Register port
+set register [at_mean_arrival reg_clk]
+set_input_delay {*}$register -max 2500 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$register -min 0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$register -max 2500 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata[*]}]
+
+# Resets
+# rst_n and reg_rst_n assert at any time and are released through the rst_sync of their own domain.
+# Each gets a zero delay on its own clock so that it is no unclocked input.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
+# The core reset is asynchronous: one clk period bounds it, from any edge
+set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
+# The core reset is asynchronous: its release is synchronized, so it has no hold check
+set_false_path -hold -from [get_ports rst_n]
+# The register port reset is asynchronous: one reg_clk period bounds it, from any edge
+set_max_delay -ignore_clock_latency 5000 -from [get_ports reg_rst_n]
+# The register port reset is asynchronous: its release is synchronized, so it has no hold check
+set_false_path -hold -from [get_ports reg_rst_n]
+
+# Crossings between clk and reg_clk
+# The request level and its synchronized reset cross into clk through sync_2ff, and the address and
+# write data are held while the request is up, so they settle before the second clk edge sees it.
+# One clk period bounds these paths.
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks reg_clk] -to [get_clocks clk]
+# From reg_clk to clk the synchronizers take the place of a hold check
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+# The acknowledge level and the core reset cross back through sync_2ff, and the read data are held
+# until the request falls, so one reg_clk period bounds them.
+set_max_delay -ignore_clock_latency 5000 -from [get_clocks clk] -to [get_clocks reg_clk]
+# From clk to reg_clk the synchronizers take the place of a hold check
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -1,0 +1,66 @@
+# Block top, scan shift mode
+
+# Shift clocks, asynchronous to each other
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 30 [get_clocks reg_clk]
+set_clock_uncertainty -hold 8 [get_clocks reg_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Scan shifting: scan enable high in this mode
+set_case_analysis 1 [get_ports scan_en]
+# Scan shifting: test mode on, so the reset synchronizers are bypassed
+set_case_analysis 1 [get_ports test_mode]
+
+# Neighbour drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 3 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Core ports keep the functional share of the period
+set core [at_mean_arrival clk]
+set_input_delay {*}$core -max 4000 [get_ports {ev_data[*] ev_valid hist_ready scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {ev_data[*] ev_valid hist_ready scan_in[*]}]
+set_output_delay {*}$core -max 4000 [get_ports {ev_ready hist_data[*] hist_valid hist_last scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {ev_ready hist_data[*] hist_valid hist_last scan_out[*]}]
+
+# Register port
+set register [at_mean_arrival reg_clk]
+set_input_delay {*}$register -max 5000 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$register -min 0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$register -max 5000 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata[*]}]
+
+# Resets
+# In shift the reset synchronizers are bypassed, so the tester drives the resets of every register
+# straight from the pins. Each gets a zero delay on its own clock, is bounded by one shift period and
+# has no hold check.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
+# The core reset pin is driven by the tester: one shift period bounds it
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n]
+# The core reset pin is driven by the tester and has no hold check
+set_false_path -hold -from [get_ports rst_n]
+# The register port reset pin is driven by the tester: one shift period bounds it
+set_max_delay -ignore_clock_latency 10000 -from [get_ports reg_rst_n]
+# The register port reset pin is driven by the tester and has no hold check
+set_false_path -hold -from [get_ports reg_rst_n]
+
+# Crossings between clk and reg_clk
+# The two shift clocks are asynchronous and each drives its own chains, so the functional crossings
+# through sync_2ff stay bounded by one shift period.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks reg_clk] -to [get_clocks clk]
+# From reg_clk to clk the synchronizers take the place of a hold check
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+# From clk to reg_clk one shift period bounds the crossing
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -to [get_clocks reg_clk]
+# From clk to reg_clk the synchronizers take the place of a hold check
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
