@@ -21,6 +21,7 @@ set_case_analysis 1 [get_ports test_mode]
 
 # Neighbour drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk reg_clk}]
 set_load 3 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -22,6 +22,7 @@ set_case_analysis 0 [get_ports test_mode]
 
 # Link stage drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk}]
 set_load 3 [all_outputs]
 
 # Ports: 400 ps of every link lies outside the partition

@@ -1,0 +1,79 @@
+{
+  "top": "ofe_hist",
+  "files": [
+    "rtl/ofe_pkg.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/clk_gate.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/rst_sync.sv",
+    "rtl/vote_rx.sv",
+    "rtl/vote_xbar.sv",
+    "rtl/hist_bank.sv",
+    "rtl/hist_drain.sv",
+    "rtl/ofe_hist.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "cartmel_ofe_tb",
+    "files": [
+      "rtl/lane_ingress.sv",
+      "rtl/ts_map.sv",
+      "rtl/fit_accum.sv",
+      "rtl/fit_solve.sv",
+      "rtl/flow_quant.sv",
+      "rtl/vote_gen.sv",
+      "rtl/ofe_lane.sv",
+      "rtl/link_stage.sv",
+      "rtl/ev_router.sv",
+      "rtl/reg_port.sv",
+      "rtl/reg_file.sv",
+      "rtl/hist_out.sv",
+      "rtl/cartmel_ofe.sv",
+      "model/ofe_model_pkg.sv",
+      "tb/cartmel_ofe_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_hist",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/ofe_model_pkg.sv",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/ofe_hist.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lane_mevents_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "RETIMAC: REal-TIme Motion Analysis Chip"
+    ]
+  }
+}

@@ -1,0 +1,42 @@
+include = "signoff/ofe_hist.limits.toml"
+design = "designs/ofe_hist.json"
+
+[files]
+synth = "build/flow/ofe_hist/synth.v"
+def = "build/flow/ofe_hist/6_final.def"
+gds = "build/flow/ofe_hist/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ofe_hist.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ofe_hist.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after the floorplan"
+
+# Partition and block port budgets outside the locked ones, with the neighbour's drive and load
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
