@@ -45,13 +45,21 @@
       "tb/cartmel_ofe_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
     "seconds": 40,
     "instance": "dut.u_hist",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=pan",
+      "+test=directed",
+      "+test=window",
+      "+test=backpressure",
+      "+test=edges",
+      "+test=config",
+      "+test=resets",
+      "+test=saturate",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

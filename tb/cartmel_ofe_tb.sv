@@ -1,0 +1,1320 @@
+// Cartmel-OFE top-level testbench
+
+`timescale 1ns / 1ps
+
+package ofe_stimulus_pkg;
+
+  import ofe_pkg::*;
+
+  // Repeatable random numbers, the same in every simulator
+  class ofe_random;
+    int unsigned state;
+
+    function new(int unsigned seed);
+      state = seed * 32'h9e37_79b9 ^ 32'h2545_f491;
+      if (state == 0)
+        state = 32'h1234_5678;
+      repeat (4)
+        void'(next());
+    endfunction
+
+    function int unsigned next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 17);
+      state = state ^ (state << 5);
+      return state;
+    endfunction
+
+    function int range(int low, int high);
+      int unsigned span;
+      span = high - low + 1;
+      return low + int'(next() % span);
+    endfunction
+
+    function bit chance(int percent);
+      return int'(next() % 100) < percent;
+    endfunction
+  endclass
+
+  // Lanes that take an item for an event at column gx, one bit per lane
+  function automatic logic [3:0] lane_mask(int gx);
+    int stripe;
+    int offset;
+    logic [3:0] mask;
+    stripe = gx / STRIPE_WIDTH;
+    offset = gx % STRIPE_WIDTH;
+    mask = '0;
+    mask[stripe] = 1'b1;
+    if (offset < HALO && stripe > 0)
+      mask[stripe - 1] = 1'b1;
+    if (offset >= STRIPE_WIDTH - HALO && stripe < LANES - 1)
+      mask[stripe + 1] = 1'b1;
+    return mask;
+  endfunction
+
+  function automatic logic [63:0] event_word(int gx, int gy, logic [31:0] timestamp, ofe_random random);
+    logic [63:0] word;
+    int x_low;
+    int y_low;
+    x_low = int'(random.next() & 1);
+    y_low = int'(random.next() & 1);
+    word = '0;
+    word[EV_TIME_LSB +: 32] = timestamp;
+    word[EV_X_LSB +: 9] = 9'(2 * gx + x_low);
+    word[EV_Y_LSB +: 9] = 9'(2 * gy + y_low);
+    word[EV_POLARITY] = random.next() & 1;
+    return word;
+  endfunction
+
+  function automatic logic [63:0] window_word();
+    logic [63:0] word;
+    word = '0;
+    word[EV_KIND_LSB +: 2] = EV_KIND_WINDOW_END;
+    return word;
+  endfunction
+
+  // Words that are dropped, or carry fields that must be ignored
+  function automatic logic [63:0] junk_word(ofe_random random, logic [31:0] timestamp);
+    logic [63:0] word;
+    logic [31:0] high;
+    logic [31:0] low;
+    high = random.next();
+    low = random.next();
+    word = {high, low};
+    word[EV_TIME_LSB +: 32] = timestamp;
+    case (random.range(0, 4))
+      0: word[EV_KIND_LSB +: 2] = 2'd2;
+      1: word[EV_KIND_LSB +: 2] = 2'd3;
+      2: begin
+        word[EV_KIND_LSB +: 2] = EV_KIND_EVENT;
+        word[EV_X_LSB +: 9] = 9'(random.range(320, 511));
+      end
+      3: begin
+        word[EV_KIND_LSB +: 2] = EV_KIND_EVENT;
+        word[EV_Y_LSB +: 9] = 9'(random.range(320, 511));
+      end
+      default: word[EV_KIND_LSB +: 2] = EV_KIND_WINDOW_END;
+    endcase
+    return word;
+  endfunction
+
+  // Straight edge crossing a square patch, pixels in the order the edge reaches them
+  class edge_patch;
+    int column[$];
+    int row[$];
+    int position;
+
+    function new(int left, int top, int size, int angle_tenths, ofe_random random);
+      real angle;
+      real key[$];
+      angle = angle_tenths * 3.14159265358979 / 1800.0;
+      position = 0;
+      for (int y = top; y < top + size; y++) begin
+        for (int x = left; x < left + size; x++) begin
+          real projection;
+          int slot;
+          if (x < 0 || x >= GRID_SIZE || y < 0 || y >= GRID_SIZE)
+            continue;
+          projection = (x - left) * $cos(angle) + (y - top) * $sin(angle) + random.range(0, 99) * 0.003;
+          slot = key.size();
+          while (slot > 0 && key[slot - 1] > projection)
+            slot--;
+          key.insert(slot, projection);
+          column.insert(slot, x);
+          row.insert(slot, y);
+        end
+      end
+    endfunction
+
+    function bit done();
+      return position >= column.size();
+    endfunction
+  endclass
+
+  virtual class event_source;
+    longint lane_items [LANES];
+    bit balanced;
+    ofe_random random;
+
+    pure virtual function void next_in_stripe(int stripe, output int gx, output int gy);
+
+    function void count_items(int gx);
+      logic [3:0] mask;
+      mask = lane_mask(gx);
+      for (int lane = 0; lane < LANES; lane++)
+        if (mask[lane])
+          lane_items[lane]++;
+    endfunction
+
+    // A balanced source feeds the lane with the fewest items so far, halo copies included,
+    // so the lanes stay within an item or two of each other. Otherwise the stripe is random.
+    function int pick_stripe();
+      int start;
+      int best;
+      if (!balanced)
+        return random.range(0, LANES - 1);
+      start = random.range(0, LANES - 1);
+      best = start;
+      for (int step = 1; step < LANES; step++)
+        if (lane_items[(start + step) % LANES] < lane_items[best])
+          best = (start + step) % LANES;
+      return best;
+    endfunction
+
+    function void next(output int gx, output int gy);
+      next_in_stripe(pick_stripe(), gx, gy);
+    endfunction
+  endclass
+
+  // Moving edges in small patches, several per stripe, each in its own direction
+  class texture_source extends event_source;
+    edge_patch patches[$];
+    int turn [LANES];
+    int per_stripe;
+    int size;
+    bit near_edges;
+
+    function new(ofe_random random, int per_stripe, int size, bit near_edges);
+      this.random = random;
+      this.per_stripe = per_stripe;
+      this.size = size;
+      this.near_edges = near_edges;
+      balanced = 1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_items[lane] = 0;
+        turn[lane] = 0;
+      end
+      for (int stripe = 0; stripe < LANES; stripe++)
+        for (int index = 0; index < per_stripe; index++)
+          patches.push_back(new_patch(stripe));
+    endfunction
+
+    function edge_patch new_patch(int stripe);
+      int left;
+      int top;
+      int angle;
+      edge_patch patch;
+      if (!near_edges) begin
+        // Columns uniform over the stripe, so patches cross into the halo columns
+        left = stripe * STRIPE_WIDTH + random.range(-size / 2, STRIPE_WIDTH - size / 2 - 1);
+        left = left < 0 ? 0 : left > GRID_SIZE - size ? GRID_SIZE - size : left;
+        top = random.range(0, GRID_SIZE - size);
+      end else begin
+        // Straddle the stripe's west boundary, or touch a grid edge or corner
+        case (random.range(0, 3))
+          0: left = stripe * STRIPE_WIDTH - random.range(1, size - 1);
+          1: left = stripe * STRIPE_WIDTH + STRIPE_WIDTH - random.range(1, size - 1);
+          2: left = stripe == 0 ? -random.range(0, 2) : stripe * STRIPE_WIDTH + random.range(0, STRIPE_WIDTH - size);
+          default: left = stripe == LANES - 1 ? GRID_SIZE - size + random.range(0, 2) : stripe * STRIPE_WIDTH + random.range(0, STRIPE_WIDTH - size);
+        endcase
+        case (random.range(0, 2))
+          0: top = -random.range(0, 2);
+          1: top = GRID_SIZE - size + random.range(0, 2);
+          default: top = random.range(0, GRID_SIZE - size);
+        endcase
+      end
+      angle = random.range(0, 15) * 225 + random.range(-80, 80);
+      patch = new(left, top, size, angle, random);
+      return patch;
+    endfunction
+
+    virtual function void next_in_stripe(int stripe, output int gx, output int gy);
+      int index;
+      index = stripe * per_stripe + turn[stripe];
+      while (patches[index].done())
+        patches[index] = new_patch(stripe);
+      gx = patches[index].column[patches[index].position];
+      gy = patches[index].row[patches[index].position];
+      patches[index].position++;
+      turn[stripe] = (turn[stripe] + 1) % per_stripe;
+      count_items(gx);
+    endfunction
+  endclass
+
+  // One edge per stripe sweeping east, every row of a column in turn
+  class pan_source extends event_source;
+    int column [LANES];
+    int row [LANES];
+
+    function new(ofe_random random);
+      this.random = random;
+      balanced = 1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_items[lane] = 0;
+        column[lane] = lane * STRIPE_WIDTH;
+        row[lane] = 0;
+      end
+    endfunction
+
+    virtual function void next_in_stripe(int stripe, output int gx, output int gy);
+      gx = column[stripe];
+      gy = row[stripe];
+      row[stripe]++;
+      if (row[stripe] == GRID_SIZE) begin
+        row[stripe] = 0;
+        column[stripe]++;
+        if (column[stripe] == (stripe + 1) * STRIPE_WIDTH)
+          column[stripe] = stripe * STRIPE_WIDTH;
+      end
+      count_items(gx);
+    endfunction
+  endclass
+
+endpackage
+
+module cartmel_ofe_tb;
+
+  import ofe_pkg::*;
+  import ofe_model_pkg::*;
+  import ofe_stimulus_pkg::*;
+
+  localparam int QUEUE_AHEAD = 32;
+  localparam int REG_TIMEOUT = 400;
+  localparam int MEASURE_CYCLES = 20000;
+  localparam int WARM_UP_CYCLES = 3000;
+
+  // Ports
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic [63:0] ev_data = '0;
+  logic ev_valid = 1'b0;
+  wire ev_ready;
+  wire [127:0] hist_data;
+  wire hist_valid;
+  wire hist_last;
+  logic hist_ready = 1'b0;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [7:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+
+  cartmel_ofe dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .ev_data(ev_data),
+    .ev_valid(ev_valid),
+    .ev_ready(ev_ready),
+    .hist_data(hist_data),
+    .hist_valid(hist_valid),
+    .hist_last(hist_last),
+    .hist_ready(hist_ready),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Bench state
+  ofe_model model;
+  ofe_random stimulus_random;
+  ofe_random driver_random;
+  ofe_random ready_random;
+  event_source source;
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real period_ns = 1.0;
+  longint cycle = 0;
+  longint cycle_limit = 600000;
+
+  logic [63:0] ev_queue[$];
+  int queue_limit = QUEUE_AHEAD;
+  int ev_idle_percent = 0;
+  int hist_ready_percent = 100;
+  bit hist_hold_low = 1'b0;
+
+  int rx_index = 0;
+  int rx_windows = 0;
+  bit keep_words = 1'b0;
+  logic [127:0] rx_words[$];
+  int windows_pushed = 0;
+
+  longint items_total = 0;
+  longint measure_start = -1;
+  longint measure_end = -1;
+  longint measure_items = 0;
+  longint measure_idle = 0;
+
+  int unsigned stream_time = 0;
+  int step_min = 1;
+  int step_max = 1;
+  int window_every = 0;
+  int until_window = 0;
+  int junk_percent = 0;
+  int gap_per_mille = 0;
+
+  // Clocks, with reg_clk at 5 ns and a phase of its own
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #1.3;
+    forever #2.5 reg_clk = ~reg_clk;
+  end
+
+  function automatic void fail(string message);
+    $display("BENCH FAIL %s (test %s, cycle %0d)", message, test_name, cycle);
+    $fatal(1, "%s", message);
+  endfunction
+
+  // Event port driver and the words it hands to the model
+  function automatic void accept_word(logic [63:0] word);
+    int count;
+    model.event_word(word);
+    if (word[EV_KIND_LSB +: 2] == EV_KIND_EVENT && word[EV_X_LSB +: 9] <= 319 && word[EV_Y_LSB +: 9] <= 319) begin
+      count = $countones(lane_mask(int'(word[EV_X_LSB +: 9]) >> 1));
+      items_total += count;
+      if (cycle >= measure_start && cycle < measure_end)
+        measure_items += count;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    if (cycle > cycle_limit)
+      fail("watchdog: the run did not finish");
+    if (cycle >= measure_start && cycle < measure_end && ev_valid !== 1'b1)
+      measure_idle++;
+    if (ev_valid && ev_ready === 1'b1) begin
+      if (rst_n !== 1'b1)
+        fail("event accepted while rst_n is asserted");
+      accept_word(ev_data);
+      void'(ev_queue.pop_front());
+      ev_valid <= 1'b0;
+    end
+    if (!(ev_valid && ev_ready !== 1'b1)) begin
+      if (ev_queue.size() > 0 && !driver_random.chance(ev_idle_percent)) begin
+        ev_valid <= 1'b1;
+        ev_data <= ev_queue[0];
+      end else begin
+        ev_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Histogram port monitor against the model's windows
+  always @(posedge clk) begin
+    logic [127:0] expected;
+    if (hist_valid === 1'b1 && hist_ready) begin
+      if (rst_n !== 1'b1)
+        fail("histogram word taken while rst_n is asserted");
+      if (model.expected.size() == 0)
+        fail($sformatf("histogram word %0d with no window closed", rx_index));
+      expected = model.expected.pop_front();
+      if (hist_data !== expected)
+        fail($sformatf("window %0d tile %0d direction %0d: expected %h, got %h",
+                       rx_windows, rx_index / DIRECTIONS, rx_index % DIRECTIONS, expected, hist_data));
+      if (hist_last !== (rx_index == HIST_WORDS - 1))
+        fail($sformatf("hist_last is %b at word %0d", hist_last, rx_index));
+      if (keep_words)
+        rx_words.push_back(hist_data);
+      rx_index++;
+      if (rx_index == HIST_WORDS) begin
+        rx_index = 0;
+        rx_windows++;
+        $display("window %0d drained at cycle %0d", rx_windows - 1, cycle);
+      end
+    end
+    hist_ready <= !hist_hold_low && ready_random.chance(hist_ready_percent);
+  end
+
+  // Handshake outputs stay low while their reset is asserted
+  always @(clk) begin
+    if ($time > 2 && rst_n === 1'b0) begin
+      if (ev_ready !== 1'b0)
+        fail("ev_ready is high while rst_n is asserted");
+      if (hist_valid !== 1'b0)
+        fail("hist_valid is high while rst_n is asserted");
+    end
+  end
+
+  always @(reg_clk) begin
+    if ($time > 2 && reg_rst_n === 1'b0 && reg_ack !== 1'b0)
+      fail("reg_ack is high while reg_rst_n is asserted");
+  end
+
+  always @(negedge rst_n) begin
+    #0.01;
+    if (ev_ready !== 1'b0 || hist_valid !== 1'b0)
+      fail("ev_ready or hist_valid still high just after rst_n fell");
+  end
+
+  always @(negedge reg_rst_n) begin
+    #0.01;
+    if (reg_ack !== 1'b0)
+      fail("reg_ack still high just after reg_rst_n fell");
+  end
+
+  // The core reset reaches reg_ack through a synchroniser, so allow three reg_clk edges
+  int core_reset_edges = 0;
+  always @(posedge reg_clk) begin
+    if (rst_n === 1'b0)
+      core_reset_edges++;
+    else
+      core_reset_edges = 0;
+    if ($time > 2 && core_reset_edges > 3 && reg_ack !== 1'b0)
+      fail("reg_ack is high while rst_n is asserted");
+  end
+
+  // Register port master
+  task automatic register_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                                 output logic [31:0] read_data);
+    int waited;
+    @(posedge reg_clk);
+    reg_we <= write;
+    reg_addr <= address;
+    reg_wdata <= data;
+    reg_req <= 1'b1;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+      if (waited > REG_TIMEOUT)
+        fail($sformatf("no reg_ack for address 0x%02h", address));
+    end while (reg_ack !== 1'b1);
+    read_data = reg_rdata;
+    reg_req <= 1'b0;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+      if (waited > REG_TIMEOUT)
+        fail($sformatf("reg_ack stays high after address 0x%02h", address));
+    end while (reg_ack !== 1'b0);
+  endtask
+
+  // The bench states whether STATUS.IDLE is 1 when the write lands
+  task automatic register_write(logic [7:0] address, logic [31:0] data, bit idle = 1'b1);
+    logic [31:0] unused;
+    model.register_write(address, data, idle);
+    register_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic register_check(logic [7:0] address, bit idle = 1'b1, bit init_busy = 1'b0,
+                                logic [31:0] mask = '1);
+    logic [31:0] value;
+    logic [31:0] expected;
+    register_access(1'b0, address, '0, value);
+    expected = model.register_read(address, idle, init_busy);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("register 0x%02h: expected %h (mask %h), got %h", address, expected, mask, value));
+  endtask
+
+  task automatic wait_status(int bit_index, bit level, string what);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      register_access(1'b0, REG_STATUS, '0, status);
+      polls++;
+      if (polls > 3000)
+        fail($sformatf("STATUS never shows %s", what));
+    end while (status[bit_index] !== level);
+  endtask
+
+  task automatic wait_idle();
+    wait_status(0, 1'b1, "IDLE");
+  endtask
+
+  // Event stream helpers
+  task automatic wait_room();
+    while (ev_queue.size() >= queue_limit)
+      @(posedge clk);
+  endtask
+
+  task automatic push_event(int gx, int gy, logic [31:0] timestamp);
+    ev_queue.push_back(event_word(gx, gy, timestamp, stimulus_random));
+  endtask
+
+  task automatic push_window(output int index);
+    ev_queue.push_back(window_word());
+    index = windows_pushed;
+    windows_pushed++;
+  endtask
+
+  task automatic push_window_only();
+    int unused;
+    push_window(unused);
+  endtask
+
+  task automatic push_from(int stripe);
+    int gx;
+    int gy;
+    wait_room();
+    stream_time += stimulus_random.range(step_min, step_max);
+    if (stripe < 0)
+      source.next(gx, gy);
+    else
+      source.next_in_stripe(stripe, gx, gy);
+    push_event(gx, gy, stream_time);
+  endtask
+
+  task automatic stream(int count);
+    for (int index = 0; index < count; index++) begin
+      wait_room();
+      if (junk_percent > 0 && stimulus_random.chance(junk_percent))
+        ev_queue.push_back(junk_word(stimulus_random, stream_time));
+      if (window_every > 0) begin
+        until_window--;
+        if (until_window <= 0) begin
+          push_window_only();
+          until_window = stimulus_random.range(window_every / 2, window_every * 3 / 2);
+        end
+      end
+      if (gap_per_mille > 0 && stimulus_random.range(0, 999) < gap_per_mille)
+        stream_time += stimulus_random.range(CLEAR_GAP, 4 * CLEAR_GAP);
+      push_from(-1);
+    end
+  endtask
+
+  task automatic wait_drained(longint limit = 400000);
+    longint start;
+    start = cycle;
+    while (ev_queue.size() != 0 || ev_valid) begin
+      @(posedge clk);
+      if (cycle - start > limit)
+        fail($sformatf("event port stalled with %0d words queued", ev_queue.size()));
+    end
+    while (model.expected.size() != 0) begin
+      @(posedge clk);
+      if (cycle - start > limit)
+        fail($sformatf("%0d histogram words never left", model.expected.size()));
+    end
+  endtask
+
+  // Reset, initial clear, configuration and enable
+  task automatic status_after_core_reset();
+    register_check(REG_STATUS, 1'b0, 1'b1);
+    wait_status(1, 1'b0, "INIT_BUSY clear");
+    register_check(REG_STATUS, 1'b1, 1'b0);
+  endtask
+
+  task automatic configure(int ts_shift, int stale_age, int outlier_step, int min_neighbours, int speed_shift);
+    register_write(REG_TS_SHIFT, ts_shift);
+    register_write(REG_STALE_AGE, stale_age);
+    register_write(REG_OUTLIER_STEP, outlier_step);
+    register_write(REG_MIN_NEIGHBOURS, min_neighbours);
+    register_write(REG_SPEED_SHIFT, speed_shift);
+    register_write(REG_CTRL, 1);
+  endtask
+
+  task automatic bring_up();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    repeat (12)
+      @(posedge clk);
+    rst_n <= 1'b1;
+    reg_rst_n <= 1'b1;
+    model.reset();
+    $display("reset released at cycle %0d", cycle);
+    status_after_core_reset();
+  endtask
+
+  // Stop, wait for everything in flight, and start again with a cleared map
+  task automatic restart(int ts_shift, int stale_age, int outlier_step, int min_neighbours, int speed_shift);
+    wait_drained();
+    wait_idle();
+    register_write(REG_CTRL, 0);
+    configure(ts_shift, stale_age, outlier_step, min_neighbours, speed_shift);
+  endtask
+
+  task automatic finish_run();
+    wait_drained();
+    push_window_only();
+    wait_drained();
+    wait_idle();
+    register_check(REG_STATUS, 1'b1, 1'b0);
+    register_check(REG_CTRL);
+    register_check(REG_EVENTS);
+    register_check(REG_DROPPED);
+    register_check(REG_WINDOWS);
+    $display("events %0d, dropped %0d, windows %0d, voting fits %0d, lane items %0d, cycles %0d",
+             model.events, model.dropped, model.windows, model.fits_voted, items_total, cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  task automatic measure(string figure);
+    real value;
+    measure_items = 0;
+    measure_idle = 0;
+    measure_start = cycle + WARM_UP_CYCLES;
+    measure_end = measure_start + MEASURE_CYCLES;
+    $display("%s: measuring cycles %0d to %0d", figure, measure_start, measure_end);
+    while (cycle < measure_end)
+      stream(QUEUE_AHEAD);
+    if (measure_idle != 0)
+      fail($sformatf("%s: no event offered in %0d measured cycles", figure, measure_idle));
+    value = 1000.0 * measure_items / MEASURE_CYCLES;
+    $display("%s: lane items so far %0d %0d %0d %0d", figure, source.lane_items[0], source.lane_items[1],
+             source.lane_items[2], source.lane_items[3]);
+    $display("FIGURE %s %.1f", figure, value);
+  endtask
+
+  // Hand-typed expectations for directed windows
+  typedef struct {
+    int tile;
+    int direction;
+    int speed;
+  } vote_case_t;
+
+  function automatic int received_counter(int window, int tile, int direction, int speed);
+    return int'(rx_words[window * HIST_WORDS + tile * DIRECTIONS + direction][16 * speed +: 16]);
+  endfunction
+
+  function automatic int hand_count(vote_case_t cases[$], int tile, int direction, int speed);
+    int total;
+    total = 0;
+    foreach (cases[index]) begin
+      if (cases[index].tile == tile && cases[index].speed == speed) begin
+        if (direction == cases[index].direction)
+          total += 2;
+        else if (direction == (cases[index].direction + 1) % DIRECTIONS || direction == (cases[index].direction + 15) % DIRECTIONS)
+          total += 1;
+      end
+    end
+    return total;
+  endfunction
+
+  // Every counter of the window, or of one tile when only_tile is not negative
+  task automatic expect_votes(int window, vote_case_t cases[$], string label, int only_tile = -1);
+    int got;
+    int want;
+    if (rx_words.size() < (window + 1) * HIST_WORDS)
+      fail($sformatf("%s: window %0d was not received", label, window));
+    for (int tile = 0; tile < TILES; tile++) begin
+      if (only_tile >= 0 && tile != only_tile)
+        continue;
+      for (int direction = 0; direction < DIRECTIONS; direction++) begin
+        for (int speed = 0; speed < SPEEDS; speed++) begin
+          got = received_counter(window, tile, direction, speed);
+          want = hand_count(cases, tile, direction, speed);
+          if (got != want)
+            fail($sformatf("%s: tile %0d direction %0d speed %0d counts %0d, expected %0d",
+                           label, tile, direction, speed, got, want));
+        end
+      end
+    end
+    $display("directed %s: as expected", label);
+  endtask
+
+  typedef struct {
+    int unsigned timestamp;
+    int gx;
+    int gy;
+  } timed_event_t;
+
+  timed_event_t schedule[$];
+
+  task automatic plan_event(int gx, int gy, int unsigned timestamp);
+    int slot;
+    timed_event_t item;
+    item.timestamp = timestamp;
+    item.gx = gx;
+    item.gy = gy;
+    slot = schedule.size();
+    while (slot > 0 && schedule[slot - 1].timestamp > timestamp)
+      slot--;
+    schedule.insert(slot, item);
+  endtask
+
+  task automatic push_schedule();
+    foreach (schedule[index])
+      push_event(schedule[index].gx, schedule[index].gy, schedule[index].timestamp);
+    schedule.delete();
+  endtask
+
+  // Edge moving east (step ticks a pixel): two columns west of the centre, five rows each
+  task automatic plan_east(int gx, int gy, int unsigned start, int step);
+    for (int dy = -2; dy <= 2; dy++) begin
+      plan_event(gx - 2, gy + dy, start);
+      plan_event(gx - 1, gy + dy, start + step);
+    end
+  endtask
+
+  // Runs
+  task automatic run_workload();
+    bring_up();
+    configure(0, 1000, 200, 3, 8);
+    source = texture_source::new(stimulus_random, 3, 8, 1'b0);
+    measure("lane_mevents_per_s");
+    push_window_only();
+    wait_drained();
+    source.balanced = 1'b0;
+    measure("random_mevents_per_s");
+    finish_run_with_figure();
+  endtask
+
+  task automatic finish_run_with_figure();
+    wait_drained();
+    $display("FIGURE cycles %0d", cycle);
+    finish_run();
+  endtask
+
+  task automatic run_pan();
+    bring_up();
+    configure(3, 1000, 200, 3, 8);
+    source = pan_source::new(stimulus_random);
+    measure("pan_lane_mevents_per_s");
+    finish_run();
+  endtask
+
+  task automatic run_directed();
+    vote_case_t cases[$];
+    vote_case_t none[$];
+    int window;
+    int unsigned wrap_time;
+    int unsigned revisit_time;
+
+    keep_words = 1'b1;
+    bring_up();
+    // A wide outlier step lets an aliased 16-bit age count, so the map must not alias
+    configure(0, 1000, 1000, 3, 8);
+
+    // First event of every lane after reset, three on grid edges, finds no neighbour
+    push_event(0, 80, 500);
+    push_event(40, 20, 500);
+    push_event(80, 159, 500);
+    push_event(159, 0, 500);
+    push_window(window);
+    wait_drained();
+    expect_votes(window, none, "first events after reset");
+
+    // Edges at known directions and speeds, centres fired in the next window
+    plan_east(22, 24, 1000, 10);
+    for (int dx = -2; dx <= 2; dx++) begin
+      plan_event(56 + dx, 42, 1000);
+      plan_event(56 + dx, 41, 1010);
+    end
+    for (int dy = -2; dy <= 2; dy++) begin
+      for (int dx = -2; dx <= 2; dx++) begin
+        if (dy - dx >= 1)
+          plan_event(100 + dx, 72 + dy, 1040 - 10 * (dy - dx));
+        if (dx - dy >= 1)
+          plan_event(150 + dx, 150 + dy, 1040 - 10 * (dx - dy));
+      end
+    end
+    plan_east(130, 104, 1000, 40);
+    for (int dy = -2; dy <= 2; dy++) begin
+      plan_event(72, 130 + dy, 1000);
+      plan_event(71, 130 + dy, 1010);
+    end
+    push_schedule();
+    push_window_only();
+    plan_event(22, 24, 1020);
+    plan_event(56, 40, 1020);
+    plan_event(100, 72, 1040);
+    plan_event(130, 104, 1080);
+    plan_event(70, 130, 1020);
+    plan_event(150, 150, 1040);
+    push_schedule();
+    push_window(window);
+    wait_drained();
+    // East at 10 and 40 ticks a pixel, north, north-east, west and south-west (north is row 0)
+    cases = '{'{11, 0, 4}, '{23, 12, 4}, '{46, 14, 4}, '{68, 0, 2}, '{84, 8, 4}, '{99, 6, 4}};
+    expect_votes(window, cases, "motion east, north, north-east, slow east, west, south-west");
+
+    // Time 65536 converts to 65537, and its neighbours in that tick count with age 0
+    plan_event(58, 10, 65526);
+    for (int dy = -1; dy <= 1; dy++)
+      plan_event(59, 10 + dy, 65536);
+    push_schedule();
+    push_window_only();
+    push_event(60, 10, 65536);
+    push_window(window);
+    wait_drained();
+    cases = '{'{3, 0, 6}};
+    expect_votes(window, cases, "time wrap at 65536");
+
+    // Time racing ahead of the scrub: 23000, 45000 and 67000 after neighbours at 990 and 1000
+    restart(0, 1000, 1000, 3, 8);
+    for (int dy = -2; dy <= 2; dy++) begin
+      plan_event(28, 60 + dy, 990);
+      plan_event(29, 60 + dy, 1000);
+    end
+    push_schedule();
+    push_window_only();
+    push_event(30, 60, 23000);
+    push_event(30, 60, 45000);
+    push_event(30, 60, 67000);
+    push_window(window);
+    wait_drained();
+    expect_votes(window, none, "events at 23000, 45000, 67000");
+
+    // A queued event keeps its neighbours while another lane runs far ahead in time.
+    // The histogram output is held so that lane 0 stalls on its votes with the event queued.
+    restart(0, 1000, 1000, 3, 8);
+    hist_hold_low = 1'b1;
+    plan_east(25, 100, 1000, 10);
+    push_schedule();
+    push_window_only();
+    for (int dy = -2; dy <= 2; dy++)
+      push_event(7, 132 + dy, 1011);
+    for (int index = 0; index < 24; index++)
+      push_event(8, 132, 1012 + index / 3);
+    push_event(25, 100, 1020);
+    for (int index = 0; index < 60; index++)
+      push_event(140, 20, 5000);
+    push_window(window);
+    while (ev_queue.size() > 1)
+      @(posedge clk);
+    repeat (4000)
+      @(posedge clk);
+    hist_hold_low = 1'b0;
+    wait_drained();
+    cases = '{'{61, 0, 4}};
+    expect_votes(window, cases, "queued event behind a lane running ahead", 61);
+
+    // A pixel revisited after 2^16 + 700 ticks, with lane 3 kept busy and lane 1 idle in between
+    restart(0, 1000, 1000, 3, 8);
+    for (int dy = -2; dy <= 2; dy++) begin
+      plan_event(123, 30 + dy, 990);
+      plan_event(124, 30 + dy, 1000);
+      plan_event(58, 90 + dy, 990);
+      plan_event(59, 90 + dy, 1000);
+    end
+    plan_event(125, 30, 1005);
+    plan_event(60, 90, 1005);
+    push_schedule();
+    push_window_only();
+    for (int unsigned keep_alive = 9000; keep_alive <= 65000; keep_alive += 8000)
+      push_event(150, 150, keep_alive);
+    revisit_time = 1000 + 65536 + 700;
+    push_event(125, 30, revisit_time);
+    push_event(60, 90, revisit_time);
+    push_window(window);
+    wait_drained();
+    expect_votes(window, none, "revisit after 2^16 + 700 ticks and a long gap");
+
+    // A rise of ENABLE clears the map
+    wrap_time = revisit_time + 64;
+    plan_east(90, 60, wrap_time, 10);
+    push_schedule();
+    push_window_only();
+    restart(0, 1000, 1000, 3, 8);
+    push_event(90, 60, wrap_time + 20);
+    push_window(window);
+    wait_drained();
+    expect_votes(window, none, "first event after ENABLE rises");
+
+    finish_run();
+  endtask
+
+  task automatic run_window_skew();
+    int heavy;
+    int light;
+    bit second_window;
+    bring_up();
+    configure(0, 1000, 200, 3, 8);
+    source = texture_source::new(stimulus_random, 2, 8, 1'b0);
+    stream(400);
+    for (int round = 0; round < 24; round++) begin
+      heavy = stimulus_random.range(0, LANES - 1);
+      light = (heavy + stimulus_random.range(1, LANES - 1)) % LANES;
+      hist_ready_percent = round % 3 == 0 ? 60 : 100;
+      for (int index = stimulus_random.range(10, 40); index > 0; index--)
+        push_from(heavy);
+      push_window_only();
+      second_window = stimulus_random.chance(15);
+      if (second_window)
+        push_window_only();
+      for (int index = stimulus_random.range(2, 8); index > 0; index--)
+        push_from(light);
+      stream(stimulus_random.range(0, 150));
+      $display("window round %0d: heavy lane %0d, light lane %0d%s", round, heavy, light,
+               second_window ? ", empty window after" : "");
+    end
+    finish_run();
+  endtask
+
+  task automatic run_backpressure();
+    bring_up();
+    configure(0, 1000, 200, 3, 8);
+    source = texture_source::new(stimulus_random, 3, 8, 1'b0);
+    window_every = 900;
+    until_window = 600;
+    $display("backpressure: hist_ready always high");
+    stream(2000);
+    $display("backpressure: hist_ready held low for 6000 cycles");
+    hist_hold_low = 1'b1;
+    fork
+      stream(3000);
+      begin
+        repeat (6000)
+          @(posedge clk);
+        hist_hold_low = 1'b0;
+      end
+    join
+    $display("backpressure: hist_ready high one cycle in ten");
+    hist_ready_percent = 10;
+    stream(3000);
+    $display("backpressure: hist_ready and ev_valid random");
+    hist_ready_percent = 50;
+    ev_idle_percent = 50;
+    stream(3000);
+    hist_ready_percent = 100;
+    ev_idle_percent = 0;
+    finish_run();
+  endtask
+
+  task automatic run_edges();
+    bring_up();
+    configure(0, 1000, 200, 2, 8);
+    source = texture_source::new(stimulus_random, 3, 6, 1'b1);
+    window_every = 700;
+    until_window = 700;
+    junk_percent = 8;
+    step_min = 0;
+    step_max = 3;
+    stream(6000);
+    finish_run();
+  endtask
+
+  task automatic run_config();
+    bring_up();
+
+    // Reset values and the register map
+    register_check(REG_CTRL);
+    register_check(REG_TS_SHIFT);
+    register_check(REG_STALE_AGE);
+    register_check(REG_OUTLIER_STEP);
+    register_check(REG_MIN_NEIGHBOURS);
+    register_check(REG_SPEED_SHIFT);
+    register_check(REG_EVENTS);
+    register_check(REG_DROPPED);
+    register_check(REG_WINDOWS);
+    register_check(REG_ID);
+    register_check(8'h07);
+    register_check(8'h0f);
+    register_check(8'h13);
+    register_check(8'h1e);
+    register_check(8'h20);
+    register_check(8'hff);
+
+    // Writes to read-only and unused addresses are ignored, unused field bits read 0
+    register_write(REG_ID, 32'h0);
+    register_write(REG_EVENTS, 32'h1234);
+    register_write(8'h07, 32'hffff_ffff);
+    register_write(8'h1f, 32'h5555_5555);
+    register_check(REG_ID);
+    register_check(REG_EVENTS);
+    register_check(8'h07);
+    register_write(REG_TS_SHIFT, 32'hffff_fff1);
+    register_write(REG_STALE_AGE, 32'hffff_8258);
+    register_write(REG_OUTLIER_STEP, 32'h7fff_0096);
+    register_write(REG_MIN_NEIGHBOURS, 32'hffff_ffe4);
+    register_write(REG_SPEED_SHIFT, 32'h0000_0107);
+    register_check(REG_TS_SHIFT);
+    register_check(REG_STALE_AGE);
+    register_check(REG_OUTLIER_STEP);
+    register_check(REG_MIN_NEIGHBOURS);
+    register_check(REG_SPEED_SHIFT);
+    register_check(REG_STATUS, 1'b1, 1'b0);
+    register_write(REG_CTRL, 32'hffff_ffff);
+    register_check(REG_CTRL);
+
+    // Traffic at TS_SHIFT 1
+    source = texture_source::new(stimulus_random, 3, 8, 1'b0);
+    step_min = 1;
+    step_max = 3;
+    window_every = 800;
+    until_window = 800;
+    stream(2500);
+
+    // Configuration write while enabled is ignored and flagged
+    $display("config: write while enabled");
+    register_write(REG_STALE_AGE, 5, 1'b0);
+    register_check(REG_STATUS, 1'b0, 1'b0, 32'hffff_fffe);
+    register_check(REG_STALE_AGE);
+    register_write(REG_STATUS, 32'hffff_fffb);
+    register_check(REG_STATUS, 1'b0, 1'b0, 32'hffff_fffe);
+    register_write(REG_STATUS, 32'h4);
+    register_check(REG_STATUS, 1'b0, 1'b0, 32'hffff_fffe);
+    stream(500);
+
+    // Drain held with events queued, then ENABLE = 0 and a configuration write that must not land
+    $display("config: write while busy with ENABLE = 0");
+    window_every = 0;
+    hist_hold_low = 1'b1;
+    queue_limit = 2000;
+    stream(600);
+    push_window_only();
+    stream(400);
+    queue_limit = QUEUE_AHEAD;
+    begin
+      int last_size;
+      int steady;
+      last_size = -1;
+      steady = 0;
+      while (steady < 500) begin
+        @(posedge clk);
+        if (ev_queue.size() == last_size)
+          steady++;
+        else
+          steady = 0;
+        last_size = ev_queue.size();
+      end
+    end
+    register_write(REG_CTRL, 0);
+    register_write(REG_STALE_AGE, 20, 1'b0);
+    register_check(REG_STATUS, 1'b0, 1'b0);
+    register_check(REG_STALE_AGE);
+    register_check(REG_CTRL);
+    hist_hold_low = 1'b0;
+    while (model.expected.size() != 0)
+      @(posedge clk);
+    wait_idle();
+    register_check(REG_STATUS, 1'b1, 1'b0);
+    register_write(REG_STATUS, 32'h4);
+    register_write(REG_STALE_AGE, 20);
+    register_check(REG_STATUS, 1'b1, 1'b0);
+    register_check(REG_STALE_AGE);
+    register_write(REG_CTRL, 1);
+    window_every = 700;
+    stream(1500);
+
+    // Further configurations, each taking effect with the map cleared
+    $display("config: further configurations");
+    restart(2, 30000, 30000, 1, 0);
+    step_min = 2;
+    step_max = 9;
+    stream(1500);
+    restart(4, 200, 20, 8, 15);
+    step_min = 8;
+    step_max = 40;
+    stream(1500);
+    restart(11, 1000, 200, 3, 8);
+    step_min = 1000;
+    step_max = 3000;
+    stream(800);
+    restart(0, 700, 90, 0, 10);
+    step_min = 1;
+    step_max = 2;
+    junk_percent = 5;
+    stream(1500);
+    restart(0, 1000, 200, 25, 8);
+    stream(300);
+    finish_run();
+  endtask
+
+  // Core reset in mid-traffic, with a register access in flight and an event offered at once
+  task automatic core_reset_in_traffic(int hold);
+    int waited;
+
+    register_write(REG_STALE_AGE, 500, 1'b0);
+    waited = 0;
+    while (rx_index <= 100 && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    @(posedge reg_clk);
+    reg_we <= 1'b0;
+    reg_addr <= REG_ID;
+    reg_req <= 1'b1;
+    @(negedge clk);
+    #0.2;
+    rst_n = 1'b0;
+    model.reset();
+    rx_index = 0;
+    $display("core reset asserted at cycle %0d with %0d words queued", cycle, ev_queue.size());
+    repeat (hold)
+      @(posedge clk);
+    hist_ready_percent = 100;
+    rst_n <= 1'b1;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+      if (waited > REG_TIMEOUT)
+        fail("no reg_ack for the access across the core reset");
+    end while (reg_ack !== 1'b1);
+    if (reg_rdata !== BLOCK_ID)
+      fail($sformatf("ID read across the core reset gave %h", reg_rdata));
+    reg_req <= 1'b0;
+    do
+      @(posedge reg_clk);
+    while (reg_ack !== 1'b0);
+    status_after_core_reset();
+    register_check(REG_STALE_AGE);
+    register_check(REG_EVENTS);
+    configure(0, 900, 200, 3, 8);
+    hist_ready_percent = 70;
+  endtask
+
+  // Register port reset in mid-traffic: an access abandoned, another in the first cycle after
+  task automatic register_reset_in_traffic(int hold);
+    int waited;
+    @(posedge reg_clk);
+    reg_we <= 1'b0;
+    reg_addr <= REG_CTRL;
+    reg_req <= 1'b1;
+    repeat (2)
+      @(posedge reg_clk);
+    @(negedge reg_clk);
+    #0.3;
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    $display("register port reset asserted at cycle %0d", cycle);
+    repeat (hold)
+      @(posedge reg_clk);
+    reg_rst_n <= 1'b1;
+    reg_addr <= REG_ID;
+    reg_req <= 1'b1;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+      if (waited > REG_TIMEOUT)
+        fail("no reg_ack for the access after the register port reset");
+    end while (reg_ack !== 1'b1);
+    if (reg_rdata !== BLOCK_ID)
+      fail($sformatf("ID read right after the register port reset gave %h", reg_rdata));
+    reg_req <= 1'b0;
+    do
+      @(posedge reg_clk);
+    while (reg_ack !== 1'b0);
+    register_check(REG_CTRL);
+    register_check(REG_STALE_AGE);
+    register_check(REG_STATUS, 1'b0, 1'b0, 32'hffff_fffe);
+  endtask
+
+  task automatic run_resets();
+    bring_up();
+    configure(0, 900, 200, 3, 8);
+    source = texture_source::new(stimulus_random, 3, 8, 1'b0);
+    window_every = 500;
+    until_window = 300;
+    hist_ready_percent = 70;
+    fork
+      stream(9000);
+      begin
+        repeat (3000)
+          @(posedge clk);
+        register_reset_in_traffic(4);
+        repeat (1500)
+          @(posedge clk);
+        core_reset_in_traffic(20);
+        repeat (2000)
+          @(posedge clk);
+        register_reset_in_traffic(1);
+        repeat (700)
+          @(posedge clk);
+        core_reset_in_traffic(3);
+        repeat (1000)
+          @(posedge clk);
+        register_reset_in_traffic(9);
+      end
+    join
+    hist_ready_percent = 100;
+    finish_run();
+  endtask
+
+  task automatic run_saturate();
+    int unsigned start;
+    int sweeps;
+    int extra;
+    int window;
+    cycle_limit = 1500000;
+    keep_words = 1'b1;
+    bring_up();
+    configure(0, 1000, 200, 3, 8);
+
+    // Edge sweeping east through tile 12 (two lanes), each sweep stale before the next
+    start = 1000;
+    sweeps = 0;
+    extra = 0;
+    while (extra < 2) begin
+      for (int gx = 32; gx < 48; gx++) begin
+        for (int gy = 16; gy < 32; gy++) begin
+          wait_room();
+          push_event(gx, gy, start + 10 * (gx - 32));
+        end
+      end
+      start += 1200;
+      sweeps++;
+      if (model.counts[12][0][4] == 65535)
+        extra++;
+      if (sweeps % 25 == 0)
+        $display("saturate: %0d sweeps, counter at %0d", sweeps, model.counts[12][0][4]);
+      if (sweeps > 400)
+        fail("saturate: the model counter never reached 65535");
+    end
+    push_window(window);
+    wait_drained();
+    if (received_counter(window, 12, 0, 4) != 65535)
+      fail($sformatf("saturate: counter reads %0d", received_counter(window, 12, 0, 4)));
+    $display("saturate: counter held at 65535 after %0d sweeps", sweeps);
+    finish_run();
+  endtask
+
+  task automatic run_random();
+    int phases;
+    bring_up();
+    configure(0, 1000, 200, 3, 8);
+    source = texture_source::new(stimulus_random, stimulus_random.range(1, 4), stimulus_random.range(5, 10),
+                                 stimulus_random.chance(40));
+    phases = 5;
+    for (int phase = 0; phase < phases; phase++) begin
+      source.balanced = stimulus_random.chance(50);
+      window_every = stimulus_random.range(200, 1500);
+      until_window = window_every;
+      junk_percent = stimulus_random.range(0, 6);
+      gap_per_mille = stimulus_random.range(0, 3);
+      step_min = stimulus_random.range(0, 2);
+      step_max = step_min + stimulus_random.range(0, 12);
+      ev_idle_percent = stimulus_random.chance(50) ? 0 : stimulus_random.range(5, 60);
+      hist_ready_percent = stimulus_random.chance(50) ? 100 : stimulus_random.range(20, 95);
+      $display("random phase %0d: windows every %0d, junk %0d%%, gaps %0d per mille, steps %0d to %0d",
+               phase, window_every, junk_percent, gap_per_mille, step_min, step_max);
+      stream(stimulus_random.range(1500, 3000));
+      if (phase < phases - 1 && stimulus_random.chance(70))
+        restart(stimulus_random.range(0, 3), stimulus_random.range(50, 4000), stimulus_random.range(10, 600),
+                stimulus_random.range(1, 8), stimulus_random.range(4, 12));
+    end
+    ev_idle_percent = 0;
+    hist_ready_percent = 100;
+    finish_run();
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    stimulus_random = new(seed * 7 + 1);
+    driver_random = new(seed * 7 + 2);
+    ready_random = new(seed * 7 + 3);
+    model = new();
+    $display("test %s, seed %0d", test_name, seed);
+    case (test_name)
+      "workload": run_workload();
+      "pan": run_pan();
+      "directed": run_directed();
+      "window": run_window_skew();
+      "backpressure": run_backpressure();
+      "edges": run_edges();
+      "config": run_config();
+      "resets": run_resets();
+      "saturate": run_saturate();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+endmodule
