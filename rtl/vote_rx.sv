@@ -6,7 +6,7 @@ module vote_rx
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic [LANES-1:0]            vote_valid,
-  input  logic [LANES-1:0][17:0]      vote_data,
+  input  logic [LANES-1:0][VOTE_WIDTH-1:0]      vote_data,
   output logic [LANES-1:0]            vote_credit,
   input  logic [LANES-1:0]            pop,
   output logic [LANES-1:0]            head_valid,
@@ -25,6 +25,8 @@ module vote_rx
 
   localparam int DEPTH = VOTE_QUEUE_DEPTH;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int RING = DEPTH - 1;
+  localparam int RING_BITS = $clog2(RING);
 
   // Queue entry fields
   typedef struct packed {
@@ -36,10 +38,14 @@ module vote_rx
   } entry_t;
 
   logic [LANES-1:0]            input_valid_q;
-  logic [LANES-1:0][17:0]      input_data_q;
+  logic [LANES-1:0][VOTE_WIDTH-1:0]      input_data_q;
   logic [LANES-1:0]            credit_q;
   entry_t [LANES-1:0]          incoming;
   logic [LANES-1:0][COUNT_BITS-1:0] count_q;
+
+  function automatic logic [RING_BITS-1:0] next_slot(logic [RING_BITS-1:0] slot);
+    return (slot == RING_BITS'(RING - 1)) ? '0 : slot + 1'b1;
+  endfunction
 
   // Register the vote ports
   always_ff @(posedge clk) begin
@@ -55,46 +61,64 @@ module vote_rx
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [1:0] kind;
+    logic       kind;
     logic [6:0] tile;
     logic [3:0] direction;
-    entry_t     entries_q [DEPTH];
-    logic [COUNT_BITS-1:0] write_slot;
 
-    assign kind = input_data_q[lane][VOTE_KIND_LSB +: 2];
+    assign kind = input_data_q[lane][VOTE_KIND_LSB];
     assign tile = input_data_q[lane][VOTE_TILE_LSB +: 7];
     assign direction = input_data_q[lane][VOTE_DIR_LSB +: 4];
 
     // Decode bank and word address once, on entry
-    // A reserved kind is queued as a vote of weight 0, so it costs one bank slot and changes no count.
     assign incoming[lane].token = (kind == VOTE_KIND_WINDOW);
     assign incoming[lane].bank = direction[2:0] + tile[2:0];
     assign incoming[lane].address = direction[3] ? {1'b0, tile} + 8'd100 : {1'b0, tile};
     assign incoming[lane].speed = input_data_q[lane][VOTE_SPEED_LSB +: 3];
-    assign incoming[lane].weight = (kind == VOTE_KIND_VOTE) ? input_data_q[lane][VOTE_WEIGHT_LSB +: 2] : 2'd0;
+    assign incoming[lane].weight = input_data_q[lane][VOTE_WEIGHT_LSB +: 2];
 
     assign port_vote[lane] = input_valid_q[lane] && !incoming[lane].token;
     assign port_bank[lane] = incoming[lane].bank;
     assign port_address[lane] = incoming[lane].address;
 
-    // Shift queue, entry 0 is the head
-    assign write_slot = count_q[lane] - COUNT_BITS'(pop[lane]);
+    // Circular buffer behind a head register
+    // A pop only loads the head register and the pointers, to keep the arbitration off the buffer's
+    // enables. The buffer holds the entries behind the head, so it is one shorter than the queue.
+    logic                  has_two;
+    logic                  ring_write;
+    logic                  ring_read;
+    logic [RING_BITS-1:0]  write_ptr_q;
+    logic [RING_BITS-1:0]  read_ptr_q;
+    entry_t                head_q;
+    entry_t                ring_q [RING];
 
-    for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
-      entry_t behind;
+    assign has_two = count_q[lane] >= COUNT_BITS'(2);
+    assign ring_write = input_valid_q[lane] && count_q[lane] != '0;
+    assign ring_read = pop[lane] && (has_two || input_valid_q[lane]);
 
-      if (slot < DEPTH - 1) begin : g_shift
-        assign behind = entries_q[slot + 1];
-      end else begin : g_last
-        assign behind = entries_q[slot];
+    always_ff @(posedge clk) begin
+      if (ring_write) begin
+        ring_q[write_ptr_q] <= incoming[lane];
       end
+    end
 
-      always_ff @(posedge clk) begin
-        if (input_valid_q[lane] && write_slot == COUNT_BITS'(slot)) begin
-          entries_q[slot] <= incoming[lane];
-        end else if (pop[lane]) begin
-          entries_q[slot] <= behind;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_ptr_q <= '0;
+        read_ptr_q <= '0;
+      end else begin
+        if (ring_write) begin
+          write_ptr_q <= next_slot(write_ptr_q);
         end
+        if (ring_read) begin
+          read_ptr_q <= next_slot(read_ptr_q);
+        end
+      end
+    end
+
+    // Load the head from the buffer, or straight from the port when the buffer is empty
+    always_ff @(posedge clk) begin
+      if (pop[lane] || count_q[lane] == '0) begin
+        head_q <= has_two ? ring_q[read_ptr_q] : incoming[lane];
       end
     end
 
@@ -107,20 +131,27 @@ module vote_rx
     end
 
     assign head_valid[lane] = (count_q[lane] != '0);
-    assign head_token[lane] = entries_q[0].token;
-    assign head_bank[lane] = entries_q[0].bank;
-    assign head_address[lane] = entries_q[0].address;
-    assign head_speed[lane] = entries_q[0].speed;
-    assign head_weight[lane] = entries_q[0].weight;
+    assign head_token[lane] = head_q.token;
+    assign head_bank[lane] = head_q.bank;
+    assign head_address[lane] = head_q.address;
+    assign head_speed[lane] = head_q.speed;
+    assign head_weight[lane] = head_q.weight;
     assign queue_empty[lane] = (count_q[lane] == '0);
 
     // Banks with a vote waiting in this queue
     always_comb begin
+      logic [RING_BITS-1:0] slot;
+
       bank_queued[lane] = '0;
-      for (int slot = 0; slot < DEPTH; slot++) begin
-        if (COUNT_BITS'(slot) < count_q[lane] && !entries_q[slot].token) begin
-          bank_queued[lane][entries_q[slot].bank] = 1'b1;
+      if (head_valid[lane] && !head_q.token) begin
+        bank_queued[lane][head_q.bank] = 1'b1;
+      end
+      slot = read_ptr_q;
+      for (int held = 1; held < DEPTH; held++) begin
+        if (COUNT_BITS'(held) < count_q[lane] && !ring_q[slot].token) begin
+          bank_queued[lane][ring_q[slot].bank] = 1'b1;
         end
+        slot = next_slot(slot);
       end
     end
 
