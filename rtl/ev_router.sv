@@ -24,6 +24,7 @@ module ev_router
   localparam int FIFO_COUNT_BITS = FIFO_POINTER_BITS + 1;
   localparam int CREDIT_BITS = $clog2(LANE_IN_DEPTH + 1);
   localparam int LC_BITS = IN_GY_LSB - IN_LC_LSB;
+  localparam int STORED_BITS = IN_WIDTH - LC_BITS;
   localparam int WORD_BITS = 2 + 9 + 9 + 32;
 
   // Input skid buffer
@@ -51,7 +52,6 @@ module ev_router
   logic [7:0]                  head_gx;
   logic [LANES-1:0]            head_target;
   logic [LANES-1:0]            head_halo;
-  logic [LANES-1:0][LC_BITS-1:0] head_lc;
 
   logic                        decoded_valid_q;
   logic                        decoded_fresh_q;
@@ -62,7 +62,6 @@ module ev_router
   logic [7:0]                  decoded_gy_q;
   logic [LANES-1:0]            decoded_target_q;
   logic [LANES-1:0]            decoded_halo_q;
-  logic [LANES-1:0][LC_BITS-1:0] decoded_lc_q;
   logic                        decode_load;
 
   // Dispatch to the lane FIFOs
@@ -73,14 +72,14 @@ module ev_router
   logic [LANES-1:0]            needs_item;
   logic [LANES-1:0]            fits;
   logic                        accept;
-  logic [LANES-1:0][IN_WIDTH-1:0] item_word;
-  logic [IN_WIDTH-1:0]         clear_word;
-  logic [LANES-1:0][IN_WIDTH-1:0] first_word;
+  logic [LANES-1:0][STORED_BITS-1:0] item_word;
+  logic [STORED_BITS-1:0]      clear_word;
+  logic [LANES-1:0][STORED_BITS-1:0] first_word;
   logic [LANES-1:0]            write_first;
   logic [LANES-1:0]            write_second;
 
   // Lane FIFOs and credit links
-  logic [IN_WIDTH-1:0]         fifo_q [LANES][ROUTER_FIFO_DEPTH];
+  logic [STORED_BITS-1:0]      fifo_q [LANES][ROUTER_FIFO_DEPTH];
   logic [LANES-1:0][FIFO_POINTER_BITS-1:0] write_pointer_q;
   logic [LANES-1:0][FIFO_POINTER_BITS-1:0] read_pointer_q;
   logic [LANES-1:0][FIFO_COUNT_BITS-1:0]   count_q;
@@ -91,6 +90,8 @@ module ev_router
   logic [LANES-1:0]            credit_in_q;
   logic [LANES-1:0]            send;
   logic [LANES-1:0]            lane_valid_q;
+  logic [LANES-1:0][STORED_BITS-1:0] head_entry;
+  logic [LANES-1:0][LC_BITS-1:0] head_column;
   logic [LANES-1:0][IN_WIDTH-1:0] lane_data_q;
   logic [LANES-1:0]            lane_quiet;
 
@@ -158,7 +159,6 @@ module ev_router
       head_target[lane] = 9'(head_gx) + 9'd2 >= 9'(STRIPE_WIDTH * lane)
                           && 9'(head_gx) + 9'd2 < 9'(STRIPE_WIDTH * lane + LANE_COLUMNS);
       head_halo[lane] = head_gx < 8'(STRIPE_WIDTH * lane) || head_gx >= 8'(STRIPE_WIDTH * (lane + 1));
-      head_lc[lane] = LC_BITS'(head_gx + 8'd2 - 8'(STRIPE_WIDTH * lane));
     end
   end
 
@@ -183,12 +183,12 @@ module ev_router
       decoded_gy_q <= head_y[8:1];
       decoded_target_q <= head_target;
       decoded_halo_q <= head_halo;
-      decoded_lc_q <= head_lc;
     end
   end
 
   // Decide the items for each lane
-  assign clear_word = {IN_KIND_CLEAR, (IN_WIDTH - 19)'(0), decoded_time_q[15:0]};
+  // FIFO entries leave out the lane-local column, which is rebuilt from gx as the entry leaves.
+  assign clear_word = {IN_KIND_CLEAR, (STORED_BITS - IN_KIND_BITS - 16)'(0), decoded_time_q[15:0]};
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -198,10 +198,10 @@ module ev_router
                           && (!has_time_q[lane] || decoded_fresh_q || time_gap[lane][31:15] != '0);
       fits[lane] = !needs_item[lane] || (needs_clear[lane] ? room_two_q[lane] : room_one_q[lane]);
       if (decoded_window_q) begin
-        item_word[lane] = {IN_KIND_WINDOW, (IN_WIDTH - 3)'(0)};
+        item_word[lane] = {IN_KIND_WINDOW, (STORED_BITS - IN_KIND_BITS)'(0)};
       end else begin
         item_word[lane] = {decoded_halo_q[lane] ? IN_KIND_HALO : IN_KIND_FIT, decoded_gx_q, decoded_gy_q,
-                           decoded_lc_q[lane], decoded_time_q[15:0]};
+                           decoded_time_q[15:0]};
       end
       first_word[lane] = needs_clear[lane] ? clear_word : item_word[lane];
     end
@@ -294,10 +294,28 @@ module ev_router
     end
   end
 
+  // Rebuild the lane-local column of event items
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [1:0] kind;
+      logic [7:0] gx;
+
+      head_entry[lane] = fifo_q[lane][read_pointer_q[lane]];
+      kind = head_entry[lane][STORED_BITS-1 -: IN_KIND_BITS];
+      gx = head_entry[lane][IN_GX_LSB - LC_BITS +: 8];
+      if (kind == IN_KIND_FIT || kind == IN_KIND_HALO) begin
+        head_column[lane] = LC_BITS'(gx + 8'(HALO) - 8'(STRIPE_WIDTH * lane));
+      end else begin
+        head_column[lane] = '0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (send[lane]) begin
-        lane_data_q[lane] <= fifo_q[lane][read_pointer_q[lane]];
+        lane_data_q[lane] <= {head_entry[lane][STORED_BITS-1:IN_TIME_LSB + 16], head_column[lane],
+                              head_entry[lane][IN_TIME_LSB +: 16]};
       end
     end
   end

@@ -11,7 +11,7 @@ module lane_ingress
   output logic                in_credit,
 
   output logic                item_valid,
-  output logic [2:0]          item_kind,
+  output logic [1:0]          item_kind,
   output logic [7:0]          item_gx,
   output logic [7:0]          item_gy,
   output logic [5:0]          item_lc,
@@ -79,7 +79,7 @@ module lane_ingress
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      item_kind <= head[IN_KIND_LSB +: 3];
+      item_kind <= head[IN_KIND_LSB +: IN_KIND_BITS];
       item_gx <= head[IN_GX_LSB +: 8];
       item_gy <= head[IN_GY_LSB +: 8];
       item_lc <= head[IN_LC_LSB +: 6];

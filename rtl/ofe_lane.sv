@@ -63,7 +63,7 @@ module ofe_lane
 
   // Ingress queue
   logic        item_valid;
-  logic [2:0]  item_kind;
+  logic [1:0]  item_kind;
   logic [7:0]  item_gx;
   logic [7:0]  item_gy;
   logic [5:0]  item_lc;
@@ -127,9 +127,9 @@ module ofe_lane
   logic [4:0]         sum_count;
   logic [5:0]         sum_xx;
   logic [5:0]         sum_yy;
-  logic signed [6:0]  sum_xy;
-  logic signed [20:0] sum_xt;
-  logic signed [20:0] sum_yt;
+  logic signed [5:0]  sum_xy;
+  logic signed [19:0] sum_xt;
+  logic signed [19:0] sum_yt;
 
   fit_accum u_accum (
     .clk              (clk),
@@ -159,8 +159,8 @@ module ofe_lane
   logic               solve_no_vote;
   logic [6:0]         solve_tile;
   logic [11:0]        solve_det;
-  logic signed [27:0] solve_u;
-  logic signed [27:0] solve_v;
+  logic signed [25:0] solve_u;
+  logic signed [25:0] solve_v;
 
   fit_solve u_solve (
     .clk                (clk),

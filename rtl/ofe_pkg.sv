@@ -29,26 +29,28 @@ package ofe_pkg;
   localparam logic [1:0] EV_KIND_WINDOW_END = 2'd1;
 
   // Router to lane link word
-  localparam int IN_WIDTH = 41;
+  localparam int IN_WIDTH = 40;
   localparam int IN_TIME_LSB = 0;
   localparam int IN_LC_LSB = 16;
   localparam int IN_GY_LSB = 22;
   localparam int IN_GX_LSB = 30;
   localparam int IN_KIND_LSB = 38;
-  localparam logic [2:0] IN_KIND_FIT = 3'd0;
-  localparam logic [2:0] IN_KIND_HALO = 3'd1;
-  localparam logic [2:0] IN_KIND_WINDOW = 3'd2;
-  localparam logic [2:0] IN_KIND_CLEAR = 3'd3;
+  localparam int IN_KIND_BITS = 2;
+  localparam logic [1:0] IN_KIND_FIT = 2'd0;
+  localparam logic [1:0] IN_KIND_HALO = 2'd1;
+  localparam logic [1:0] IN_KIND_WINDOW = 2'd2;
+  localparam logic [1:0] IN_KIND_CLEAR = 2'd3;
 
   // Lane to histogram vote link word
-  localparam int VOTE_WIDTH = 18;
+  localparam int VOTE_WIDTH = 17;
   localparam int VOTE_WEIGHT_LSB = 0;
   localparam int VOTE_SPEED_LSB = 2;
   localparam int VOTE_DIR_LSB = 5;
   localparam int VOTE_TILE_LSB = 9;
   localparam int VOTE_KIND_LSB = 16;
-  localparam logic [1:0] VOTE_KIND_VOTE = 2'd0;
-  localparam logic [1:0] VOTE_KIND_WINDOW = 2'd1;
+  localparam int VOTE_KIND_BITS = 1;
+  localparam logic VOTE_KIND_VOTE = 1'b0;
+  localparam logic VOTE_KIND_WINDOW = 1'b1;
 
   // Link depths
   localparam int ROUTER_FIFO_DEPTH = 16;

@@ -9,7 +9,7 @@ module ts_map
   input  logic                  rst_n,
 
   input  logic                  item_valid,
-  input  logic [2:0]            item_kind,
+  input  logic [1:0]            item_kind,
   input  logic [7:0]            item_gx,
   input  logic [7:0]            item_gy,
   input  logic [5:0]            item_lc,
@@ -46,7 +46,7 @@ module ts_map
   // Read data is registered two cycles after its op and used at phases 3 to 6.
 
   typedef struct packed {
-    logic [2:0]                  kind;
+    logic [1:0]                  kind;
     logic [15:0]                 time_stamp;
     logic [7:0]                  gx;
     logic [7:0]                  gy;

@@ -132,9 +132,9 @@ module vote_gen
       if (send) begin
         vote_data <= '0;
         if (head.token) begin
-          vote_data[VOTE_KIND_LSB +: 2] <= VOTE_KIND_WINDOW;
+          vote_data[VOTE_KIND_LSB] <= VOTE_KIND_WINDOW;
         end else begin
-          vote_data[VOTE_KIND_LSB +: 2] <= VOTE_KIND_VOTE;
+          vote_data[VOTE_KIND_LSB] <= VOTE_KIND_VOTE;
           vote_data[VOTE_TILE_LSB +: 7] <= head.tile;
           vote_data[VOTE_DIR_LSB +: 4] <= send_direction;
           vote_data[VOTE_SPEED_LSB +: 3] <= head.speed;
