@@ -139,7 +139,9 @@ module cartmel_ofe
     .idle            (router_idle)
   );
 
-  assign ev_ready = router_ready && core_rst_n_sync;
+  // Hold the handshake outputs low from the reset's assertion until the staged reset has reached the logic
+  // behind them, so that a short reset cannot release them while their registers still hold old state.
+  assign ev_ready = router_ready && core_rst_n_sync && core_rst_n;
 
   // Event links, configuration and idle to each lane
   for (genvar lane = 0; lane < LANES; lane++) begin : g_event_link
@@ -361,7 +363,7 @@ module cartmel_ofe
     .hist_ready (hist_ready)
   );
 
-  assign hist_valid = hist_head_valid && core_rst_n_sync;
+  assign hist_valid = hist_head_valid && core_rst_n_sync && core_rst_n;
 
   // Register port and register file
   reg_port u_reg_port (

@@ -22,7 +22,8 @@ module hist_out
   localparam int COUNT_BITS = $clog2(HIST_OUT_DEPTH + 1);
 
   logic                  head_valid_q;
-  logic [128:0]          head_word_q;
+  logic [127:0]          head_data_q;
+  logic                  head_last_q;
   logic [128:0]          store_q [STORE_DEPTH];
   logic [1:0]            store_write_q;
   logic [1:0]            store_read_q;
@@ -65,9 +66,20 @@ module hist_out
 
   always_ff @(posedge clk) begin
     if (head_from_store) begin
-      head_word_q <= store_head;
+      head_data_q <= store_head[127:0];
     end else if (head_load && push) begin
-      head_word_q <= {in_last, in_data};
+      head_data_q <= in_data;
+    end
+  end
+
+  // Reset the last flag so that no control output is unknown before the first word
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_last_q <= 1'b0;
+    end else if (head_from_store) begin
+      head_last_q <= store_head[128];
+    end else if (head_load && push) begin
+      head_last_q <= in_last;
     end
   end
 
@@ -107,7 +119,8 @@ module hist_out
 
   assign in_ready = ready_q;
   assign hist_valid = head_valid_q;
-  assign {hist_last, hist_data} = head_word_q;
+  assign hist_last = head_last_q;
+  assign hist_data = head_data_q;
 
   // Check that the sizing holds
   assert property (@(posedge clk) disable iff (!rst_n)
