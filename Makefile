@@ -14,8 +14,10 @@ RTL := rtl/ofe_pkg.sv $(filter-out rtl/ofe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC = constraints/$(1).func.sdc
 PARTITION_LEFS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef)
 PARTITION_LIBS_SS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_SS.lib)
+PARTITION_LIBS_FF := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_FF.lib)
+PARTITION_GDS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/6_final.gds)
 
-.PHONY: all synth place abstracts ci-place clean FORCE
+.PHONY: all synth place abstracts layout ci-place clean FORCE
 all: place
 
 # Content stamps: each holds a hash of its inputs and is rewritten only when that changes,
@@ -31,11 +33,13 @@ endef
 define level
 $(1)_DIR := $(BUILD)/$(1)
 $(1)_LIBS := $$(call cell_libs,SS) $(SRAM_LIB) $(if $(filter cartmel_ofe,$(1)),$(PARTITION_LIBS_SS))
+$(1)_LIBS_FAST := $$(call cell_libs,FF) $(SRAM_LIB) $(if $(filter cartmel_ofe,$(1)),$(PARTITION_LIBS_FF))
 $(1)_FLOORPLAN_SCRIPT := $(if $(filter cartmel_ofe,$(1)),flow/floorplan_top.tcl,flow/floorplan_partition.tcl)
 $(1)_MACRO_LEFS := $(SRAM_LEF) $(if $(filter cartmel_ofe,$(1)),$(PARTITION_LEFS))
 $(1)_ENV = LEVEL=$(1) SDC=$(BUILD)/$(1)/$(1).flow.sdc LIBS="$$($(1)_LIBS)" MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
 	FLOORPLAN="$(FLOORPLAN_$(1))" TOP_STRIPS="$(TOP_STRIPS)" SOUTH_PINS="$(SOUTH_PINS_$(1))" PLACE_DENSITY=$(PLACE_DENSITY_$(1)) ROUTING_LAYERS=$(ROUTING_LAYERS_$(1)) \
-	REPORTS=$(BUILD)/$(1)/reports
+	REPORTS=$(BUILD)/$(1)/reports LIBS_FAST="$$($(1)_LIBS_FAST)" CLOCK_LAYERS=$(CLOCK_LAYERS_$(1)) CLOCK_TREE="$(CLOCK_TREE_$(1))" \
+	CLOCK_BUFFERS="$(CLOCK_BUFFERS_$(1))"
 
 # Layout stages leave scan_en and test_mode free, so that scan enable gets a buffer tree and
 # shift paths get repaired. Sign-off and the checks hold them by case analysis in each mode.
@@ -71,12 +75,62 @@ $(BUILD)/$(1)/3_gplace.odb: $(BUILD)/$(1)/3_gplace.stamp
 	@echo "global placement: $(1)"
 	@$$($(1)_ENV) IN_DB=$(BUILD)/$(1)/2_pdn.odb OUT_DB=$$@ $(PNR) -log $(BUILD)/$(1)/3_gplace.log flow/global_place.tcl > /dev/null
 
-$(call stamp,$(BUILD)/$(1)/4_place.stamp,$(BUILD)/$(1)/3_gplace.odb flow/detail_place.tcl flow/report_timing.tcl $(BUILD)/$(1)/$(1).flow.sdc)
+$(call stamp,$(BUILD)/$(1)/3_scan.stamp,$(BUILD)/$(1)/3_gplace.odb flow/scan_stitch.tcl flow/settings.mk $(BUILD)/$(1)/$(1).flow.sdc)
+$(BUILD)/$(1)/3_scan.odb: $(BUILD)/$(1)/3_scan.stamp
+	@echo "scan stitching: $(1)"
+	@$$($(1)_ENV) IN_DB=$(BUILD)/$(1)/3_gplace.odb OUT_DB=$$@ $(PNR) -log $(BUILD)/$(1)/3_scan.log flow/scan_stitch.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/$(1)/3_scan.log; exit 1; }
+	@grep -h '^scan chain' $(BUILD)/$(1)/3_scan.log
+
+$(call stamp,$(BUILD)/$(1)/4_place.stamp,$(BUILD)/$(1)/3_scan.odb flow/detail_place.tcl flow/report_timing.tcl $(BUILD)/$(1)/$(1).flow.sdc)
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.stamp
 	@echo "detailed placement: $(1)"
-	@$$($(1)_ENV) IN_DB=$(BUILD)/$(1)/3_gplace.odb OUT_DB=$$@ OUT_DEF=$(BUILD)/$(1)/4_place.def \
+	@$$($(1)_ENV) IN_DB=$(BUILD)/$(1)/3_scan.odb OUT_DB=$$@ OUT_DEF=$(BUILD)/$(1)/4_place.def \
 	  $(PNR) -log $(BUILD)/$(1)/4_place.log flow/detail_place.tcl > /dev/null
 	@grep -h '^timing:' $(BUILD)/$(1)/reports/4_place_timing.rpt || true
+
+$(call stamp,$(BUILD)/$(1)/5_cts.stamp,$(BUILD)/$(1)/4_place.odb flow/cts.tcl flow/report_clock.tcl flow/settings.mk $(BUILD)/$(1)/$(1).flow.sdc $(if $(filter cartmel_ofe,$(1)),$(PARTITION_LIBS_FF)))
+$(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.stamp
+	@echo "clock tree: $(1)"
+	@$$($(1)_ENV) IN_DB=$(BUILD)/$(1)/4_place.odb OUT_DB=$$@ OUT_DEF=$(BUILD)/$(1)/5_cts.def \
+	  $(PNR) -log $(BUILD)/$(1)/5_cts.log flow/cts.tcl > /dev/null || { tail -20 $(BUILD)/$(1)/5_cts.log; exit 1; }
+	@grep -h '^timing:\|^clock:\|^hold:' $(BUILD)/$(1)/reports/5_cts_timing.rpt $(BUILD)/$(1)/reports/5_cts_clock.rpt || true
+
+$(call stamp,$(BUILD)/$(1)/6_groute.stamp,$(BUILD)/$(1)/5_cts.odb flow/global_route.tcl)
+$(BUILD)/$(1)/6_groute.odb: $(BUILD)/$(1)/6_groute.stamp
+	@echo "global route: $(1)"
+	@$$($(1)_ENV) IN_DB=$(BUILD)/$(1)/5_cts.odb OUT_DB=$$@ OUT_DEF=$(BUILD)/$(1)/6_groute.def \
+	  $(PNR) -log $(BUILD)/$(1)/6_groute.log flow/global_route.tcl > /dev/null || { tail -20 $(BUILD)/$(1)/6_groute.log; exit 1; }
+	@grep -h '^timing:\|^clock:\|^hold:' $(BUILD)/$(1)/reports/6_groute_timing.rpt $(BUILD)/$(1)/reports/6_groute_clock.rpt || true
+
+$(call stamp,$(BUILD)/$(1)/7_route.stamp,$(BUILD)/$(1)/6_groute.odb flow/detail_route.tcl)
+$(BUILD)/$(1)/7_route.odb: $(BUILD)/$(1)/7_route.stamp
+	@echo "detailed route: $(1)"
+	@$$($(1)_ENV) IN_DB=$(BUILD)/$(1)/6_groute.odb OUT_DB=$$@ OUT_DEF=$(BUILD)/$(1)/7_route.def \
+	  $(PNR) -log $(BUILD)/$(1)/7_route.log flow/detail_route.tcl > /dev/null || { tail -20 $(BUILD)/$(1)/7_route.log; exit 1; }
+	@echo "route: $(1) $$$$(grep -c 'violation type' $(BUILD)/$(1)/reports/7_route_drc.rpt) markers left"
+
+$(call stamp,$(BUILD)/$(1)/8_final.stamp,$(BUILD)/$(1)/7_route.odb flow/final.tcl)
+$(BUILD)/$(1)/8_final.odb: $(BUILD)/$(1)/8_final.stamp
+	@echo "fill and extraction: $(1)"
+	@$$($(1)_ENV) IN_DB=$(BUILD)/$(1)/7_route.odb OUT_DB=$$@ OUT_DEF=$(BUILD)/$(1)/8_final.def \
+	  $(PNR) -log $(BUILD)/$(1)/8_final.log flow/final.tcl > /dev/null || { tail -20 $(BUILD)/$(1)/8_final.log; exit 1; }
+	@grep -h '^timing:\|^clock:\|^hold:\|^area:' $(BUILD)/$(1)/reports/8_final_timing.rpt $(BUILD)/$(1)/reports/8_final_clock.rpt || true
+
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/8_final.odb flow/gds_merge.py $(if $(filter cartmel_ofe,$(1)),$(PARTITION_GDS))
+	@echo "gds: $(1)"
+	@IN_DEF=$(BUILD)/$(1)/6_final.def OUT_GDS=$$@ MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
+	  MACRO_GDS="$(if $(filter cartmel_ofe,$(1)),$(PARTITION_GDS))" ABSTRACT_LEFS=$(SRAM_LEF) \
+	  $(GDS_MERGE) flow/gds_merge.py > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
+
+$(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/6_final.gds flow/picture.py
+	@IN_GDS=$(BUILD)/$(1)/6_final.gds OUT_PNG=$$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  $(PICTURE) flow/picture.py > $(BUILD)/$(1)/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
+
+.PHONY: cts-$(1) route-$(1) final-$(1)
+cts-$(1): $(BUILD)/$(1)/5_cts.odb
+route-$(1): $(BUILD)/$(1)/7_route.odb
+final-$(1): $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/$(1).png
 
 .PHONY: check-$(1)
 check-$(1): $(BUILD)/$(1)/3_gplace.odb
@@ -98,19 +152,28 @@ define views
 $(BUILD)/$(1)/$(1).abstract.sdc: $(call SDC_FUNC,$(1))
 	grep -v '^set_driving_cell' $$< > $$@
 
-$(call stamp,$(BUILD)/$(1)/views.stamp,$(BUILD)/$(1)/4_place.odb $(BUILD)/$(1)/$(1).abstract.sdc flow/abstract.tcl)
+$(call stamp,$(BUILD)/$(1)/views.stamp,$(BUILD)/$(1)/8_final.odb $(BUILD)/$(1)/$(1).abstract.sdc flow/abstract.tcl)
 $(BUILD)/$(1)/$(1).lef $(foreach c,$(CORNERS),$(BUILD)/$(1)/$(1)_$(c).lib) &: $(BUILD)/$(1)/views.stamp
 	@echo "views: $(1)"
 	@$(foreach c,$(CORNERS),LEVEL=$(1) CORNER=$(c) LIBS="$$(call cell_libs,$(c)) $(SRAM_LIB)" \
-	  SDC=$(BUILD)/$(1)/$(1).abstract.sdc IN_DB=$(BUILD)/$(1)/4_place.odb OUT_DIR=$(BUILD)/$(1) \
+	  SDC=$(BUILD)/$(1)/$(1).abstract.sdc IN_DB=$(BUILD)/$(1)/8_final.odb OUT_DIR=$(BUILD)/$(1) \
 	  $(PNR) -log $(BUILD)/$(1)/views_$(c).log flow/abstract.tcl > /dev/null &&) true
 endef
 
 $(foreach p,$(PARTITIONS),$(eval $(call views,$(p))))
 
+# Scan shift simulation of each level's placed netlist, the top's with its partitions' netlists
+.PHONY: scan-sim
+scan-sim: $(foreach l,$(LEVELS),$(BUILD)/$(l)/4_place.odb)
+	@$(foreach l,$(LEVELS),SIM="$(SIM)" LIBS="$(call cell_libs,SS)" python3 scripts/scan_shift.py --level $(l) \
+	  --build $(BUILD) --out $(BUILD)/$(l)/scan_shift &&) true
+
 synth: $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth.v)
 place: $(foreach l,$(LEVELS),$(BUILD)/$(l)/4_place.odb)
 abstracts: $(PARTITION_LEFS)
+layout: $(foreach l,$(LEVELS),$(BUILD)/$(l)/6_final.gds $(BUILD)/$(l)/$(l).png)
+	@mkdir -p doc
+	@cp $(BUILD)/cartmel_ofe/cartmel_ofe.png doc/layout.png
 
 # Continuous integration: the lane through global placement with its checks and its equivalence with
 # the RTL. The floorplan check reads the legalized placement, since repair buffers of global placement
@@ -126,3 +189,7 @@ equivalence-ofe_lane: $(BUILD)/ofe_lane/3_gplace.odb
 
 clean:
 	rm -rf $(BUILD)
+
+include ci.mk
+
+include checks.mk

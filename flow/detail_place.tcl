@@ -10,6 +10,9 @@ source $::env(KIT_RC)
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(ROUTING_LAYERS)
 
+# Put a buffer on every port that switches, after the scan chains are stitched to theirs
+buffer_ports -inputs -outputs
+
 # Legalize
 detailed_placement
 optimize_mirroring

@@ -99,7 +99,16 @@ if {[llength $south]} {
   lassign [lindex $columns end] column_west column_east
   set_io_pin_constraint -pin_names $south -region "bottom:[expr {$column_west + $halo_x}]-[expr {$column_east - $halo_x}]"
 }
-place_pins -hor_layers M4 -ver_layers M5
+# Keep the pins on the north and south edges off the M5 straps of the power grid, which reach both.
+# The offset is the centre of the first strap of each pair.
+lassign $::env(PARTITION_M5_STRAPS) strap_width strap_spacing strap_pitch strap_offset
+set exclusions {}
+for {set x $strap_offset} {$x < $width} {set x [expr {$x + $strap_pitch}]} {
+  set span [format "%.3f-%.3f" [expr {$x - $strap_width / 2 - 0.15}] [expr {$x + 1.5 * $strap_width + $strap_spacing + 0.15}]]
+  lappend exclusions -exclude top:$span -exclude bottom:$span
+}
+# Pins three tracks apart, so that the top's wires can land on neighbouring pins
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 3 -min_distance_in_tracks {*}$exclusions
 
 # Scan flops
 source flow/scan_swap.tcl

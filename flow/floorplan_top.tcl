@@ -63,6 +63,18 @@ foreach inst $partitions {
   set x [expr {$x + [ord::dbu_to_microns [$master getWidth]] + $channel}]
 }
 
+# Route blockages over the partitions on M1 to M6, so that only M7 crosses them. A band along the
+# north and south edges stays open for the wires that land on the partitions' pins.
+set tech [ord::get_db_tech]
+set band [ord::microns_to_dbu 0.1]
+foreach inst $partitions {
+  set box [$inst getBBox]
+  foreach layer {M1 M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [expr {[$box yMin] + $band}] \
+      [$box xMax] [expr {[$box yMax] - $band}]
+  }
+}
+
 # Rows, taps and end caps in the strips, band and channels
 lassign $::env(PARTITION_HALO) halo_x halo_y
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
@@ -88,7 +100,15 @@ set_io_pin_constraint -pin_names [dict get $groups histogram] -region "bottom:[e
 set_io_pin_constraint -pin_names [dict get $groups centre] -region "top:[expr {$middle - 3}]-[expr {$middle + 3}]"
 set_io_pin_constraint -pin_names [dict get $groups test] -region "top:$third-[expr {$width - $third}]"
 set_io_pin_constraint -pin_names [dict get $groups register] -region left:*
-place_pins -hor_layers M4 -ver_layers M5
+# Keep the pins on the north and south edges off the M5 straps of the power grid, which reach both.
+# The offset is the centre of the first strap of each pair.
+lassign $::env(TOP_M5_STRAPS) strap_width strap_spacing strap_pitch strap_offset
+set exclusions {}
+for {set x $strap_offset} {$x < $width} {set x [expr {$x + $strap_pitch}]} {
+  set span [format "%.3f-%.3f" [expr {$x - $strap_width / 2 - 0.15}] [expr {$x + 1.5 * $strap_width + $strap_spacing + 0.15}]]
+  lappend exclusions -exclude top:$span -exclude bottom:$span
+}
+place_pins -hor_layers M4 -ver_layers M5 {*}$exclusions
 
 # Scan flops
 source flow/scan_swap.tcl

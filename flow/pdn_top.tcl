@@ -11,11 +11,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails of the top's own rows, M5 straps close enough that every channel between partitions holds
 # one (they stop where a partition's abstract blocks M5), and M8 and M9 straps over the whole die
-# for the chip's bumps
+# for the chip's bumps. The vias above M6 take the deck's cut spacing.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+lassign $::env(TOP_M5_STRAPS) width spacing pitch offset
+add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
@@ -23,15 +24,23 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Partitions: their M6 straps joined up to the M8 straps; the M6 to M7 cuts at the deck's spacing
+# Partitions: M7 straps over each, joined down to its M6 straps and up to the M8 straps where they
+# cross. M6 and M8 both run east-west, and vias straight between them would lay M7 bars along the
+# whole width of each partition, which close M7 to every wire that crosses a partition. The top's
+# own straps keep the partitions' placement halo, so that their via stacks stay clear of those of
+# the partitions' grid where an M8 strap crosses a partition edge.
 set partition_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend partition_masters [[$inst getMaster] getName]
   }
 }
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [lsort -unique $partition_masters] -halo {0 0 0 0}
-add_pdn_connect -grid partitions -layers {M6 M8} -cut_pitch {0.34 0.08}
+lassign $::env(PARTITION_HALO) halo_x halo_y
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [lsort -unique $partition_masters] \
+  -halo [list $halo_x $halo_y $halo_x $halo_y]
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch {0.34 0.08}
 
 pdngen
 

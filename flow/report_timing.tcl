@@ -10,21 +10,17 @@ puts $report [format "timing: %s wns %.1f ps tns %.1f ps" $::env(LEVEL) $wns $tn
 
 # Worst endpoints with their start, slack and logic depth (cells between the two registers)
 puts $report [format "%-9s %-6s %-60s %s" slack depth start end]
-set clock_sources [lmap clock [all_clocks] { get_full_name [lindex [get_property $clock sources] 0] }]
 foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -sort_by_slack] {
-  set pins {}
-  foreach pin [lreverse [[$path_end path] pins]] {
-    set name [get_full_name $pin]
-    if {$name in $clock_sources || [regexp {/(CLK|clk)$} $name]} {
-      continue
-    }
-    lappend pins $pin
-  }
-  set start [get_full_name [lindex $pins 0]]
+  set start [get_full_name [get_property $path_end startpoint]]
   set end [get_full_name [$path_end pin]]
+
+  # Count the cells from the start point on, so that a propagated clock's buffers are left out
+  set pins [lmap pin [lreverse [[$path_end path] pins]] { get_full_name $pin }]
+  set from [lsearch -exact $pins $start]
   set cells {}
-  foreach pin [lrange $pins 1 end-1] {
-    if {![$pin is_top_level_port]} {
+  foreach name [lrange $pins [expr {$from + 1}] end-1] {
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
       lappend cells [get_full_name [$pin instance]]
     }
   }
@@ -32,7 +28,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -sort_b
   puts $report [format "%-9.1f %-6d %-60s %s" [expr {[$path_end slack] * 1e12}] $depth $start $end]
 }
 
-# Cells by kind, threshold share and utilization
+# Cells by kind, threshold share and utilization, fill left out
 set block [ord::get_db_block]
 set counts [dict create logic 0 taps 0 macros 0 slvt 0 lvt 0 rvt 0 flops 0 scan 0]
 set cell_area 0.0
@@ -43,6 +39,9 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     dict incr counts macros
     set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[$master getType] eq "CORE_SPACER"} {
     continue
   }
   set cell_area [expr {$cell_area + $area}]

@@ -1,0 +1,284 @@
+Runs
+====
+
+Every layout run that decided something, in order. WNS, TNS and hold are the flow's own figures at the
+stage reached (placement and global route on estimated wires, final on extracted ones, worst of the
+slow and fast corners), or sign-off's where the row says so. Overflow is that of global routing, which
+stops on any. Markers are those left by the detailed router. Area is the standard-cell area with taps,
+without fill, and for a partition its utilization. Figures that rest on the typical-only SRAM view
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 9 11 9 8 8 7 7 14 11
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Markers
+     - Area (um2)
+     - Record
+   * - first placement
+     - lane / hist / top
+     - placement
+     - +25.9 / +62.6 / -9.4
+     - 0 / 0 / -9.4
+     - not run
+     - not run
+     - not run
+     - 4,346 (45.5%) / 4,213 (45.3%) / 3,281
+     - first_placement
+   * - 6:1 outline
+     - lane / hist
+     - placement
+     - +27.0 / +64.7
+     - 0 / 0
+     - not run
+     - not run
+     - not run
+     - 4,342 (49.0%) / 4,204 (47.9%)
+     - outline_6to1
+   * - pins beside straps
+     - lane
+     - detailed route
+     - +24.7 (global route)
+     - 0
+     - +10.6
+     - 0
+     - 1
+     - not reported
+     - partition_route
+   * - fill of every flavour
+     - lane
+     - fill (failed)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 0
+     - not reported
+     - partition_route
+   * - SRAM clock on a leaf
+     - hist
+     - detailed route
+     - +58.5 (global route)
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - not reported
+     - partition_route
+   * - partitions to GDS
+     - lane / hist
+     - GDS
+     - +28.6 / +47.2
+     - 0 / 0
+     - +10.4 / +11.9
+     - 0 / 0
+     - 0 / 0
+     - 4,601 (51.9%) / 4,506 (51.3%)
+     - partition_route
+   * - sign-off slack and electrical
+     - lane
+     - sign-off (two groups)
+     - +29.8 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - 0
+     - 0
+     - 4,601 (51.9%)
+     - electrical
+   * - abstract closed over partitions
+     - top
+     - detailed route
+     - +71.7 (global route)
+     - 0
+     - +10.1
+     - 0
+     - 2,316
+     - not reported
+     - top_pin_access
+   * - edge shapes kept, band 0.3 um
+     - top
+     - detailed route
+     - +69.9 (global route)
+     - 0
+     - +10.4
+     - 0
+     - 8
+     - not reported
+     - top_pin_access
+   * - edge shapes hardly grown, band 0.1 um
+     - top
+     - detailed route
+     - +45.4 (global route)
+     - 0
+     - +10.8
+     - 0
+     - 8
+     - not reported
+     - top_pin_access
+   * - pins three tracks apart
+     - top
+     - detailed route
+     - +59.1 (global route)
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - not reported
+     - top_pin_access
+   * - strong trunk cells
+     - top
+     - GDS
+     - -5.8
+     - -60.6
+     - +10.5
+     - 0
+     - 0
+     - 3,215
+     - top_clock
+   * - tree evened on global routes
+     - top
+     - detailed route
+     - +16.6 (global route)
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - not reported
+     - top_clock
+   * - trunk on M6 and M7
+     - top
+     - GDS
+     - +34.0
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 3,248
+     - top_clock
+   * - buffers at ports
+     - lane / hist
+     - GDS, sign-off (two groups)
+     - +29.0 / +125.5 (sign-off)
+     - 0 / 0
+     - +10.7 / +11.1 (sign-off)
+     - 0 / 0
+     - 0 / 0
+     - 4,587 (51.7%) / 4,463 (50.9%)
+     - electrical
+   * - buffers at ports
+     - top
+     - GDS
+     - -1.8
+     - -3.8
+     - +10.8
+     - 0
+     - 0
+     - not reported
+     - top_clock
+   * - M7 straps in the core grid
+     - top
+     - detailed route
+     - -11.2 (global route)
+     - -11.2
+     - +10.1
+     - 0
+     - 303
+     - not reported
+     - top_clock
+   * - M7 straps over the partitions
+     - top
+     - GDS, sign-off (two groups)
+     - +0.4, +33.0 (sign-off)
+     - 0
+     - +9.8, +9.9 (sign-off)
+     - 0
+     - 0
+     - 3,119
+     - top_clock
+   * - outline from the routed area
+     - lane / top
+     - GDS
+     - +38.1 / +38.3
+     - 0 / 0
+     - +10.6 / +11.2
+     - 0 / 0
+     - 0 / 101
+     - 4,184 (49.1%) / 3,071
+     - outline_6to1, top_clock
+   * - top straps keep the halo
+     - top
+     - GDS
+     - +21.8
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 3,085
+     - top_clock
+   * - second outline from the routed area
+     - lane / hist / top
+     - GDS, sign-off (two groups)
+     - +35.0 / +120.9 / +36.2 (sign-off)
+     - 0 / 0 / 0
+     - +10.0 / +10.1 / +8.5 (sign-off)
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 4,144 (51.5%) / 4,456 (51.8%) / 3,091
+     - outline_6to1, electrical
+   * - slew repair before timing repair
+     - hist
+     - GDS, sign-off (two groups)
+     - +107.7 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0
+     - 4,478 (52.1%)
+     - electrical
+   * - slew repair after timing repair too
+     - hist
+     - GDS
+     - +67.3
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 4,511 (52.4%)
+     - electrical
+   * - slew repair on the rerouted nets
+     - hist
+     - GDS
+     - +19.1
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 4,519 (52.5%)
+     - electrical
+   * - slew margin of 40%
+     - hist
+     - GDS
+     - -105.2
+     - -731.2
+     - +9.6
+     - 0
+     - 0
+     - 4,543 (52.8%)
+     - electrical
+   * - M5 and M6 kept back less
+     - lane / hist / top
+     - GDS, sign-off (two groups)
+     - +35.5 / +112.5 / +48.2 (sign-off)
+     - 0 / 0 / 0
+     - +9.6 / +9.7 / +9.6 (sign-off)
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 4,092 (50.8%) / 4,510 (52.4%) / 3,169
+     - electrical
