@@ -13,6 +13,7 @@ TOP_PLAN = {"layers": "M2-M7"}
 EPSILON = 1e-6
 UTILIZATION_TARGET = 52.0
 UTILIZATION_PLACED_LEAST = 35.0
+CHANNEL_WIDEST = 12.0
 DEF_ORIENTATION = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "E": "R90", "W": "R270", "FE": "MYR90", "FW": "MXR90"}
 TAP_MASTERS = re.compile(r"^TAPCELL_")
 SCAN_FLOP = re.compile(r"^SDFH")
@@ -168,7 +169,7 @@ def check(args):
     if args.level in PARTITION_PLAN:
         failures += check_partition(args, design, macros, sizes, settings, plan)
     else:
-        failures += check_top(design, macros)
+        failures += check_top(design, macros, sizes)
 
     # Scan: every flop but the synchronizers is a scan flop; chains checked once stitched
     plain = [name for name, entry in components.items() if PLAIN_FLOP.match(entry[0]) and not SYNCHRONIZER_FLOP.match(entry[0])]
@@ -212,7 +213,7 @@ def check_partition(args, design, macros, sizes, settings, plan):
     return failures
 
 
-def check_top(design, macros):
+def check_top(design, macros, sizes):
     failures = []
     die = design["die"]
     width = die[2] - die[0]
@@ -222,6 +223,20 @@ def check_top(design, macros):
     for name, (master, status, x, y, orientation) in macros.items():
         if DEF_ORIENTATION.get(orientation) != "R0":
             failures.append(f"partition {name} is {DEF_ORIENTATION.get(orientation)}, the plan has R0")
+
+    # Channels between neighbouring partitions of the strip
+    placed = []
+    for name, (master, status, x, y, orientation) in macros.items():
+        if master in sizes:
+            placed.append((x, y, x + sizes[master][0], y + sizes[master][1], name))
+    placed.sort()
+    for (left_x0, left_y0, left_x1, left_y1, left), (right_x0, right_y0, right_x1, right_y1, right) in zip(placed, placed[1:]):
+        if right_y0 >= left_y1 or left_y0 >= right_y1:
+            continue
+        channel = right_x0 - left_x1
+        print(f"check_floorplan: channel {left} to {right} {channel:.2f} um")
+        if channel > CHANNEL_WIDEST + EPSILON:
+            failures.append(f"channel {left} to {right} is {channel:.2f} um, wider than {CHANNEL_WIDEST} um")
 
     # Port sides
     rules = [
