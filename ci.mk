@@ -1,0 +1,23 @@
+# Continuous integration
+
+SIGNOFF := signoff
+SIGNOFF_OUT := build/signoff
+
+.PHONY: ci ci-function ci-early
+
+ci: ci-function ci-place ci-early
+	@echo "ci: PASS"
+
+# Sign-off's source checks at every level: lock, design and the testbench
+ci-function:
+	@for level in ofe_lane ofe_hist cartmel_ofe; do \
+	  echo "ci: sign-off function checks of $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_function_$$level || exit 1; \
+	done
+
+# Constraints and taps of every level on its placed database
+ci-early: place
+	@for level in ofe_lane ofe_hist cartmel_ofe; do \
+	  echo "ci: early sign-off of $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml --early $(BUILD)/$$level/4_place.def || exit 1; \
+	done
