@@ -337,6 +337,7 @@ module cartmel_ofe_tb;
   int ev_idle_percent = 0;
   int hist_ready_percent = 100;
   bit hist_hold_low = 1'b0;
+  bit port_closed = 1'b1;
 
   int rx_index = 0;
   int rx_windows = 0;
@@ -396,6 +397,8 @@ module cartmel_ofe_tb;
     if (ev_valid && ev_ready === 1'b1) begin
       if (rst_n !== 1'b1)
         fail("event accepted while rst_n is asserted");
+      if (port_closed)
+        fail("event accepted while CTRL.ENABLE is 0");
       accept_word(ev_data);
       void'(ev_queue.pop_front());
       ev_valid <= 1'b0;
@@ -475,26 +478,35 @@ module cartmel_ofe_tb;
   end
 
   // Register port master
+  // Drive and sample on the falling edge of reg_clk. Inputs changed at the rising edge from a task
+  // race the port's registers, and a netlist can then see a new request with an old address.
   task automatic register_access(input bit write, input logic [7:0] address, input logic [31:0] data,
                                  output logic [31:0] read_data);
     int waited;
-    @(posedge reg_clk);
-    reg_we <= write;
-    reg_addr <= address;
-    reg_wdata <= data;
-    reg_req <= 1'b1;
+    @(negedge reg_clk);
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
     waited = 0;
     do begin
-      @(posedge reg_clk);
+      @(negedge reg_clk);
       waited++;
       if (waited > REG_TIMEOUT)
         fail($sformatf("no reg_ack for address 0x%02h", address));
     end while (reg_ack !== 1'b1);
     read_data = reg_rdata;
-    reg_req <= 1'b0;
+
+    // Hold the request a little longer: the acknowledge and the read data must stay
+    repeat (2) begin
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b1 || reg_rdata !== read_data)
+        fail($sformatf("reg_ack or reg_rdata changed while reg_req was high, address 0x%02h", address));
+    end
+    reg_req = 1'b0;
     waited = 0;
     do begin
-      @(posedge reg_clk);
+      @(negedge reg_clk);
       waited++;
       if (waited > REG_TIMEOUT)
         fail($sformatf("reg_ack stays high after address 0x%02h", address));
@@ -502,10 +514,15 @@ module cartmel_ofe_tb;
   endtask
 
   // The bench states whether STATUS.IDLE is 1 when the write lands
+  // The port may open as soon as ENABLE is written 1, and must be shut once a write of 0 is acknowledged
   task automatic register_write(logic [7:0] address, logic [31:0] data, bit idle = 1'b1);
     logic [31:0] unused;
     model.register_write(address, data, idle);
+    if (address == REG_CTRL && data[0])
+      port_closed = 1'b0;
     register_access(1'b1, address, data, unused);
+    if (address == REG_CTRL && !data[0])
+      port_closed = 1'b1;
   endtask
 
   task automatic register_check(logic [7:0] address, bit idle = 1'b1, bit init_busy = 1'b0,
@@ -619,10 +636,12 @@ module cartmel_ofe_tb;
   task automatic bring_up();
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
+    port_closed = 1'b1;
     repeat (12)
       @(posedge clk);
-    rst_n <= 1'b1;
-    reg_rst_n <= 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
     model.reset();
     $display("reset released at cycle %0d", cycle);
     status_after_core_reset();
@@ -750,6 +769,24 @@ module cartmel_ofe_tb;
     end
   endtask
 
+  // Edge moving east at 10 ticks a pixel in the column west of the centre, and one older neighbour
+  task automatic plan_beside(int gx, int gy, int unsigned time_stamp, int dx, int dy, int age);
+    for (int row = -2; row <= 2; row++)
+      plan_event(gx - 1, gy + row, time_stamp - 10);
+    plan_event(gx + dx, gy + dy, time_stamp - age);
+  endtask
+
+  // West column at age west_age, east column at age 0, and three pixels of the north row at age north_age.
+  // With Sxy = 0 this gives U = 320 * west_age and V = 252 * north_age.
+  task automatic plan_sector(int gx, int gy, int unsigned time_stamp, int west_age, int north_age);
+    for (int row = -2; row <= 2; row++) begin
+      plan_event(gx - 2, gy + row, time_stamp - west_age);
+      plan_event(gx + 2, gy + row, time_stamp);
+    end
+    for (int column = -1; column <= 1; column++)
+      plan_event(gx + column, gy - 2, time_stamp - north_age);
+  endtask
+
   // Runs
   task automatic run_workload();
     bring_up();
@@ -852,8 +889,11 @@ module cartmel_ofe_tb;
     end
     push_schedule();
     push_window_only();
+    // Neighbours above and below at 66990 give the centre a vote if any entry of row 60 escaped the scrub
     push_event(30, 60, 23000);
     push_event(30, 60, 45000);
+    push_event(30, 59, 66990);
+    push_event(30, 61, 66990);
     push_event(30, 60, 67000);
     push_window(window);
     wait_drained();
@@ -915,6 +955,85 @@ module cartmel_ofe_tb;
     wait_drained();
     expect_votes(window, none, "first event after ENABLE rises");
 
+    // One fit alone in each lane, sent once STATUS shows the block idle, so that its first vote
+    // reaches an empty queue and an idle bank
+    restart(0, 1000, 1000, 3, 8);
+    for (int lane = 0; lane < LANES; lane++) begin
+      plan_east(STRIPE_WIDTH * lane + 20, 100, 3000, 10);
+      push_schedule();
+      push_window_only();
+      wait_drained();
+      wait_idle();
+      push_event(STRIPE_WIDTH * lane + 20, 100, 3020);
+      push_window(window);
+      wait_drained();
+      cases = '{'{60 + (STRIPE_WIDTH * lane + 20) / 16, 0, 4}};
+      expect_votes(window, cases, $sformatf("lone fit in lane %0d", lane));
+    end
+
+    // Neighbours exactly at the stale age or the outlier limit count, one tick older do not
+    restart(0, 1000, 1000, 3, 8);
+    plan_beside(24, 24, 40000, 0, -2, 1000);
+    plan_beside(56, 24, 40000, 0, -2, 1001);
+    push_schedule();
+    push_window_only();
+    push_event(24, 24, 40000);
+    push_event(56, 24, 40000);
+    push_window(window);
+    wait_drained();
+    cases = '{'{11, 4, 0}, '{13, 0, 4}};
+    expect_votes(window, cases, "neighbour at the stale age and one tick beyond");
+
+    restart(0, 1000, 300, 3, 8);
+    plan_beside(88, 24, 40000, -2, -2, 600);
+    plan_beside(120, 24, 40000, -2, -2, 601);
+    plan_beside(24, 56, 40000, 1, -1, 300);
+    plan_beside(56, 56, 40000, 1, -1, 301);
+    push_schedule();
+    push_window_only();
+    push_event(88, 24, 40000);
+    push_event(120, 24, 40000);
+    push_event(24, 56, 40000);
+    push_event(56, 56, 40000);
+    push_window(window);
+    wait_drained();
+    cases = '{'{15, 1, 0}, '{17, 0, 4}, '{31, 7, 2}, '{33, 0, 4}};
+    expect_votes(window, cases, "neighbours at the outlier limit and one tick beyond");
+
+    // Gradients with |U| above 2^18 and |V| / |U| just either side of each sector bound
+    restart(0, 8000, 4000, 3, 8);
+    plan_sector(24, 88, 60000, 830, 210);
+    plan_sector(56, 88, 60000, 844, 213);
+    plan_sector(88, 88, 60000, 865, 734);
+    plan_sector(120, 88, 60000, 830, 704);
+    plan_sector(24, 120, 60000, 844, 1604);
+    plan_sector(56, 120, 60000, 851, 1617);
+    plan_sector(88, 120, 60000, 851, 5433);
+    plan_sector(120, 120, 60000, 844, 5388);
+    push_schedule();
+    push_window_only();
+    for (int row = 88; row <= 120; row += 32)
+      for (int column = 24; column <= 120; column += 32)
+        push_event(column, row, 60000);
+    push_window(window);
+    wait_drained();
+    cases = '{'{51, 1, 0}, '{53, 0, 0}, '{55, 2, 0}, '{57, 1, 0}, '{71, 3, 0}, '{73, 2, 0}, '{75, 4, 0}, '{77, 3, 0}};
+    expect_votes(window, cases, "direction at the sector bounds");
+
+    // A flash: every neighbour at the centre's own tick gives U = V = 0 and no vote
+    for (int lane = 0; lane < LANES; lane++)
+      for (int dy = -2; dy <= 2; dy++)
+        for (int dx = -2; dx <= 2; dx++)
+          if (dx != 0 || dy != 0)
+            plan_event(STRIPE_WIDTH * lane + 20 + dx, 150 + dy, 61000);
+    push_schedule();
+    push_window_only();
+    for (int lane = 0; lane < LANES; lane++)
+      push_event(STRIPE_WIDTH * lane + 20, 150, 61000);
+    push_window(window);
+    wait_drained();
+    expect_votes(window, none, "flash with every neighbour at age 0");
+
     finish_run();
   endtask
 
@@ -942,7 +1061,41 @@ module cartmel_ofe_tb;
       $display("window round %0d: heavy lane %0d, light lane %0d%s", round, heavy, light,
                second_window ? ", empty window after" : "");
     end
+    merge_sweep(0, 10);
+    merge_sweep(1, 10);
+    merge_sweep(0, 40);
     finish_run();
+  endtask
+
+  // Lanes 0 and 1 sweep tile 22 and lanes 2 and 3 tile 27, in step, behind a window whose drain is held.
+  // Every queue then starts the next window with the first vote of a fit, so equal votes meet at the
+  // crossbar and merge, up to an increment of 4.
+  task automatic merge_sweep(bit north, int step);
+    int unsigned start;
+    int unsigned stamp;
+    start = stream_time + 4000;
+    wait_drained();
+    hist_hold_low = 1'b1;
+    push_window_only();
+    for (int position = 0; position < 8; position++) begin
+      stamp = start + step * position;
+      for (int across = 0; across < 16; across++) begin
+        if (north) begin
+          push_event(32 + across, 47 - position, stamp);
+          push_event(112 + across, 47 - position, stamp);
+        end else begin
+          push_event(32 + position, 32 + across, stamp);
+          push_event(40 + position, 32 + across, stamp);
+          push_event(112 + position, 32 + across, stamp);
+          push_event(120 + position, 32 + across, stamp);
+        end
+      end
+    end
+    repeat (3000)
+      @(posedge clk);
+    $display("merge sweep %s at %0d ticks a pixel: drain released at cycle %0d", north ? "north" : "east", step, cycle);
+    hist_hold_low = 1'b0;
+    stream_time = start + step * 8 + 2000;
   endtask
 
   task automatic run_backpressure();
@@ -955,10 +1108,17 @@ module cartmel_ofe_tb;
     stream(2000);
     $display("backpressure: hist_ready held low for 6000 cycles");
     hist_hold_low = 1'b1;
+    push_window_only();
     fork
       stream(3000);
       begin
-        repeat (6000)
+        // Read STATUS while the drain is held with words still owed, so IDLE must be 0
+        repeat (4000)
+          @(posedge clk);
+        if (model.expected.size() <= HIST_OUT_DEPTH)
+          fail("backpressure: no drain held at the STATUS check");
+        register_check(REG_STATUS, 1'b0, 1'b0);
+        repeat (2000)
           @(posedge clk);
         hist_hold_low = 1'b0;
       end
@@ -990,6 +1150,10 @@ module cartmel_ofe_tb;
 
   task automatic run_config();
     bring_up();
+
+    // Events offered from here on must wait for the first write of ENABLE = 1
+    for (int index = 0; index < 4; index++)
+      push_event(10 + index, 10, 100 + index);
 
     // Reset values and the register map
     register_check(REG_CTRL);
@@ -1091,6 +1255,28 @@ module cartmel_ofe_tb;
     window_every = 700;
     stream(1500);
 
+    // Only the histogram busy, its drain held with the router and the lanes empty
+    $display("config: write while only the histogram is busy");
+    window_every = 0;
+    wait_drained();
+    hist_hold_low = 1'b1;
+    push_window_only();
+    while (ev_queue.size() != 0 || ev_valid)
+      @(posedge clk);
+    repeat (600)
+      @(posedge clk);
+    register_write(REG_CTRL, 0);
+    register_write(REG_SPEED_SHIFT, 3, 1'b0);
+    register_check(REG_STATUS, 1'b0, 1'b0);
+    register_check(REG_SPEED_SHIFT);
+    hist_hold_low = 1'b0;
+    while (model.expected.size() != 0)
+      @(posedge clk);
+    wait_idle();
+    register_write(REG_STATUS, 32'h4);
+    register_write(REG_CTRL, 1);
+    window_every = 700;
+
     // Further configurations, each taking effect with the map cleared
     $display("config: further configurations");
     restart(2, 30000, 30000, 1, 0);
@@ -1115,43 +1301,56 @@ module cartmel_ofe_tb;
     finish_run();
   endtask
 
-  // Core reset in mid-traffic, with a register access in flight and an event offered at once
-  task automatic core_reset_in_traffic(int hold);
+  // Core reset in mid-traffic, with a register access in flight and an event offered at once.
+  // With in_drain clear the reset lands while the lanes are busy, not while a drain holds them.
+  // With hold_ready set the receiver is not ready across the reset, and must not see the old head word.
+  task automatic core_reset_in_traffic(int hold, bit in_drain = 1'b1, bit scan_mode = 1'b0,
+                                       bit hold_ready = 1'b0);
     int waited;
 
     register_write(REG_STALE_AGE, 500, 1'b0);
     waited = 0;
-    while (rx_index <= 100 && waited < 5000) begin
+    while (in_drain && rx_index <= 100 && waited < 5000) begin
       @(posedge clk);
       waited++;
     end
-    @(posedge reg_clk);
-    reg_we <= 1'b0;
-    reg_addr <= REG_ID;
-    reg_req <= 1'b1;
+    @(negedge reg_clk);
+    reg_we = 1'b0;
+    reg_addr = REG_ID;
+    reg_req = 1'b1;
+    hist_ready_percent = 100;
+    hist_hold_low = hold_ready;
+    repeat (2)
+      @(posedge clk);
     @(negedge clk);
     #0.2;
     rst_n = 1'b0;
+    port_closed = 1'b1;
+    test_mode = scan_mode;
     model.reset();
     rx_index = 0;
-    $display("core reset asserted at cycle %0d with %0d words queued", cycle, ev_queue.size());
+    $display("core reset asserted at cycle %0d with %0d words queued%s", cycle, ev_queue.size(),
+             scan_mode ? ", test_mode high" : "");
     repeat (hold)
       @(posedge clk);
+    test_mode = 1'b0;
     hist_ready_percent = 100;
-    rst_n <= 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
     waited = 0;
     do begin
-      @(posedge reg_clk);
+      @(negedge reg_clk);
       waited++;
       if (waited > REG_TIMEOUT)
         fail("no reg_ack for the access across the core reset");
     end while (reg_ack !== 1'b1);
     if (reg_rdata !== BLOCK_ID)
       fail($sformatf("ID read across the core reset gave %h", reg_rdata));
-    reg_req <= 1'b0;
+    reg_req = 1'b0;
     do
-      @(posedge reg_clk);
+      @(negedge reg_clk);
     while (reg_ack !== 1'b0);
+    hist_hold_low = 1'b0;
     status_after_core_reset();
     register_check(REG_STALE_AGE);
     register_check(REG_EVENTS);
@@ -1162,10 +1361,10 @@ module cartmel_ofe_tb;
   // Register port reset in mid-traffic: an access abandoned, another in the first cycle after
   task automatic register_reset_in_traffic(int hold);
     int waited;
-    @(posedge reg_clk);
-    reg_we <= 1'b0;
-    reg_addr <= REG_CTRL;
-    reg_req <= 1'b1;
+    @(negedge reg_clk);
+    reg_we = 1'b0;
+    reg_addr = REG_CTRL;
+    reg_req = 1'b1;
     repeat (2)
       @(posedge reg_clk);
     @(negedge reg_clk);
@@ -1175,21 +1374,22 @@ module cartmel_ofe_tb;
     $display("register port reset asserted at cycle %0d", cycle);
     repeat (hold)
       @(posedge reg_clk);
-    reg_rst_n <= 1'b1;
-    reg_addr <= REG_ID;
-    reg_req <= 1'b1;
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    reg_addr = REG_ID;
+    reg_req = 1'b1;
     waited = 0;
     do begin
-      @(posedge reg_clk);
+      @(negedge reg_clk);
       waited++;
       if (waited > REG_TIMEOUT)
         fail("no reg_ack for the access after the register port reset");
     end while (reg_ack !== 1'b1);
     if (reg_rdata !== BLOCK_ID)
       fail($sformatf("ID read right after the register port reset gave %h", reg_rdata));
-    reg_req <= 1'b0;
+    reg_req = 1'b0;
     do
-      @(posedge reg_clk);
+      @(negedge reg_clk);
     while (reg_ack !== 1'b0);
     register_check(REG_CTRL);
     register_check(REG_STALE_AGE);
@@ -1204,14 +1404,14 @@ module cartmel_ofe_tb;
     until_window = 300;
     hist_ready_percent = 70;
     fork
-      stream(9000);
+      stream(12000);
       begin
         repeat (3000)
           @(posedge clk);
         register_reset_in_traffic(4);
         repeat (1500)
           @(posedge clk);
-        core_reset_in_traffic(20);
+        core_reset_in_traffic(20, 1'b1, 1'b0, 1'b1);
         repeat (2000)
           @(posedge clk);
         register_reset_in_traffic(1);
@@ -1221,6 +1421,12 @@ module cartmel_ofe_tb;
         repeat (1000)
           @(posedge clk);
         register_reset_in_traffic(9);
+        repeat (800)
+          @(posedge clk);
+        core_reset_in_traffic(1);
+        repeat (800)
+          @(posedge clk);
+        core_reset_in_traffic(4, 1'b0, 1'b1);
       end
     join
     hist_ready_percent = 100;
