@@ -112,10 +112,17 @@ module cartmel_ofe
   );
 
   // Stage the core reset to the partitions
-  // Each partition registers rst_n once more inside, so the top's own logic takes one extra stage.
-  always_ff @(posedge clk) begin
-    reset_pipe_q <= {reset_pipe_q[RESET_STAGES-2:0], core_rst_n_sync};
-    core_rst_n <= reset_pipe_q[RESET_STAGES-1];
+  // Each partition registers rst_n once more inside, so the top's own logic takes one extra stage. Every
+  // stage clears at once with the synchronizer, so all levels see the reset asserted before the next
+  // clock edge, and releases one edge after the stage before it.
+  always_ff @(posedge clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      reset_pipe_q <= '0;
+      core_rst_n <= 1'b0;
+    end else begin
+      reset_pipe_q <= {reset_pipe_q[RESET_STAGES-2:0], 1'b1};
+      core_rst_n <= reset_pipe_q[RESET_STAGES-1];
+    end
   end
 
   assign partition_rst_n = reset_pipe_q[RESET_STAGES-1];

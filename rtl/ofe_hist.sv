@@ -73,9 +73,13 @@ module ofe_hist
 
   logic                              idle_q;
 
-  // Register the reset once
-  always_ff @(posedge clk) begin
-    rst_n_q <= rst_n;
+  // Register the reset at the boundary: it asserts at once and releases on the next clock edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rst_n_q <= 1'b0;
+    end else begin
+      rst_n_q <= 1'b1;
+    end
   end
 
   // Gather the vote ports

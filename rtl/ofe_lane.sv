@@ -39,8 +39,13 @@ module ofe_lane
   logic [4:0]          min_neighbours;
   logic [3:0]          speed_shift;
 
-  always_ff @(posedge clk) begin
-    lane_rst_n <= rst_n;
+  // Register the reset at the boundary: it asserts at once and releases on the next clock edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_rst_n <= 1'b0;
+    end else begin
+      lane_rst_n <= 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
