@@ -4,14 +4,16 @@ Cartmel-OFE design review
 
 The plan of Cartmel-OFE was reviewed before any design work by reviewers who
 had only the requirements and the plan. They worked concrete cases through
-it and recomputed its budgets, and reported only faults that they could show
-with a failing case. The plan was then fixed, and a second review of the
-fixed plan found six more cases. The *Cartmel-OFE design specification*
-carries every fix below.
+it and recomputed its budgets. The plan was then fixed, and a second review of
+the fixed plan found six more cases. The *Cartmel-OFE design specification*
+carries every fix below. One more fault was found by the block testbench and
+is listed at the end.
 
-The last column names the testbench run or layout run that must show each
-case fixed. A row is closed only when that run passes, and the results are
-kept with the run records.
+The column "Covered by" names the testbench run, assertion or check that
+shows each case fixed, and "Status" says whether it has passed on the current
+design. A run is named by its plusarg ``+test=NAME``. The runs and checks are
+described in the *Cartmel-OFE design specification*, section "Verification".
+A row is closed only when what covers it passes on the final design.
 
 
 First review
@@ -19,13 +21,14 @@ First review
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 35 9 29 20
+   :widths: 6 28 7 21 22 16
 
    * - Id
      - Failing case
      - Severity
      - Fix
-     - Test or run
+     - Covered by
+     - Status
    * - DR-1
      - An edge moves east at 10 ticks a pixel. Neighbours at dx = -1 and -2
        have ages 10 and 20, so Sxt = -250, Sxy = 0 and Syy = 20, and the
@@ -36,7 +39,9 @@ First review
      - ``U = Sxy*Syt - Syy*Sxt`` and ``V = Sxy*Sxt - Sxx*Syt``, the form of
        the reference. Expected directions are typed in by hand, because a
        model written from the same text would share the error.
-     - directed_motion (east, north and north-east at known speeds)
+     - Run ``directed``, motion cases east at 10 and 40 ticks a pixel,
+       north, north-east, west and south-west, with hand-typed votes.
+     - Fixed. Passes on the current RTL.
    * - DR-2
      - A pan gives every event the same direction d. With bank = d mod 8,
        banks d - 1, d and d + 1 each receive 0.67 updates a cycle, against
@@ -45,7 +50,8 @@ First review
      - bank = ``(d + tile) mod 8``, address unchanged. One direction spreads
        over all eight banks, and the three votes of an event still go to
        three banks.
-     - pan (throughput figure)
+     - Run ``pan``, 666.5 million lane items a second.
+     - Fixed. Passes on the current RTL.
    * - DR-3
      - A map word holds eight 16-bit times and no valid bit. After the clear
        to 0, the first event at t = 500 saw 24 neighbours of age 500 and
@@ -56,8 +62,10 @@ First review
        Maps are cleared after reset and at each rise of ENABLE, STALE_AGE is
        below 2^15, a scrub removes expired entries, a long gap clears the
        map, and U = V = 0 gives no vote. R5-1 to R5-3 refine this.
-     - time_map (first event after reset gives no vote, a pixel revisited
-       after 2^16 + 700 ticks, a long gap)
+     - Run ``directed``: first events after reset, the time wrap at
+       65,536, a pixel revisited after 2^16 + 700 ticks with a long gap,
+       and the first event after a rise of ENABLE.
+     - Fixed. Passes on the current RTL.
    * - DR-4
      - A window end reaches lane 0 idle and lane 3 with 48 cycles of queued
        work. The token of lane 0 arrives at about cycle 10 and its
@@ -66,7 +74,9 @@ First review
      - high
      - A token at the head of a vote queue stops that queue. The drain starts
        when all four heads hold tokens and no update is in flight.
-     - window_skew
+     - Run ``window``, 24 rounds of skewed load around window ends, some
+       with an empty window after.
+     - Fixed. Passes on the current RTL.
    * - DR-5
      - A stream whose stripes are drawn independently at one event a cycle.
        The head event waits for the credit of its lane while the other lanes
@@ -76,7 +86,9 @@ First review
        stripe-balanced stream, and the figure of the random stream is
        reported beside it without a bound. P = 6 (S = 5) is the other remedy
        if the lane has room in its cell count after the first synthesis.
-     - workload (both figures)
+     - Run ``workload``, both figures (665.8 balanced, 617.2 random).
+     - Fixed in function. The balanced figure is 0.2 million lane items
+       a second below the goal of 666, which stays pending.
    * - DR-6
      - A drain waits on ``hist_ready`` low with the lanes stalled and events
        queued. Software writes ENABLE = 0 and then STALE_AGE, and the queued
@@ -86,7 +98,10 @@ First review
      - STATUS.IDLE. Configuration writes take effect only with ENABLE = 0 and
        IDLE = 1, and are otherwise acknowledged, ignored and flagged in
        STATUS.CFG_REJECTED.
-     - config_busy
+     - Run ``config``, writes while enabled, while disabled with a drain
+       held, and while only the histogram is busy. Run ``backpressure``
+       reads IDLE = 0 with a drain held.
+     - Fixed. Passes on the current RTL.
    * - DR-7
      - A chain runs from ``clk`` flops through a lockup latch into
        ``reg_clk`` flops. It skips or doubles a bit when ``reg_clk`` rises
@@ -94,8 +109,10 @@ First review
        asynchronous and untimed against each other.
      - high
      - The ``reg_clk`` flops form a chain of their own (chain 7).
-     - scan shift simulation through every chain, with ``reg_clk`` offset
-       by 6 ns and at a 10.01 ns period
+     - ``make scan-sim``, every chain with ``reg_clk`` 6 ns behind ``clk``
+       and at a 10.01 ns period.
+     - Fixed. Passes at the top on the current placed netlists. Not seen
+       to fail on a bad input.
    * - DR-8
      - ``rst_n`` falls with ``ev_valid``, ``ev_ready``, ``hist_valid`` and
        ``hist_ready`` high. Behind a three-stage reset pipeline of
@@ -105,10 +122,13 @@ First review
        ``reg_rst_n``.
      - high
      - ``ev_ready``, ``hist_valid`` and ``reg_ack`` are gated by the output
-       of the reset synchronizer of their own domain.
-     - reset_core and reset_reg (each reset alone in mid-traffic, an
-       assertion that no handshake output is high while its reset is
-       asserted, an access in the first cycle after each reset ends)
+       of the reset synchronizer of their own domain. ``ev_ready`` and
+       ``hist_valid`` are also gated by the staged core reset (TB-1).
+     - Run ``resets``, each reset alone in mid-traffic, with the testbench
+       failing on any handshake output high while its reset is asserted,
+       and an access in the first cycle after each register port reset.
+       ``make reset-sim`` for unknown outputs.
+     - Fixed. Passes on the current RTL.
    * - DR-9
      - At 185 um the histogram left logic columns of 15.6 um for the 128-bit
        registers of four banks and about 2,700 SRAM hold buffers. The
@@ -118,8 +138,10 @@ First review
      - Logic columns of at least 30 um, histogram about 215 um wide. This
        width now sets the histogram outline, so its 52 % utilization is
        checked first at that placement.
-     - first placement of ofe_hist (column density, global-route overflow,
-       utilization)
+     - First placement of ``ofe_hist`` (run record *First placement of
+       every level*), 45.3 % placed at +62.6 ps, then the routed runs of the
+       run record *Runs* with no overflow and no router marker.
+     - Fixed. Column density was not reported on its own.
    * - DR-10
      - The 112 um die was the north strip plus the partitions, with no room
        for a south strip at the histogram port. With 600 ps inside the
@@ -128,18 +150,26 @@ First review
      - high
      - A south strip holds ``hist_out``, which registers the port, so the
        partition sees the standard budget and the block port its 450 ps.
-       Die about 720 x 120 um. R5-5 later made ``hist_out`` a FIFO.
-     - floorplan pin-side check on the stated die, and flat timing at SS on
-       the ``hist_*`` paths
+       The die as built is 762.59 x 126.90 um. R5-5 later made ``hist_out``
+       a FIFO.
+     - ``make flat-timing`` on the ``hist_*`` paths at SS (+128.0 ps on the
+       outputs, +1.0 ps on ``hist_ready``), and the floorplan check of the
+       pin sides and channels.
+     - Paths close, but flat timing fails elsewhere (-5.8 ps in the router)
+       and has not run on the final layouts.
    * - DR-11
      - The vote pins of lane 0 lie about 494 um from those of the
        histogram. With stages at most 200 um apart that is four stages, and
        the uncontended latency came to 10 cycles with nothing to spare.
      - medium
-     - Stages at most 250 um apart and at most three on any link, so the
-       path takes nine cycles.
-     - assertion of the 10-cycle bound for every lane, active in every
-       bench run
+     - Stages at most 250 um apart and at most three on any link. The
+       histogram takes five cycles from its port register to the SRAM
+       write, so the path of lane 0 takes nine cycles.
+     - The latency assertion of ``ofe_hist`` (five cycles from the port
+       register to the SRAM write) with the fixed link stage counts (at most
+       three), exercised in every lane by the lone fits of run ``directed``.
+     - Fixed. Passes on the current RTL. The assertion has not been seen to fail on a bad
+       input, and the link stages are not measured.
    * - DR-12
      - The configuration bus from the west band reached lane 3 in an
        estimated 400 to 530 ps at SS, against the 400 ps outside budget of a
@@ -147,7 +177,9 @@ First review
      - medium
      - The bus passes through the link stages like the other links. The
        histogram takes no configuration.
-     - flat timing on the ``cfg_*`` ports of ``u_lane3``
+     - ``make flat-timing`` on the ``cfg_*`` ports of ``u_lane3``, +504.6 ps
+       at SS.
+     - Closes, on layouts older than the final ones.
 
 
 Second review
@@ -155,13 +187,14 @@ Second review
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 35 9 29 20
+   :widths: 6 28 7 21 22 16
 
    * - Id
      - Failing case
      - Severity
      - Fix
-     - Test or run
+     - Covered by
+     - Status
    * - R5-1
      - The scrub ran against the latest event time that the router had
        accepted. Lane 0 holds a queued event at t = 1,000 whose neighbour
@@ -171,8 +204,9 @@ Second review
      - high
      - The scrub runs against the lane time L, the time of the last item
        that the lane took, which follows the lane in order.
-     - time_map (a queued event whose neighbour must survive while another
-       lane runs ahead)
+     - Run ``directed``, a queued event whose neighbour must survive
+       while another lane runs ahead, and the three ``random`` runs.
+     - Fixed. Passes on the current RTL.
    * - R5-2
      - The conversion of a time whose low 16 bits are 0 was done in more than
        one unit. When the map stores such a time as 1 while the fit takes the
@@ -181,8 +215,9 @@ Second review
      - medium
      - The router converts the time once, on the 32-bit value, and every
        later use (gap rule, link word, map, fit) takes the converted time.
-     - time_map (time wrap at 65,536 with two neighbouring events in that
-       tick)
+     - Run ``directed``, the time wrap at 65,536 with neighbouring events
+       in that tick, and the three ``random`` runs.
+     - Fixed. Passes on the current RTL.
    * - R5-3
      - Map clears after gaps of 2^15 ticks alone let a lane take events
        less than 2^15 ticks apart faster than one scrub pass. A neighbour
@@ -194,7 +229,9 @@ Second review
      - The stall rule. An item is not taken while its time is 2^15 ticks or
        more after the start of the last completed scrub pass, and the scrub
        takes all bank cycles until it catches up.
-     - time_map (the case above)
+     - Run ``directed``, events at 23,000, 45,000 and 67,000 after
+       neighbours at 990 and 1,000, and the three ``random`` runs.
+     - Fixed. Passes on the current RTL.
    * - R5-4
      - The drop analysis of the top drew only the current of the top cells.
        The current that the partitions draw through the top grid was
@@ -203,7 +240,9 @@ Second review
      - medium
      - The workload power of each partition is drawn at its supply pins in
        the drop analysis of the top.
-     - IR check of the top sign-off. Open until the first top sign-off.
+     - The IR check of the top sign-off and ``make ir-split``.
+     - Open until the IR check of the top runs and ``make ir-split`` reads
+       its figure.
    * - R5-5
      - ``hist_out`` had two entries. With its ready registered in
        ``hist_out`` and again in ``ofe_hist``, up to three words arrive after
@@ -211,16 +250,51 @@ Second review
        a drain.
      - high
      - ``hist_out`` is a four-entry FIFO whose ready counts the words in
-       flight. It raises the ready only with at least three free entries, and
-       an assertion checks that it never overflows.
-     - backpressure, with the overflow assertion
+       flight. ``ofe_hist`` sends only on a ready seen two cycles earlier, so
+       at most two words arrive after the ready falls, and ``hist_out``
+       raises the ready only with room for one more beyond them.
+     - The overflow assertion of ``hist_out`` and run ``backpressure``.
+     - Fixed. Passes on the current RTL.
    * - R5-6
      - With each stripe given a quarter of the events, the halo copies give
        lanes 1 and 2 0.275 items per event and lanes 0 and 3 0.2625. Lanes
        1 and 2 saturate first, and the four lanes reach about 651 million
        items a second, below the 666 goal, whatever the design.
      - medium
-     - The workload weights the stripes at about 25.6, 24.4, 24.4 and 25.6 %
-       so that every lane receives the same number of items, copies
-       included. The goal stays 666.
-     - workload
+     - The balanced stream of the workload sends each event to the stripe
+       whose lane has received the fewest items so far, copies included.
+       With uniform columns that equals stripe weights of about 25.6, 24.4,
+       24.4 and 25.6 %. The goal stays 666.
+     - The balanced stream of run ``workload``, which prints the items of
+       each lane (3,824, 3,824, 3,825 and 3,825).
+     - Fixed in the workload's stream. The goal stays 666.
+
+
+Found by the testbench
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 7 21 22 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - TB-1
+     - A core reset about one cycle long arrives while a drain is being
+       received. The output of the core reset synchronizer rose two edges
+       after ``rst_n`` was released and opened the gates on ``hist_valid``
+       and ``ev_ready``, but the staged reset cleared ``hist_out`` and the
+       router only one edge later. A histogram word from before the reset left the port four
+       cycles after the reset was asserted.
+     - high
+     - ``ev_ready`` and ``hist_valid`` are also gated by the last stage of
+       the staged core reset, so they stay low until the staged reset has
+       released the logic behind them.
+     - Run ``resets``, a one-cycle core reset during a drain, with the
+       testbench failing on a histogram word with no window closed.
+     - Fixed. The failure was seen once, in an intermediate build of the
+       testbench. The run has not reproduced it every time.

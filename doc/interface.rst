@@ -202,7 +202,8 @@ word that has not been transferred. The port takes at most one word a cycle.
 
 ``ev_ready`` is low in these cases:
 
-* while ``rst_n`` is asserted, from the moment of assertion
+* from the moment ``rst_n`` is asserted until the core logic behind the
+  port has left reset, so that a short reset cannot reopen the port early
 * after a core reset, until the maps and histogram banks are cleared
   (STATUS.INIT_BUSY is 1)
 * while CTRL.ENABLE is 0
@@ -233,7 +234,9 @@ with ``hist_data`` and ``hist_last`` unchanged, until the word is
 transferred. ``hist_ready`` may stay low for any length of time. No word is
 lost, and the event port stops taking words once the lane queues behind the
 histogram fill.
-``hist_valid`` is low from the moment ``rst_n`` is asserted.
+``hist_valid`` is low from the moment ``rst_n`` is asserted until the core
+logic behind the port has left reset. ``hist_last`` is 0 after a core reset
+until the first word of a histogram reaches the port.
 
 Histogram
 ---------
@@ -285,26 +288,38 @@ The request and acknowledge cross between the clocks through two-flop
 synchronizers, so the latency is not fixed. With both domains out of reset,
 ``reg_ack`` rises within 16 ``reg_clk`` cycles after ``reg_req`` rises and
 falls within 16 ``reg_clk`` cycles after ``reg_req`` falls. A write takes
-effect in the core before ``reg_ack`` rises.
+effect in the core before ``reg_ack`` rises. ``reg_ack`` falls without
+waiting for the core side, so you may raise the next request at once. It is
+then served as soon as the core side has dropped its acknowledge of the
+previous access.
 
 Reset behaviour
 ---------------
 
-``reg_ack`` is low while either domain is in reset:
+``reg_ack`` is low while either domain is in reset. It falls as soon as
+``rst_n`` or ``reg_rst_n`` is asserted.
 
-* It falls as soon as ``reg_rst_n`` is asserted, and no later than the second
-  rising edge of ``reg_clk`` after ``rst_n`` is asserted.
-* After ``reg_rst_n`` is released, the register port starts a new access only
-  once the core side has dropped the acknowledge of any earlier one. A request
-  that is high when the port leaves reset is taken as a new access. A request
-  raised in the first cycle after the release completes normally.
-* While the core is in reset, ``reg_ack`` stays low. If ``reg_req`` is high
-  when the core leaves reset, the access is performed on the state after the
-  reset and then acknowledged, whether or not it was performed before the
-  reset. Every write in the register map gives the same state when it is
-  repeated.
-* An access in progress when ``reg_rst_n`` is asserted may or may not take
-  effect in the core. The core is not otherwise affected.
+On a core reset the access in progress is handled as follows:
+
+* An access that ``reg_ack`` has not yet acknowledged is carried out after the
+  core leaves reset, on the state after the reset, and then acknowledged. A
+  read returns the values after the reset, a write of CTRL takes effect, and
+  a configuration write is refused and sets CFG_REJECTED, because IDLE is 0
+  right after a reset. Whatever the access did in the core before the reset
+  is undone by the reset.
+* An access that ``reg_ack`` has already acknowledged is never carried out
+  again. If ``reg_req`` is still high when the core leaves reset, ``reg_ack``
+  rises again with the same read data.
+* A request raised while the core is in reset waits until the core is out of
+  reset.
+
+On a register port reset the access in progress is abandoned, and a write
+may or may not have taken effect in the core. The core is not otherwise
+affected. A request that is high when the port leaves reset is taken as a new
+access, and a request raised in the first ``reg_clk`` cycle after the reset
+ends is served normally. This holds while ``clk`` runs at least three times as
+fast as ``reg_clk``, so that the core side drops the acknowledge of the
+abandoned access before the new request reaches it.
 
 
 Register map
@@ -418,6 +433,8 @@ Access rules:
   credits returned), the link stages are empty, and every lane and the
   histogram partition are idle. The scrub of the maps does not count as work,
   and neither do words waiting in the output FIFO of the histogram port.
+  Every one of these conditions must hold for 16 cycles, so IDLE rises about
+  17 cycles after the block goes quiet.
 * INIT_BUSY is 1 from a core reset until every partition has reported idle
   once. IDLE stays 0 while the initial clear runs, so configuration writes
   are rejected until it is done.
@@ -485,7 +502,7 @@ cycle.
      - A lane link word is sent.
    * - ``in_data``
      - in
-     - 41
+     - 40
      - Lane link word.
    * - ``in_credit``
      - out
@@ -497,7 +514,7 @@ cycle.
      - A vote word is sent.
    * - ``vote_data``
      - out
-     - 18
+     - 17
      - Vote word.
    * - ``vote_credit``
      - in
@@ -542,7 +559,7 @@ cycle.
      - 1
      - Scan chain output.
 
-Lane link word (``in_data[40:0]``):
+Lane link word (``in_data[39:0]``):
 
 .. list-table::
    :header-rows: 1
@@ -551,9 +568,9 @@ Lane link word (``in_data[40:0]``):
    * - Bits
      - Field
      - Meaning
-   * - ``[40:38]``
+   * - ``[39:38]``
      - kind
-     - 0 FIT, 1 HALO, 2 WINDOW, 3 CLEAR. Other codes are not sent.
+     - 0 FIT, 1 HALO, 2 WINDOW, 3 CLEAR.
    * - ``[37:30]``
      - gx
      - Grid column, 0 to 159.
@@ -568,9 +585,10 @@ Lane link word (``in_data[40:0]``):
      - Low 16 bits of the event time, never 0 for FIT, HALO and CLEAR.
 
 A WINDOW item has all other fields at 0. A CLEAR item carries ``t16`` and has
-gx, gy and lc at 0.
+gx, gy and lc at 0. The router stores its FIFO entries without lc and
+rebuilds lc from gx as an entry leaves the FIFO.
 
-Vote word (``vote_data[17:0]``):
+Vote word (``vote_data[16:0]``):
 
 .. list-table::
    :header-rows: 1
@@ -579,9 +597,9 @@ Vote word (``vote_data[17:0]``):
    * - Bits
      - Field
      - Meaning
-   * - ``[17:16]``
+   * - ``[16]``
      - kind
-     - 0 vote, 1 window token. Other codes are not sent.
+     - 0 vote, 1 window token.
    * - ``[15:9]``
      - tile
      - 0 to 99.
@@ -622,7 +640,7 @@ A window token has all other fields at 0.
      - A vote word from lane k is sent.
    * - ``vote<k>_data``
      - in
-     - 18
+     - 17
      - Vote word from lane k.
    * - ``vote<k>_credit``
      - out
@@ -668,10 +686,12 @@ A window token has all other fields at 0.
 
 The histogram output link has no credits. ``ofe_hist`` registers
 ``out_ready`` at its input and sends a word only while its registered copy is
-1. After ``out_ready`` falls at the port of ``ofe_hist``, at most three more
-words arrive at ``hist_out``. ``hist_out`` raises ``out_ready`` only when it
-will have at least three free entries after the push and pop of the current
-cycle.
+1, so a word leaves ``ofe_hist`` in cycle c only if ``out_ready`` was 1 at its
+port in cycle c - 2. At most two words therefore arrive at ``hist_out`` after
+``out_ready`` falls. ``hist_out`` holds four entries and drives ``out_ready``
+from a register. It asserts ``out_ready`` only while its FIFO, after the push
+and pop of the current cycle, has room for one more word beyond the two that
+may be on their way.
 
 
 Requests that meet
@@ -697,13 +717,14 @@ resource, or states that their order is free.
      - Acknowledged and ignored, and CFG_REJECTED is set. Items in flight
        keep the configuration they started with.
    * - A register access during a core reset
-     - ``reg_ack`` stays low until the core leaves reset. The access is then
-       performed on the reset state and acknowledged. A read returns the
-       reset value, and a configuration write is rejected because
-       INIT_BUSY is 1.
+     - ``reg_ack`` stays low until the core leaves reset. An access not yet
+       acknowledged is then carried out on the state after the reset and
+       acknowledged, and an access already acknowledged is not repeated (see
+       "Reset behaviour"). A configuration write is rejected, because IDLE
+       is 0 right after the reset.
    * - A register access when ``reg_rst_n`` is asserted
-     - The access may or may not take effect. Its order against the reset is
-       free.
+     - The access is abandoned. A write may or may not have taken effect in
+       the core.
    * - An event item and a map clear in one lane
      - The CLEAR item precedes the event item and completes before the event
        is taken, so it cannot remove the entry of that event.

@@ -33,30 +33,38 @@ Levels and units
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 22 16 34
+   :widths: 13 14 20 13 14 26
 
    * - Level
      - Module
      - Instances
      - Cells (estimate)
+     - Cells (first synthesis)
      - Macros
    * - top
      - ``cartmel_ofe``
      - 1
      - 11,000
+     - 17,227
      - the five partitions
    * - lane
      - ``ofe_lane``
      - ``u_lane0`` to ``u_lane3``
      - 22,000 each
+     - 25,076 each
      - four ``sram_256x128``
    * - histogram
      - ``ofe_hist``
      - ``u_hist``
      - 20,000
+     - 24,398
      - eight ``sram_256x128``
 
-The block places 119,000 cells (53,000 unique) and 24 SRAMs. The four lanes
+The estimates add up to 119,000 cells (53,000 unique) and 24 SRAMs. The
+synthesized counts are those of the first committed RTL, from the run record
+*First placement of every level*. The second pass of the lane RTL, which sized
+every fit register to its exact range and narrowed the link words, brought the
+lane to 23,504 cells (run record *Lane size against neighbours per cycle*). The four lanes
 are one hardened block placed four times, all in R0. A lane has no instance
 number and no tied input, because each item sent to it carries global grid
 coordinates as well as the column within the lane.
@@ -76,8 +84,9 @@ partition, and each path into a partition starts at a top-level register.
      - ``ev_router``
      - Two-entry skid buffer on the event port, decode, drop and count, time
        conversion, stripe and halo decode, map-clear rule, window tokens.
-       A 16-entry FIFO and a credit counter per lane. Takes at most one word
-       a cycle.
+       A 16-entry FIFO and a credit counter per lane. The FIFO entries leave
+       out the lane column ``lc``, which is rebuilt from gx as an entry
+       leaves. Takes at most one word a cycle.
    * - top
      - ``link_stage``
      - One register of a credit link (valid and data forward, credit
@@ -87,7 +96,8 @@ partition, and each path into a partition starts at a top-level register.
      - Register port front end on ``reg_clk``.
    * - top
      - ``reg_file``
-     - Registers, counters and the configuration bus on ``clk``.
+     - Registers, counters, the STATUS.IDLE filter and the configuration
+       bus on ``clk``.
    * - top
      - ``hist_out``
      - Four-entry FIFO in front of the histogram port, in the south strip.
@@ -119,7 +129,8 @@ partition, and each path into a partition starts at a top-level register.
        pass-through, vote link sender.
    * - histogram
      - ``vote_rx``
-     - Four 16-entry vote queues with credit return.
+     - Four circular 16-entry vote queues with a registered head and credit
+       return. A vote that reaches an empty queue goes straight to its head.
    * - histogram
      - ``vote_xbar``
      - 4 x 8 crossbar with round-robin arbitration per bank, merge of votes
@@ -205,6 +216,11 @@ lane a CLEAR item carrying ``T[15:0]`` when ``has_time[j]`` is 0 or when
 ``(T - last_time[j]) mod 2^32`` is at least 2^15. It then sets
 ``last_time[j] = T`` and ``has_time[j] = 1``. Reset and each rise of
 CTRL.ENABLE clear all four ``has_time`` flags.
+
+The flags are cleared in port order after a rise of ENABLE. The first word
+that the port takes after the rise carries a mark through the skid buffer,
+and the flags are cleared when that word is dispatched. Words taken before the
+rise and still queued in the router therefore keep the old map.
 
 The effect is that each map is cleared after reset and after each rise of
 ENABLE, before the first item that follows, and that two successive event
@@ -351,31 +367,40 @@ product is a shift and an add, and the only multipliers in the lane are in
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 15 30 35 20
 
    * - Sum
      - Definition
      - Range
+     - RTL width
    * - n
      - count of used neighbours
      - 0 to 24
+     - 5 bits
    * - Sxx
      - ``sum dx^2``
      - 0 to 50
+     - 6 bits
    * - Syy
      - ``sum dy^2``
      - 0 to 50
+     - 6 bits
    * - Sxy
      - ``sum dx*dy``
      - -18 to 18
+     - 6 bits, signed
    * - Sxt
      - ``sum dx*a``
-     - ``|Sxt| <= 30 * 32767 < 2^20``
+     - ``|Sxt| <= 15 * 32767 = 491,505``
+     - 20 bits, signed
    * - Syt
      - ``sum dy*a``
-     - ``|Syt| <= 30 * 32767 < 2^20``
+     - ``|Syt| <= 15 * 32767 = 491,505``
+     - 20 bits, signed
 
-Any register width that holds these ranges gives the same result.
+The age of a used neighbour is at most STALE_AGE, which is below 2^15, and the
+offsets of one sign add up to 15 in either axis, which gives the bound on Sxt
+and Syt. Any register width that holds these ranges gives the same result.
 
 Solution
 --------
@@ -386,7 +411,10 @@ With the reference's names (U, V and div, here D), the results are:
 * ``U = Sxy*Syt - Syy*Sxt``
 * ``V = Sxy*Sxt - Sxx*Syt``
 
-U and V are signed and below 2^27 in magnitude. (U, V) / D is the gradient of
+The largest ``|U|`` and ``|V|`` are 24,575,250, below 2^25, so U and V are held
+in 26 signed bits and D in 12 bits. These maxima were found by enumerating
+every set of used neighbours with each age at 0 or 32,767, which is where a
+sum that is linear in the ages is largest. (U, V) / D is the gradient of
 the time surface in ticks per pixel. It points along the motion, from old
 timestamps to new, and ``D / |(U, V)|`` is the speed in pixels per tick. The
 event gives no vote when n is below MIN_NEIGHBOURS, when D is 0, or when U and
@@ -413,6 +441,15 @@ the age), the sector within a quadrant is
 where each bracket is 1 when the comparison holds and 0 otherwise. The
 constants are 4096 times the tangents of 11.25, 33.75, 56.25 and 78.75
 degrees, rounded.
+
+The quantizer tests each bracket with a constant C as
+``floor(C*a / 4096) < b``. This is exactly the test ``4096*b > C*a``, because
+an integer b exceeds a real value x precisely when it exceeds ``floor(x)``.
+The product ``C*a`` is formed as the odd part of C times 9-bit slices of a,
+shifted by the power of two that remains. The low product bits that are not
+stored lie below the division by 4096 and below the next slice, so they can
+never carry into the result. The reference model of the block uses the
+bracket form above.
 
 .. list-table::
    :header-rows: 1
@@ -476,7 +513,8 @@ tiles.
 Vote path
 ---------
 
-Each lane has a 16-entry queue in ``vote_rx``. The crossbar arbitrates each
+Each lane has a circular 16-entry queue in ``vote_rx``, whose head is a
+register. A pop moves only the pointers and the head. The crossbar arbitrates each
 bank round-robin between the four queue heads. Votes to one word that meet in
 the crossbar are merged into one update with an increment per counter. A
 bank starts one read-modify-write every two cycles and forwards each update
@@ -513,9 +551,58 @@ Throughput
 ----------
 
 With P neighbours folded per cycle (``NEIGHBOURS_PER_CYCLE``), a lane takes
-one event item every ``S = max(ceil(24 / P) + 1, 5)`` cycles. P is 5 (S = 6),
-and 3 (S = 9) to 8 (S = 5) are accepted. P is set once after the first
-synthesis to bring the lane nearest its 22,000-cell estimate.
+one event item every ``S = max(ceil(24 / P) + 1, 5)`` cycles. P is 5, so S is
+6. The lane was synthesized at every P from 3 to 8 with only P changed (run
+record *Lane size against neighbours per cycle*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 30 20 30
+
+   * - P
+     - S
+     - Four lanes (million items/s)
+     - Lane cells
+     - Lane registers
+   * - 3
+     - 9
+     - 444
+     - 22,404
+     - 5,251
+   * - 4
+     - 7
+     - 571
+     - 22,726
+     - 5,301
+   * - 5
+     - 6
+     - 667
+     - 23,504
+     - 5,469
+   * - 6
+     - 5
+     - 800
+     - 23,356
+     - 5,531
+   * - 7
+     - 5
+     - 800
+     - 23,926
+     - 5,614
+   * - 8
+     - 5
+     - 800
+     - 23,922
+     - 5,670
+
+P = 5 is the smallest P that reaches the goal of 666 million lane items a
+second. Its lane is 1,504 cells (6.8 %) above the 22,000-cell estimate. The fit
+is a small part of the lane, so the whole sweep spans only 1,522 cells, and
+counts move by about 1 % between runs of nearly the same RTL. P = 6 came out
+148 cells smaller than P = 5, within that spread. It is not taken, because the
+bank schedule of the timestamp map and the scrub bandwidth were tested at
+S = 6 only. It remains the remedy for the in-order port on random streams
+(DR-5) once the lane has been tested at S = 5.
 
 At S = 6 each lane takes 166.7 million items a second and the four lanes
 666.7 million, halo copies included. Of 160 columns, 12 send a halo copy, so
@@ -524,13 +611,45 @@ events a second.
 
 The lanes are loaded equally only when the stripes are weighted for the halo
 copies. With uniform columns, lanes 1 and 2 receive copies from both sides
-and lanes 0 and 3 from one side. Equal items per lane need stripe weights of
-about 25.6, 24.4, 24.4 and 25.6 percent (stripe 0 to 3). The sustained
-workload offers one event every cycle with these weights and must measure at
-least 666 million lane items a second over 20,000 cycles inside one window.
-A stream whose stripes are drawn independently starves some lanes, because
-the event port is in order. Its figure is measured and reported without a
-bound.
+and lanes 0 and 3 from one side, and equal items per lane need stripe weights
+of about 25.6, 24.4, 24.4 and 25.6 percent (stripe 0 to 3). The balanced
+stream of the testbench sends each event to the stripe whose lane has
+received the fewest items so far, halo copies included, which keeps the four
+lanes within an item or two of each other. The sustained workload offers one
+event every cycle on that stream and must measure at least 666 million lane
+items a second over 20,000 cycles inside one window. A stream whose stripes
+are drawn independently starves some lanes, because the event port is in
+order. Its figure is measured and reported without a bound.
+
+The figures below come from the bench group of the block sign-off on the
+current RTL and testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 20 20
+
+   * - Run
+     - Stream
+     - Million lane items/s
+     - Goal
+   * - workload
+     - balanced texture (3,824, 3,824, 3,825 and 3,825 items sent to lanes
+       0 to 3 by the end of the measurement)
+     - 665.8
+     - 666, not met
+   * - workload
+     - texture with stripes drawn at random
+     - 617.2
+     - none
+   * - pan
+     - one edge per stripe, one direction
+     - 666.5
+     - none
+
+The balanced figure is 0.2 million items a second below the goal, so the goal
+is pending. The same RTL measured 666.3 with the testbench before its last
+extension, and sent the same number of items to each lane by the end of the
+measurement. The cause of the difference has not been traced.
 
 Memories
 --------
@@ -604,49 +723,63 @@ Queue depths
        cycles) at one word a cycle, and bank contention.
    * - ``hist_out`` FIFO
      - 4
-     - Up to three words can still arrive after its ready falls (see
-       "Port budgets").
+     - Two words can still arrive after its ready falls, and the ready asks
+       for room for one more (see "Port budgets").
 
 Areas
 -----
 
-The partition outlines below are estimates, to be replaced by the figures of
-the first placed run. They assume a mean cell area of 0.14 um^2 (one scan
-flop of 0.36 um^2 for every four small gates of about 0.085 um^2).
-Utilization is the standard-cell area (taps, clock and repair buffers
-included, fill and decap not) over the core area less the macro footprints.
-Each SRAM covers 1,404 um^2.
+The outlines are sized from the final cell area of a routed run, at 52 %
+utilization. Utilization is the standard-cell area (taps, clock and repair
+buffers included, fill and decap not) over the core area less the macro
+footprints. Each SRAM covers 1,404 um^2, so the four of a lane take
+5,618 um^2 and the eight of the histogram 11,236 um^2.
+
+A lane core of C um^2 is the cell area over 0.52 plus its SRAMs. The die
+width is the west band (10.8 um), four lanes of width C / H, four channels of
+5.4 um, the histogram (215.46 um) and the east margin (2.16 um). The die
+height is the lane height H plus the north strip (12.15 um) and the south
+strip (8.1 um). A 6:1 die then needs
+
+::
+
+   6 H^2 - 128.52 H - 4 C = 0
+
+H is rounded to whole rows of 0.27 um, and the lane width is C / H. The
+histogram keeps the width that its SRAM pairs and its two logic columns of
+30.77 um fix, and its height is its core over 215.46 um, rounded up to whole
+rows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 14 14 18 26
+   :widths: 16 20 22 20 22
 
    * - Partition
-     - Cells
      - Cell area (um^2)
-     - Macros (um^2)
-     - Core at 52 % (um^2)
+     - Core (um^2)
      - Outline (um)
+     - Logic column (um)
    * - ``ofe_lane``
-     - 22,000
-     - 3,080
-     - 5,618
-     - 11,540
-     - about 115 x 100
+     - 4,184
+     - 13,664
+     - 128.142 x 106.65
+     - 51.18
    * - ``ofe_hist``
-     - 20,000
-     - 2,800
-     - 11,236
-     - 16,620
-     - about 215 x 100, set by its logic columns
+     - 4,456
+     - 19,805
+     - 215.46 x 92.07
+     - two of 30.77
 
-The lane outline follows from its cells. The histogram outline does not. Its
-eight banks and two logic columns of at least 30 um need about 215 um, and at
-the 20,000-cell estimate that outline would place at about 27 %. The 52 %
-target stands, so the histogram outline and its cell estimate are the first
-figures to check at its first placement. Its bank pipelines, with several
-128-bit registers per bank, and the SRAM hold buffers are the least certain
-part of the estimate.
+These outlines come from the second sizing pass of the run record *Outline
+for a 6:1 strip*. In the last routed run of the run record *Runs* (M5 and M6
+kept back less) the final layouts came to 50.8 % utilization in the lane and
+52.4 % in the histogram. The
+outlines must be derived again from the final cell area once the RTL is
+frozen.
+
+The first estimate assumed a mean cell area of 0.14 um^2. The first
+placement found about 0.17 um^2 a cell with scan flops, which made the first
+die a 7.1:1 strip, and the partitions were made taller to restore 6:1.
 
 
 Clocks, resets and modes
@@ -678,32 +811,40 @@ Setup is closed at the SS corner (0.63 V, 100 C) and hold at SS and FF, with
 The only crossing is between ``reg_port`` and ``reg_file``. It carries the
 request level to ``clk`` and the acknowledge level back to ``reg_clk``, each
 through a ``sync_2ff``, while the address, write data and read data are held
-stable in registers of the sending side.
+stable in registers of the sending side. Two more synchronizers tell the
+register port whether the core is out of reset.
 
 Resets
 ------
 
 ``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are
 active low, asserted asynchronously and released through a ``rst_sync`` in
-their own domain. The core reset is synchronized once and reaches each
-partition and the top core logic through the same number of register stages,
-so all core logic leaves reset in the same cycle. Inside the partitions the
-resets are synchronous, because the ASAP7 scan flop has no reset. Only the
-synchronizers use asynchronous reset.
+their own domain. Inside the partitions the resets are synchronous, because
+the ASAP7 scan flop has no reset. Only the synchronizers use asynchronous
+reset.
+
+The core reset leaves its ``rst_sync`` through two register stages to the
+``rst_n`` pin of every partition, and each partition registers it once more
+inside. The top's own logic takes three stages, so all core logic leaves
+reset in the same cycle.
 
 A core reset alone returns all core state to its reset value. The
 configuration returns to its reset values, ENABLE to 0 and the counters to 0.
 The maps and the histogram banks are cleared again, a drain in progress is
 cut short, and the votes of the current window are lost. The register port
-keeps running.
+keeps running and holds ``reg_ack`` low until the core is out of reset.
 
 A register port reset alone returns ``reg_port`` to idle and leaves the core
 running. Registers, counters, events and drains are not affected.
 
-``ev_ready``, ``hist_valid`` and ``reg_ack`` are gated by the output of the
-reset synchronizer of their own domain, so they fall as soon as the reset is
-asserted and no port takes a transfer while the logic behind it is in reset.
-The port behaviour is given in the *Cartmel-OFE interface specification*.
+``ev_ready`` and ``hist_valid`` are gated by the output of the core
+``rst_sync`` and by the last stage of the staged reset. They fall as soon as
+``rst_n`` is asserted and stay low until the staged reset has released the
+router and ``hist_out``. A reset shorter than the stages therefore cannot
+release them while the registers behind them still hold the state from
+before the reset. ``hist_last`` is reset to 0. ``reg_ack`` falls as soon as
+either reset is asserted. The port behaviour is given in the *Cartmel-OFE
+interface specification*, section "Reset behaviour".
 
 Enable and disable
 ------------------
@@ -722,6 +863,12 @@ lane at most four cycles after the register changes. One register access
 takes far longer, so a lane sees the new value before the first event that
 follows a rise of ENABLE.
 
+STATUS.IDLE is filtered. Every idle input (router, link stages, lanes and
+histogram) must hold for 16 cycles before IDLE rises, which covers hand-offs
+that no idle input shows, such as a vote between the last link stage and the
+queue of the histogram. IDLE therefore rises about 17 cycles after the block
+goes quiet.
+
 Modes, scan and clock gating
 ----------------------------
 
@@ -731,28 +878,39 @@ each other. With ``test_mode`` at 1 each ``rst_sync`` passes its reset pin
 through, so the tester controls the resets directly.
 
 Every flop except the reset and crossing synchronizers is a scan flop. The
-RTL declares the scan ports at each level and ties ``scan_out`` to 0, and the
-chains are stitched in the layout flow. The block has eight chains.
+synchronizer flops are in no chain. The RTL declares the scan ports at each
+level and ties ``scan_out`` to 0. The layout flow swaps in the scan flops
+after the floorplan and stitches the chains by location after global
+placement, grouping the flops by the clock port behind them. A lane has one
+chain, the histogram two and the block eight.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 15 55 30
 
    * - Chain
      - Flops
+     - Length in the current layout
    * - 0 to 3
      - chain k runs through lane k (``scan_in[0:0]`` of the lane)
+     - 5,468 each
    * - 4 and 5
      - histogram (``scan_in[1:0]``)
+     - 3,078 each
    * - 6
      - top flops on ``clk``
+     - 4,086
    * - 7
      - flops on ``reg_clk`` only
+     - 62
 
 The ``reg_clk`` flops have a chain of their own, because the two shift clocks
-are asynchronous and a lockup latch does not cover that. Where a chain on
-``clk`` passes between the clock tree of the top and that of a partition, a
-lockup latch is placed at the crossing.
+are asynchronous and a lockup latch would not make a chain through both safe.
+No chain crosses between the clock tree of the top and that of a partition,
+so no lockup latch is needed. The ASAP7 scan flop (SDFH) has only a QN
+output, so each flop passes on the inverse of the bit it holds. A chain with
+an even number of flops, as every chain of the current layout has, returns
+its input pattern unchanged.
 
 Clock gates are the kit's integrated clock gate behind ``clk_gate``, with SE
 driven by ``scan_en`` so that gated flops shift. Synthesis infers gates
@@ -766,22 +924,24 @@ Floorplan
 Strip
 -----
 
-The block is a 6:1 east-west strip of about 720 x 120 um, between the sensor
-interface to the north and the NPU to the south. This is a first estimate, to
-be resized from the first placed run. From north to south it holds a top
-strip of 12 um, the partitions (about 100 um tall) and a top strip of about
-8 um. From west to east the partitions row holds:
+The block is a 6.01:1 east-west strip of 762.59 x 126.90 um, between the
+sensor interface to the north and the NPU to the south. From north to south
+it holds a north strip of 12.15 um, the partitions (106.65 um tall) and a
+south strip of 8.1 um. From west to east the partition row holds:
 
-#. a top band of up to 12 um for ``reg_port`` and ``reg_file``, under the
+#. a west band of 10.8 um for ``reg_port`` and ``reg_file``, under the
    register pins
-#. lane 0, lane 1, lane 2 and lane 3, about 115 um each
-#. the histogram, about 215 um
+#. lane 0, lane 1, lane 2 and lane 3, 128.142 um each
+#. the histogram, 215.46 um wide and 92.07 um tall
+#. an east margin of 2.16 um
 
-Channels between partitions are at most 12 um wide (about 8 um in this
-estimate). The north strip runs the whole width and holds the router under
-the event pins, the link stages, the vote links, the clock trunk and the
-configuration bus. The south strip holds ``hist_out`` above the histogram
-port pins.
+The channels between partitions are 5.4 um wide, within the 12 um limit. The
+north strip runs the whole width and holds the router under the event pins,
+the link stages, the vote links, the clock trunk and the configuration bus.
+The south strip holds ``hist_out`` above the histogram port pins. These
+figures come from the runs listed in the run record *Runs* (outline from the
+routed area, second outline from the routed area) and must be derived again
+at RTL freeze, as section "Areas" describes.
 
 .. list-table::
    :header-rows: 1
@@ -803,31 +963,42 @@ port pins.
      - north edge of the partition in M5, except the histogram output
        link (``out_*``), which is on its south edge
 
+Partition pins stand at least three routing tracks apart. Pins closer than
+that left shorts where the top's wires landed on neighbouring pins (run
+record *Top routing onto the partition pins*).
+
 Partitions
 ----------
 
 In a lane the four SRAMs sit flush with the south edge in two pairs, the
 western pair in MY and the eastern pair in R0, so that their pin edges face a
-central logic column. A gap of about 5 um between the two SRAMs of a pair
-leaves room for the pin escape. The ports and ``lane_ingress`` lie in the band
-above the SRAMs.
+central logic column, 51.18 um wide. A gap of about 5 um between the two SRAMs
+of a pair leaves room for the pin escape. The ports and ``lane_ingress`` lie
+in the band above the SRAMs.
 
 The histogram holds two such groups of four banks, with ``vote_xbar`` and
 ``hist_drain`` in the north band. The bank pipelines of each group lie in a
-logic column at least 30 um wide, because four banks' 128-bit read and
-forward registers and the SRAM hold buffers land there.
+logic column of 30.77 um, because four banks' 128-bit read and forward
+registers and the SRAM hold buffers land there.
 
 Layers and power
 ----------------
 
-Partitions route on M1 to M6 and the top on M1 to M7. Over the partitions the
-top has only M7, which is vertical, so every east-west top wire runs in the
-north or south strip.
+Partitions route signals on M2 to M6 and the top on M2 to M7. The top places
+route blockages on M1 to M6 over each partition, which leave only a band of
+0.1 um along the north and south edges, deep enough to reach the pins and too
+narrow for a wire. Only M7, which is vertical, crosses a partition, so every
+east-west top wire runs in the north or south strip.
 
 Partitions have M1 and M2 followpins, M5 and M6 straps with their supply pins
 on M6, and M5 straps over the SRAM supply pins on M4. The top has M8 and M9
-straps over the whole die, joined down to the M6 pins of the partitions and
-to the top rails. The bumps of the chip are on M9 at a 50 um pitch.
+straps over the whole die. Over each partition its grid also lays M7 straps
+(0.544 um wide at a 10.8 um pitch), joined down to the M6 straps of the
+partition and up to the M8 straps where they cross. Without them each join of
+the east-west M6 and M8 straps became a via stack whose M7 layer ran across
+the whole partition, and those bars closed M7 to every wire that crosses it
+(run record *Top clock tree*). The top's straps keep the partitions'
+placement halo of 0.54 um. The bumps of the chip are on M9 at a 50 um pitch.
 
 The static IR-drop budget of 3 % a rail (18.9 mV at 0.63 V) is split between
 the levels, because their drops add. The top may drop 2 % (12.6 mV) from the
@@ -878,17 +1049,23 @@ Vote latency
 
 Every vote must update its counter within 10 cycles of leaving the output
 register of its lane when nothing contends, because the merge window of the
-histogram is sized to it. For lane 0 the path holds three link stages, the
-histogram input register and queue, arbitration, the SRAM read, the update
-and its write, nine cycles in all. The histogram may therefore add no stage
-without removing one. The bound is asserted in simulation for each lane.
+histogram is sized to it. Inside the histogram, a vote that enters an empty
+queue with no other vote queued, arriving or in flight for its bank reaches
+its SRAM write five cycles after the port register of ``ofe_hist``. For
+lane 0 the path adds three link stages and the port register, nine cycles in
+all. The histogram may therefore add no stage without removing one.
+``ofe_hist`` asserts the five cycles for every lane, and the link stage
+counts are fixed by the parameters above.
 
 Clock tree
 ----------
 
 The clock enters at the middle of the north edge and runs along a buffered
-trunk in the north strip to the clock pin of each partition. SRAM clock pins
-join the register tree. The budgets are:
+trunk in the north strip to the clock pin of each partition and to the top's
+own registers. The trunk uses only the large buffers (BUFx12, BUFx16f and
+BUFx24) on M6 and M7, because the smaller buffers of the partitions' trees
+gave 60 to 90 ps a stage on its long wires. The SRAM clock pins get their own
+leaf buffers. The budgets are:
 
 .. list-table::
    :header-rows: 1
@@ -905,6 +1082,12 @@ join the register tree. The budgets are:
    * - skew between port registers on the two sides of a partition
        boundary, and at the block ports
      - 100 ps
+
+In the final layout of the run record *Top clock tree* the clock reaches the
+partition pins at SS at 171 to 209 ps (lanes) and 139 to 161 ps (histogram).
+Inside the partitions the registers take a further 163 to 194 ps (lane) and
+182 to 217 ps (histogram), so no register is clocked later than about 400 ps.
+These figures rest on the typical-only SRAM view and are estimates.
 
 Port budgets
 ------------
@@ -923,23 +1106,234 @@ derate. This holds for the histogram output too, because ``hist_out``
 registers the data before the block port and its 450 ps.
 
 The ready of the histogram output link is a room signal registered in
-``hist_out`` and again at the input of ``ofe_hist``. After it falls, two
-words can still be on the way, plus one in the output register of
-``ofe_hist``. ``hist_out`` therefore holds four entries, raises the ready only
-with three entries to spare, and asserts in simulation that its FIFO does not
-overflow. The exact rule is given in the *Cartmel-OFE interface
-specification*, section "ofe_hist".
+``hist_out`` and again at the input of ``ofe_hist``. ``ofe_hist`` sends a word
+in cycle c only if ``out_ready`` was 1 at its port in cycle c - 2, so at most
+two words arrive after the ready falls. ``hist_out`` raises the ready only
+while it has room for one more word beyond those two, and it asserts in
+simulation that its FIFO never overflows. The exact rule is given in the
+*Cartmel-OFE interface specification*, section "ofe_hist".
 
 The partition budgets are rebudgeted once, from flat timing with extracted
 parasitics of all levels at SS. The outside delay of each port is set to the
 largest value measured over its placements (four for a lane port), and the
 budgets are then frozen. Each partition must close against its frozen
 budget, and flat timing must close under the same constraints. The per-port
-slack before and after the rebudget is part of the hand-off.
+slack before and after the rebudget is part of the hand-off. The first flat
+timing run wrote the per-port slack of every partition pin, and the
+rebudget itself has not been made yet.
 
 
 Verification
 ============
 
-The testbench runs and what each covers are listed here once the
-self-checking testbench is complete.
+Testbench and model
+-------------------
+
+The block testbench drives the event, histogram and register ports of
+``cartmel_ofe`` with ``clk`` at 1.0 ns and ``reg_clk`` at 5 ns, with the
+project's model of the SRAM. You select a run with the plusarg ``+test=NAME``
+and, for the random run, ``+seed=N``. Each run prints its progress and ends
+with ``BENCH PASS``, or with ``BENCH FAIL``, the reason and the cycle.
+
+The reference model keeps one map of the whole 160 x 160 grid with full
+converted times, cleared after reset and at each rise of ENABLE, and computes
+the votes with the formulas of section "Fit" in their bracket form. It also
+keeps the register map and the counters. The testbench compares every
+histogram word, and the position of ``hist_last``, with the model, and compares
+register reads with the model's values. Because the model and the RTL are
+written from the same text, the directed run also compares counters with
+values typed in by hand from the formulas.
+
+The testbench fails a run when any of the following is seen:
+
+* an event accepted while ``rst_n`` is asserted or while CTRL.ENABLE is 0
+* a histogram word taken while ``rst_n`` is asserted, or with no window closed
+* ``ev_ready`` or ``hist_valid`` still high just after ``rst_n`` falls
+* ``reg_ack`` still high just after ``reg_rst_n`` falls, or more than three
+  ``reg_clk`` edges after ``rst_n`` falls
+* ``reg_ack`` or ``reg_rdata`` changing while ``reg_req`` stays high
+* no ``reg_ack`` within 400 ``reg_clk`` cycles, or a stalled event port
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Plusargs
+     - What the run covers
+   * - ``+test=workload``
+     - Moving edges in small patches on the balanced stream at one event a
+       cycle, measured over 20,000 cycles. It prints the lane items of each
+       lane and the figure ``lane_mevents_per_s``, then measures the same
+       texture with stripes drawn at random (``random_mevents_per_s``).
+   * - ``+test=pan``
+     - One edge per stripe sweeping east, so that every event has the same
+       direction, at TS_SHIFT 3. It prints ``pan_lane_mevents_per_s``.
+   * - ``+test=directed``
+     - Cases with hand-typed votes: the first events after reset and on the
+       grid edges, edges east at 10 and 40 ticks a pixel, north, north-east,
+       west and south-west, the time wrap at 65,536, time racing ahead of the
+       scrub (23,000, 45,000 and 67,000), a queued event whose neighbour must
+       survive while another lane runs ahead, a pixel revisited after
+       2^16 + 700 ticks, the first event after a rise of ENABLE, one fit
+       alone in each lane once STATUS shows the block idle, neighbours exactly
+       at STALE_AGE and at the outlier limit and one tick beyond, directions
+       within 0.1 % of each sector bound with ``|U|`` above 2^18, and a flash
+       with every neighbour at age 0.
+   * - ``+test=window``
+     - 24 rounds of a burst to one lane, a window end and a short burst to
+       another lane, some followed by an empty window and some with
+       ``hist_ready`` at 60 %. Three sweeps behind a held drain then make
+       equal votes meet at the crossbar and merge with increments up to 4.
+   * - ``+test=backpressure``
+     - ``hist_ready`` always high, held low for 6,000 cycles during a drain
+       with STATUS read while the drain is held, high one cycle in ten, and
+       random together with random gaps in ``ev_valid``.
+   * - ``+test=edges``
+     - Patches that straddle stripe boundaries and touch the grid edges and
+       corners, 8 % of dropped or reserved words and words with junk in the
+       ignored fields, steps of 0 to 3 ticks, MIN_NEIGHBOURS 2.
+   * - ``+test=config``
+     - Reset values, the whole register map, unused addresses, writes to
+       read-only registers and to unused field bits, no event taken before
+       the first write of ENABLE = 1, traffic at TS_SHIFT 1, configuration
+       writes while enabled, while disabled with a drain held and events
+       queued, and while only the histogram is busy, the clearing of
+       CFG_REJECTED, and five further configurations with TS_SHIFT up to 11.
+   * - ``+test=resets``
+     - Four core resets in mid-traffic, each with a register read in flight
+       that must return the ID after the reset: 20 cycles with
+       ``hist_ready`` held low across a drain, 3 cycles and 1 cycle during a
+       drain, and 4 cycles with ``test_mode`` high while the lanes are busy.
+       Three register port resets of 4, 1 and 9 ``reg_clk`` cycles, each
+       abandoning an access and raising a new one in the first cycle after
+       the release.
+   * - ``+test=saturate``
+     - An edge sweeping through tile 12 until its counter has reached 65,535
+       twice over, which must then read 65,535.
+   * - ``+test=random +seed=1``, ``+seed=2``, ``+seed=3``
+     - Five phases of random patches, balanced or not, with random window
+       rates, dropped words, long gaps, time steps, gaps in ``ev_valid`` and
+       ``hist_ready`` rates, most separated by a restart with a random
+       configuration.
+
+The bench group of the block sign-off on the current RTL and testbench passed
+all twelve runs. The throughput figures are given in section "Throughput".
+The same sign-off measured 99.84 % of lines and 99.77 % of branches covered,
+and its mutant check caught 28 of 30 mutants and 20 of 20 control mutants.
+Its gate-level simulation of the synthesized netlist failed every run at the
+result FIFO assertion of ``vote_gen`` in ``u_lane0``, and the cause has not
+been found yet. The coverage and mutant runs of the three levels, and what
+the testbench still cannot show, are recorded in the run record *Coverage
+and mutants of the block testbench*.
+
+Assertions
+----------
+
+The RTL holds concurrent assertions, which are active in every bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Assertion
+   * - ``ofe_hist``
+     - A vote that enters an empty queue with no other vote queued, arriving
+       or in flight for its bank reaches its SRAM write five cycles
+       after its port register (DR-11).
+   * - ``hist_out``
+     - No word arrives while the FIFO is full (R5-5).
+   * - ``vote_rx``
+     - No vote arrives at a full queue, and a queue is popped only with a
+       valid head.
+   * - ``lane_ingress``
+     - No item arrives at a full ingress FIFO.
+   * - ``vote_gen``
+     - No result arrives at a full result FIFO, and no credit returns beyond
+       the depth of the vote queue.
+   * - ``hist_bank``
+     - No two accesses meet at the SRAM, and an update comes only while the
+       bank is ready.
+   * - ``hist_drain``
+     - The output buffer never overflows.
+   * - ``fit_accum``
+     - A window never arrives while the previous one is still being folded.
+
+None of the assertions is recorded as seen to fail on a bad input. A probe in
+a scratch build counted the antecedent of the latency assertion of
+``ofe_hist`` in every lane in the directed run (14 to 31 times a lane), as the
+run record *Coverage and mutants of the block testbench* gives.
+
+Layout checks
+-------------
+
+These checks cover what sign-off does not measure across levels. Each prints
+its progress and ends with ``PASS`` or ``FAIL`` and a reason. Every check but
+``scan-sim`` is recorded as seen to fail on a bad input. No record shows
+``scan-sim`` failing on one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Check
+     - What it holds
+     - Last result
+   * - ``make scan-sim``
+     - Shifts a pattern through every chain of each level's placed netlist,
+       at the top with ``reg_clk`` 6 ns behind ``clk`` and at 10.01 ns, and
+       fails on a skipped or doubled bit (DR-7).
+     - PASS at the top, all eight chains, on the placed netlists of the
+       current layouts. The partition levels alone last ran on the first RTL.
+   * - ``make reset-sim``
+     - Runs the block in four states from an unknown start through both
+       resets, and fails on any unknown control output at the block ports
+       (DR-8).
+     - PASS on the current RTL, 826 core and 162 register clock samples with
+       none unknown. It failed on ``hist_last`` before that flag was reset
+       (run record *Reset simulation from an unknown state*).
+   * - ``make slvt-share``
+     - At most 32 % SLVT cells at each level and over the block.
+     - PASS, block 8.7 %, on layouts older than the final ones.
+   * - ``make clock-report``
+     - Insertion, the top and partition shares of it, and skew across each
+       partition boundary and at the block ports.
+     - PASS, 404.0 ps at SS, on layouts older than the final ones.
+   * - ``make flat-timing``
+     - Flat timing with the extracted parasitics of every level, in both
+       modes at SS and FF, and the slack of every partition pin (DR-10,
+       DR-12).
+     - FAIL, func setup at SS -5.8 ps in the router, on layouts older than
+       the final ones. The ``hist_*`` and ``cfg_*`` paths close.
+   * - ``make ir-split``
+     - The IR drop of the top within 2 %, each partition within 1 % and
+       their sum within 3 % a rail (R5-4).
+     - FAIL, no level's sign-off report held an IR figure.
+   * - floorplan check
+     - Die, outlines, pin sides, channel widths up to 12 um and utilization
+       against this specification, run in the flow after placement.
+     - No recorded run on the final layouts.
+
+The figures of ``slvt-share``, ``clock-report``, ``flat-timing`` and
+``ir-split`` come from the run record *Layout checks beside sign-off*. None of
+these four has run on the final layouts, and all must run again on them.
+
+Not checked
+-----------
+
+* The wrap of the 32-bit counters, which needs 2^32 events.
+* The fairness of the crossbar's round-robin pointer. Counts do not depend on
+  the order of updates, and no run bounds how long a contended vote waits.
+* The 16-cycle bound on the ``reg_ack`` latency, because the testbench waits
+  up to 400 cycles. That ``reg_ack`` falls at once on a core reset is checked
+  only to within three ``reg_clk`` edges.
+* STATUS.IDLE at every cycle. It is read at known points only.
+* The short-reset fault of the handshake outputs (section "Resets") was seen
+  once, in an intermediate build of the testbench. The one-cycle reset of the
+  resets run did not meet a word at the output register in its last run, so
+  the case is not reproduced every time.
+* The path from a lane's output register to the histogram's port register.
+  Its stage counts are fixed by structure, and no check measures it.
