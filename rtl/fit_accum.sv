@@ -491,7 +491,16 @@ module fit_accum
   assign sum_xt = total_xt;
   assign sum_yt = total_yt;
 
+  // Judge nothing before a clock edge has seen the reset, since registers start in any state
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Windows must not overlap the slicing of the previous one
-  assert property (@(posedge clk) disable iff (!rst_n) win_valid |-> !slice_active || slice_last);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) win_valid |-> !slice_active || slice_last);
 
 endmodule

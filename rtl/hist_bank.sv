@@ -221,11 +221,20 @@ module hist_bank
   assign ram_write = ram_enable && ram_write_enable;
   assign ram_address = ram_select_address;
 
+  // Judge nothing before a clock edge has seen the reset, since registers start in any state
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Check that no two accesses meet at the SRAM
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     $onehot0({init_busy_q, a_valid_q, d_valid_q, drain_read, clear_pending_q}));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     update_valid |-> ready);
 
 endmodule

@@ -157,8 +157,17 @@ module hist_drain
   assign out_last = out_last_q;
   assign empty = !running_q && reserved_q == '0 && !out_valid_q;
 
+  // Judge nothing before a clock edge has seen the reset, since registers start in any state
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Check the buffer bookkeeping
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     issued_valid_q[1] |-> stored_q < 3'(BUFFER_DEPTH));
 
 endmodule

@@ -122,8 +122,17 @@ module hist_out
   assign hist_last = head_last_q;
   assign hist_data = head_data_q;
 
+  // Judge nothing before a clock edge has seen the reset, since registers start in any state
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Check that the sizing holds
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     push |-> store_count_q != 2'(STORE_DEPTH) || head_load);
 
 endmodule

@@ -89,7 +89,16 @@ module lane_ingress
 
   assign empty = (count == '0) && !item_valid;
 
+  // Judge nothing before a clock edge has seen the reset, since registers start in any state
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // The sender holds one credit per entry, so a push into a full queue is a link fault
-  assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> (count != (PTR_BITS + 1)'(LANE_IN_DEPTH)) || pop);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) in_valid |-> (count != (PTR_BITS + 1)'(LANE_IN_DEPTH)) || pop);
 
 endmodule

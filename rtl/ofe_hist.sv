@@ -327,7 +327,16 @@ module ofe_hist
     end
 
     for (genvar bank = 0; bank < HIST_BANKS; bank++) begin : g_bank
-      assert property (@(posedge clk) disable iff (!rst_n_q)
+      // Judge nothing before a clock edge has seen the reset, since registers start in any state
+      bit checks_on = 1'b0;
+
+      always @(posedge clk) begin
+        if (!rst_n_q) begin
+          checks_on <= 1'b1;
+        end
+      end
+
+      assert property (@(posedge clk) disable iff (!rst_n_q || !checks_on)
         $past(uncontended && port_bank[lane] == 3'(bank), VOTE_WRITE_CYCLES)
         |-> bank_write[bank] && bank_write_address[bank] == $past(port_address[lane], VOTE_WRITE_CYCLES));
     end

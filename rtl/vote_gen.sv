@@ -144,8 +144,17 @@ module vote_gen
     end
   end
 
+  // Judge nothing before a clock edge has seen the reset, since registers start in any state
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Checks on the lane admission and the queue credits
-  assert property (@(posedge clk) disable iff (!rst_n) quant_valid |-> occupancy < (POINTER_BITS + 1)'(RESULT_FIFO_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) vote_credit |-> credits < CREDIT_BITS'(VOTE_QUEUE_DEPTH) || send);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) quant_valid |-> occupancy < (POINTER_BITS + 1)'(RESULT_FIFO_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) vote_credit |-> credits < CREDIT_BITS'(VOTE_QUEUE_DEPTH) || send);
 
 endmodule

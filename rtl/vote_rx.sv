@@ -155,11 +155,20 @@ module vote_rx
       end
     end
 
+    // Judge nothing before a clock edge has seen the reset, since registers start in any state
+    bit checks_on = 1'b0;
+
+    always @(posedge clk) begin
+      if (!rst_n) begin
+        checks_on <= 1'b1;
+      end
+    end
+
     // Check the lane keeps within its credits
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       input_valid_q[lane] |-> (count_q[lane] < COUNT_BITS'(DEPTH) || pop[lane]));
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       pop[lane] |-> head_valid[lane]);
   end
 
