@@ -271,13 +271,13 @@ module cartmel_ofe_tb;
   localparam int QUEUE_AHEAD = 32;
   localparam int REG_TIMEOUT = 400;
   localparam int MEASURE_CYCLES = 20000;
-  localparam int WARM_UP_CYCLES = 3000;
 
   // Ports
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic reg_rst_n = 1'b0;
+  // Start the resets high so that asserting them at time zero is an edge that the synchronizers see
+  logic rst_n = 1'b1;
+  logic reg_rst_n = 1'b1;
   logic [63:0] ev_data = '0;
   logic ev_valid = 1'b0;
   wire ev_ready;
@@ -325,6 +325,7 @@ module cartmel_ofe_tb;
   ofe_random stimulus_random;
   ofe_random driver_random;
   ofe_random ready_random;
+  ofe_random probe_random;
   event_source source;
   string test_name = "workload";
   int unsigned seed = 1;
@@ -346,9 +347,11 @@ module cartmel_ofe_tb;
   int windows_pushed = 0;
 
   longint items_total = 0;
+  longint first_accept = -1;
+  longint drain_start = -1;
+  int drains_started = 0;
   longint measure_start = -1;
   longint measure_end = -1;
-  longint measure_items = 0;
   longint measure_idle = 0;
 
   int unsigned stream_time = 0;
@@ -380,11 +383,11 @@ module cartmel_ofe_tb;
   function automatic void accept_word(logic [63:0] word);
     int count;
     model.event_word(word);
+    if (first_accept < 0)
+      first_accept = cycle;
     if (word[EV_KIND_LSB +: 2] == EV_KIND_EVENT && word[EV_X_LSB +: 9] <= 319 && word[EV_Y_LSB +: 9] <= 319) begin
       count = $countones(lane_mask(int'(word[EV_X_LSB +: 9]) >> 1));
       items_total += count;
-      if (cycle >= measure_start && cycle < measure_end)
-        measure_items += count;
     end
   endfunction
 
@@ -422,6 +425,10 @@ module cartmel_ofe_tb;
       if (model.expected.size() == 0)
         fail($sformatf("histogram word %0d with no window closed", rx_index));
       expected = model.expected.pop_front();
+      if (rx_index == 0) begin
+        drain_start = cycle;
+        drains_started++;
+      end
       if (hist_data !== expected)
         fail($sformatf("window %0d tile %0d direction %0d: expected %h, got %h",
                        rx_windows, rx_index / DIRECTIONS, rx_index % DIRECTIONS, expected, hist_data));
@@ -634,6 +641,8 @@ module cartmel_ofe_tb;
   endtask
 
   task automatic bring_up();
+    // Assert the resets a moment after time zero, where every simulator sees the falling edge
+    #0.1;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     port_closed = 1'b1;
@@ -671,21 +680,98 @@ module cartmel_ofe_tb;
     $finish;
   endtask
 
+  // Close a window after the queued words and wait for its first histogram word
+  task automatic close_window(output longint span);
+    int started;
+    started = drains_started;
+    push_window_only();
+    while (drains_started == started)
+      @(posedge clk);
+    span = drain_start - first_accept;
+  endtask
+
+  // Time one item in each lane, from the first word taken to the first histogram word.
+  // The events come from a random source of their own so that the measured stream stays the same.
+  task automatic time_single_items(output longint span);
+    wait_drained();
+    first_accept = -1;
+    for (int lane = 0; lane < LANES; lane++)
+      ev_queue.push_back(event_word(STRIPE_WIDTH * lane + STRIPE_WIDTH / 2, GRID_SIZE / 2, stream_time, probe_random));
+    close_window(span);
+    wait_drained();
+  endtask
+
+  // Add events in the middle of the lighter stripes until every lane has the same items since lane_start
+  task automatic even_lanes(longint lane_start [LANES]);
+    longint most;
+    int gx;
+    most = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (source.lane_items[lane] - lane_start[lane] > most)
+        most = source.lane_items[lane] - lane_start[lane];
+    for (int lane = 0; lane < LANES; lane++) begin
+      gx = STRIPE_WIDTH * lane + STRIPE_WIDTH / 2;
+      while (source.lane_items[lane] - lane_start[lane] < most) begin
+        wait_room();
+        stream_time += stimulus_random.range(step_min, step_max);
+        push_event(gx, int'(source.lane_items[lane] % GRID_SIZE), stream_time);
+        source.count_items(gx);
+      end
+    end
+  endtask
+
+  // Lane items per microsecond, from the cycles the lanes need to work off a stream offered every cycle.
+  // Words counted at the port over a fixed span are off by the change in buffered items between its two
+  // ends, about 100 when full, and a vote stall in one lane leaves the other lanes short of that for good.
+  // So the stream starts with every buffer empty and ends with a window word, and the span runs from the
+  // first word taken to the first histogram word of that window. The same span for one item in each lane,
+  // less one event slot, is the fixed latency that is taken off. A balanced stream is evened out at the end,
+  // so that no lane finishes early.
   task automatic measure(string figure);
+    longint latency;
+    longint span;
+    longint items_start;
+    longint items;
+    longint lane_start [LANES];
     real value;
-    measure_items = 0;
+    if (hist_ready_percent != 100 || hist_hold_low || ev_idle_percent != 0)
+      fail($sformatf("%s: the measurement needs both ports free", figure));
+
+    // Time single items twice, since the first item of each lane after ENABLE also clears its map
+    repeat (2)
+      time_single_items(latency);
+    latency -= EVENT_SLOT;
+    $display("%s: %0d cycles of fixed latency", figure, latency);
+
+    // Offer the stream for the measured cycles
+    first_accept = -1;
+    items_start = items_total;
+    for (int lane = 0; lane < LANES; lane++)
+      lane_start[lane] = source.lane_items[lane];
     measure_idle = 0;
-    measure_start = cycle + WARM_UP_CYCLES;
+    stream(QUEUE_AHEAD);
+    while (first_accept < 0)
+      @(posedge clk);
+    measure_start = first_accept;
     measure_end = measure_start + MEASURE_CYCLES;
-    $display("%s: measuring cycles %0d to %0d", figure, measure_start, measure_end);
+    $display("%s: offering events from cycle %0d to %0d", figure, measure_start, measure_end);
     while (cycle < measure_end)
       stream(QUEUE_AHEAD);
     if (measure_idle != 0)
       fail($sformatf("%s: no event offered in %0d measured cycles", figure, measure_idle));
-    value = 1000.0 * measure_items / MEASURE_CYCLES;
-    $display("%s: lane items so far %0d %0d %0d %0d", figure, source.lane_items[0], source.lane_items[1],
-             source.lane_items[2], source.lane_items[3]);
+    if (source.balanced)
+      even_lanes(lane_start);
+
+    // Stop at the window and take off the latency
+    close_window(span);
+    items = items_total - items_start;
+    span -= latency;
+    value = 1000.0 * items / span;
+    $display("%s: %0d lane items (%0d %0d %0d %0d) in %0d cycles", figure, items,
+             source.lane_items[0] - lane_start[0], source.lane_items[1] - lane_start[1],
+             source.lane_items[2] - lane_start[2], source.lane_items[3] - lane_start[3], span);
     $display("FIGURE %s %.1f", figure, value);
+    wait_drained();
   endtask
 
   // Hand-typed expectations for directed windows
@@ -793,8 +879,6 @@ module cartmel_ofe_tb;
     configure(0, 1000, 200, 3, 8);
     source = texture_source::new(stimulus_random, 3, 8, 1'b0);
     measure("lane_mevents_per_s");
-    push_window_only();
-    wait_drained();
     source.balanced = 1'b0;
     measure("random_mevents_per_s");
     finish_run_with_figure();
@@ -1506,6 +1590,7 @@ module cartmel_ofe_tb;
     stimulus_random = new(seed * 7 + 1);
     driver_random = new(seed * 7 + 2);
     ready_random = new(seed * 7 + 3);
+    probe_random = new(seed * 7 + 4);
     model = new();
     $display("test %s, seed %0d", test_name, seed);
     case (test_name)
