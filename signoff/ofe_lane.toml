@@ -40,3 +40,8 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the scan interface is declared alike at every level; this partition has no reset synchronizer or other test-mode logic"
