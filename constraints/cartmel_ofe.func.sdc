@@ -42,10 +42,10 @@ set_output_delay {*}$core -max 450 [get_ports {hist_data[*] hist_valid hist_last
 set_output_delay {*}$core -min 0 [get_ports {hist_data[*] hist_valid hist_last}]
 
 # Scan ports, at the event port's budget
-set_input_delay {*}$core -max 400 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 400 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$core -max 400 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay {*}$core -max 400 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 # Register port
 set register [at_mean_arrival reg_clk]
@@ -53,6 +53,12 @@ set_input_delay {*}$register -max 2500 [get_ports {reg_req reg_we reg_addr[*] re
 set_input_delay {*}$register -min 0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_output_delay {*}$register -max 2500 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata[*]}]
+
+# Scan chain 7 holds the register port's flops alone, so its ports belong to reg_clk
+set_input_delay {*}$register -max 2500 [get_ports {scan_in[7]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$register -max 2500 [get_ports {scan_out[7]}]
+set_output_delay {*}$register -min 0 [get_ports {scan_out[7]}]
 
 # Resets
 # rst_n and reg_rst_n assert at any time and are released through the rst_sync of their own domain.

@@ -28,10 +28,10 @@ source /opt/signoff/sdc.tcl
 
 # Core ports keep the functional share of the period
 set core [at_mean_arrival clk]
-set_input_delay {*}$core -max 4000 [get_ports {ev_data[*] ev_valid hist_ready scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {ev_data[*] ev_valid hist_ready scan_in[*]}]
-set_output_delay {*}$core -max 4000 [get_ports {ev_ready hist_data[*] hist_valid hist_last scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {ev_ready hist_data[*] hist_valid hist_last scan_out[*]}]
+set_input_delay {*}$core -max 4000 [get_ports {ev_data[*] ev_valid hist_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core -min 0 [get_ports {ev_data[*] ev_valid hist_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay {*}$core -max 4000 [get_ports {ev_ready hist_data[*] hist_valid hist_last scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core -min 0 [get_ports {ev_ready hist_data[*] hist_valid hist_last scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 # Register port
 set register [at_mean_arrival reg_clk]
@@ -39,6 +39,12 @@ set_input_delay {*}$register -max 5000 [get_ports {reg_req reg_we reg_addr[*] re
 set_input_delay {*}$register -min 0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_output_delay {*}$register -max 5000 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata[*]}]
+
+# Scan chain 7 holds the register port's flops alone, so its ports shift on reg_clk
+set_input_delay {*}$register -max 4000 [get_ports {scan_in[7]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$register -max 4000 [get_ports {scan_out[7]}]
+set_output_delay {*}$register -min 0 [get_ports {scan_out[7]}]
 
 # Resets
 # In shift the reset synchronizers are bypassed, so the tester drives the resets of every register

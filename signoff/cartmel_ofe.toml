@@ -53,3 +53,50 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
+
+[[allow]]
+what = "unread_input"
+names = ["ev_data[32]", "ev_data[41]"]
+reason = "events are binned 2x2 onto the 160x160 grid, so the lowest bit of x and of y is not used"
+
+[[allow]]
+what = "unread_input"
+names = ["ev_data[50]"]
+reason = "the polarity bit is specified as not used by the fit"
+
+[[allow]]
+what = "unread_input"
+names = ["ev_data[51]", "ev_data[52]", "ev_data[53]", "ev_data[54]", "ev_data[55]", "ev_data[56]", "ev_data[57]", "ev_data[58]", "ev_data[59]", "ev_data[60]", "ev_data[61]"]
+reason = "bits 61 to 51 of an event word are specified as zero and are not checked"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register field is wider than 15 bits, so the high write-data bits are ignored"
+
+# Register port crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_file.ack", "u_reg_port.req_q"]
+reason = "the four-phase request and acknowledge levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_port.u_ack_sync.meta", "u_reg_port.u_ack_sync.q", "u_reg_reset.meta", "u_reg_reset.synced", "u_reg_port.reset_n_q"]
+reason = "the register port reset clears its synchronizers at once and is released through u_reg_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core_reset.synced", "u_reg_file.u_alive.q"]
+reason = "the core reset clears the request synchronizer and the register port's copy of the core state at once; the core-alive level rises through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.addr_q", "u_reg_port.wdata_q", "u_reg_port.we_q"]
+reason = "address, write data and direction are held from before the request rises until its acknowledge is seen, and the core uses them only once the synchronized request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.ack_rdata"]
+reason = "read data are held while the acknowledge is up, and the port registers them only once the synchronized acknowledge has risen"
