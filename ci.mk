@@ -21,3 +21,16 @@ ci-early: place
 	  echo "ci: early sign-off of $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml --early $(BUILD)/$$level/4_place.def || exit 1; \
 	done
+
+# Whole sign-off, outside CI: every level built to GDS, the sign-off command at every level with the
+# partitions before the top, then the project's own checks. Every step runs, and any failure fails it.
+.PHONY: signoff
+signoff: layout
+	@status=0; \
+	for level in ofe_lane ofe_hist cartmel_ofe; do \
+	  echo "signoff: $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml || status=1; \
+	done; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
