@@ -64,24 +64,22 @@ for gds in os.environ.get("MACRO_GDS", "").split():
     os.remove(copy)
     print(f"gds: merged {gds}")
 
-# A macro with no drawn layout (the SRAM) keeps its LEF pins alone, so that the wires reach a pin
+# Leave a macro with no drawn layout (the SRAM) as an empty cell. Its LEF pins are not drawn here,
+# because the abstract puts its supply stripes 0.024 um from the signal pins, under M4's 0.040 um
+# spacing. Sign-off draws an empty macro from its own LEF pins and judges only the wires around them.
+abstracts = set()
 for lef in abstract_lefs:
-    abstract = pya.Layout()
-    abstract_options = technology.load_layout_options
-    abstract_options.lefdef_config.lef_files = os.environ["TECH_LEF"].split()
-    abstract_options.lefdef_config.produce_obstructions = False
-    abstract.read(lef, abstract_options)
-    for source in abstract.each_cell():
-        target = layout.cell(source.name)
-        if target is not None and target.is_empty():
-            target.copy_tree(source)
-            print(f"gds: {source.name} drawn from its LEF pins")
+    with open(lef) as handle:
+        abstracts.update(re.findall(r"^MACRO (\S+)", handle.read(), re.M))
 
-# Every used cell must have shapes now
-empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty())
+# Check that every other used cell has shapes now
+empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty() and cell.name not in abstracts)
 if empty:
     print("gds: cells without layout: " + " ".join(empty))
     sys.exit(1)
+for name in sorted(abstracts):
+    if layout.has_cell(name):
+        print(f"gds: {name} left empty, as its abstract")
 
 # Keep only what the top cell uses, and write
 for cell in [cell for cell in layout.each_cell() if cell.cell_index() != top.cell_index() and cell.is_top()]:

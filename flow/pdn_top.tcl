@@ -21,7 +21,9 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+# Hold the M5 to M8 stacks to seven cuts at 0.08 um. A full stack under a 1.6 um M8 strap leaves an M6
+# pad taller than M6's 0.64 um width limit, and its V6 cuts closer than their 0.045 um spacing.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Partitions: M7 straps over each, joined down to its M6 straps and up to the M8 straps where they

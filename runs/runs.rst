@@ -282,3 +282,23 @@ are estimates.
      - 0 / 0 / 0
      - 4,092 (50.8%) / 4,510 (52.4%) / 3,169
      - electrical
+   * - SRAM left empty in the GDS
+     - lane / hist / top
+     - GDS, sign-off (drc)
+     - +45.8 / +98.2 / +19.4
+     - 0 / 0 / 0
+     - +10.6 / +10.8 / +8.1
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 4,129 (51.3%) / 4,489 (52.2%) / 3,152
+     - sram_pin_drc, flat_timing
+   * - short via stacks in the top grid
+     - top
+     - GDS, sign-off (drc)
+     - +43.8
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 3,167
+     - sram_pin_drc, flat_timing
