@@ -819,14 +819,17 @@ Resets
 
 ``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are
 active low, asserted asynchronously and released through a ``rst_sync`` in
-their own domain. Inside the partitions the resets are synchronous, because
-the ASAP7 scan flop has no reset. Only the synchronizers use asynchronous
-reset.
+their own domain. Inside the partitions the logic resets synchronously,
+because the ASAP7 scan flop has no reset. Only the synchronizers and the reset
+stages use asynchronous reset.
 
 The core reset leaves its ``rst_sync`` through two register stages to the
 ``rst_n`` pin of every partition, and each partition registers it once more
 inside. The top's own logic takes three stages, so all core logic leaves
-reset in the same cycle.
+reset in the same cycle. Every stage clears at once with the synchronizer and
+releases one clock edge after the stage before it, so the reset reaches every
+level before the next clock edge. The stages and the partitions' boundary
+registers are not scan flops.
 
 A core reset alone returns all core state to its reset value. The
 configuration returns to its reset values, ENABLE to 0 and the counters to 0.
@@ -877,7 +880,8 @@ shift, both are 1 and ``clk`` and ``reg_clk`` run at 100 MHz, asynchronous to
 each other. With ``test_mode`` at 1 each ``rst_sync`` passes its reset pin
 through, so the tester controls the resets directly.
 
-Every flop except the reset and crossing synchronizers is a scan flop. The
+Every flop except the reset synchronizers, the reset stages and the crossing
+synchronizers is a scan flop. The
 synchronizer flops are in no chain. The RTL declares the scan ports at each
 level and ties ``scan_out`` to 0. The layout flow swaps in the scan flops
 after the floorplan and stitches the chains by location after global
