@@ -7,12 +7,12 @@ LATEST_DB = $(firstword $(wildcard $(foreach stage,8_final 7_route 6_groute 5_ct
 LATEST_SPEF = $(if $(filter %8_final.odb,$(call LATEST_DB,$(1))),$(BUILD)/$(1)/8_final.spef)
 LANE_INSTANCES := u_lane0=ofe_lane u_lane1=ofe_lane u_lane2=ofe_lane u_lane3=ofe_lane u_hist=ofe_hist
 
-.PHONY: own-checks reset-sim slvt-share clock-report flat-timing ir-split
+.PHONY: own-checks reset-sim slvt-share clock-report flat-timing ir-split column-density
 
 # Run every check and report each verdict, failing at the end if any failed
 own-checks:
 	@failed=""; \
-	for check in reset-sim slvt-share clock-report flat-timing ir-split; do \
+	for check in reset-sim slvt-share clock-report flat-timing ir-split column-density; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN_CHECKS FAIL$$failed"; exit 1; fi; \
@@ -58,3 +58,8 @@ flat-timing:
 # IR drop shared between the top and the partitions
 ir-split:
 	@python3 scripts/ir_split.py --signoff build/signoff --top cartmel_ofe --partitions $(PARTITIONS)
+
+# Placed density of the histogram's logic columns and the overflow of its global routing (DR-9)
+column-density: $(BUILD)/ofe_hist/4_place.def
+	@python3 scripts/column_density.py --def $(BUILD)/ofe_hist/4_place.def --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) \
+	  --congestion $(BUILD)/ofe_hist/reports/6_groute_congestion.rpt
