@@ -20,8 +20,8 @@ clock trees of two levels and no chain mixes clocks, so no lockup latch is neede
 and reset-stage flops are not scan flops and are in no chain. Scan enable reaches its loads through
 the buffer tree that placement's repair builds, with at most 45 loads on a net.
 
-The simulation was seen to fail on a broken chain: with one lane flop skipped in a copy of the
-netlist it printed::
+The simulation was seen to fail on a broken chain: with one flop skipped in a copy of an earlier
+lane netlist, whose chain had 6,148 flops, it printed::
 
     chain 0 phase 0 edge 6148: scan_out is 1, expected 0
     chain 0 phase 0 on clk: 6148 flops, not inverting, 6164 bits checked, 3046 mismatches, FAIL
