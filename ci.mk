@@ -8,11 +8,11 @@ SIGNOFF_OUT := build/signoff
 ci: ci-function ci-place ci-early
 	@echo "ci: PASS"
 
-# Sign-off's source checks at every level: lock, design and the testbench
+# Sign-off's source checks at every level: lock, design, the testbench, coverage and mutants
 ci-function:
 	@for level in ofe_lane ofe_hist cartmel_ofe; do \
 	  echo "ci: sign-off function checks of $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_function_$$level || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function_$$level || exit 1; \
 	done
 
 # Constraints and taps of every level on its placed database
