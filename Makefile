@@ -117,7 +117,17 @@ $(BUILD)/$(1)/8_final.odb: $(BUILD)/$(1)/8_final.stamp
 	  $(PNR) -log $(BUILD)/$(1)/8_final.log flow/final.tcl > /dev/null || { tail -20 $(BUILD)/$(1)/8_final.log; exit 1; }
 	@grep -h '^timing:\|^clock:\|^hold:\|^area:' $(BUILD)/$(1)/reports/8_final_timing.rpt $(BUILD)/$(1)/reports/8_final_clock.rpt || true
 
-$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/8_final.odb flow/gds_merge.py $(if $(filter cartmel_ofe,$(1)),$(PARTITION_GDS))
+# Repair of the last slew and load misses on the extracted layout, with the touched nets routed again.
+# Its layout, parasitics and netlist are the ones that the GDS, the views and sign-off read.
+$(call stamp,$(BUILD)/$(1)/9_eco.stamp,$(BUILD)/$(1)/8_final.odb flow/eco.tcl flow/settings.mk $(BUILD)/$(1)/$(1).flow.sdc)
+$(BUILD)/$(1)/9_eco.odb: $(BUILD)/$(1)/9_eco.stamp
+	@echo "post-route repair: $(1)"
+	@$$($(1)_ENV) IN_DB=$(BUILD)/$(1)/8_final.odb OUT_DB=$$@ OUT_DEF=$(BUILD)/$(1)/9_eco.def \
+	  $(PNR) -log $(BUILD)/$(1)/9_eco.log flow/eco.tcl > /dev/null || { tail -20 $(BUILD)/$(1)/9_eco.log; exit 1; }
+	@grep -h '^eco:' $(BUILD)/$(1)/reports/9_eco.rpt
+	@if [ -f $(BUILD)/$(1)/reports/9_eco_drc.rpt ]; then echo "route: $(1) $$$$(grep -c 'violation type' $(BUILD)/$(1)/reports/9_eco_drc.rpt) markers left"; fi
+
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/9_eco.odb flow/gds_merge.py $(if $(filter cartmel_ofe,$(1)),$(PARTITION_GDS))
 	@echo "gds: $(1)"
 	@IN_DEF=$(BUILD)/$(1)/6_final.def OUT_GDS=$$@ MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
 	  MACRO_GDS="$(if $(filter cartmel_ofe,$(1)),$(PARTITION_GDS))" ABSTRACT_LEFS=$(SRAM_LEF) \
@@ -127,9 +137,10 @@ $(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/6_final.gds flow/picture.py
 	@IN_GDS=$(BUILD)/$(1)/6_final.gds OUT_PNG=$$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  $(PICTURE) flow/picture.py > $(BUILD)/$(1)/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
 
-.PHONY: cts-$(1) route-$(1) final-$(1)
+.PHONY: cts-$(1) route-$(1) eco-$(1) final-$(1)
 cts-$(1): $(BUILD)/$(1)/5_cts.odb
 route-$(1): $(BUILD)/$(1)/7_route.odb
+eco-$(1): $(BUILD)/$(1)/9_eco.odb
 final-$(1): $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/$(1).png
 
 .PHONY: check-$(1)
@@ -152,11 +163,11 @@ define views
 $(BUILD)/$(1)/$(1).abstract.sdc: $(call SDC_FUNC,$(1))
 	grep -v '^set_driving_cell' $$< > $$@
 
-$(call stamp,$(BUILD)/$(1)/views.stamp,$(BUILD)/$(1)/8_final.odb $(BUILD)/$(1)/$(1).abstract.sdc flow/abstract.tcl)
+$(call stamp,$(BUILD)/$(1)/views.stamp,$(BUILD)/$(1)/9_eco.odb $(BUILD)/$(1)/$(1).abstract.sdc flow/abstract.tcl)
 $(BUILD)/$(1)/$(1).lef $(foreach c,$(CORNERS),$(BUILD)/$(1)/$(1)_$(c).lib) &: $(BUILD)/$(1)/views.stamp
 	@echo "views: $(1)"
 	@$(foreach c,$(CORNERS),LEVEL=$(1) CORNER=$(c) LIBS="$$(call cell_libs,$(c)) $(SRAM_LIB)" \
-	  SDC=$(BUILD)/$(1)/$(1).abstract.sdc IN_DB=$(BUILD)/$(1)/8_final.odb OUT_DIR=$(BUILD)/$(1) \
+	  SDC=$(BUILD)/$(1)/$(1).abstract.sdc IN_DB=$(BUILD)/$(1)/9_eco.odb OUT_DIR=$(BUILD)/$(1) \
 	  $(PNR) -log $(BUILD)/$(1)/views_$(c).log flow/abstract.tcl > /dev/null &&) true
 endef
 

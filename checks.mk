@@ -3,8 +3,8 @@
 include tools/checks.mk
 
 CHECKS := build/checks
-LATEST_DB = $(firstword $(wildcard $(foreach stage,8_final 7_route 6_groute 5_cts,$(BUILD)/$(1)/$(stage).odb)))
-LATEST_SPEF = $(if $(filter %8_final.odb,$(call LATEST_DB,$(1))),$(BUILD)/$(1)/8_final.spef)
+LATEST_DB = $(firstword $(wildcard $(foreach stage,9_eco 8_final 7_route 6_groute 5_cts,$(BUILD)/$(1)/$(stage).odb)))
+LATEST_SPEF = $(if $(filter %9_eco.odb %8_final.odb,$(call LATEST_DB,$(1))),$(patsubst %.odb,%.spef,$(call LATEST_DB,$(1))))
 LANE_INSTANCES := u_lane0=ofe_lane u_lane1=ofe_lane u_lane2=ofe_lane u_lane3=ofe_lane u_hist=ofe_hist
 
 .PHONY: own-checks reset-sim slvt-share clock-report flat-timing ir-split column-density

@@ -21,7 +21,6 @@ check_placement -verbose
 # Write the layout before extraction
 write_db $::env(OUT_DB)
 write_def $::env(OUT_DEF)
-file copy -force $::env(OUT_DEF) [file join [file dirname $::env(OUT_DEF)] 6_final.def]
 
 # Extract and time at both corners
 extract_parasitics -ext_model_file $::env(KIT_RCX)

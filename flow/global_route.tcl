@@ -23,10 +23,11 @@ set_global_routing_layer_adjustment M5-M6 $::env(ROUTING_ADJUSTMENT_UPPER)
 global_route -congestion_report_file [file join $::env(REPORTS) 6_groute_congestion.rpt]
 
 # Repair slew and load, then setup and hold, on the routed estimates, and route what changed. The
-# slew margin covers what extraction adds to the estimates.
+# slew margin covers most of what extraction adds to the estimates: at 20% three long histogram nets
+# came out up to 7% over the limit after extraction. The post-route repair takes what remains.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
@@ -37,7 +38,7 @@ global_route -end_incremental
 # out over the limit.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 10
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -302,3 +302,13 @@ are estimates.
      - 0
      - 3,167
      - sram_pin_drc, flat_timing
+   * - post-route slew repair
+     - lane / hist / top
+     - GDS, sign-off (hist four groups, lane and top two)
+     - +50.7 / +106.3 / +78.3 (sign-off)
+     - 0 / 0 / 0
+     - +10.1 / +10.8 / +8.4 (sign-off)
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 4,129 (51.3%) / 4,502 (52.3%) / 3,222
+     - eco

@@ -10,7 +10,7 @@ import sys
 import time
 
 NAME = "FLAT_TIMING"
-ROUTED = ("8_final.odb", "7_route.odb")
+ROUTED = ("9_eco.odb", "8_final.odb", "7_route.odb")
 PLACED = ("4_place.odb",)
 SUMMARY = re.compile(r"^(\w+) (SS|FF) setup wns (\S+) tns (\S+), hold wns (\S+) tns (\S+)$")
 LINK_TROUBLE = re.compile(r"STA-0198|neither a module nor a library cell|STA-\d+\] .*not found", re.I)
