@@ -7,8 +7,9 @@ SYNTH = gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_EFFORT ?= medium
 
-# Place and route: takes OpenROAD's command line and Tcl
+# Place and route: takes OpenROAD's command line and Tcl, with the hooks that use its own options
 PNR = laypnr -threads $(THREADS) -no_splash -exit
+export PNR_HOOKS := tools/pnr_hooks.tcl
 
 # Simulation and equivalence
 SIM = poppy sim
