@@ -163,7 +163,7 @@ define views
 $(BUILD)/$(1)/$(1).abstract.sdc: $(call SDC_FUNC,$(1))
 	grep -v '^set_driving_cell' $$< > $$@
 
-$(call stamp,$(BUILD)/$(1)/views.stamp,$(BUILD)/$(1)/9_eco.odb $(BUILD)/$(1)/$(1).abstract.sdc flow/abstract.tcl)
+$(call stamp,$(BUILD)/$(1)/views.stamp,$(BUILD)/$(1)/9_eco.odb $(BUILD)/$(1)/$(1).abstract.sdc flow/abstract.tcl tools/pnr_hooks.tcl)
 $(BUILD)/$(1)/$(1).lef $(foreach c,$(CORNERS),$(BUILD)/$(1)/$(1)_$(c).lib) &: $(BUILD)/$(1)/views.stamp
 	@echo "views: $(1)"
 	@$(foreach c,$(CORNERS),LEVEL=$(1) CORNER=$(c) LIBS="$$(call cell_libs,$(c)) $(SRAM_LIB)" \

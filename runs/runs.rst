@@ -312,3 +312,23 @@ are estimates.
      - 0 / 0 / 0
      - 4,129 (51.3%) / 4,502 (52.3%) / 3,222
      - eco
+   * - pins over their own wire
+     - top
+     - GDS, sign-off (routing)
+     - +11.4
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 3,182
+     - top_routing_rules
+   * - bridges trimmed at the pins
+     - top
+     - GDS, sign-off (drc, routing)
+     - +46.3
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 3,189
+     - top_routing_rules
