@@ -771,11 +771,11 @@ rows.
      - two of 30.77
 
 These outlines come from the second sizing pass of the run record *Outline
-for a 6:1 strip*. In the last routed run of the run record *Runs* (M5 and M6
-kept back less) the final layouts came to 50.8 % utilization in the lane and
-52.4 % in the histogram. The
-outlines must be derived again from the final cell area once the RTL is
-frozen.
+for a 6:1 strip*. The RTL is frozen at commit 843e574. On the frozen RTL, with
+the post-route repair of the run record *Post-route slew repair*, the final
+layouts come to 51.3 % utilization in the lane and 52.3 % in the histogram,
+within a point of 52 %, so the outlines stand. The die is 762.59 x 126.90 um
+(96,773 um^2, 6.01:1).
 
 The first estimate assumed a mean cell area of 0.14 um^2. The first
 placement found about 0.17 um^2 a cell with scan flops, which made the first
