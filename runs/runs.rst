@@ -332,3 +332,13 @@ are estimates.
      - 0
      - 3,189
      - top_routing_rules
+   * - whole sign-off passes
+     - lane / hist / top
+     - sign-off, all groups
+     - +50.7 / +106.3 / +78.3 (sign-off)
+     - 0 / 0 / 0
+     - +10.1 / +10.8 / +8.4 (sign-off)
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 4,129 (51.3%) / 4,502 (52.3%) / 3,042
+     - signoff_pass

@@ -15,7 +15,10 @@ cartmel_ofe   5,468 x 4, 3,078 x 2, 4,086 (clk), 62    PASS, 8 chains in 2 phase
               (reg_clk)
 ============  =======================================  ======================================
 
-The lengths are those of the layout of runs/signoff_first_full.rst. No chain crosses between the
+The lengths are those of the layout of runs/signoff_first_full.rst. On the layout of
+runs/signoff_pass.rst, where each partition's reset boundary register is no longer a scan flop, the
+top's chains are 5,467 x 4, 3,077, 3,078, 4,083 and 62 flops, and all pass in both phases, the
+odd-length ones through the inverting case. No chain crosses between the
 clock trees of two levels and no chain mixes clocks, so no lockup latch is needed. The synchronizer
 and reset-stage flops are not scan flops and are in no chain. Scan enable reaches its loads through
 the buffer tree that placement's repair builds, with at most 45 loads on a net.
@@ -29,6 +32,5 @@ lane netlist, whose chain had 6,148 flops, it printed::
 and at the top chains 0 to 3 failed in both phases. A time-out and a missing simulator are
 failures too.
 
-Weaknesses: the nearest-neighbour order leaves long hops at the top (up to 610 um on chain 6), every
-real chain has an even length so the inverting case was exercised only on a test chain, and the
-stitched DEF carries no SCANCHAINS section, so the floorplan check does not count chains.
+Weaknesses: the nearest-neighbour order leaves long hops at the top (up to 610 um on chain 6), and
+the stitched DEF carries no SCANCHAINS section, so the floorplan check does not count chains.
