@@ -7,12 +7,12 @@ LATEST_DB = $(firstword $(wildcard $(foreach stage,9_eco 8_final 7_route 6_grout
 LATEST_SPEF = $(if $(filter %9_eco.odb %8_final.odb,$(call LATEST_DB,$(1))),$(patsubst %.odb,%.spef,$(call LATEST_DB,$(1))))
 LANE_INSTANCES := u_lane0=ofe_lane u_lane1=ofe_lane u_lane2=ofe_lane u_lane3=ofe_lane u_hist=ofe_hist
 
-.PHONY: own-checks reset-sim slvt-share clock-report flat-timing ir-split column-density
+.PHONY: own-checks reset-sim slvt-share clock-report flat-timing ir-split column-density floorplan-final
 
 # Run every check and report each verdict, failing at the end if any failed
 own-checks:
 	@failed=""; \
-	for check in reset-sim slvt-share clock-report flat-timing ir-split column-density; do \
+	for check in reset-sim slvt-share clock-report flat-timing ir-split column-density floorplan-final; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN_CHECKS FAIL$$failed"; exit 1; fi; \
@@ -63,3 +63,12 @@ ir-split:
 column-density: $(BUILD)/ofe_hist/4_place.def
 	@python3 scripts/column_density.py --def $(BUILD)/ofe_hist/4_place.def --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) \
 	  --congestion $(BUILD)/ofe_hist/reports/6_groute_congestion.rpt
+
+# Floorplan, pin sides, channels and utilization of the final layouts against the plan
+floorplan-final: $(foreach l,$(LEVELS),$(BUILD)/$(l)/6_final.gds)
+	@for level in $(PARTITIONS); do \
+	  python3 scripts/check_floorplan.py --final --level $$level --def $(BUILD)/$$level/6_final.def \
+	    --settings flow/settings.mk --chains 0 --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) || exit 1; \
+	done
+	@python3 scripts/check_floorplan.py --final --level cartmel_ofe --def $(BUILD)/cartmel_ofe/6_final.def \
+	  --settings flow/settings.mk --chains 0 --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(PARTITION_LEFS)

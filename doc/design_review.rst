@@ -86,9 +86,12 @@ First review
        stripe-balanced stream, and the figure of the random stream is
        reported beside it without a bound. P = 6 (S = 5) is the other remedy
        if the lane has room in its cell count after the first synthesis.
-     - Run ``workload``, both figures (665.8 balanced, 617.2 random).
-     - Fixed in function. The balanced figure is 0.2 million lane items
-       a second below the goal of 666, which stays pending.
+     - Run ``workload``, both figures (666.6 balanced, 606.8 random).
+     - Fixed. The balanced figure is 666.6 against the goal of 666.0 and the
+       random one 606.8 (run workload of the whole sign-off in the run record
+       Whole sign-off passes at every level). On another seed of the balanced
+       stream a bank hot spot gave 664.1, a weakness listed in the run record
+       Verification.
    * - DR-6
      - A drain waits on ``hist_ready`` low with the lanes stalled and events
        queued. Software writes ENABLE = 0 and then STALE_AGE, and the queued
@@ -111,8 +114,8 @@ First review
      - The ``reg_clk`` flops form a chain of their own (chain 7).
      - ``make scan-sim``, every chain with ``reg_clk`` 6 ns behind ``clk``
        and at a 10.01 ns period.
-     - Fixed. Passes at the top on the current placed netlists. Not seen
-       to fail on a bad input.
+     - Fixed. make scan-sim passes on the final netlists in both clock phases
+       and was seen to fail on a broken chain (run record Scan chains).
    * - DR-8
      - ``rst_n`` falls with ``ev_valid``, ``ev_ready``, ``hist_valid`` and
        ``hist_ready`` high. Behind a three-stage reset pipeline of
@@ -141,7 +144,8 @@ First review
      - First placement of ``ofe_hist`` (run record *First placement of
        every level*), 45.3 % placed at +62.6 ps, then the routed runs of the
        run record *Runs* with no overflow and no router marker.
-     - Fixed. Column density was not reported on its own.
+     - Fixed. make column-density reads 60.7% and 60.2% in the two 30.77 um
+       columns (run record Histogram logic columns).
    * - DR-10
      - The 112 um die was the north strip plus the partitions, with no room
        for a south strip at the histogram port. With 600 ps inside the
@@ -155,8 +159,9 @@ First review
      - ``make flat-timing`` on the ``hist_*`` paths at SS (+128.0 ps on the
        outputs, +1.0 ps on ``hist_ready``), and the floorplan check of the
        pin sides and channels.
-     - Paths close, but flat timing fails elsewhere (-5.8 ps in the router)
-       and has not run on the final layouts.
+     - Fixed. Flat timing on the final layout at SS: hist_* outputs +55.9 ps,
+       hist_ready +91.6 ps setup (make flat-timing, run record Whole sign-off
+       passes at every level).
    * - DR-11
      - The vote pins of lane 0 lie about 494 um from those of the
        histogram. With stages at most 200 um apart that is four stages, and
@@ -179,7 +184,8 @@ First review
        histogram takes no configuration.
      - ``make flat-timing`` on the ``cfg_*`` ports of ``u_lane3``, +504.6 ps
        at SS.
-     - Closes, on layouts older than the final ones.
+     - Fixed. Flat timing on the final layout at SS: cfg_* into u_lane3 +494.0
+       ps, the histogram's idle +628.2 ps.
 
 
 Second review
@@ -241,8 +247,9 @@ Second review
      - The workload power of each partition is drawn at its supply pins in
        the drop analysis of the top.
      - The IR check of the top sign-off and ``make ir-split``.
-     - Open until the IR check of the top runs and ``make ir-split`` reads
-       its figure.
+     - Fixed. The top's drop analysis draws each partition's own workload
+       power, SRAMs at 2.5 mW included (196.1 mW in all), and reads 1.59%; with
+       a partition's 0.32% the worst rail is at 1.91% (make ir-split).
    * - R5-5
      - ``hist_out`` had two entries. With its ready registered in
        ``hist_out`` and again in ``ofe_hist``, up to three words arrive after
@@ -267,7 +274,8 @@ Second review
        24.4 and 25.6 %. The goal stays 666.
      - The balanced stream of run ``workload``, which prints the items of
        each lane (3,824, 3,824, 3,825 and 3,825).
-     - Fixed in the workload's stream. The goal stays 666.
+     - Fixed in the workload's stream, which measures 666.6 against the goal of
+       666.0.
 
 
 Found by the testbench

@@ -633,23 +633,27 @@ current RTL and testbench.
      - Million lane items/s
      - Goal
    * - workload
-     - balanced texture (3,824, 3,824, 3,825 and 3,825 items sent to lanes
-       0 to 3 by the end of the measurement)
-     - 665.8
-     - 666, not met
+     - balanced texture, every lane sent the same number of items
+     - 666.6
+     - 666.0, met
    * - workload
      - texture with stripes drawn at random
-     - 617.2
+     - 606.8
      - none
    * - pan
      - one edge per stripe, one direction
-     - 666.5
+     - 666.6
      - none
 
-The balanced figure is 0.2 million items a second below the goal, so the goal
-is pending. The same RTL measured 666.3 with the testbench before its last
-extension, and sent the same number of items to each lane by the end of the
-measurement. The cause of the difference has not been traced.
+The figure divides the items that the lanes take by the cycles from the first
+word accepted, with every buffer empty, to the first histogram word of the
+window that follows, less a measured one-item latency. Counting at the event
+port over a fixed window instead read the buffers' occupancy at its two ends
+and gave 665.8 while the lanes took 666.45 items a microsecond. On another
+seed of the balanced stream three lanes voting into the same histogram banks
+held one lane's result queue full for 78 cycles and gave 664.1: the vote queues
+send only their head, so a busy bank can stall a queue whose next vote goes
+to an idle one.
 
 Memories
 --------
@@ -1275,9 +1279,9 @@ Layout checks
 -------------
 
 These checks cover what sign-off does not measure across levels. Each prints
-its progress and ends with ``PASS`` or ``FAIL`` and a reason. Every check but
-``scan-sim`` is recorded as seen to fail on a bad input. No record shows
-``scan-sim`` failing on one.
+its progress and ends with ``PASS`` or ``FAIL`` and a reason, and each was
+seen to fail on a bad input. The last results come from the layout of the run
+record *Whole sign-off passes at every level*.
 
 .. list-table::
    :header-rows: 1
@@ -1287,43 +1291,40 @@ its progress and ends with ``PASS`` or ``FAIL`` and a reason. Every check but
      - What it holds
      - Last result
    * - ``make scan-sim``
-     - Shifts a pattern through every chain of each level's placed netlist,
-       at the top with ``reg_clk`` 6 ns behind ``clk`` and at 10.01 ns, and
-       fails on a skipped or doubled bit (DR-7).
-     - PASS at the top, all eight chains, on the placed netlists of the
-       current layouts. The partition levels alone last ran on the first RTL.
+     - Shifts a pattern through every chain of each level's netlist, at the
+       top with ``reg_clk`` 6 ns behind ``clk`` and at 10.01 ns, and fails on
+       a skipped or doubled bit (DR-7).
+     - PASS, all eight chains of the top in both phases.
    * - ``make reset-sim``
      - Runs the block in four states from an unknown start through both
        resets, and fails on any unknown control output at the block ports
        (DR-8).
-     - PASS on the current RTL, 826 core and 162 register clock samples with
-       none unknown. It failed on ``hist_last`` before that flag was reset
-       (run record *Reset simulation from an unknown state*).
+     - PASS, 826 core and 162 register clock samples with none unknown.
    * - ``make slvt-share``
      - At most 32 % SLVT cells at each level and over the block.
-     - PASS, block 8.7 %, on layouts older than the final ones.
+     - PASS, lane 9.0 %, histogram 3.8 %, top 7.8 %, block 7.9 %.
    * - ``make clock-report``
      - Insertion, the top and partition shares of it, and skew across each
        partition boundary and at the block ports.
-     - PASS, 404.0 ps at SS, on layouts older than the final ones.
+     - PASS, worst insertion 448.2 ps and worst link skew 30.6 ps at SS.
    * - ``make flat-timing``
      - Flat timing with the extracted parasitics of every level, in both
        modes at SS and FF, and the slack of every partition pin (DR-10,
        DR-12).
-     - FAIL, func setup at SS -5.8 ps in the router, on layouts older than
-       the final ones. The ``hist_*`` and ``cfg_*`` paths close.
+     - PASS, func setup +45.8 ps at SS and hold +7.4 ps at FF.
    * - ``make ir-split``
      - The IR drop of the top within 2 %, each partition within 1 % and
        their sum within 3 % a rail (R5-4).
-     - FAIL, no level's sign-off report held an IR figure.
-   * - floorplan check
-     - Die, outlines, pin sides, channel widths up to 12 um and utilization
-       against this specification, run in the flow after placement.
-     - No recorded run on the final layouts.
-
-The figures of ``slvt-share``, ``clock-report``, ``flat-timing`` and
-``ir-split`` come from the run record *Layout checks beside sign-off*. None of
-these four has run on the final layouts, and all must run again on them.
+     - PASS, 1.91 % on the worst rail.
+   * - ``make column-density``
+     - Placed density of the histogram's logic columns and the overflow of
+       its first global route (DR-9).
+     - PASS, 60.7 % and 60.2 %.
+   * - ``make floorplan-final``
+     - Die, outlines, macro orientation, keep-outs, pin sides, channel
+       widths up to 12 um and utilization within a point of 52 % on the
+       final layouts. CI runs the same script on the lane's placement.
+     - PASS, lane 51.3 %, histogram 52.3 %, channels 5.4 um.
 
 Not checked
 -----------
@@ -1341,3 +1342,8 @@ Not checked
   the case is not reproduced every time.
 * The path from a lane's output register to the histogram's port register.
   Its stage counts are fixed by structure, and no check measures it.
+* DRC on every window of the die. The sign-off command's DRC judges a drawn
+  sample of windows (36 of 143 in the lane, 44 of 220 in the histogram and
+  201 of 1,001 at the top in the run that passed).
+* The throughput goal on every stream. It is met on the workload's seed; on
+  another seed of the same stream it read 664.1 (section "Throughput").

@@ -12,10 +12,12 @@ PARTITION_PLAN = {
 TOP_PLAN = {"layers": "M2-M7"}
 EPSILON = 1e-6
 UTILIZATION_TARGET = 52.0
+UTILIZATION_FINAL_TOLERANCE = 1.0
 UTILIZATION_PLACED_LEAST = 35.0
 CHANNEL_WIDEST = 12.0
 DEF_ORIENTATION = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "E": "R90", "W": "R270", "FE": "MYR90", "FW": "MXR90"}
 TAP_MASTERS = re.compile(r"^TAPCELL_")
+FILL_MASTERS = re.compile(r"^(FILLER|DECAP)")
 SCAN_FLOP = re.compile(r"^SDFH")
 PLAIN_FLOP = re.compile(r"^DFF")
 SYNCHRONIZER_FLOP = re.compile(r"^DFFASRHQN")
@@ -133,10 +135,10 @@ def check(args):
             failures.append(f"macro {name} is {status}, not fixed")
         keepouts.append((name, x - halo_x, y - halo_y, x + width + halo_x, y + height + halo_y))
 
-    # Utilization: cells and taps over the core less the macros' footprints
+    # Utilization: cells and taps over the core less the macros' footprints, fill and decap left out
     cell_area = 0.0
     for name, (master, status, x, y, orientation) in components.items():
-        if name in macros or master not in sizes:
+        if name in macros or master not in sizes or FILL_MASTERS.match(master):
             continue
         width, height = sizes[master]
         cell_area += width * height
@@ -150,7 +152,9 @@ def check(args):
     core_area = (die[2] - die[0]) * (die[3] - die[1])
     utilization = 100.0 * cell_area / (core_area - macro_area)
     print(f"check_floorplan: utilization {utilization:.1f}% (cells {cell_area:.1f} um2, macros {macro_area:.1f} um2)")
-    if args.level in PARTITION_PLAN and utilization > UTILIZATION_TARGET:
+    if args.level in PARTITION_PLAN and args.final and abs(utilization - UTILIZATION_TARGET) > UTILIZATION_FINAL_TOLERANCE:
+        failures.append(f"final utilization {utilization:.1f}% is more than {UTILIZATION_FINAL_TOLERANCE} points from {UTILIZATION_TARGET}%")
+    if args.level in PARTITION_PLAN and not args.final and utilization > UTILIZATION_TARGET:
         failures.append(f"utilization {utilization:.1f}% is over the target of {UTILIZATION_TARGET}%")
     if args.level in PARTITION_PLAN and utilization < UTILIZATION_PLACED_LEAST:
         failures.append(f"utilization {utilization:.1f}% is under {UTILIZATION_PLACED_LEAST}%, so the outline is too large")
@@ -269,6 +273,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--macro-masters", nargs="+", default=["fakeram_256x128", "ofe_lane", "ofe_hist"])
     parser.add_argument("--chains", type=int, default=1)
+    parser.add_argument("--final", action="store_true", help="a final layout: utilization within a point of the target")
     args = parser.parse_args()
     failures = check(args)
     for failure in failures[:40]:
