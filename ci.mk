@@ -34,3 +34,25 @@ signoff: layout
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# Hand-off views for chip integration: GDS, netlist and parasitics of every level, the partitions'
+# abstracts and timing views, the constraints by mode, and the per-port slack of flat timing
+HANDOFF := build/handoff
+
+.PHONY: handoff
+handoff: layout
+	@$(MAKE) --no-print-directory flat-timing
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints
+	@for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $(BUILD)/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $(BUILD)/$$level/9_eco.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $(BUILD)/$$level/9_eco.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp constraints/$$level.*.sdc $(HANDOFF)/constraints/; \
+	done
+	@for level in $(PARTITIONS); do \
+	  cp $(BUILD)/$$level/$$level.lef $(foreach c,$(CORNERS),$(BUILD)/$$level/$${level}_$(c).lib) $(HANDOFF)/$$level/; \
+	done
+	@cp $(CHECKS)/flat/port_slack_func.tsv $(CHECKS)/flat/port_slack_shift.tsv $(HANDOFF)/
+	@echo "handoff: views in $(HANDOFF)"
+	@find $(HANDOFF) -type f | sort
