@@ -72,3 +72,56 @@ floorplan-final: $(foreach l,$(LEVELS),$(BUILD)/$(l)/6_final.gds)
 	done
 	@python3 scripts/check_floorplan.py --final --level cartmel_ofe --def $(BUILD)/cartmel_ofe/6_final.def \
 	  --settings flow/settings.mk --chains 0 --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(PARTITION_LEFS)
+
+# Worst slack through each port of each partition alone, under its own functional constraints, at the
+# slow and the fast corner, each in a session of its own. Read with flat timing's per-port slack by the
+# rebudget. It reads the netlists and parasitics that flat timing extracted.
+PORT_SLACK := $(CHECKS)/port_slack
+.PHONY: partition-port-slack
+partition-port-slack:
+	@mkdir -p $(PORT_SLACK)
+	@$(foreach level,$(PARTITIONS),$(foreach corner,SS FF,\
+	  test -s $(CHECKS)/flat/$(level).v -a -s $(CHECKS)/flat/$(level).spef \
+	    || { echo "PORT_SLACK FAIL no extracted $(level), run make flat-timing"; exit 1; }; \
+	  LEVEL=$(level) CORNER=$(corner) LIBS="$(call cell_libs,$(corner)) $(SRAM_LIB)" NETLIST=$(CHECKS)/flat/$(level).v \
+	    SPEF=$(CHECKS)/flat/$(level).spef SDC=constraints/$(level).func.sdc OUT=$(PORT_SLACK)/$(level)_$(corner).tsv \
+	    THREADS=$(CHECK_THREADS) $(CHECK_PNR) -log $(PORT_SLACK)/$(level)_$(corner).log scripts/port_slack.tcl > /dev/null \
+	    || { echo "PORT_SLACK FAIL $(level) $(corner), see $(PORT_SLACK)/$(level)_$(corner).log"; exit 1; }; \
+	  grep -h '^port slack:' $(PORT_SLACK)/$(level)_$(corner).log;)) true
+
+# Port rebudget, made once. rebudget-inputs keeps the tables it starts from in runs/rebudget (flat
+# timing's per-port slack and each partition's own, before the rebudget) and refuses once the budgets
+# stand; rebudget-sdc writes the budget section of each partition's functional constraints from those
+# tables; rebudget-check, in CI, regenerates the sections into a scratch copy and fails on any
+# difference from the committed constraints.
+REBUDGET_DIR := runs/rebudget
+REBUDGET_BASE := --base-max 400 --base-min 0
+rebudget_instances = $(if $(filter ofe_lane,$(1)),u_lane0 u_lane1 u_lane2 u_lane3,u_hist)
+rebudget_args = --level $(1) --flat $(REBUDGET_DIR)/flat_port_slack_func.tsv --slow $(REBUDGET_DIR)/$(1)_SS.tsv \
+  --fast $(REBUDGET_DIR)/$(1)_FF.tsv --instances $(call rebudget_instances,$(1)) $(REBUDGET_BASE) --source $(REBUDGET_DIR)
+.PHONY: rebudget-inputs rebudget-sdc rebudget-check
+rebudget-inputs:
+	@if grep -q '^# BEGIN rebudget' $(foreach p,$(PARTITIONS),constraints/$(p).func.sdc); then \
+	  echo "REBUDGET FAIL the budgets stand already: the rebudget is made once, from the tables in $(REBUDGET_DIR)"; exit 1; fi
+	@$(MAKE) --no-print-directory flat-timing partition-port-slack
+	@mkdir -p $(REBUDGET_DIR)
+	@cp $(CHECKS)/flat/port_slack_func.tsv $(REBUDGET_DIR)/flat_port_slack_func.tsv
+	@cp $(CHECKS)/flat/port_slack_shift.tsv $(REBUDGET_DIR)/flat_port_slack_shift.tsv
+	@$(foreach p,$(PARTITIONS),cp $(PORT_SLACK)/$(p)_SS.tsv $(PORT_SLACK)/$(p)_FF.tsv $(REBUDGET_DIR)/ &&) true
+	@echo "rebudget: input tables in $(REBUDGET_DIR)"
+
+rebudget-sdc:
+	@$(foreach p,$(PARTITIONS),python3 scripts/rebudget.py $(call rebudget_args,$(p)) --sdc constraints/$(p).func.sdc \
+	  --table $(REBUDGET_DIR)/$(p)_budgets.tsv || exit 1;)
+
+rebudget-check:
+	@rm -rf $(CHECKS)/rebudget_check && mkdir -p $(CHECKS)/rebudget_check
+	@$(foreach p,$(PARTITIONS),cp constraints/$(p).func.sdc $(CHECKS)/rebudget_check/ && \
+	  python3 scripts/rebudget.py $(call rebudget_args,$(p)) --sdc $(CHECKS)/rebudget_check/$(p).func.sdc \
+	    --table $(CHECKS)/rebudget_check/$(p)_budgets.tsv > $(CHECKS)/rebudget_check/$(p).log \
+	    || { cat $(CHECKS)/rebudget_check/$(p).log; exit 1; }; \
+	  grep -q '^# BEGIN rebudget' constraints/$(p).func.sdc || { echo "REBUDGET_CHECK FAIL constraints/$(p).func.sdc has no budget section"; exit 1; }; \
+	  cmp -s constraints/$(p).func.sdc $(CHECKS)/rebudget_check/$(p).func.sdc \
+	    || { echo "REBUDGET_CHECK FAIL constraints/$(p).func.sdc differs from its budgets regenerated from $(REBUDGET_DIR)"; \
+	         diff constraints/$(p).func.sdc $(CHECKS)/rebudget_check/$(p).func.sdc | head -5; exit 1; };)
+	@echo "REBUDGET_CHECK PASS"
