@@ -5,7 +5,7 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: ci ci-function ci-early
 
-ci: ci-function ci-place ci-early
+ci: rebudget-check ci-function ci-place ci-early
 	@echo "ci: PASS"
 
 # Sign-off's source checks at every level: lock, design, the testbench, coverage and mutants

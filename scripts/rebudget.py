@@ -164,7 +164,7 @@ def main():
     if BEGIN in text:
         start = text.index(BEGIN)
         stop = text.index(END, start) + len(END)
-        text = text[:start].rstrip("\n") + "\n" + "\n".join(section) + text[stop:]
+        text = text[:start].rstrip("\n") + "\n\n" + "\n".join(section) + text[stop:]
     else:
         text = text.rstrip("\n") + "\n\n" + "\n".join(section) + "\n"
     if "set outside [at_mean_arrival clk]" not in text[:text.index(BEGIN)]:

@@ -24,14 +24,27 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the floorplan"
 
-# Partition and block port budgets outside the locked ones, with the neighbour's drive and load
+# Partition port budgets, with the neighbour's drive and load. The functional budgets are those of the
+# rebudget from flat timing, port by port in the section of constraints/ofe_hist.func.sdc that
+# scripts/rebudget.py writes; "*" is the loosest of them and of the scan ports' 400 ps, and the
+# entries after it hold each interface to its own loosest budget.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns = [0.124, 0.4]
+output_ns = [0.0, 0.329]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
+
+[[timing.port]]
+name = ["vote*_valid", "vote*_data*", "out_ready"]
+modes = ["func"]
+input_ns = [0.103, 0.455]
+
+[[timing.port]]
+name = ["idle", "vote*_credit"]
+modes = ["func"]
+output_ns = [0.0, 0.417]
 
 [[timing.port]]
 name = "*"

@@ -24,14 +24,32 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the floorplan"
 
-# Partition and block port budgets outside the locked ones, with the neighbour's drive and load
+# Partition port budgets, with the neighbour's drive and load. The functional budgets are those of the
+# rebudget from flat timing, port by port in the section of constraints/ofe_lane.func.sdc that
+# scripts/rebudget.py writes; "*" is the loosest of them and of the scan ports' 400 ps, and the
+# entries after it hold each interface to its own loosest budget.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [0.033, 0.4]
 output_ns = [0.0, 0.4]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
+
+[[timing.port]]
+name = ["cfg_*", "in_valid", "in_data*"]
+modes = ["func"]
+input_ns = [0.018, 0.477]
+
+[[timing.port]]
+name = ["rst_n", "vote_credit"]
+modes = ["func"]
+input_ns = [0.033, 0.651]
+
+[[timing.port]]
+name = ["idle", "in_credit", "vote_valid", "vote_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.542]
 
 [[timing.port]]
 name = "*"
