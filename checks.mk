@@ -95,7 +95,7 @@ partition-port-slack:
 # tables; rebudget-check, in CI, regenerates the sections into a scratch copy and fails on any
 # difference from the committed constraints.
 REBUDGET_DIR := runs/rebudget
-REBUDGET_BASE := --base-max 400 --base-min 0
+REBUDGET_BASE := --base-max 400 --base-min 0 --margin-setup 50 --margin-hold 20
 rebudget_instances = $(if $(filter ofe_lane,$(1)),u_lane0 u_lane1 u_lane2 u_lane3,u_hist)
 rebudget_args = --level $(1) --flat $(REBUDGET_DIR)/flat_port_slack_func.tsv --slow $(REBUDGET_DIR)/$(1)_SS.tsv \
   --fast $(REBUDGET_DIR)/$(1)_FF.tsv --instances $(call rebudget_instances,$(1)) $(REBUDGET_BASE) --source $(REBUDGET_DIR)

@@ -35,14 +35,16 @@ signoff: layout
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# Hand-off views for chip integration: GDS, netlist and parasitics of every level, the partitions'
-# abstracts and timing views, the constraints by mode, and the per-port slack of flat timing
+# Hand-off views for chip integration: GDS, netlist and parasitics of every level, the netlist of the
+# whole block in one file (every level's modules, as flat timing links them), the partitions' abstracts
+# and timing views, the constraints by mode, and the per-port slack before the rebudget (the committed
+# tables it was made from) and after it (flat timing and each partition alone, on this layout)
 HANDOFF := build/handoff
 
 .PHONY: handoff
 handoff: layout
-	@$(MAKE) --no-print-directory flat-timing
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints
+	@$(MAKE) --no-print-directory flat-timing partition-port-slack
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints $(HANDOFF)/port_slack/before $(HANDOFF)/port_slack/after
 	@for level in $(LEVELS); do \
 	  mkdir -p $(HANDOFF)/$$level; \
 	  cp $(BUILD)/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
@@ -50,9 +52,13 @@ handoff: layout
 	  cp $(BUILD)/$$level/9_eco.spef $(HANDOFF)/$$level/$$level.spef; \
 	  cp constraints/$$level.*.sdc $(HANDOFF)/constraints/; \
 	done
+	@cat $(foreach l,$(PARTITIONS) cartmel_ofe,$(CHECKS)/flat/$(l).v) > $(HANDOFF)/cartmel_ofe_flat.v
 	@for level in $(PARTITIONS); do \
 	  cp $(BUILD)/$$level/$$level.lef $(foreach c,$(CORNERS),$(BUILD)/$$level/$${level}_$(c).lib) $(HANDOFF)/$$level/; \
 	done
-	@cp $(CHECKS)/flat/port_slack_func.tsv $(CHECKS)/flat/port_slack_shift.tsv $(HANDOFF)/
+	@cp $(REBUDGET_DIR)/*.tsv $(HANDOFF)/port_slack/before/
+	@cp $(CHECKS)/flat/port_slack_func.tsv $(HANDOFF)/port_slack/after/flat_port_slack_func.tsv
+	@cp $(CHECKS)/flat/port_slack_shift.tsv $(HANDOFF)/port_slack/after/flat_port_slack_shift.tsv
+	@cp $(PORT_SLACK)/*.tsv $(HANDOFF)/port_slack/after/
 	@echo "handoff: views in $(HANDOFF)"
 	@find $(HANDOFF) -type f | sort

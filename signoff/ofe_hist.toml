@@ -26,25 +26,64 @@ reason = "scan flops are swapped in and stitched by location after the floorplan
 
 # Partition port budgets, with the neighbour's drive and load. The functional budgets are those of the
 # rebudget from flat timing, port by port in the section of constraints/ofe_hist.func.sdc that
-# scripts/rebudget.py writes; "*" is the loosest of them and of the scan ports' 400 ps, and the
-# entries after it hold each interface to its own loosest budget.
+# scripts/rebudget.py writes. Each entry holds its ports to the loosest budget among them; the scan
+# ports keep the plan's 400 ps.
 [[timing.port]]
-name = "*"
+name = ["clk", "scan_in*", "scan_en", "test_mode", "scan_out*"]
 modes = ["func"]
-input_ns = [0.124, 0.4]
-output_ns = [0.0, 0.329]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
-name = ["vote*_valid", "vote*_data*", "out_ready"]
+name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.103, 0.455]
+input_ns = [0.244, 0.603]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
 
 [[timing.port]]
-name = ["idle", "vote*_credit"]
+name = ["out_ready"]
 modes = ["func"]
-output_ns = [0.0, 0.417]
+input_ns = [0.044, 0.186]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = ["vote0_valid", "vote0_data*"]
+modes = ["func"]
+input_ns = [0.203, 0.342]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = ["vote1_valid", "vote1_data*"]
+modes = ["func"]
+input_ns = [0.136, 0.317]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = ["vote2_valid", "vote2_data*"]
+modes = ["func"]
+input_ns = [0.103, 0.189]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = ["vote3_valid", "vote3_data*"]
+modes = ["func"]
+input_ns = [0.110, 0.273]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = ["idle", "vote*_credit", "out_valid", "out_last", "out_data*"]
+modes = ["func"]
+output_ns = [0.034, 0.122]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
 
 [[timing.port]]
 name = "*"

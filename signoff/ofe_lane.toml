@@ -26,30 +26,36 @@ reason = "scan flops are swapped in and stitched by location after the floorplan
 
 # Partition port budgets, with the neighbour's drive and load. The functional budgets are those of the
 # rebudget from flat timing, port by port in the section of constraints/ofe_lane.func.sdc that
-# scripts/rebudget.py writes; "*" is the loosest of them and of the scan ports' 400 ps, and the
-# entries after it hold each interface to its own loosest budget.
+# scripts/rebudget.py writes. Each entry holds its ports to the loosest budget among them; the scan
+# ports keep the plan's 400 ps.
 [[timing.port]]
-name = "*"
+name = ["clk", "scan_in*", "scan_en", "test_mode", "scan_out*"]
 modes = ["func"]
-input_ns = [0.033, 0.4]
+input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
-name = ["cfg_*", "in_valid", "in_data*"]
+name = ["in_valid", "in_data*", "cfg_*"]
 modes = ["func"]
-input_ns = [0.018, 0.477]
+input_ns = [0.034, 0.194]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
 
 [[timing.port]]
 name = ["rst_n", "vote_credit"]
 modes = ["func"]
-input_ns = [0.033, 0.651]
+input_ns = [0.062, 0.514]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
 
 [[timing.port]]
 name = ["idle", "in_credit", "vote_valid", "vote_data*"]
 modes = ["func"]
-output_ns = [0.0, 0.542]
+output_ns = [0.0, 0.342]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
 
 [[timing.port]]
 name = "*"
