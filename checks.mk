@@ -92,8 +92,8 @@ partition-port-slack:
 # Port rebudget, made once. rebudget-inputs keeps the tables it starts from in runs/rebudget (flat
 # timing's per-port slack and each partition's own, before the rebudget) and refuses once the budgets
 # stand; rebudget-sdc writes the budget section of each partition's functional constraints from those
-# tables; rebudget-check, in CI, regenerates the sections into a scratch copy and fails on any
-# difference from the committed constraints.
+# tables, and the hold budgets alone into its shift constraints; rebudget-check, in CI, regenerates the
+# sections into a scratch copy and fails on any difference from the committed constraints.
 REBUDGET_DIR := runs/rebudget
 REBUDGET_BASE := --base-max 400 --base-min 0 --margin-setup 50 --margin-hold 20
 rebudget_instances = $(if $(filter ofe_lane,$(1)),u_lane0 u_lane1 u_lane2 u_lane3,u_hist)
@@ -112,16 +112,19 @@ rebudget-inputs:
 
 rebudget-sdc:
 	@$(foreach p,$(PARTITIONS),python3 scripts/rebudget.py $(call rebudget_args,$(p)) --sdc constraints/$(p).func.sdc \
-	  --table $(REBUDGET_DIR)/$(p)_budgets.tsv || exit 1;)
+	  --table $(REBUDGET_DIR)/$(p)_budgets.tsv || exit 1; \
+	  python3 scripts/rebudget.py $(call rebudget_args,$(p)) --hold-only --sdc constraints/$(p).shift.sdc \
+	  --table $(REBUDGET_DIR)/$(p)_budgets.tsv > /dev/null || exit 1;)
 
 rebudget-check:
 	@rm -rf $(CHECKS)/rebudget_check && mkdir -p $(CHECKS)/rebudget_check
-	@$(foreach p,$(PARTITIONS),cp constraints/$(p).func.sdc $(CHECKS)/rebudget_check/ && \
-	  python3 scripts/rebudget.py $(call rebudget_args,$(p)) --sdc $(CHECKS)/rebudget_check/$(p).func.sdc \
-	    --table $(CHECKS)/rebudget_check/$(p)_budgets.tsv > $(CHECKS)/rebudget_check/$(p).log \
-	    || { cat $(CHECKS)/rebudget_check/$(p).log; exit 1; }; \
-	  grep -q '^# BEGIN rebudget' constraints/$(p).func.sdc || { echo "REBUDGET_CHECK FAIL constraints/$(p).func.sdc has no budget section"; exit 1; }; \
-	  cmp -s constraints/$(p).func.sdc $(CHECKS)/rebudget_check/$(p).func.sdc \
-	    || { echo "REBUDGET_CHECK FAIL constraints/$(p).func.sdc differs from its budgets regenerated from $(REBUDGET_DIR)"; \
-	         diff constraints/$(p).func.sdc $(CHECKS)/rebudget_check/$(p).func.sdc | head -5; exit 1; };)
+	@$(foreach p,$(PARTITIONS),$(foreach m,func shift,cp constraints/$(p).$(m).sdc $(CHECKS)/rebudget_check/ && \
+	  python3 scripts/rebudget.py $(call rebudget_args,$(p)) $(if $(filter shift,$(m)),--hold-only) \
+	    --sdc $(CHECKS)/rebudget_check/$(p).$(m).sdc --table $(CHECKS)/rebudget_check/$(p)_budgets.tsv \
+	    > $(CHECKS)/rebudget_check/$(p).$(m).log || { cat $(CHECKS)/rebudget_check/$(p).$(m).log; exit 1; }; \
+	  grep -q '^# BEGIN rebudget' constraints/$(p).$(m).sdc \
+	    || { echo "REBUDGET_CHECK FAIL constraints/$(p).$(m).sdc has no budget section"; exit 1; }; \
+	  cmp -s constraints/$(p).$(m).sdc $(CHECKS)/rebudget_check/$(p).$(m).sdc \
+	    || { echo "REBUDGET_CHECK FAIL constraints/$(p).$(m).sdc differs from its budgets regenerated from $(REBUDGET_DIR)"; \
+	         diff constraints/$(p).$(m).sdc $(CHECKS)/rebudget_check/$(p).$(m).sdc | head -5; exit 1; };))
 	@echo "REBUDGET_CHECK PASS"

@@ -1122,14 +1122,25 @@ simulation that its FIFO never overflows. The exact rule is given in the
 *Cartmel-OFE interface specification*, section "ofe_hist".
 
 The partition budgets are rebudgeted once, from flat timing with extracted
-parasitics of all levels at SS. The outside delay of each port is set to the
-largest value measured over its placements (four for a lane port), and the
-budgets are then frozen. Each partition must close against its frozen
-budget, and flat timing must close under the same constraints. The per-port
-slack before and after the rebudget is part of the hand-off. The first flat
-timing run wrote the per-port slack of every partition pin, and the
-rebudget itself has not been made yet.
-
+parasitics of all levels, in the functional mode at SS and FF. For each
+partition port, the outside delay is what the budget it was built with
+(400 ps, and 0 ps for hold) leaves once flat timing's slack through the pin
+and the partition's own slack through the port are compared, taken at the
+corner where the flat slack is least and over every placement of the port
+(four for a lane port). The new budget is the largest outside delay with a
+margin of 50 ps for setup, or the least with a margin of 20 ps for hold, or
+half the flat slack where that is less; the partition keeps the rest. One
+lane budget therefore holds in all four placements. An even split of the
+slack was tried first and left the histogram's output ports under 300 ps
+inside, and its layout missed setup inside the drain (run record "Port
+rebudget"). The budgets stand port by port in a section of each partition's
+functional constraints that the rebudget script writes from the tables it
+started from, which are kept with the run records; continuous integration
+regenerates the section and fails on any difference, so the budgets stay
+frozen. The scan ports and the shift mode keep the starting budgets. Each
+partition must close against its frozen budget, and flat timing must close
+under the same constraints. The per-port slack before and after the
+rebudget is part of the hand-off.
 
 Verification
 ============

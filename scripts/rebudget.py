@@ -17,7 +17,9 @@ lane instances. Both sides are then judged at both corners on the layout measure
 either would be left without slack fails. -max is rounded up and -min down to the picosecond, both
 against the partition. Ports with no path on either side keep the budget they had. The new budgets
 are written as a section of the partition's functional constraints, and a table of every port's
-figures beside it.
+figures beside it. With --hold-only, only the -min budgets are written, for the shift mode: flat
+timing's hold slack through every partition pin is the same in both modes, since the paths and the
+clock are, and only the period differs.
 """
 
 import argparse
@@ -76,6 +78,8 @@ def main():
     parser.add_argument("--margin-setup", type=float, required=True, help="the outside's setup margin M, ps")
     parser.add_argument("--margin-hold", type=float, required=True, help="the outside's hold margin m, ps")
     parser.add_argument("--sdc", required=True, help="functional constraints, whose rebudget section is rewritten")
+    parser.add_argument("--hold-only", action="store_true",
+                        help="write only the -min budgets, for a mode whose setup budgets are not rebudgeted")
     parser.add_argument("--table", required=True, help="per-port table written beside the section")
     parser.add_argument("--source", required=True, help="where the input tables stand, named in the section")
     args = parser.parse_args()
@@ -159,9 +163,13 @@ def main():
         f"# {args.margin_setup:g} ps (setup) or {args.margin_hold:g} ps (hold), or half of the flat slack where that is less.",
         "# Ports with no path on one side keep the budget above.",
     ]
+    if args.hold_only:
+        section.insert(4, "# Only the hold budgets are written here: the outside's least delay does not depend on the mode.")
     for pin, direction, budget_max, budget_min in lines:
         command = "set_input_delay" if direction == "input" else "set_output_delay"
         for flag, budget in (("-max", budget_max), ("-min", budget_min)):
+            if args.hold_only and flag == "-max":
+                continue
             section.append(f"{command} {{*}}$outside {flag} {budget:g} [get_ports {{{pin}}}]")
     section.append(END)
 

@@ -27,7 +27,8 @@ reason = "scan flops are swapped in and stitched by location after the floorplan
 # Partition port budgets, with the neighbour's drive and load. The functional budgets are those of the
 # rebudget from flat timing, port by port in the section of constraints/ofe_lane.func.sdc that
 # scripts/rebudget.py writes. Each entry holds its ports to the loosest budget among them; the scan
-# ports keep the plan's 400 ps.
+# ports keep the plan's 400 ps. In the shift mode the setup budgets stay at 4 ns, and the hold budgets
+# are those of the functional mode.
 [[timing.port]]
 name = ["clk", "scan_in*", "scan_en", "test_mode", "scan_out*"]
 modes = ["func"]
@@ -58,9 +59,30 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
-name = "*"
+name = ["clk", "scan_in*", "scan_en", "test_mode", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = ["in_valid", "in_data*", "cfg_*"]
+modes = ["shift"]
+input_ns = [0.034, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = ["rst_n", "vote_credit"]
+modes = ["shift"]
+input_ns = [0.062, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = ["idle", "in_credit", "vote_valid", "vote_data*"]
+modes = ["shift"]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
