@@ -57,6 +57,7 @@ handoff: layout
 	  cp $(BUILD)/$$level/$$level.lef $(foreach c,$(CORNERS),$(BUILD)/$$level/$${level}_$(c).lib) $(HANDOFF)/$$level/; \
 	done
 	@cp $(REBUDGET_DIR)/*.tsv $(HANDOFF)/port_slack/before/
+	@mv $(HANDOFF)/port_slack/before/*_budgets.tsv $(HANDOFF)/port_slack/
 	@cp $(CHECKS)/flat/port_slack_func.tsv $(HANDOFF)/port_slack/after/flat_port_slack_func.tsv
 	@cp $(CHECKS)/flat/port_slack_shift.tsv $(HANDOFF)/port_slack/after/flat_port_slack_shift.tsv
 	@cp $(PORT_SLACK)/*.tsv $(HANDOFF)/port_slack/after/

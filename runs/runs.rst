@@ -342,3 +342,23 @@ are estimates.
      - 0 / 0 / 0
      - 4,129 (51.3%) / 4,502 (52.3%) / 3,042
      - signoff_pass
+   * - rebudget, even split
+     - lane / hist / top
+     - GDS (flow)
+     - +41.2 / -13.7 / +31.0
+     - 0 / -13.7 / 0
+     - +11.7 / +11.9 / +11.4
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 4,106 (51.0%) / 4,479 (52.1%) / 3,187
+     - rebudget
+   * - rebudget, 50 ps margin
+     - lane / hist / top
+     - sign-off, all groups
+     - +25.6 / +78.7 / +46.9 (sign-off)
+     - 0 / 0 / 0
+     - +9.3 / +12.4 / +9.9 (sign-off)
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 4,082 (50.7%) / 4,452 (51.8%) / 3,225
+     - rebudget

@@ -3,48 +3,48 @@ cartmel_ofe,bench_cycles,51328
 cartmel_ofe,bench_lane_mevents_per_s,666.6
 cartmel_ofe,bench_pan_lane_mevents_per_s,666.6
 cartmel_ofe,bench_random_mevents_per_s,606.8
-cartmel_ofe,cell_area_um2,3042.07
+cartmel_ofe,cell_area_um2,3044.99
 cartmel_ofe,core_area_um2,96772.4
 cartmel_ofe,die_area_um2,96772.4
 cartmel_ofe,excepted_endpoints,536
 cartmel_ofe,exceptions,20
-cartmel_ofe,hold_slack_ns,0.008391
+cartmel_ofe,hold_slack_ns,0.009901
 cartmel_ofe,max_delays_ns,16
 cartmel_ofe,period_ns,1
-cartmel_ofe,power_mw,196.109
-cartmel_ofe,setup_slack_ns,0.078267
-cartmel_ofe,synth_cells,15232
+cartmel_ofe,power_mw,195.821
+cartmel_ofe,setup_slack_ns,0.046929
+cartmel_ofe,synth_cells,15286
 cartmel_ofe,timed_endpoints,17796
-cartmel_ofe,wire_length_um,174364
+cartmel_ofe,wire_length_um,180447
 ofe_hist,bench_cycles,51328
 ofe_hist,bench_lane_mevents_per_s,666.6
 ofe_hist,bench_pan_lane_mevents_per_s,666.6
 ofe_hist,bench_random_mevents_per_s,606.8
-ofe_hist,cell_area_um2,4451.06
+ofe_hist,cell_area_um2,4401.6
 ofe_hist,core_area_um2,19837.4
 ofe_hist,die_area_um2,19837.4
 ofe_hist,excepted_endpoints,0
 ofe_hist,exceptions,4
-ofe_hist,hold_slack_ns,0.010823
+ofe_hist,hold_slack_ns,0.012389
 ofe_hist,period_ns,1
-ofe_hist,power_mw,54.5076
-ofe_hist,setup_slack_ns,0.106342
-ofe_hist,synth_cells,23867
+ofe_hist,power_mw,54.5437
+ofe_hist,setup_slack_ns,0.078735
+ofe_hist,synth_cells,24027
 ofe_hist,timed_endpoints,27104
-ofe_hist,wire_length_um,282668
+ofe_hist,wire_length_um,262542
 ofe_lane,bench_cycles,51328
 ofe_lane,bench_lane_mevents_per_s,666.6
 ofe_lane,bench_pan_lane_mevents_per_s,666.6
 ofe_lane,bench_random_mevents_per_s,606.8
-ofe_lane,cell_area_um2,4096.03
+ofe_lane,cell_area_um2,4049.06
 ofe_lane,core_area_um2,13666.3
 ofe_lane,die_area_um2,13666.3
 ofe_lane,excepted_endpoints,0
 ofe_lane,exceptions,4
-ofe_lane,hold_slack_ns,0.010092
+ofe_lane,hold_slack_ns,0.009326
 ofe_lane,period_ns,1
-ofe_lane,power_mw,33.1965
-ofe_lane,setup_slack_ns,0.050671
-ofe_lane,synth_cells,23414
+ofe_lane,power_mw,33.1055
+ofe_lane,setup_slack_ns,0.025606
+ofe_lane,synth_cells,23221
 ofe_lane,timed_endpoints,23016
-ofe_lane,wire_length_um,165557
+ofe_lane,wire_length_um,168406
