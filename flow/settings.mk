@@ -17,9 +17,9 @@ cell_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(KIT)/lib/NLDM/asap7sc7p5t_,A
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* DHL* DLL* ICGx1_* ICGx2p67DC* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 
 # Floorplan: partition outlines in um (width height) at 52% utilization, from the final cell area of
-# the last routed run (lane 4,184 um2, histogram 4,456 um2). The lane height sets a 6:1 die, and the
-# histogram width is set by its SRAM pairs and 30 um logic columns.
-FLOORPLAN_ofe_lane := 128.142 106.65
+# a routed run (lane 4,082 um2 after the port rebudget, histogram 4,456 um2). The lane height sets a
+# 6:1 die, and the histogram width is set by its SRAM pairs and 30 um logic columns.
+FLOORPLAN_ofe_lane := 126.9 106.11
 FLOORPLAN_ofe_hist := 215.46 92.07
 
 # Floorplan of the top in um: north strip, south strip, west band, channel between partitions and east
