@@ -154,14 +154,14 @@ First review
      - high
      - A south strip holds ``hist_out``, which registers the port, so the
        partition sees the standard budget and the block port its 450 ps.
-       The die as built is 762.59 x 126.90 um. R5-5 later made ``hist_out``
+       The die as built is 757.62 x 126.36 um. R5-5 later made ``hist_out``
        a FIFO.
      - ``make flat-timing`` on the ``hist_*`` paths at SS (+128.0 ps on the
        outputs, +1.0 ps on ``hist_ready``), and the floorplan check of the
        pin sides and channels.
-     - Fixed. Flat timing on the final layout at SS: hist_* outputs +55.9 ps,
-       hist_ready +91.6 ps setup (make flat-timing, run record Whole sign-off
-       passes at every level).
+     - Fixed. Flat timing on the final layout at SS: hist_* outputs +137.0
+       ps, hist_ready +80.9 ps setup (make flat-timing, run record Port
+       rebudget).
    * - DR-11
      - The vote pins of lane 0 lie about 494 um from those of the
        histogram. With stages at most 200 um apart that is four stages, and

@@ -764,22 +764,27 @@ rows.
      - Outline (um)
      - Logic column (um)
    * - ``ofe_lane``
-     - 4,184
-     - 13,664
-     - 128.142 x 106.65
-     - 51.18
+     - 4,082
+     - 13,465
+     - 126.9 x 106.11
+     - 49.94
    * - ``ofe_hist``
      - 4,456
      - 19,805
      - 215.46 x 92.07
      - two of 30.77
 
-These outlines come from the second sizing pass of the run record *Outline
-for a 6:1 strip*. The RTL is frozen at commit 843e574. On the frozen RTL, with
-the post-route repair of the run record *Post-route slew repair*, the final
-layouts come to 51.3 % utilization in the lane and 52.3 % in the histogram,
-within a point of 52 %, so the outlines stand. The die is 762.59 x 126.90 um
-(96,773 um^2, 6.01:1).
+The histogram's outline comes from the second sizing pass of the run record
+*Outline for a 6:1 strip*. The RTL is frozen at commit 843e574. On the frozen
+RTL, with the post-route repair of the run record *Post-route slew repair*,
+the final layouts came to 51.3 % utilization in the lane and 52.3 % in the
+histogram. The port rebudget (run record *Port rebudget*) then left the lane
+with 4,082 um^2 of cells, 50.7 % of its first outline (128.142 x 106.65 um),
+more than a point from 52 %, and the lane was sized again by the rule above
+from that area. On the new outline the lane's final layout reads 53.0 %, with
+4,158 um^2 after placement and repair on the smaller core, and the histogram
+51.8 %, both within a point of 52 %. The die is 757.62 x 126.36 um
+(95,733 um^2, 6.00:1), 1.1 % less than with the first lane outline.
 
 The first estimate assumed a mean cell area of 0.14 um^2. The first
 placement found about 0.17 um^2 a cell with scan flops, which made the first
@@ -932,14 +937,14 @@ Floorplan
 Strip
 -----
 
-The block is a 6.01:1 east-west strip of 762.59 x 126.90 um, between the
+The block is a 6.00:1 east-west strip of 757.62 x 126.36 um, between the
 sensor interface to the north and the NPU to the south. From north to south
-it holds a north strip of 12.15 um, the partitions (106.65 um tall) and a
+it holds a north strip of 12.15 um, the partitions (106.11 um tall) and a
 south strip of 8.1 um. From west to east the partition row holds:
 
 #. a west band of 10.8 um for ``reg_port`` and ``reg_file``, under the
    register pins
-#. lane 0, lane 1, lane 2 and lane 3, 128.142 um each
+#. lane 0, lane 1, lane 2 and lane 3, 126.9 um each
 #. the histogram, 215.46 um wide and 92.07 um tall
 #. an east margin of 2.16 um
 

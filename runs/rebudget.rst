@@ -100,10 +100,19 @@ inputs budgets of about 200 ps, so that synthesis and repair used less cell area
 taps against 4,129 before the rebudget, and 4,184 when the outline was sized). The histogram reads
 51.8%.
 
-Per-port slack after the rebudget, on the layout of attempt 2 (``make handoff`` writes these tables
-with the ones before; the ones committed here are in runs/rebudget/after/)::
+Per-port slack after the rebudget, on the layout of attempt 2::
 
     flat, through a lane pin:       setup +104.9 ps (u_lane0/vote_data[1], SS), hold +29.3 ps (u_lane0/in_data[2], FF)
     flat, through a histogram pin:  setup +264.6 ps (u_hist/rst_n, SS), hold +41.0 ps (u_hist/vote2_data[0], FF)
     ofe_lane alone, new budgets:    setup +154.8 ps (vote_valid, SS), hold +11.7 ps (cfg_min_neighbours[3], FF)
+    ofe_hist alone, new budgets:    setup +291.4 ps (out_valid, SS), hold +17.6 ps (out_data[20], FF)
+
+The lane was then sized again (run record *Lane outline after the rebudget*), with the budgets left
+as they stand. On that layout, of commit 9d28824, which the whole sign-off passed at every level, the
+per-port slack is (``make handoff`` writes these tables with the ones before; the ones committed
+here, in runs/rebudget/after/, are of this layout)::
+
+    flat, through a lane pin:       setup +157.9 ps (u_lane0/vote_data[13], SS), hold +27.5 ps (u_lane0/in_data[39], FF)
+    flat, through a histogram pin:  setup +278.1 ps (u_hist/rst_n, SS), hold +41.4 ps (u_hist/vote2_data[12], FF)
+    ofe_lane alone, new budgets:    setup +136.9 ps (vote_data[16], SS), hold +9.8 ps (cfg_speed_shift[2], FF)
     ofe_hist alone, new budgets:    setup +291.4 ps (out_valid, SS), hold +17.6 ps (out_data[20], FF)

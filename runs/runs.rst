@@ -362,3 +362,13 @@ are estimates.
      - 0 / 0 / 0
      - 4,082 (50.7%) / 4,452 (51.8%) / 3,225
      - rebudget
+   * - lane outline after the rebudget
+     - lane / hist / top
+     - sign-off, all groups
+     - +33.6 / +78.7 / +66.2 (sign-off)
+     - 0 / 0 / 0
+     - +8.9 / +12.4 / +9.4 (sign-off)
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 4,158 (53.0%) / 4,452 (51.8%) / 3,188
+     - lane_outline

@@ -3,19 +3,19 @@ cartmel_ofe,bench_cycles,51328
 cartmel_ofe,bench_lane_mevents_per_s,666.6
 cartmel_ofe,bench_pan_lane_mevents_per_s,666.6
 cartmel_ofe,bench_random_mevents_per_s,606.8
-cartmel_ofe,cell_area_um2,3044.99
-cartmel_ofe,core_area_um2,96772.4
-cartmel_ofe,die_area_um2,96772.4
+cartmel_ofe,cell_area_um2,3009.37
+cartmel_ofe,core_area_um2,95732.9
+cartmel_ofe,die_area_um2,95732.9
 cartmel_ofe,excepted_endpoints,536
 cartmel_ofe,exceptions,20
-cartmel_ofe,hold_slack_ns,0.009901
+cartmel_ofe,hold_slack_ns,0.009409
 cartmel_ofe,max_delays_ns,16
 cartmel_ofe,period_ns,1
-cartmel_ofe,power_mw,195.821
-cartmel_ofe,setup_slack_ns,0.046929
-cartmel_ofe,synth_cells,15286
+cartmel_ofe,power_mw,195.275
+cartmel_ofe,setup_slack_ns,0.066228
+cartmel_ofe,synth_cells,15261
 cartmel_ofe,timed_endpoints,17796
-cartmel_ofe,wire_length_um,180447
+cartmel_ofe,wire_length_um,178813
 ofe_hist,bench_cycles,51328
 ofe_hist,bench_lane_mevents_per_s,666.6
 ofe_hist,bench_pan_lane_mevents_per_s,666.6
@@ -36,15 +36,15 @@ ofe_lane,bench_cycles,51328
 ofe_lane,bench_lane_mevents_per_s,666.6
 ofe_lane,bench_pan_lane_mevents_per_s,666.6
 ofe_lane,bench_random_mevents_per_s,606.8
-ofe_lane,cell_area_um2,4049.06
-ofe_lane,core_area_um2,13666.3
-ofe_lane,die_area_um2,13666.3
+ofe_lane,cell_area_um2,4124.49
+ofe_lane,core_area_um2,13465.4
+ofe_lane,die_area_um2,13465.4
 ofe_lane,excepted_endpoints,0
 ofe_lane,exceptions,4
-ofe_lane,hold_slack_ns,0.009326
+ofe_lane,hold_slack_ns,0.008867
 ofe_lane,period_ns,1
-ofe_lane,power_mw,33.1055
-ofe_lane,setup_slack_ns,0.025606
+ofe_lane,power_mw,33.0474
+ofe_lane,setup_slack_ns,0.033584
 ofe_lane,synth_cells,23221
 ofe_lane,timed_endpoints,23016
-ofe_lane,wire_length_um,168406
+ofe_lane,wire_length_um,165357
