@@ -42,3 +42,6 @@ The whole sign-off then passed at every level on the layout of commit 9d28824, w
 ps and link skew 32.0 ps at SS, flat timing, IR 1.99% summed on the worst rail, histogram columns,
 floorplan), and ``make scan-sim`` passed all eight chains. Lane IR drop rose from 0.30% to 0.43% on
 the smaller core, and the top's own reads 1.56%.
+
+``make layout`` in a fresh clone of commit bb70d95 rebuilt every level in about three minutes, and
+its final DEF and netlist of each level are identical to those that the sign-off read.
