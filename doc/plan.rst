@@ -1360,6 +1360,8 @@ Not checked
   Its stage counts are fixed by structure, and no check measures it.
 * DRC on every window of the die. The sign-off command's DRC judges a drawn
   sample of windows (36 of 143 in the lane, 44 of 220 in the histogram and
-  201 of 1,001 at the top in the run that passed).
+  198 of 988 at the top in the run that passed). A second draw of each
+  (``--only drc --seed 2``) on the same layout also passed, so at most about
+  two fifths of each die has been judged.
 * The throughput goal on every stream. It is met on the workload's seed; on
   another seed of the same stream it read 664.1 (section "Throughput").

@@ -45,3 +45,7 @@ the smaller core, and the top's own reads 1.56%.
 
 ``make layout`` in a fresh clone of commit bb70d95 rebuilt every level in about three minutes, and
 its final DEF and netlist of each level are identical to those that the sign-off read.
+
+The DRC of the sign-off command judges a drawn sample of windows (36 of 143 in the lane, 44 of 220
+in the histogram, 198 of 988 at the top). ``signoff run ... --only drc --seed 2`` drew another
+sample at each level on the same layout, and each passed (164 s, 142 s and 828 s).
