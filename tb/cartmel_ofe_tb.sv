@@ -1118,6 +1118,21 @@ module cartmel_ofe_tb;
     wait_drained();
     expect_votes(window, none, "flash with every neighbour at age 0");
 
+    // Stale slots in a word that an event rewrites in every slot of lane 0. The scrub write of that word
+    // is then always cancelled or overwritten, so only the event's own write can drop them, first at
+    // exactly STALE_AGE + 1. Once the lane time is 2^16 + 581 ticks on, a slot left behind reads as a
+    // neighbour at age 581 and adds a vote.
+    restart(0, 1000, 1000, 2, 8);
+    push_event(18, 50, 10000);
+    push_event(19, 50, 10000);
+    push_event(21, 50, 10000);
+    for (int unsigned stamp = 10001; stamp <= 76081; stamp += 40)
+      push_event(20, 50, stamp);
+    push_event(20, 51, 76117);
+    push_window(window);
+    wait_drained();
+    expect_votes(window, none, "stale slot of a word rewritten in every event slot");
+
     finish_run();
   endtask
 
