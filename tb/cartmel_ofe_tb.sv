@@ -904,6 +904,7 @@ module cartmel_ofe_tb;
     int window;
     int unsigned wrap_time;
     int unsigned revisit_time;
+    int unsigned held_base;
 
     keep_words = 1'b1;
     bring_up();
@@ -1132,6 +1133,30 @@ module cartmel_ofe_tb;
     push_window(window);
     wait_drained();
     expect_votes(window, none, "stale slot of a word rewritten in every event slot");
+
+    // An event held behind another keeps to the stall rule while it waits, in lanes 0 and 1. The first
+    // event runs 32,700 ticks past the last completed scrub pass and the second another 32,700, so the
+    // second must wait for a whole pass, over every word of every bank, that drops the neighbours
+    // written 500 ticks before the last pass began.
+    // Taken early, those neighbours would read at 16-bit ages of 364 and 374 and give a vote.
+    restart(0, 1000, 1000, 3, 8);
+    held_base = 40200;
+    for (int lane = 0; lane < 2; lane++) begin
+      plan_east(STRIPE_WIDTH * lane + 20, 90, held_base - 510, 10);
+      plan_event(STRIPE_WIDTH * lane + 35, 20, held_base);
+    end
+    push_schedule();
+    push_window_only();
+    wait_drained();
+    repeat (3000)
+      @(posedge clk);
+    for (int lane = 0; lane < 2; lane++)
+      push_event(STRIPE_WIDTH * lane + 30, 130, held_base + 32700);
+    for (int lane = 0; lane < 2; lane++)
+      push_event(STRIPE_WIDTH * lane + 20, 90, held_base + 65400);
+    push_window(window);
+    wait_drained();
+    expect_votes(window, none, "event held behind a jump of the lane time");
 
     finish_run();
   endtask
