@@ -1482,6 +1482,62 @@ module cartmel_ofe_tb;
     hist_ready_percent = 70;
   endtask
 
+  // An acknowledged read held across five short core resets, each released at another phase of clk
+  // against reg_clk. The core-alive level rises seven clk edges after the release (two in the reset
+  // synchronizer, the three reset stages of the top and the two flops of its own synchronizer), and
+  // reg_ack must rise again with the same data exactly two reg_clk edges later.
+  task automatic acknowledged_read_across_resets();
+    int waited;
+
+    @(negedge reg_clk);
+    reg_we = 1'b0;
+    reg_addr = REG_ID;
+    reg_req = 1'b1;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > REG_TIMEOUT)
+        fail("no reg_ack for the read held across core resets");
+    end while (reg_ack !== 1'b1);
+
+    for (int phase = 0; phase < 5; phase++) begin
+      @(negedge clk);
+      #0.2;
+      rst_n = 1'b0;
+      port_closed = 1'b1;
+      model.reset();
+      rx_index = 0;
+      repeat (3)
+        @(posedge clk);
+      do
+        @(negedge clk);
+      while (int'($realtime) % 5 != phase);
+      rst_n = 1'b1;
+      $display("core reset released at %0.1f ns with a read acknowledged", $realtime);
+
+      // Count the release to the core-alive level, then two reg_clk edges
+      repeat (7)
+        @(posedge clk);
+      @(posedge reg_clk);
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b0)
+        fail($sformatf("reg_ack rose one reg_clk edge early after a core reset released at phase %0d", phase));
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b1 || reg_rdata !== BLOCK_ID)
+        fail($sformatf("reg_ack %b, reg_rdata %h two reg_clk edges after the core came alive, phase %0d",
+                       reg_ack, reg_rdata, phase));
+    end
+
+    reg_req = 1'b0;
+    do
+      @(negedge reg_clk);
+    while (reg_ack !== 1'b0);
+    status_after_core_reset();
+    register_check(REG_EVENTS);
+    configure(0, 900, 200, 3, 8);
+  endtask
+
   // Register port reset in mid-traffic: an access abandoned, another in the first cycle after
   task automatic register_reset_in_traffic(int hold);
     int waited;
@@ -1551,6 +1607,9 @@ module cartmel_ofe_tb;
         repeat (800)
           @(posedge clk);
         core_reset_in_traffic(4, 1'b0, 1'b1);
+        repeat (800)
+          @(posedge clk);
+        acknowledged_read_across_resets();
       end
     join
     hist_ready_percent = 100;
