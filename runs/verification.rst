@@ -154,3 +154,99 @@ Not checked
 * Timing-only changes: a one-stage reset synchronizer, a longer stall of a held item, and the reset
   value of idle terms that the lanes' longer initial clear or the 15-cycle STATUS filter hide.
 * STATUS.IDLE is read at known points only, not at every cycle.
+
+Mutants after the rebudget
+--------------------------
+
+The whole sign-off on the rebudgeted layout passed its mutant check at every level, with thirteen
+survivors. Each survivor was followed from its change in the RTL to the ports of its level and then to
+the ports of the block, which are all that the testbench sees. Four of them change what the block
+puts out, and new stimulus in the ``directed`` and ``resets`` runs now catches them. Each new check
+was seen to fail on the mutant that it answers, in a build of the mutated netlist, before it was
+committed. The others change no port of the block in any cycle, or change only timing for which
+the specification gives no exact cycle, and they stay as survivors.
+
+The new stimulus is as follows.
+
+* Lane 0 rewrites one map word in every event slot, from tick 10,001 to 76,081 in steps of 40. The
+  scrub write of that word is then always cancelled or overwritten by the event write, so only the
+  centre merge can drop the three stale slots beside the written one, first at exactly STALE_AGE + 1.
+  A probe in the row below at tick 76,117 would find a slot left behind at a 16-bit age of 581, and
+  vote (``directed``).
+* In lanes 0 and 1 an event 32,700 ticks after the start of the last completed scrub pass is
+  followed at once by one another 32,700 ticks on. The second must wait for a whole new pass over
+  every word of every bank, which drops the neighbours written 500 ticks before the earlier pass
+  began. Taken early, it would read them at 16-bit ages of 364 and 374, and vote (``directed``).
+* An acknowledged ID read is held across five short core resets, released at each of the five
+  phases of ``clk`` against ``reg_clk``. The core-alive level rises seven ``clk`` edges after the
+  release (two in the reset synchronizer, the three reset stages of the top and the two flops of the
+  core-alive synchronizer). ``reg_ack`` must rise again with the ID exactly two ``reg_clk`` edges
+  later (``resets``).
+
+Two scrub probes in lane 0 with bank 0 kept the busiest bank were tried first against the scrub end
+mutant. They did not catch it on their own and were dropped.
+
+==============  ======  ================================================  ==========================
+Level           Number  Change                                            Outcome
+==============  ======  ================================================  ==========================
+ofe_lane        28      stale-age test of the centre merge stuck at 0,    caught, ``directed``,
+                        in one slot                                       rewritten word
+ofe_lane        30      bit 4 of the Syy total inverted while it is held  stays, held value unused
+ofe_lane        92      row +2 of the window also loaded at phase 5       stays, reloaded at phase 6
+ofe_lane        94      lane idle ignores the registered ``in_valid``     stays, masked at the top
+ofe_lane        106     bank 0 of the scrub finished before its last      caught, ``directed``,
+                        word is written                                   held event
+ofe_hist        2, 26   round-robin pointer of bank 7 and of bank 0       stays, order only
+ofe_hist        5       histogram idle ignores the initial bank clear     stays, masked at the top
+ofe_hist        20      queue empty ignores the port register of lane 0   stays, masked at the top
+ofe_hist        93      read data of bank 3 registered in every cycle     proved equivalent in the
+                                                                          later run
+ofe_hist        94      drain address not reset                           stays, loaded at each start
+cartmel_ofe     0       bit 8 of a held item's time stuck at 1 in the     caught, ``directed``,
+                        stall check of ``u_lane1``                        held event
+cartmel_ofe     4       round-robin pointer of bank 2                     stays, order only
+cartmel_ofe     20      one-stage core reset synchronizer                 caught, ``resets``
+==============  ======  ================================================  ==========================
+
+The reasons for the survivors that stay were found by reading the RTL. No proof was run for them.
+
+* Lane 30. ``fit_solve`` takes the sums in the cycle in which ``sum_valid`` is high, and the totals
+  were loaded at the edge before it, so the held value is never taken with a valid flag.
+* Lane 92. Every column that the mutant loads early at phase 5 is loaded again from the right word
+  at phase 6 of the same item, before ``win_valid`` rises.
+* Lane 94. The lane's ``idle`` falls one cycle late when an item reaches an idle lane. The router
+  has not got the credit of that item back by then, so its own idle holds the STATUS filter input low.
+* Histogram 5. The lanes clear 240 words after a core reset and the banks 200, and INIT_BUSY and
+  IDLE wait for every partition, so an early histogram idle never decides when they change.
+* Histogram 20. The gap is one cycle, between the last vote link stage and the queue, and IDLE
+  needs 16 quiet cycles.
+* Histogram 94. The banks use the drain address only while a drain reads or clears, and every drain
+  start loads it.
+* Histogram 2 and 26, top 4. Only the pointer of one bank changes, so another requesting lane wins
+  first. Every vote is still counted once, and the counts do not depend on the order, so only the
+  cycles of credits, ``ev_ready`` and the histogram words move. The specification bounds no
+  contended wait, and the testbench has no cycle model of the crossbar.
+
+Histogram mutant 93 survived the first run because its proof did not finish. In the later run the
+proof showed that it changes no output, and it was replaced, with no change to the testbench.
+
+The counts before come from ``signoff run signoff/LEVEL.toml --only mutants --out
+build/signoff/mut_LEVEL`` on commit 9d28824. The counts after come from ``signoff run
+signoff/LEVEL.toml --only bench,coverage,mutants --out build/signoff/after_LEVEL`` on commit cbbd539.
+
+================  =================  =================  =================  =================
+Level             All, before        Control, before    All, after         Control, after
+================  =================  =================  =================  =================
+ofe_lane          28 of 30           17 of 20           29 of 30           18 of 20
+ofe_hist          26 of 30           18 of 20           26 of 30           19 of 20
+cartmel_ofe       27 of 30           20 of 20           29 of 30           20 of 20
+================  =================  =================  =================  =================
+
+In the runs after, every bench run ended with ``BENCH PASS`` at each level. Coverage was 100% of
+lines and branches in both partitions, and 99.85% of lines and 99.78% of branches in the block, with
+the default arm of the ``reg_port`` state machine still not reached. The ``directed`` run grew from 70
+to 90 us of simulated time. The twelve runs took 18.9 s of Verilator wall time together in
+``after_cartmel_ofe``, and 27.7 s and 25.3 s in the two partition runs, which shared the machine with
+other work. Two changes that the list above under "Not checked" gives as timing only are now checked
+in one direction each: a one-stage reset synchronizer, which raises ``reg_ack`` one edge early, and a
+held item taken before the stall rule allows. A longer stall of a held item is still not checked.
