@@ -904,6 +904,7 @@ module cartmel_ofe_tb;
     int window;
     int unsigned wrap_time;
     int unsigned revisit_time;
+    int unsigned held_base;
 
     keep_words = 1'b1;
     bring_up();
@@ -1117,6 +1118,45 @@ module cartmel_ofe_tb;
     push_window(window);
     wait_drained();
     expect_votes(window, none, "flash with every neighbour at age 0");
+
+    // Stale slots in a word that an event rewrites in every slot of lane 0. The scrub write of that word
+    // is then always cancelled or overwritten, so only the event's own write can drop them, first at
+    // exactly STALE_AGE + 1. Once the lane time is 2^16 + 581 ticks on, a slot left behind reads as a
+    // neighbour at age 581 and adds a vote.
+    restart(0, 1000, 1000, 2, 8);
+    push_event(18, 50, 10000);
+    push_event(19, 50, 10000);
+    push_event(21, 50, 10000);
+    for (int unsigned stamp = 10001; stamp <= 76081; stamp += 40)
+      push_event(20, 50, stamp);
+    push_event(20, 51, 76117);
+    push_window(window);
+    wait_drained();
+    expect_votes(window, none, "stale slot of a word rewritten in every event slot");
+
+    // An event held behind another keeps to the stall rule while it waits, in lanes 0 and 1. The first
+    // event runs 32,700 ticks past the last completed scrub pass and the second another 32,700, so the
+    // second must wait for a whole pass, over every word of every bank, that drops the neighbours
+    // written 500 ticks before the last pass began.
+    // Taken early, those neighbours would read at 16-bit ages of 364 and 374 and give a vote.
+    restart(0, 1000, 1000, 3, 8);
+    held_base = 40200;
+    for (int lane = 0; lane < 2; lane++) begin
+      plan_east(STRIPE_WIDTH * lane + 20, 90, held_base - 510, 10);
+      plan_event(STRIPE_WIDTH * lane + 35, 20, held_base);
+    end
+    push_schedule();
+    push_window_only();
+    wait_drained();
+    repeat (3000)
+      @(posedge clk);
+    for (int lane = 0; lane < 2; lane++)
+      push_event(STRIPE_WIDTH * lane + 30, 130, held_base + 32700);
+    for (int lane = 0; lane < 2; lane++)
+      push_event(STRIPE_WIDTH * lane + 20, 90, held_base + 65400);
+    push_window(window);
+    wait_drained();
+    expect_votes(window, none, "event held behind a jump of the lane time");
 
     finish_run();
   endtask
@@ -1442,6 +1482,62 @@ module cartmel_ofe_tb;
     hist_ready_percent = 70;
   endtask
 
+  // An acknowledged read held across five short core resets, each released at another phase of clk
+  // against reg_clk. The core-alive level rises seven clk edges after the release (two in the reset
+  // synchronizer, the three reset stages of the top and the two flops of its own synchronizer), and
+  // reg_ack must rise again with the same data exactly two reg_clk edges later.
+  task automatic acknowledged_read_across_resets();
+    int waited;
+
+    @(negedge reg_clk);
+    reg_we = 1'b0;
+    reg_addr = REG_ID;
+    reg_req = 1'b1;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > REG_TIMEOUT)
+        fail("no reg_ack for the read held across core resets");
+    end while (reg_ack !== 1'b1);
+
+    for (int phase = 0; phase < 5; phase++) begin
+      @(negedge clk);
+      #0.2;
+      rst_n = 1'b0;
+      port_closed = 1'b1;
+      model.reset();
+      rx_index = 0;
+      repeat (3)
+        @(posedge clk);
+      do
+        @(negedge clk);
+      while (int'($realtime) % 5 != phase);
+      rst_n = 1'b1;
+      $display("core reset released at %0.1f ns with a read acknowledged", $realtime);
+
+      // Count the release to the core-alive level, then two reg_clk edges
+      repeat (7)
+        @(posedge clk);
+      @(posedge reg_clk);
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b0)
+        fail($sformatf("reg_ack rose one reg_clk edge early after a core reset released at phase %0d", phase));
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b1 || reg_rdata !== BLOCK_ID)
+        fail($sformatf("reg_ack %b, reg_rdata %h two reg_clk edges after the core came alive, phase %0d",
+                       reg_ack, reg_rdata, phase));
+    end
+
+    reg_req = 1'b0;
+    do
+      @(negedge reg_clk);
+    while (reg_ack !== 1'b0);
+    status_after_core_reset();
+    register_check(REG_EVENTS);
+    configure(0, 900, 200, 3, 8);
+  endtask
+
   // Register port reset in mid-traffic: an access abandoned, another in the first cycle after
   task automatic register_reset_in_traffic(int hold);
     int waited;
@@ -1511,6 +1607,9 @@ module cartmel_ofe_tb;
         repeat (800)
           @(posedge clk);
         core_reset_in_traffic(4, 1'b0, 1'b1);
+        repeat (800)
+          @(posedge clk);
+        acknowledged_read_across_resets();
       end
     join
     hist_ready_percent = 100;
