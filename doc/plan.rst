@@ -1204,8 +1204,11 @@ Runs
        2^16 + 700 ticks, the first event after a rise of ENABLE, one fit
        alone in each lane once STATUS shows the block idle, neighbours exactly
        at STALE_AGE and at the outlier limit and one tick beyond, directions
-       within 0.1 % of each sector bound with ``|U|`` above 2^18, and a flash
-       with every neighbour at age 0.
+       within 0.1 % of each sector bound with ``|U|`` above 2^18, a flash
+       with every neighbour at age 0, a map word rewritten in every event
+       slot for 2^16 ticks whose stale slots only the centre merge can drop,
+       and events in lanes 0 and 1 held behind a jump of 32,700 ticks of the
+       lane time, which must wait for a whole scrub pass.
    * - ``+test=window``
      - 24 rounds of a burst to one lane, a window end and a short burst to
        another lane, some followed by an empty window and some with
@@ -1233,7 +1236,10 @@ Runs
        drain, and 4 cycles with ``test_mode`` high while the lanes are busy.
        Three register port resets of 4, 1 and 9 ``reg_clk`` cycles, each
        abandoning an access and raising a new one in the first cycle after
-       the release.
+       the release. An acknowledged ID read held across five short core
+       resets, released at each phase of ``clk`` against ``reg_clk``, after
+       which ``reg_ack`` must rise exactly two ``reg_clk`` edges after the
+       core-alive level (seven ``clk`` edges after the release).
    * - ``+test=saturate``
      - An edge sweeping through tile 12 until its counter has reached 65,535
        twice over, which must then read 65,535.
@@ -1243,15 +1249,19 @@ Runs
        ``hist_ready`` rates, most separated by a restart with a random
        configuration.
 
-The bench group of the block sign-off on the current RTL and testbench passed
-all twelve runs. The throughput figures are given in section "Throughput".
-The same sign-off measured 99.84 % of lines and 99.77 % of branches covered,
-and its mutant check caught 28 of 30 mutants and 20 of 20 control mutants.
-Its gate-level simulation of the synthesized netlist failed every run at the
-result FIFO assertion of ``vote_gen`` in ``u_lane0``, and the cause has not
-been found yet. The coverage and mutant runs of the three levels, and what
-the testbench still cannot show, are recorded in the run record *Coverage
-and mutants of the block testbench*.
+The whole sign-off of every level on the current RTL and testbench passed
+all twelve runs on the RTL and, in its gate-level simulation, on the
+synthesized and final netlists (run record *Coverage and mutants of the
+block testbench*, section "Mutants after the rebudget"). The throughput
+figures are given in section "Throughput". It measured 99.85 % of lines and
+99.78 % of branches covered in the block, and 100 % of both in each
+partition. Its mutant check caught 29 of 30 mutants and 18 of 20 control
+mutants in the lane, 26 of 30 and 19 of 20 in the histogram, and 29 of 30
+and 20 of 20 in the block. The mutants that survive change only a held
+value that is never used, a load that is overwritten, idle terms that the
+STATUS filter hides, a drain address that every drain start loads, or the
+order in which the crossbar serves lanes, and the same record gives the
+reason for each.
 
 Assertions
 ----------

@@ -250,3 +250,8 @@ to 90 us of simulated time. The twelve runs took 18.9 s of Verilator wall time t
 other work. Two changes that the list above under "Not checked" gives as timing only are now checked
 in one direction each: a one-stage reset synchronizer, which raises ``reg_ack`` one edge early, and a
 held item taken before the stall rule allows. A longer stall of a held item is still not checked.
+
+The whole sign-off then ran at every level on this testbench (merge commit b09ef47) and the layout of
+commit 9d28824, with ``--record``, and each level gave SIGNOFF PASS. Its gate-level simulation ran
+the new checks on the synthesized and final netlists and passed, and its mutant counts equal those
+after in the table above.
