@@ -56,3 +56,15 @@ output_ns = [0.0, 2.5]
 [[goal]]
 figure = "bench_lane_mevents_per_s"
 min = 666.0
+
+# Outline of the 6:1 strip around the partitions at 52% utilization, frozen with the RTL: 757.62 x 126.36 um
+[[goal]]
+figure = "die_area_um2"
+max = 95733
+
+# East-west strip of 6:1
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 5.9
+max = 6.1
