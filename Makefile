@@ -173,10 +173,15 @@ endef
 
 $(foreach p,$(PARTITIONS),$(eval $(call views,$(p))))
 
-# Scan shift simulation of each level's placed netlist, the top's with its partitions' netlists
-.PHONY: scan-sim
+# Scan shift simulation of each level's placed netlist, the top's with its partitions' netlists.
+# scan-shift runs it on the netlists already placed, for the levels in SCAN_LEVELS.
+SCAN_LEVELS ?= $(LEVELS)
+.PHONY: scan-sim scan-shift
 scan-sim: $(foreach l,$(LEVELS),$(BUILD)/$(l)/4_place.odb)
-	@$(foreach l,$(LEVELS),SIM="$(SIM)" LIBS="$(call cell_libs,SS)" python3 scripts/scan_shift.py --level $(l) \
+	@$(MAKE) --no-print-directory scan-shift
+
+scan-shift:
+	@$(foreach l,$(SCAN_LEVELS),SIM="$(SIM)" LIBS="$(call cell_libs,SS)" python3 scripts/scan_shift.py --level $(l) \
 	  --build $(BUILD) --out $(BUILD)/$(l)/scan_shift &&) true
 
 synth: $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth.v)

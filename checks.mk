@@ -64,14 +64,19 @@ column-density: $(BUILD)/ofe_hist/4_place.def
 	@python3 scripts/column_density.py --def $(BUILD)/ofe_hist/4_place.def --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) \
 	  --congestion $(BUILD)/ofe_hist/reports/6_groute_congestion.rpt
 
-# Floorplan, pin sides, channels and utilization of the final layouts against the plan
+# Floorplan, pin sides, channels and utilization of the final layouts against the plan.
+# floorplan-check reads the final DEFs already built, for the levels in FLOORPLAN_LEVELS.
+FLOORPLAN_LEVELS ?= $(LEVELS)
+.PHONY: floorplan-check
 floorplan-final: $(foreach l,$(LEVELS),$(BUILD)/$(l)/6_final.gds)
-	@for level in $(PARTITIONS); do \
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) floorplan-check
+
+floorplan-check:
+	@for level in $(FLOORPLAN_LEVELS); do \
+	  case $$level in cartmel_ofe) views="$(PARTITION_LEFS)";; *) views="";; esac; \
 	  python3 scripts/check_floorplan.py --final --level $$level --def $(BUILD)/$$level/6_final.def \
-	    --settings flow/settings.mk --chains 0 --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) || exit 1; \
+	    --settings flow/settings.mk --chains 0 --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $$views || exit 1; \
 	done
-	@python3 scripts/check_floorplan.py --final --level cartmel_ofe --def $(BUILD)/cartmel_ofe/6_final.def \
-	  --settings flow/settings.mk --chains 0 --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(PARTITION_LEFS)
 
 # Worst slack through each port of each partition alone, under its own functional constraints, at the
 # slow and the fast corner, each in a session of its own. Read with flat timing's per-port slack by the
