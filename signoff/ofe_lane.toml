@@ -91,3 +91,16 @@ load_ff = 3
 what = "unread_input"
 names = ["test_mode"]
 reason = "the scan interface is declared alike at every level; this partition has no reset synchronizer or other test-mode logic"
+
+# Lane hazards, each caught by its assertion
+[[fault]]
+patch = "tests/faults/vote_credit_token.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/result_fifo_overrun.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/fit_slot_short.patch"
+fails = "bench"
