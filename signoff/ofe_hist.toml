@@ -147,3 +147,28 @@ load_ff = 3
 what = "unread_input"
 names = ["test_mode"]
 reason = "the scan interface is declared alike at every level; this partition has no reset synchronizer or other test-mode logic"
+
+# Histogram hazards, each caught by its assertion
+[[fault]]
+patch = "tests/faults/vote_queue_short.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/window_barrier_one.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bank_ready_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bank_ready_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/drain_over_issue.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/vote_stage_added.patch"
+fails = "bench"
