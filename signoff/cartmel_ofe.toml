@@ -100,3 +100,12 @@ reason = "address, write data and direction are held from before the request ris
 scheme = "qualified"
 from = ["u_reg_file.ack_rdata"]
 reason = "read data are held while the acknowledge is up, and the port registers them only once the synchronized acknowledge has risen"
+
+# Top hazards, each caught by its assertion
+[[fault]]
+patch = "tests/faults/ingress_extra_credit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/hist_out_margin.patch"
+fails = "bench"
