@@ -109,3 +109,58 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/hist_out_margin.patch"
 fails = "bench"
+
+# Own checks of the whole sign-off. A fault on the layout damages the copy of a built file or patches
+# the constraints, so that no new layout is needed.
+[[fault]]
+patch = "tests/faults/reg_ack_unreset.patch"
+command = "make reset-sim"
+says = "reg_ack is x"
+
+[[fault]]
+name = "scan_flop_bypassed"
+build = "python3 tests/faults/skip_scan_flop.py"
+command = "make scan-shift SCAN_LEVELS=ofe_lane"
+says = "bits lost, added or wrong"
+needs = ["build/flow/ofe_lane/4_place.v"]
+
+[[fault]]
+patch = "tests/faults/clock_period_short.patch"
+command = "make flat-timing"
+says = "FLAT_TIMING FAIL func SS setup wns"
+needs = ["build/flow/cartmel_ofe/9_eco.odb", "build/flow/ofe_lane/9_eco.odb", "build/flow/ofe_hist/9_eco.odb"]
+
+[[fault]]
+name = "hist_moved_east"
+build = "python3 tests/faults/move_hist_east.py"
+command = "make floorplan-check FLOORPLAN_LEVELS=cartmel_ofe"
+says = "wider than 12.0 um"
+needs = ["build/flow/cartmel_ofe/6_final.def"]
+
+[[fault]]
+name = "lane_clock_loaded"
+build = "python3 tests/faults/load_lane_clock.py"
+command = "make clock-report"
+says = "over the partition budget"
+needs = ["build/flow/cartmel_ofe/9_eco.odb", "build/flow/ofe_lane/9_eco.odb", "build/flow/ofe_hist/9_eco.odb",
+         "build/flow/cartmel_ofe/9_eco.spef", "build/flow/ofe_lane/9_eco.spef", "build/flow/ofe_hist/9_eco.spef"]
+
+[[fault]]
+name = "lane_ir_over_share"
+build = "python3 tests/faults/raise_lane_ir.py"
+command = "make ir-split"
+says = "ofe_lane 1.20% over its share"
+
+[[fault]]
+name = "lane_slvt_heavy"
+build = "python3 tests/faults/lane_to_slvt.py"
+command = "make slvt-share"
+says = "SLVT_SHARE FAIL ofe_lane"
+needs = ["build/flow/cartmel_ofe/6_final.def", "build/flow/ofe_lane/6_final.def", "build/flow/ofe_hist/6_final.def"]
+
+[[fault]]
+name = "hist_column_crowded"
+build = "python3 tests/faults/crowd_hist_column.py"
+command = "make column-density"
+says = "full, over 80%"
+needs = ["build/flow/ofe_hist/4_place.def"]
