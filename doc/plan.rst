@@ -33,41 +33,70 @@ Levels and units
 
 .. list-table::
    :header-rows: 1
-   :widths: 13 14 20 13 14 26
+   :widths: 12 13 17 12 12 12 22
 
    * - Level
      - Module
      - Instances
      - Cells (estimate)
      - Cells (first synthesis)
+     - Cells (frozen RTL)
      - Macros
    * - top
      - ``cartmel_ofe``
      - 1
      - 11,000
      - 17,227
+     - 15,261
      - the five partitions
    * - lane
      - ``ofe_lane``
      - ``u_lane0`` to ``u_lane3``
      - 22,000 each
      - 25,076 each
+     - 23,221 each
      - four ``sram_256x128``
    * - histogram
      - ``ofe_hist``
      - ``u_hist``
      - 20,000
      - 24,398
+     - 24,027
      - eight ``sram_256x128``
 
 The estimates add up to 119,000 cells (53,000 unique) and 24 SRAMs. The
-synthesized counts are those of the first committed RTL, from the run record
-*First placement of every level*. The second pass of the lane RTL, which sized
-every fit register to its exact range and narrowed the link words, brought the
-lane to 23,504 cells (run record *Lane size against neighbours per cycle*). The four lanes
-are one hardened block placed four times, all in R0. A lane has no instance
-number and no tied input, because each item sent to it carries global grid
-coordinates as well as the column within the lane.
+first-synthesis counts are those of the first committed RTL, from the run
+record *First placement of every level*. The second pass of the lane RTL, which
+sized every fit register to its exact range and narrowed the link words,
+brought the lane to 23,504 cells (run record *Lane size against neighbours per
+cycle*). The four lanes are one hardened block placed four times, all in R0. A
+lane has no instance number and no tied input, because each item sent to it
+carries global grid coordinates as well as the column within the lane.
+
+The frozen RTL's counts are the synthesized cells that the whole sign-off
+reports at each level (``synth_cells`` in runs/signoff.csv, layout of commit
+9d28824). Over all levels they come to 132,172 cells, 11 % above the
+estimate, and they stand as the corrected planned size. The differences have
+these causes:
+
+* The lane is 1,221 cells (5.5 %) above its estimate. It folds five
+  neighbours a cycle, the smallest count that meets the throughput goal
+  (section "Throughput"), and the timestamp map holds its window, write data,
+  bank data and scrub word in registers (1,920 flops of the lane's 5,468).
+* The histogram is 4,027 cells (20 %) above its estimate. Each bank forwards
+  an update to the next update of the same word, which needs three 128-bit
+  pipeline registers a bank (3,072 flops over the eight banks). The four
+  16-entry vote queues take 1,120 flops and the drain's output buffer 640.
+* The top is 4,261 cells (39 %) above its estimate. The router's four
+  16-entry lane FIFOs are built from flops, because the kit has no register
+  file of that size. They take 2,176 flops, and 1,586 AO32 cells that select
+  what each flop takes, besides their read multiplexers. The output FIFO of
+  the histogram port grew from two entries to four (R5-5), and the
+  configuration bus passes through the event link stages (234 flops).
+
+Every level passes the size check of the sign-off, which allows 1.5 times the
+cells that the specification's limits plan for it (22,000 at the top, 44,000
+in a lane and 40,000 in the histogram).
 
 Each module lives in a file of the same name. The units and their
 pipelines are listed below. Each partition port is registered inside the
