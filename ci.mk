@@ -24,12 +24,15 @@ ci-early: place
 
 # Whole sign-off, outside CI: every level built to GDS, the sign-off command at every level with the
 # partitions before the top, then the project's own checks. Every step runs, and any failure fails it.
+# SIGNOFF_FLAGS passes options to every level's run, such as --release for the release bars.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff: layout
 	@status=0; \
 	for level in ofe_lane ofe_hist cartmel_ofe; do \
 	  echo "signoff: $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
