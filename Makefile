@@ -157,21 +157,27 @@ endef
 
 $(foreach l,$(LEVELS),$(eval $(call level,$(l))))
 
-# Partition views for the top: one LEF and one Liberty view a corner, each from a session of its own,
-# and from constraints without the driving cells, which would otherwise count into every arc
+# Views of each level: one LEF and one Liberty view a corner, each from a session of its own, and from
+# constraints without the driving cells, which would otherwise count into every arc. The top's sessions
+# read its partitions' views of the same corner, and its abstract keeps its supply straps as pins alone.
 define views
 $(BUILD)/$(1)/$(1).abstract.sdc: $(call SDC_FUNC,$(1))
 	grep -v '^set_driving_cell' $$< > $$@
 
-$(call stamp,$(BUILD)/$(1)/views.stamp,$(BUILD)/$(1)/9_eco.odb $(BUILD)/$(1)/$(1).abstract.sdc flow/abstract.tcl tools/pnr_hooks.tcl)
+$(call stamp,$(BUILD)/$(1)/views.stamp,$(BUILD)/$(1)/9_eco.odb $(BUILD)/$(1)/$(1).abstract.sdc flow/abstract.tcl tools/pnr_hooks.tcl $(if $(filter cartmel_ofe,$(1)),$(foreach c,$(CORNERS),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_$(c).lib)) scripts/block_supply_pins.py signoff/cartmel_ofe.limits.toml))
 $(BUILD)/$(1)/$(1).lef $(foreach c,$(CORNERS),$(BUILD)/$(1)/$(1)_$(c).lib) &: $(BUILD)/$(1)/views.stamp
 	@echo "views: $(1)"
-	@$(foreach c,$(CORNERS),LEVEL=$(1) CORNER=$(c) LIBS="$$(call cell_libs,$(c)) $(SRAM_LIB)" \
+	@$(foreach c,$(CORNERS),LEVEL=$(1) CORNER=$(c) \
+	  LIBS="$$(call cell_libs,$(c)) $(SRAM_LIB) $(if $(filter cartmel_ofe,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_$(c).lib))" \
 	  SDC=$(BUILD)/$(1)/$(1).abstract.sdc IN_DB=$(BUILD)/$(1)/9_eco.odb OUT_DIR=$(BUILD)/$(1) \
 	  $(PNR) -log $(BUILD)/$(1)/views_$(c).log flow/abstract.tcl > /dev/null &&) true
+	$(if $(filter cartmel_ofe,$(1)),@python3 scripts/block_supply_pins.py --lef $(BUILD)/$(1)/$(1).lef --limits signoff/cartmel_ofe.limits.toml)
+
+.PHONY: views-$(1)
+views-$(1): $(BUILD)/$(1)/$(1).lef
 endef
 
-$(foreach p,$(PARTITIONS),$(eval $(call views,$(p))))
+$(foreach l,$(LEVELS),$(eval $(call views,$(l))))
 
 # Scan shift simulation of each level's placed netlist, the top's with its partitions' netlists
 .PHONY: scan-sim
