@@ -179,6 +179,23 @@ endef
 
 $(foreach l,$(LEVELS),$(eval $(call views,$(l))))
 
+# Scan chain file of each level for test generation, traced through its final database. The top's
+# reads its partitions' files for the chains that run through them.
+PARTITION_CHAINS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).scan)
+define chains
+$(call stamp,$(BUILD)/$(1)/chains.stamp,$(BUILD)/$(1)/9_eco.odb constraints/$(1).shift.sdc scripts/scan_chains.tcl $(if $(filter cartmel_ofe,$(1)),$(PARTITION_CHAINS)))
+$(BUILD)/$(1)/$(1).scan: $(BUILD)/$(1)/chains.stamp
+	@LEVEL=$(1) IN_DB=$(BUILD)/$(1)/9_eco.odb SHIFT_SDC=constraints/$(1).shift.sdc OUT=$$@ \
+	  PARTITION_CHAINS="$(if $(filter cartmel_ofe,$(1)),$(PARTITION_CHAINS))" \
+	  $(PNR) -log $(BUILD)/$(1)/chains.log scripts/scan_chains.tcl > /dev/null || { grep -h 'FAIL\|Error' $(BUILD)/$(1)/chains.log; exit 1; }
+	@grep -h '^scan chains:' $(BUILD)/$(1)/chains.log
+
+.PHONY: chains-$(1)
+chains-$(1): $(BUILD)/$(1)/$(1).scan
+endef
+
+$(foreach l,$(LEVELS),$(eval $(call chains,$(l))))
+
 # Scan shift simulation of each level's placed netlist, the top's with its partitions' netlists
 .PHONY: scan-sim
 scan-sim: $(foreach l,$(LEVELS),$(BUILD)/$(l)/4_place.odb)
