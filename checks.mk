@@ -128,3 +128,22 @@ rebudget-check:
 	    || { echo "REBUDGET_CHECK FAIL constraints/$(p).$(m).sdc differs from its budgets regenerated from $(REBUDGET_DIR)"; \
 	         diff constraints/$(p).$(m).sdc $(CHECKS)/rebudget_check/$(p).$(m).sdc | head -5; exit 1; };))
 	@echo "REBUDGET_CHECK PASS"
+
+# The block's abstract and timing views read back into the timer with the block alone, at the slow and
+# the fast corner, each in a session of its own, and its ports timed against the budgets of the limits
+BLOCK_VIEWS := $(CHECKS)/block_views
+.PHONY: block-views
+block-views: $(BUILD)/cartmel_ofe/cartmel_ofe.lef
+	@mkdir -p $(BLOCK_VIEWS)
+	@$(foreach corner,SS FF,\
+	  LEVEL=cartmel_ofe CORNER=$(corner) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	    BLOCK_LEF=$(BUILD)/cartmel_ofe/cartmel_ofe.lef BLOCK_LIB=$(BUILD)/cartmel_ofe/cartmel_ofe_$(corner).lib \
+	    LIBS="$(call cell_libs,$(corner))" LIMITS=signoff/cartmel_ofe.limits.toml BLOCK_TOML=signoff/cartmel_ofe.toml \
+	    OUT_DIR=$(BLOCK_VIEWS) OUT=$(BLOCK_VIEWS)/cartmel_ofe_$(corner).tsv THREADS=$(CHECK_THREADS) \
+	    $(CHECK_PNR) -log $(BLOCK_VIEWS)/cartmel_ofe_$(corner).log scripts/check_block_views.tcl > /dev/null; \
+	  status=$$?; \
+	  grep -h '^block views:\|^BLOCK_VIEWS' $(BLOCK_VIEWS)/cartmel_ofe_$(corner).log; \
+	  if [ $$status -ne 0 ]; then \
+	    grep -q '^BLOCK_VIEWS' $(BLOCK_VIEWS)/cartmel_ofe_$(corner).log || echo "BLOCK_VIEWS FAIL $(corner) run, exit $$status"; \
+	    exit 1; \
+	  fi;) true
