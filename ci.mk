@@ -36,30 +36,37 @@ signoff: layout
 	exit $$status
 
 # Hand-off views for chip integration: GDS, netlist and parasitics of every level, the netlist of the
-# whole block in one file (every level's modules, as flat timing links them), the partitions' abstracts
-# and timing views, the constraints by mode, and the per-port slack before the rebudget (the committed
-# tables it was made from) and after it (flat timing and each partition alone, on this layout)
+# whole block in one file (every level's modules, as flat timing links them), the abstract and timing
+# views of the block and of its partitions, the scan chains of every level, the constraints by mode,
+# and the per-port slack before the rebudget (the committed tables it was made from) and after it (flat
+# timing, each partition alone and the block's own views, on this layout). MANIFEST.txt lists every
+# file with the target that made it.
 HANDOFF := build/handoff
+HANDOFF_MADE_BY := $(HANDOFF)/.made_by
+
+# Copy a file into the hand-off and note the target that made it
+handoff_put = cp $(1) $(HANDOFF)/$(2) && printf '%s\t%s\n' '$(2)' '$(3)' >> $(HANDOFF_MADE_BY)
 
 .PHONY: handoff
-handoff: layout
-	@$(MAKE) --no-print-directory flat-timing partition-port-slack
+handoff: layout $(foreach l,$(LEVELS),$(BUILD)/$(l)/$(l).lef $(BUILD)/$(l)/$(l).scan)
+	@$(MAKE) --no-print-directory flat-timing partition-port-slack block-views
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints $(HANDOFF)/port_slack/before $(HANDOFF)/port_slack/after
-	@for level in $(LEVELS); do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $(BUILD)/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp $(BUILD)/$$level/9_eco.v $(HANDOFF)/$$level/$$level.v; \
-	  cp $(BUILD)/$$level/9_eco.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp constraints/$$level.*.sdc $(HANDOFF)/constraints/; \
-	done
+	@$(foreach l,$(LEVELS),mkdir -p $(HANDOFF)/$(l) && \
+	  $(call handoff_put,$(BUILD)/$(l)/6_final.gds,$(l)/$(l).gds,final-$(l) (GDS merge of 9_eco)) && \
+	  $(call handoff_put,$(BUILD)/$(l)/9_eco.v,$(l)/$(l).v,eco-$(l) (post-route repair)) && \
+	  $(call handoff_put,$(BUILD)/$(l)/9_eco.spef,$(l)/$(l).spef,eco-$(l) (post-route repair)) && \
+	  $(call handoff_put,$(BUILD)/$(l)/$(l).lef,$(l)/$(l).lef,views-$(l)) && \
+	  $(foreach c,$(CORNERS),$(call handoff_put,$(BUILD)/$(l)/$(l)_$(c).lib,$(l)/$(l)_$(c).lib,views-$(l)) &&) \
+	  $(call handoff_put,$(BUILD)/$(l)/$(l).scan,$(l)/$(l).scan,chains-$(l)) && \
+	  $(foreach m,func shift,$(call handoff_put,constraints/$(l).$(m).sdc,constraints/$(l).$(m).sdc,committed source) &&)) true
 	@cat $(foreach l,$(PARTITIONS) cartmel_ofe,$(CHECKS)/flat/$(l).v) > $(HANDOFF)/cartmel_ofe_flat.v
-	@for level in $(PARTITIONS); do \
-	  cp $(BUILD)/$$level/$$level.lef $(foreach c,$(CORNERS),$(BUILD)/$$level/$${level}_$(c).lib) $(HANDOFF)/$$level/; \
-	done
-	@cp $(REBUDGET_DIR)/*.tsv $(HANDOFF)/port_slack/before/
-	@mv $(HANDOFF)/port_slack/before/*_budgets.tsv $(HANDOFF)/port_slack/
-	@cp $(CHECKS)/flat/port_slack_func.tsv $(HANDOFF)/port_slack/after/flat_port_slack_func.tsv
-	@cp $(CHECKS)/flat/port_slack_shift.tsv $(HANDOFF)/port_slack/after/flat_port_slack_shift.tsv
-	@cp $(PORT_SLACK)/*.tsv $(HANDOFF)/port_slack/after/
+	@printf '%s\t%s\n' cartmel_ofe_flat.v flat-timing >> $(HANDOFF_MADE_BY)
+	@$(foreach p,$(PARTITIONS),$(call handoff_put,$(REBUDGET_DIR)/$(p)_budgets.tsv,port_slack/$(p)_budgets.tsv,committed $(REBUDGET_DIR) (rebudget-sdc)) && \
+	  $(foreach c,SS FF,$(call handoff_put,$(REBUDGET_DIR)/$(p)_$(c).tsv,port_slack/before/$(p)_$(c).tsv,committed $(REBUDGET_DIR) (rebudget-inputs)) && \
+	    $(call handoff_put,$(PORT_SLACK)/$(p)_$(c).tsv,port_slack/after/$(p)_$(c).tsv,partition-port-slack) &&)) true
+	@$(foreach m,func shift,$(call handoff_put,$(REBUDGET_DIR)/flat_port_slack_$(m).tsv,port_slack/before/flat_port_slack_$(m).tsv,committed $(REBUDGET_DIR) (rebudget-inputs)) && \
+	  $(call handoff_put,$(CHECKS)/flat/port_slack_$(m).tsv,port_slack/after/flat_port_slack_$(m).tsv,flat-timing) &&) true
+	@$(foreach c,SS FF,$(call handoff_put,$(BLOCK_VIEWS)/cartmel_ofe_$(c).tsv,port_slack/after/cartmel_ofe_views_$(c).tsv,block-views) &&) true
+	@python3 scripts/handoff_manifest.py --dir $(HANDOFF) --made-by $(HANDOFF_MADE_BY) --out $(HANDOFF)/MANIFEST.txt
 	@echo "handoff: views in $(HANDOFF)"
-	@find $(HANDOFF) -type f | sort
+	@cat $(HANDOFF)/MANIFEST.txt
