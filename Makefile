@@ -157,21 +157,44 @@ endef
 
 $(foreach l,$(LEVELS),$(eval $(call level,$(l))))
 
-# Partition views for the top: one LEF and one Liberty view a corner, each from a session of its own,
-# and from constraints without the driving cells, which would otherwise count into every arc
+# Views of each level: one LEF and one Liberty view a corner, each from a session of its own, and from
+# constraints without the driving cells, which would otherwise count into every arc. The top's sessions
+# read its partitions' views of the same corner, and its abstract keeps its supply straps as pins alone.
 define views
 $(BUILD)/$(1)/$(1).abstract.sdc: $(call SDC_FUNC,$(1))
 	grep -v '^set_driving_cell' $$< > $$@
 
-$(call stamp,$(BUILD)/$(1)/views.stamp,$(BUILD)/$(1)/9_eco.odb $(BUILD)/$(1)/$(1).abstract.sdc flow/abstract.tcl tools/pnr_hooks.tcl)
+$(call stamp,$(BUILD)/$(1)/views.stamp,$(BUILD)/$(1)/9_eco.odb $(BUILD)/$(1)/$(1).abstract.sdc flow/abstract.tcl tools/pnr_hooks.tcl $(if $(filter cartmel_ofe,$(1)),$(foreach c,$(CORNERS),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_$(c).lib)) scripts/block_supply_pins.py signoff/cartmel_ofe.limits.toml))
 $(BUILD)/$(1)/$(1).lef $(foreach c,$(CORNERS),$(BUILD)/$(1)/$(1)_$(c).lib) &: $(BUILD)/$(1)/views.stamp
 	@echo "views: $(1)"
-	@$(foreach c,$(CORNERS),LEVEL=$(1) CORNER=$(c) LIBS="$$(call cell_libs,$(c)) $(SRAM_LIB)" \
+	@$(foreach c,$(CORNERS),LEVEL=$(1) CORNER=$(c) \
+	  LIBS="$$(call cell_libs,$(c)) $(SRAM_LIB) $(if $(filter cartmel_ofe,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_$(c).lib))" \
 	  SDC=$(BUILD)/$(1)/$(1).abstract.sdc IN_DB=$(BUILD)/$(1)/9_eco.odb OUT_DIR=$(BUILD)/$(1) \
 	  $(PNR) -log $(BUILD)/$(1)/views_$(c).log flow/abstract.tcl > /dev/null &&) true
+	$(if $(filter cartmel_ofe,$(1)),@python3 scripts/block_supply_pins.py --lef $(BUILD)/$(1)/$(1).lef --limits signoff/cartmel_ofe.limits.toml)
+
+.PHONY: views-$(1)
+views-$(1): $(BUILD)/$(1)/$(1).lef
 endef
 
-$(foreach p,$(PARTITIONS),$(eval $(call views,$(p))))
+$(foreach l,$(LEVELS),$(eval $(call views,$(l))))
+
+# Scan chain file of each level for test generation, traced through its final database. The top's
+# reads its partitions' files for the chains that run through them.
+PARTITION_CHAINS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).scan)
+define chains
+$(call stamp,$(BUILD)/$(1)/chains.stamp,$(BUILD)/$(1)/9_eco.odb constraints/$(1).shift.sdc scripts/scan_chains.tcl $(if $(filter cartmel_ofe,$(1)),$(PARTITION_CHAINS)))
+$(BUILD)/$(1)/$(1).scan: $(BUILD)/$(1)/chains.stamp
+	@LEVEL=$(1) IN_DB=$(BUILD)/$(1)/9_eco.odb SHIFT_SDC=constraints/$(1).shift.sdc OUT=$$@ \
+	  PARTITION_CHAINS="$(if $(filter cartmel_ofe,$(1)),$(PARTITION_CHAINS))" \
+	  $(PNR) -log $(BUILD)/$(1)/chains.log scripts/scan_chains.tcl > /dev/null || { grep -h 'FAIL\|Error' $(BUILD)/$(1)/chains.log; exit 1; }
+	@grep -h '^scan chains:' $(BUILD)/$(1)/chains.log
+
+.PHONY: chains-$(1)
+chains-$(1): $(BUILD)/$(1)/$(1).scan
+endef
+
+$(foreach l,$(LEVELS),$(eval $(call chains,$(l))))
 
 # Scan shift simulation of each level's placed netlist, the top's with its partitions' netlists
 .PHONY: scan-sim
