@@ -935,24 +935,27 @@ chain, the histogram two and the block eight.
      - Length in the current layout
    * - 0 to 3
      - chain k runs through lane k (``scan_in[0:0]`` of the lane)
-     - 5,468 each
+     - 5,467 each
    * - 4 and 5
      - histogram (``scan_in[1:0]``)
-     - 3,078 each
+     - 3,077 and 3,078
    * - 6
      - top flops on ``clk``
-     - 4,086
+     - 4,083
    * - 7
      - flops on ``reg_clk`` only
      - 62
 
+The lengths are those of the signed-off layout, as the scan chain files of
+``make handoff`` trace them (run record *Hand-off views of the block*).
 The ``reg_clk`` flops have a chain of their own, because the two shift clocks
 are asynchronous and a lockup latch would not make a chain through both safe.
 No chain crosses between the clock tree of the top and that of a partition,
 so no lockup latch is needed. The ASAP7 scan flop (SDFH) has only a QN
 output, so each flop passes on the inverse of the bit it holds. A chain with
-an even number of flops, as every chain of the current layout has, returns
-its input pattern unchanged.
+an even number of inversions returns its input pattern unchanged, and one
+with an odd number, as chains 0 to 4 and 6 have, returns it inverted. The
+scan chain files give each chain's inversions.
 
 Clock gates are the kit's integrated clock gate behind ``clk_gate``, with SE
 driven by ``scan_en`` so that gated flops shift. Synthesis infers gates
