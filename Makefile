@@ -185,6 +185,7 @@ abstracts: $(PARTITION_LEFS)
 layout: $(foreach l,$(LEVELS),$(BUILD)/$(l)/6_final.gds $(BUILD)/$(l)/$(l).png)
 	@mkdir -p doc
 	@cp $(BUILD)/cartmel_ofe/cartmel_ofe.png doc/layout.png
+	@cp $(BUILD)/ofe_lane/ofe_lane.png doc/lane.png
 
 # Continuous integration: the lane through global placement with its checks and its equivalence with
 # the RTL. The floorplan check reads the legalized placement, since repair buffers of global placement

@@ -989,6 +989,13 @@ central logic column, 51.18 um wide. A gap of about 5 um between the two SRAMs
 of a pair leaves room for the pin escape. The ports and ``lane_ingress`` lie
 in the band above the SRAMs.
 
+.. image:: lane.png
+   :alt: Final layout of ofe_lane, two SRAM pairs beside the logic column
+
+The picture shows the final layout of ``ofe_lane``, drawn from its GDS by
+``make layout``. The cells are green, the SRAMs blue and the signal pins on
+the north edge red. Routing and the supply straps are left out.
+
 The histogram holds two such groups of four banks, with ``vote_xbar`` and
 ``hist_drain`` in the north band. The bank pipelines of each group lie in a
 logic column of 30.77 um, because four banks' 128-bit read and forward
