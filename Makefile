@@ -55,7 +55,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 	SYNTH_SDC=$(call SDC_FUNC,$(1)) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_BLACKBOXES="$(if $(filter cartmel_ofe,$(1)),$(PARTITIONS))" SYNTH_DONT_USE="$(DONT_USE)" \
 	$(SYNTH) $(SYNTH_SCRIPT) > $(BUILD)/$(1)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
-	@grep -h 'FLOW-040' $(BUILD)/$(1)/synth/synth.log || true
+	@$(SYNTH_SUMMARY) $(BUILD)/$(1)/synth/synth.log || true
 	@cp $(BUILD)/$(1)/synth/synth.v $$@
 
 $(call stamp,$(BUILD)/$(1)/1_floorplan.stamp,$(BUILD)/$(1)/synth.v $$($(1)_FLOORPLAN_SCRIPT) flow/scan_swap.tcl flow/settings.mk $(BUILD)/$(1)/$(1).flow.sdc $(if $(filter cartmel_ofe,$(1)),$(PARTITION_LEFS)))
