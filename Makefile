@@ -103,7 +103,7 @@ $(BUILD)/$(1)/6_groute.odb: $(BUILD)/$(1)/6_groute.stamp
 	  $(PNR) -log $(BUILD)/$(1)/6_groute.log flow/global_route.tcl > /dev/null || { tail -20 $(BUILD)/$(1)/6_groute.log; exit 1; }
 	@grep -h '^timing:\|^clock:\|^hold:' $(BUILD)/$(1)/reports/6_groute_timing.rpt $(BUILD)/$(1)/reports/6_groute_clock.rpt || true
 
-$(call stamp,$(BUILD)/$(1)/7_route.stamp,$(BUILD)/$(1)/6_groute.odb flow/detail_route.tcl)
+$(call stamp,$(BUILD)/$(1)/7_route.stamp,$(BUILD)/$(1)/6_groute.odb flow/detail_route.tcl tools/pnr_hooks.tcl)
 $(BUILD)/$(1)/7_route.odb: $(BUILD)/$(1)/7_route.stamp
 	@echo "detailed route: $(1)"
 	@$$($(1)_ENV) IN_DB=$(BUILD)/$(1)/6_groute.odb OUT_DB=$$@ OUT_DEF=$(BUILD)/$(1)/7_route.def \
@@ -119,7 +119,7 @@ $(BUILD)/$(1)/8_final.odb: $(BUILD)/$(1)/8_final.stamp
 
 # Repair of the last slew and load misses on the extracted layout, with the touched nets routed again.
 # Its layout, parasitics and netlist are the ones that the GDS, the views and sign-off read.
-$(call stamp,$(BUILD)/$(1)/9_eco.stamp,$(BUILD)/$(1)/8_final.odb flow/eco.tcl flow/settings.mk $(BUILD)/$(1)/$(1).flow.sdc)
+$(call stamp,$(BUILD)/$(1)/9_eco.stamp,$(BUILD)/$(1)/8_final.odb flow/eco.tcl tools/pnr_hooks.tcl flow/settings.mk $(BUILD)/$(1)/$(1).flow.sdc)
 $(BUILD)/$(1)/9_eco.odb: $(BUILD)/$(1)/9_eco.stamp
 	@echo "post-route repair: $(1)"
 	@$$($(1)_ENV) IN_DB=$(BUILD)/$(1)/8_final.odb OUT_DB=$$@ OUT_DEF=$(BUILD)/$(1)/9_eco.def \

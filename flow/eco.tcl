@@ -147,7 +147,8 @@ global_route -end_incremental
 lassign [split $::env(ROUTING_LAYERS) -] bottom top
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
   -output_drc [file join $::env(REPORTS) ${stage}_drc.rpt]
-check_wiring
+source $::env(PNR_HOOKS)
+check_routed_wiring
 
 # Fill the rows again and tie every cell to the supplies
 filler_placement $::env(FILL_CELLS)
