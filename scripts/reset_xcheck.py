@@ -28,12 +28,16 @@ def main():
     simulator = shlex.split(os.environ.get("SIM_FOUR_STATE", ""))
     if not simulator:
         return fail("SIM_FOUR_STATE is not set")
+    if "{files}" not in simulator or "{top}" not in simulator:
+        return fail("SIM_FOUR_STATE has no {files} or no {top}")
     missing = [path for path in args.files if not os.path.isfile(path)]
     if missing:
         return fail(f"missing source {missing[0]}")
 
     # Run the simulation, keeping its output
-    command = simulator + args.files + ["--top", args.top]
+    command = []
+    for word in simulator:
+        command += args.files if word == "{files}" else [word.replace("{top}", args.top)]
     print(f"reset sim: {len(args.files)} files, top {args.top}")
     os.makedirs(os.path.dirname(os.path.abspath(args.log)), exist_ok=True)
     start = time.monotonic()

@@ -103,6 +103,8 @@ def main():
     libraries = os.environ.get("LIBS", "").split()
     if not simulator or not libraries:
         sys.exit("scan shift: SIM and LIBS must be set")
+    if "{files}" not in simulator:
+        sys.exit("scan shift: SIM has no {files} for the file list")
 
     # Read the netlists and chains of the level, and of its partitions at the top
     levels = [args.level] + (list(PARTITIONS) if args.level == "cartmel_ofe" else [])
@@ -215,7 +217,8 @@ def main():
     start = time.monotonic()
     log_lines = []
     try:
-        process = subprocess.Popen(simulator + ["-f", str(out / "files.f")], stdout=subprocess.PIPE,
+        command = [str(out / "files.f") if word == "{files}" else word for word in simulator]
+        process = subprocess.Popen(command, stdout=subprocess.PIPE,
                                    stderr=subprocess.STDOUT, text=True)
     except FileNotFoundError as error:
         sys.exit(f"scan shift: simulator not found: {error}")

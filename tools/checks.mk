@@ -2,8 +2,9 @@
 
 CHECK_THREADS ?= 4
 
-# Four-state simulation from an unknown start, every file in one run
-SIM_FOUR_STATE = poppy sim --timescale 1ns/1ps --threads $(CHECK_THREADS)
+# Four-state simulation from an unknown start, every file in one run; {top} and {files} are filled in
+# by the check
+SIM_FOUR_STATE = poppy sim --timescale 1ns/1ps --threads $(CHECK_THREADS) --top {top} {files}
 
 # Place and route tool for the timing and clock checks, at the checks' thread count
 CHECK_PNR = laypnr -threads $(CHECK_THREADS) -no_splash -exit

@@ -14,8 +14,8 @@ SYNTH_SUMMARY = grep -h 'FLOW-040'
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 export PNR_HOOKS := tools/pnr_hooks.tcl
 
-# Simulation and equivalence
-SIM = poppy sim
+# Simulation and equivalence. In SIM, {files} stands for the file list that the scan shift check writes.
+SIM = poppy sim -f {files}
 EQUIV = eqcheck
 EQUIV_REF = gatesyn ref
 EQUIV_JOB = tools/equivalence.yaml
