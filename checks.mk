@@ -51,7 +51,7 @@ clock-report:
 
 # Flat timing of all levels with parasitics extracted from each routed database
 flat-timing:
-	@PNR="$(CHECK_PNR)" THREADS=$(CHECK_THREADS) KIT_RCX=$(KIT_RCX) KIT_RC=$(KIT_RC) \
+	@PNR="$(CHECK_PNR)" PNR_LINK_ERRORS='$(CHECK_PNR_LINK_ERRORS)' THREADS=$(CHECK_THREADS) KIT_RCX=$(KIT_RCX) KIT_RC=$(KIT_RC) \
 	  LIBS="$(call cell_libs,SS) $(SRAM_LIB)" LIBS_FAST="$(call cell_libs,FF) $(SRAM_LIB)" \
 	  python3 scripts/flat_timing.py --build $(BUILD) --out $(CHECKS)/flat --top cartmel_ofe --instances $(LANE_INSTANCES)
 

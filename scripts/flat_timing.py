@@ -13,7 +13,6 @@ NAME = "FLAT_TIMING"
 ROUTED = ("9_eco.odb", "8_final.odb", "7_route.odb")
 PLACED = ("4_place.odb",)
 SUMMARY = re.compile(r"^(\w+) (SS|FF) setup wns (\S+) tns (\S+), hold wns (\S+) tns (\S+)$")
-LINK_TROUBLE = re.compile(r"STA-0198|neither a module nor a library cell|STA-\d+\] .*not found", re.I)
 HERE = os.path.dirname(os.path.abspath(__file__))
 
 
@@ -38,10 +37,11 @@ def main():
     args = parser.parse_args()
 
     pnr = shlex.split(os.environ.get("PNR", ""))
-    for key in ("PNR", "LIBS", "LIBS_FAST", "KIT_RCX", "KIT_RC"):
+    for key in ("PNR", "PNR_LINK_ERRORS", "LIBS", "LIBS_FAST", "KIT_RCX", "KIT_RC"):
         if not os.environ.get(key):
             print(f"{NAME} FAIL {key} is not set")
             return 1
+    link_trouble = re.compile(os.environ["PNR_LINK_ERRORS"], re.I)
     os.makedirs(args.out, exist_ok=True)
     failures = []
     estimate = []
@@ -106,7 +106,7 @@ def main():
         for line in text.splitlines():
             if line.startswith("flat timing:"):
                 print(line)
-        trouble = [line for line in text.splitlines() if LINK_TROUBLE.search(line)]
+        trouble = [line for line in text.splitlines() if link_trouble.search(line)]
         for line in trouble[:5]:
             print(f"flat timing: {mode} link: {line}")
         if trouble:

@@ -8,3 +8,6 @@ SIM_FOUR_STATE = poppy sim --timescale 1ns/1ps --threads $(CHECK_THREADS) --top 
 
 # Place and route tool for the timing and clock checks, at the checks' thread count
 CHECK_PNR = laypnr -threads $(CHECK_THREADS) -no_splash -exit
+
+# Log lines of the place and route tool that show a cell or module left unlinked in flat timing
+CHECK_PNR_LINK_ERRORS = STA-0198|neither a module nor a library cell|STA-\d+\] .*not found
