@@ -1,0 +1,497 @@
+================================
+Cartmel-OFE integration notes
+================================
+
+Cartmel-OFE is the event-based optical flow engine of the event vision
+processor. You place it as one hard block, ``cartmel_ofe``, between the sensor
+interface to the north and the NPU to the south. It holds a router, four
+copies of the lane partition ``ofe_lane`` (``u_lane0`` to ``u_lane3``, west to
+east) and the histogram partition ``ofe_hist`` (``u_hist``), with 24 SRAMs in
+all. It runs from one 1.0 GHz core clock, and its register port runs on a
+second, asynchronous clock.
+
+.. image:: layout.png
+   :alt: Final layout of cartmel_ofe, four lanes and the histogram from west to east
+
+Unless another run is named, the figures below come from the whole sign-off
+of every level on the layout of commit 9d28824 and from ``make own-checks`` on
+the same layout, both in the run record *Lane outline after the rebudget*.
+The sign-off figures are kept in the runs table (``runs/signoff.csv``). Pin
+positions are read from the block's final DEF of that layout. ``make layout``
+gives the same DEF and GDS at the current commit.
+
+
+Outline and placement
+=====================
+
+The block is a rectangle of 757.62 x 126.36 um (95,733 um^2, 6.00:1) with its
+origin at the lower left corner. Its width is 14,030 sites of 0.054 um and its
+height 468 rows of 0.27 um, so it sits on the ASAP7 placement grid. You should
+place it in R0, with the event pins facing the sensor interface to the north
+and the histogram pins facing the NPU to the south. The block was built and
+checked in R0 only. A rotation by 90 degrees would turn its M4 and M5 pins
+across the preferred direction of their layers, and a mirrored placement has
+not been checked.
+
+Inside the outline the partitions hang from a north strip of 12.15 um. A west
+band of 10.8 um holds the register port, and a south strip of 8.1 um holds the
+output FIFO of the histogram port. The picture above shows the top's own
+cells in orange, the partitions' cells in green, the SRAMs in blue and the
+signal pins in red.
+
+
+Pins
+====
+
+Every signal pin is a rectangle 0.024 um wide that reaches 0.084 um in from
+the die edge. The positions below are the pin centres in the final DEF, in um
+from the block origin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 8 54
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position
+   * - ``ev_data[63:0]``, ``ev_valid``, ``ev_ready``
+     - north
+     - M5
+     - x = 223.8 to 241.3 for the pins that are read, within the western
+       third (x up to 252.5)
+   * - ``hist_data[127:0]``, ``hist_valid``, ``hist_last``, ``hist_ready``
+     - south
+     - M5
+     - x = 679.6 to 709.5, within the eastern third
+   * - ``reg_req``, ``reg_we``, ``reg_addr[7:0]``, ``reg_wdata[14:0]``,
+       ``reg_ack``, ``reg_rdata[31:0]``
+     - west
+     - M4
+     - y = 115.6 to 121.2
+   * - ``reg_clk``, ``reg_rst_n``
+     - west
+     - M4
+     - y = 120.492 and 121.260
+   * - ``clk``, ``rst_n``
+     - north
+     - M5
+     - x = 376.140 and 376.044, at the middle of the edge
+   * - ``scan_in[7:0]``
+     - north
+     - M5
+     - x = 252.6 to 505.0, in the middle third
+   * - ``scan_out[7:0]``
+     - north
+     - M5
+     - x = 383.1 to 384.4
+   * - ``scan_en``, ``test_mode``
+     - north
+     - M5
+     - x = 260.652 and 252.780
+   * - ``VDD``, ``VSS``
+     - whole die
+     - M9
+     - every M9 strap (see "Power")
+
+The unread inputs (``ev_data[32]``, ``ev_data[41]``, ``ev_data[61:50]`` and
+``reg_wdata[31:15]``) were placed apart from the rest of their groups.
+``ev_data[61]`` lies at x = 0.78 um and the other unread event bits at
+x = 250.6 to 252.3 um. ``reg_wdata[31:21]`` lie at y = 0.78 to 1.74 um and
+``reg_wdata[20:15]`` at y = 124.7 to 125.6 um. They connect to nothing inside,
+so you can drive them or tie them as suits your routing.
+
+
+Layers
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Layers
+     - Used by the block
+     - Left to you
+   * - M1 to M6
+     - Cell wiring, signal routing and supply straps at every level.
+     - Nothing over the block.
+   * - M7
+     - Signal routing of the top, which is the only layer that crosses a
+       partition, and supply straps over each partition.
+     - Nothing over the block.
+   * - M8, M9
+     - Supply straps over the whole die, the block's supply pins on M9.
+     - Your supply grid joins the block's straps. Signal routing over the
+       block on these layers was not part of the block's sign-off.
+   * - above M9
+     - Nothing.
+     - Everything.
+
+The block's signal routing stops at M7 and its supply straps at M9, which are
+the limits that sign-off checks for the top (top routing layer M7, top supply
+layer M9).
+
+
+Power
+=====
+
+The block has one supply pair, ``VDD`` and ``VSS``. Its top straps run over the whole die in both M8 (east-west) and M9 (north-south),
+1.6 um wide at a pitch of 10.8 um. ``VSS`` straps are centred at
+2.0 + 10.8 n um and ``VDD`` straps at 5.2 + 10.8 n um, along y on M8 (12 of
+each) and along x on M9 (70 of each). The supply pins are the M9 straps
+themselves, full height. You connect the block at M9, and where your own M8
+or M9 runs over it, at the same pitch and offset.
+
+The static drop budget is 3 % a rail (18.9 mV at the 0.63 V of the SS
+corner), counted from the bumps to the cells. The specification places the bumps on M9 at a 50 um pitch. The top may
+take 2 % from the bumps to the partition supply pins and each partition 1 %
+from its pins to its cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Level
+     - Budget
+     - Drop
+   * - top, bumps to partition pins
+     - 2 %
+     - 1.56 %
+   * - ``ofe_lane``
+     - 1 %
+     - 0.43 %
+   * - ``ofe_hist``
+     - 1 %
+     - 0.40 %
+   * - top and partition together, worst rail
+     - 3 %
+     - 1.99 % (12.5 mV)
+
+The drop analysis counts each SRAM at 2.5 mW above the power of its own view.
+The sign-off power of the top is 195.3 mW on the workload run at 1.0 GHz, and
+the sign-off counts each partition copy at the power of its own run
+(33.0 mW a lane and 54.5 mW for the histogram).
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Clock
+     - func
+     - shift
+     - Notes
+   * - ``clk``
+     - 1.0 ns (1.0 GHz)
+     - 10 ns
+     - Event, histogram and scan chains 0 to 6.
+   * - ``reg_clk``
+     - 5.0 ns (200 MHz)
+     - 10 ns
+     - Register port and scan chain 7. Asynchronous to ``clk`` in both
+       modes.
+
+Timing is closed with 30 ps of setup and 8 ps of hold uncertainty and 5 %
+derate on cells and nets, setup at SS (0.63 V, 100 C) and hold at SS and FF.
+
+``clk`` enters at the middle of the north edge and runs on a buffered trunk
+along the north strip. ``make clock-report`` reads the following insertion
+delays on the final layout of commit 9d28824.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - SS
+     - FF
+   * - worst insertion, pin to register (``u_lane0``)
+     - 401.5 ps
+     - 239.1 ps
+   * - top registers, mean insertion
+     - 347.1 ps
+     - 215.3 ps
+   * - spread over the 875 port registers of the block
+     - 10.3 ps
+     - 10.0 ps
+   * - worst skew across a partition boundary
+     - 32.0 ps
+     - 17.1 ps
+
+The port budgets count from the mean clock arrival at the block's registers,
+because the chip balances this tree with those of its neighbours. You should
+therefore treat the block's ``clk`` pin as a sink about 350 ps deep at SS. The
+budgets hold up to 100 ps of skew between your register and the block's port
+register, and the specification caps the insertion at 595 ps. The clock
+report covers ``clk`` only, so no insertion of ``reg_clk`` is given here.
+
+
+Resets
+======
+
+``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are active
+low. You can assert either at any time, without regard to the clocks, and
+assertion takes effect at once. Each is released through a two-flop reset
+synchronizer on its own clock, so the clock must run for a release to take
+effect. The core reset then passes through further register stages, so that
+all core logic leaves reset in the same cycle.
+
+You should bring the block up as follows:
+
+#. Assert ``rst_n`` and ``reg_rst_n`` with both clocks running or stopped.
+#. Start both clocks and release both resets, in either order.
+#. Read STATUS until INIT_BUSY reads 0, because the maps and histogram banks
+   are cleared after every core reset.
+#. Write the configuration registers, then write CTRL.ENABLE = 1.
+
+``reg_ack`` stays low while either domain is in reset, and a request raised
+while the core is in reset waits until the core is out of reset. ``ev_ready``
+and ``hist_valid`` fall as soon as ``rst_n`` is asserted and stay low until the
+staged reset has released the logic behind them. A core reset alone clears
+the configuration, the counters and the histogram of the current window, while
+the register port keeps running. A register port reset alone abandons the
+access in progress and leaves the core running. A request raised in the first
+``reg_clk`` cycle after that release is served normally only while ``clk``
+runs at least three times as fast as ``reg_clk``. The access rules around a
+reset are given in the *Cartmel-OFE interface specification*, section
+"Reset behaviour".
+
+The testbench run ``+test=resets`` passed core resets of 1, 3, 4 and 20 cycles
+and register port resets of 1, 4 and 9 ``reg_clk`` cycles. It ran in the
+whole sign-off on the testbench of commit b09ef47 and the same layout (run
+record *Coverage and mutants of the block testbench*, section "Mutants after
+the rebudget"). No minimum reset width is specified.
+
+
+Test mode and scan
+==================
+
+In the shift mode ``scan_en`` and ``test_mode`` are both 1, and ``clk`` and
+``reg_clk`` run at 100 MHz, asynchronous to each other. With ``test_mode`` at 1
+the reset synchronizers pass their pins straight through, so the tester drives
+the reset of every register from ``rst_n`` and ``reg_rst_n``. In the
+functional mode both pins must be held at 0.
+
+Every flop is a scan flop, except the reset synchronizers, the reset stages
+and the crossing synchronizers. The block has eight chains. Each of chains 0
+to 5 runs from the block's ``scan_in`` pin straight into one chain of a
+partition and from its ``scan_out`` straight back out, with no top flop in
+it. The lengths come from the scan stitching of each level and were read
+again by ``make scan-sim`` on the placed netlists of the same layout, which
+shifted every chain in both phases of ``reg_clk`` against ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 40 14 22
+
+   * - Chain
+     - Clock
+     - Flops
+     - Length
+     - Pattern at ``scan_out``
+   * - 0 to 3
+     - ``clk``
+     - chain 0 of ``u_lane0`` to ``u_lane3`` (one chain a lane)
+     - 5,467 each
+     - inverted
+   * - 4
+     - ``clk``
+     - chain 0 of ``u_hist``
+     - 3,077
+     - inverted
+   * - 5
+     - ``clk``
+     - chain 1 of ``u_hist``
+     - 3,078
+     - unchanged
+   * - 6
+     - ``clk``
+     - the top's flops on ``clk``
+     - 4,083
+     - inverted
+   * - 7
+     - ``reg_clk``
+     - the top's flops on ``reg_clk``
+     - 62
+     - unchanged
+
+The ASAP7 scan flop has only an inverting output, so a chain with an odd
+number of flops returns its input pattern inverted. Chain 7 has a clock of its
+own because the two shift clocks are asynchronous.
+
+
+Chip-level constraints
+======================
+
+The block's constraints come in two modes, ``constraints/cartmel_ofe.func.sdc``
+and ``constraints/cartmel_ofe.shift.sdc``. Every input is driven by a
+``BUFx2_ASAP7_75t_R`` and every output loaded with 3 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 20 48
+
+   * - Mode
+     - ``scan_en``, ``test_mode``
+     - Clocks
+     - Exceptions
+   * - func
+     - 0, 0
+     - ``clk`` 1.0 ns, ``reg_clk`` 5.0 ns
+     - ``rst_n`` and ``reg_rst_n`` bounded by one period of their own clock,
+       with no hold check. From ``reg_clk`` to ``clk`` a maximum delay of
+       1.0 ns, from ``clk`` to ``reg_clk`` 5.0 ns, with no hold check either
+       way.
+   * - shift
+     - 1, 1
+     - both 10 ns
+     - Resets and both crossings bounded by 10 ns, with no hold check.
+
+The budgets are the delays outside the block, counted from the mean clock
+arrival at the block's registers. The specification locks those of the
+functional ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 10 19 19
+
+   * - Ports
+     - Clock
+     - Mode
+     - Input delay, min / max
+     - Output delay, min / max
+   * - ``ev_data``, ``ev_valid`` / ``ev_ready``
+     - ``clk``
+     - func
+     - 0 / 400 ps
+     - 0 / 400 ps
+   * - ``hist_ready`` / ``hist_data``, ``hist_valid``, ``hist_last``
+     - ``clk``
+     - func
+     - 0 / 450 ps
+     - 0 / 450 ps
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` / ``reg_ack``,
+       ``reg_rdata``
+     - ``reg_clk``
+     - func
+     - 0 / 2.5 ns
+     - 0 / 2.5 ns
+   * - ``scan_in[6:0]`` / ``scan_out[6:0]``
+     - ``clk``
+     - func
+     - 0 / 400 ps
+     - 0 / 400 ps
+   * - ``scan_in[7]`` / ``scan_out[7]``
+     - ``reg_clk``
+     - func
+     - 0 / 2.5 ns
+     - 0 / 2.5 ns
+   * - event, histogram and ``scan_*[6:0]`` ports
+     - ``clk``
+     - shift
+     - 0 / 4 ns
+     - 0 / 4 ns
+   * - register port
+     - ``reg_clk``
+     - shift
+     - 0 / 5 ns
+     - 0 / 5 ns
+   * - ``scan_in[7]`` / ``scan_out[7]``
+     - ``reg_clk``
+     - shift
+     - 0 / 4 ns
+     - 0 / 4 ns
+
+Only the first three rows are locked by the specification. The others are
+the block's own constraints. Your paths to and from the block must fit within
+these outside delays, and must not be faster than the minimum for hold.
+
+Both constraint files source the sign-off command's helper, which gives each
+budget against the block register whose clock arrival is nearest the mean
+(``at_mean_arrival``). Outside that environment you must supply this procedure
+or replace its result with ``-clock clk`` (or ``-clock reg_clk``) and the
+block's mean insertion as clock latency.
+
+
+Hand-off views
+==============
+
+``make layout`` builds every level to GDS, and ``make handoff`` runs it, runs
+flat timing and each partition's port slack, and collects the views in
+``build/handoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - File in ``build/handoff``
+     - Content
+   * - ``cartmel_ofe/cartmel_ofe.lef``
+     - The block's abstract, to place it.
+   * - ``cartmel_ofe/cartmel_ofe_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - The block's timing views at each corner.
+   * - ``cartmel_ofe/cartmel_ofe.gds``
+     - The final GDS of the whole block, the partitions' GDS merged in.
+   * - ``<level>/<level>.gds``, ``.v``, ``.spef``
+     - Final GDS, netlist and extracted parasitics of each level.
+   * - ``cartmel_ofe_flat.v``
+     - The netlists of every level in one file, as flat timing links them.
+   * - ``ofe_lane/ofe_lane.lef``, ``ofe_hist/ofe_hist.lef`` and their
+       ``_SS``, ``_TT`` and ``_FF`` Liberty views
+     - The partitions' abstracts and timing views that the top was built
+       with.
+   * - ``<level>/<level>.scan``
+     - The scan chains of each level.
+   * - ``constraints/``
+     - The functional and shift constraints of every level.
+   * - ``port_slack/``
+     - The per-port slack before and after the partition port rebudget, and
+       each partition's budgets.
+   * - ``MANIFEST.txt``
+     - The list of views.
+
+The 24 SRAM cells in the GDS are empty, because the kit provides an abstract
+of ``fakeram_256x128`` only. Sign-off drew them from their LEF pins.
+
+
+Estimates from the SRAM view
+============================
+
+The kit gives the SRAM a typical Liberty view only. The same view therefore
+stands in for SS and FF, and every figure that involves the SRAM's timing or
+power is an estimate. This holds for the setup and hold slack of paths into
+and out of the SRAMs, the clock figures above, the SS and FF views of the
+partitions and of the block, the power figures and the drop analysis.
+
+
+Known weaknesses
+================
+
+None of the following is a failed check.
+
+* The DRC of the sign-off command judges a drawn sample of windows (36 of 143
+  in the lane, 44 of 220 in the histogram and 198 of 988 at the top). A second
+  draw also passed, so at most about two fifths of each die has been judged.
+* Hold slack is 8.9 ps (lane), 12.4 ps (histogram) and 9.4 ps (top) in the
+  sign-off, and flat timing reads +9.4 ps at FF.
+* The shift mode's setup budgets of the partitions were not rebudgeted.
+* Only the functional and shift modes are constrained. No capture with
+  ``test_mode`` at 1 and ``scan_en`` at 0 has been timed.
+* The throughput goal of 666.0 Mevents/s is met on the workload's seed
+  (666.6 in the sign-off). Another seed of the same stream read 664.1
+  (*Cartmel-OFE design specification*, section "Throughput"), because a vote
+  queue sends only its head.
+* Nine mutants survive over the three levels, each with a reason from
+  reading the RTL and none proved. The order in which the crossbar serves
+  lanes is among them, and nothing bounds how long a contended vote waits.
+* Not checked in simulation: the wrap of the 32-bit counters, the 16-cycle
+  bound on the ``reg_ack`` latency, STATUS.IDLE at every cycle, and the
+  one-cycle core reset against a word in the histogram output register,
+  which the last run of the resets test did not meet.
+* No check measures the path from a lane's output register to the port
+  register of the histogram. Its stage counts are fixed by structure.
+* The constraints depend on the sign-off command's helper for their budgets
+  (see "Chip-level constraints").
