@@ -1017,7 +1017,7 @@ Partitions
 
 In a lane the four SRAMs sit flush with the south edge in two pairs, the
 western pair in MY and the eastern pair in R0, so that their pin edges face a
-central logic column, 51.18 um wide. A gap of about 5 um between the two SRAMs
+central logic column, 49.94 um wide. A gap of about 5 um between the two SRAMs
 of a pair leaves room for the pin escape. The ports and ``lane_ingress`` lie
 in the band above the SRAMs.
 
