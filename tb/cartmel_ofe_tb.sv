@@ -213,7 +213,10 @@ package ofe_stimulus_pkg;
           default: top = random.range(0, GRID_SIZE - size);
         endcase
       end
-      angle = random.range(0, 15) * 225 + random.range(-80, 80);
+      // Draw the offset before the sector, in two statements. The order of two calls in one expression
+      // is left to the simulator, and this is the order that the sign-off simulator took.
+      angle = random.range(-80, 80);
+      angle += random.range(0, 15) * 225;
       patch = new(left, top, size, angle, random);
       return patch;
     endfunction
