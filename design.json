@@ -60,7 +60,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=pan",
+      "+test=throughput",
       "+test=directed",
       "+test=window",
       "+test=backpressure",

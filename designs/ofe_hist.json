@@ -49,7 +49,7 @@
     "instance": "dut.u_hist",
     "plusargs": [
       "+test=workload",
-      "+test=pan",
+      "+test=throughput",
       "+test=directed",
       "+test=window",
       "+test=backpressure",

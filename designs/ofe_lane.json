@@ -49,7 +49,7 @@
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
-      "+test=pan",
+      "+test=throughput",
       "+test=directed",
       "+test=window",
       "+test=backpressure",

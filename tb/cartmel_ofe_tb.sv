@@ -730,13 +730,12 @@ module cartmel_ofe_tb;
   // first word taken to the first histogram word of that window. The same span for one item in each lane,
   // less one event slot, is the fixed latency that is taken off. A balanced stream is evened out at the end,
   // so that no lane finishes early.
-  task automatic measure(string figure);
+  task automatic measure_value(string figure, output real value);
     longint latency;
     longint span;
     longint items_start;
     longint items;
     longint lane_start [LANES];
-    real value;
     if (hist_ready_percent != 100 || hist_hold_low || ev_idle_percent != 0)
       fail($sformatf("%s: the measurement needs both ports free", figure));
 
@@ -773,6 +772,11 @@ module cartmel_ofe_tb;
     $display("%s: %0d lane items (%0d %0d %0d %0d) in %0d cycles", figure, items,
              source.lane_items[0] - lane_start[0], source.lane_items[1] - lane_start[1],
              source.lane_items[2] - lane_start[2], source.lane_items[3] - lane_start[3], span);
+  endtask
+
+  task automatic measure(string figure);
+    real value;
+    measure_value(figure, value);
     $display("FIGURE %s %.1f", figure, value);
     wait_drained();
   endtask
@@ -898,6 +902,42 @@ module cartmel_ofe_tb;
     configure(3, 1000, 200, 3, 8);
     source = pan_source::new(stimulus_random);
     measure("pan_lane_mevents_per_s");
+  endtask
+
+  // Balanced workload on seeds of its own, each from a restart that clears the maps. A seed draws its
+  // stream and its single items as the workload run does with +seed=N.
+  localparam int SEED_FIRST = 2;
+  localparam int SEED_COUNT = 8;
+
+  task automatic measure_seeds();
+    real value;
+    real least;
+    int least_seed;
+    least = 0.0;
+    least_seed = -1;
+    for (int stream_seed = SEED_FIRST; stream_seed < SEED_FIRST + SEED_COUNT; stream_seed++) begin
+      // Restart and draw the seed's stream
+      restart(0, 1000, 200, 3, 8);
+      stimulus_random = new(stream_seed * 7 + 1);
+      probe_random = new(stream_seed * 7 + 4);
+      source = texture_source::new(stimulus_random, 3, 8, 1'b0);
+      measure_value($sformatf("seed %0d", stream_seed), value);
+      $display("seed %0d: %.1f million lane items a second", stream_seed, value);
+
+      // Keep the least
+      if (least_seed < 0 || value < least) begin
+        least = value;
+        least_seed = stream_seed;
+      end
+      wait_drained();
+    end
+    $display("least of seeds %0d to %0d: %.1f at seed %0d", SEED_FIRST, SEED_FIRST + SEED_COUNT - 1, least, least_seed);
+    $display("FIGURE lane_mevents_min_per_s %.1f", least);
+  endtask
+
+  task automatic run_throughput();
+    run_pan();
+    measure_seeds();
     finish_run();
   endtask
 
@@ -1697,7 +1737,7 @@ module cartmel_ofe_tb;
     $display("test %s, seed %0d", test_name, seed);
     case (test_name)
       "workload": run_workload();
-      "pan": run_pan();
+      "throughput": run_throughput();
       "directed": run_directed();
       "window": run_window_skew();
       "backpressure": run_backpressure();
