@@ -622,7 +622,7 @@ are drawn independently starves some lanes, because the event port is in
 order. Its figure is measured and reported without a bound.
 
 The figures below come from the bench group of the block sign-off on the
-current RTL and testbench.
+current RTL and testbench (run record *Throughput on several seeds*).
 
 .. list-table::
    :header-rows: 1
@@ -640,20 +640,53 @@ current RTL and testbench.
      - texture with stripes drawn at random
      - 606.8
      - none
-   * - pan
-     - one edge per stripe, one direction
+   * - throughput
+     - one edge per stripe, one direction (pan)
      - 666.6
      - none
+   * - throughput
+     - balanced texture on seeds 2 to 9, least
+     - 663.3
+     - none, below 666.0
 
 The figure divides the items that the lanes take by the cycles from the first
 word accepted, with every buffer empty, to the first histogram word of the
 window that follows, less a measured one-item latency. Counting at the event
 port over a fixed window instead read the buffers' occupancy at its two ends
-and gave 665.8 while the lanes took 666.45 items a microsecond. On another
-seed of the balanced stream three lanes voting into the same histogram banks
-held one lane's result queue full for 78 cycles and gave 664.1: the vote queues
-send only their head, so a busy bank can stall a queue whose next vote goes
-to an idle one.
+and gave 665.8 while the lanes took 666.45 items a microsecond.
+
+The workload run measures the balanced stream on its own seed (1). The
+throughput run measures the same stream again on seeds 2 to 9, each after a
+restart that clears the maps, and reports the least.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Seed
+     - Million lane items/s
+     - Admission held, lanes 0 to 3 (cycles)
+   * - 1 (workload run)
+     - 666.6
+     - none
+   * - 2, 3, 5, 6, 7, 8, 9
+     - 666.5 to 666.6
+     - none
+   * - 4
+     - 663.3
+     - 101, 0, 0, 15
+
+Seed 4 falls short because lane 0 is held for 101 cycles in all, in two
+stalls of 51 and 27 cycles and several shorter ones. Its votes then go to
+banks 5, 6 and 7 while lanes 1 to 3 vote into the same banks. No vote waits
+more than 9 cycles at the head of its queue, but the queue is popped more
+slowly than the lane fills it, so its credits run out, its result queue
+fills and admission waits. Because the event port is in order, the other
+lanes then run out of items, and the span grows by about the held cycles.
+The vote queues send only their head, so a busy bank can stall a queue whose
+next vote goes to an idle one. The same seed from reset (the workload run
+with ``+seed=4``) reads 664.1. The figure below 666.0 is a known weakness of
+the frozen RTL, and the goal remains judged on the workload run.
 
 Memories
 --------
@@ -1192,9 +1225,12 @@ Runs
        cycle, measured over 20,000 cycles. It prints the lane items of each
        lane and the figure ``lane_mevents_per_s``, then measures the same
        texture with stripes drawn at random (``random_mevents_per_s``).
-   * - ``+test=pan``
+   * - ``+test=throughput``
      - One edge per stripe sweeping east, so that every event has the same
-       direction, at TS_SHIFT 3. It prints ``pan_lane_mevents_per_s``.
+       direction, at TS_SHIFT 3. It prints ``pan_lane_mevents_per_s``. It then
+       measures the workload run's balanced stream on seeds 2 to 9, each after
+       a restart that clears the maps, prints each seed's figure and gives the
+       least as ``lane_mevents_min_per_s``.
    * - ``+test=directed``
      - Cases with hand-typed votes: the first events after reset and on the
        grid edges, edges east at 10 and 40 ticks a pixel, north, north-east,
@@ -1249,11 +1285,14 @@ Runs
        ``hist_ready`` rates, most separated by a restart with a random
        configuration.
 
-The whole sign-off of every level on the current RTL and testbench passed
-all twelve runs on the RTL and, in its gate-level simulation, on the
-synthesized and final netlists (run record *Coverage and mutants of the
-block testbench*, section "Mutants after the rebudget"). The throughput
-figures are given in section "Throughput". It measured 99.85 % of lines and
+The whole sign-off of every level on the current RTL, with the testbench as
+it was before its pan run became the throughput run, passed all twelve runs
+on the RTL and, in its gate-level simulation, on the synthesized and final
+netlists (run record *Coverage and mutants of the block testbench*, section
+"Mutants after the rebudget"). With the throughput run, the bench group alone
+has passed at every level, and the coverage, mutant and gate-level checks
+have not been run again. The throughput figures are given in section
+"Throughput". The whole sign-off measured 99.85 % of lines and
 99.78 % of branches covered in the block, and 100 % of both in each
 partition. Its mutant check caught 29 of 30 mutants and 18 of 20 control
 mutants in the lane, 26 of 30 and 19 of 20 in the histogram, and 29 of 30
@@ -1373,5 +1412,7 @@ Not checked
   198 of 988 at the top in the run that passed). A second draw of each
   (``--only drc --seed 2``) on the same layout also passed, so at most about
   two fifths of each die has been judged.
-* The throughput goal on every stream. It is met on the workload's seed; on
-  another seed of the same stream it read 664.1 (section "Throughput").
+* The throughput goal on every stream. It is met on the workload's seed and
+  on seven of seeds 2 to 9 of the same stream. Seed 4 reads 663.3 after a
+  restart and 664.1 from reset (section "Throughput"), and no seed beyond 9
+  was measured.
