@@ -12,5 +12,5 @@ CHECK_PNR = laypnr -threads $(CHECK_THREADS) -no_splash -exit
 # Log lines of the place and route tool that show a cell or module left unlinked in flat timing
 CHECK_PNR_LINK_ERRORS = STA-0198|neither a module nor a library cell|STA-\d+\] .*not found
 
-# Testbench with monitors bound in, for the stall probe
-SIM_PROBE = poppy sim --timescale 1ns/1ps --threads $(CHECK_THREADS)
+# Testbench with monitors bound in, for the stall probe: $(call SIM_PROBE,TOP,FILES)
+SIM_PROBE = poppy sim --timescale 1ns/1ps --threads $(CHECK_THREADS) --top $(1) $(2)
