@@ -156,8 +156,8 @@ STALL_TABLE := runs/throughput_stalls.txt
 stall-probe:
 	@mkdir -p $(CHECKS)
 	@echo "stall probe: throughput run with the vote path monitors, log $(CHECKS)/stall_probe.log"
-	@$(SIM_PROBE) $(RTL) model/fakeram_256x128.sv model/ofe_model_pkg.sv tb/cartmel_ofe_tb.sv tests/vote_stall_probe.sv \
-	  --top cartmel_ofe_tb +test=throughput > $(CHECKS)/stall_probe.log 2>&1 \
+	@$(call SIM_PROBE,cartmel_ofe_tb,$(RTL) model/fakeram_256x128.sv model/ofe_model_pkg.sv tb/cartmel_ofe_tb.sv \
+	  tests/vote_stall_probe.sv) +test=throughput > $(CHECKS)/stall_probe.log 2>&1 \
 	  || { status=$$?; tail -20 $(CHECKS)/stall_probe.log; echo "STALL_PROBE FAIL simulator exit $$status"; exit 1; }
 	@grep -q '^BENCH PASS' $(CHECKS)/stall_probe.log || { echo "STALL_PROBE FAIL the throughput run did not pass"; exit 1; }
 	@measured=$$(grep -c -E '^(FIGURE pan_lane_mevents_per_s|seed [0-9]+: [0-9.]+ million)' $(CHECKS)/stall_probe.log); \
