@@ -33,41 +33,70 @@ Levels and units
 
 .. list-table::
    :header-rows: 1
-   :widths: 13 14 20 13 14 26
+   :widths: 12 13 17 12 12 12 22
 
    * - Level
      - Module
      - Instances
      - Cells (estimate)
      - Cells (first synthesis)
+     - Cells (frozen RTL)
      - Macros
    * - top
      - ``cartmel_ofe``
      - 1
      - 11,000
      - 17,227
+     - 15,261
      - the five partitions
    * - lane
      - ``ofe_lane``
      - ``u_lane0`` to ``u_lane3``
      - 22,000 each
      - 25,076 each
+     - 23,221 each
      - four ``sram_256x128``
    * - histogram
      - ``ofe_hist``
      - ``u_hist``
      - 20,000
      - 24,398
+     - 24,027
      - eight ``sram_256x128``
 
 The estimates add up to 119,000 cells (53,000 unique) and 24 SRAMs. The
-synthesized counts are those of the first committed RTL, from the run record
-*First placement of every level*. The second pass of the lane RTL, which sized
-every fit register to its exact range and narrowed the link words, brought the
-lane to 23,504 cells (run record *Lane size against neighbours per cycle*). The four lanes
-are one hardened block placed four times, all in R0. A lane has no instance
-number and no tied input, because each item sent to it carries global grid
-coordinates as well as the column within the lane.
+first-synthesis counts are those of the first committed RTL, from the run
+record *First placement of every level*. The second pass of the lane RTL, which
+sized every fit register to its exact range and narrowed the link words,
+brought the lane to 23,504 cells (run record *Lane size against neighbours per
+cycle*). The four lanes are one hardened block placed four times, all in R0. A
+lane has no instance number and no tied input, because each item sent to it
+carries global grid coordinates as well as the column within the lane.
+
+The frozen RTL's counts are the synthesized cells that the whole sign-off
+reports at each level (``synth_cells`` in runs/signoff.csv, layout of commit
+9d28824). Over all levels they come to 132,172 cells, 11 % above the
+estimate, and they stand as the corrected planned size. The differences have
+these causes:
+
+* The lane is 1,221 cells (5.5 %) above its estimate. It folds five
+  neighbours a cycle, the smallest count that meets the throughput goal
+  (section "Throughput"), and the timestamp map holds its window, write data,
+  bank data and scrub word in registers (1,920 flops of the lane's 5,468).
+* The histogram is 4,027 cells (20 %) above its estimate. Each bank forwards
+  an update to the next update of the same word, which needs three 128-bit
+  pipeline registers a bank (3,072 flops over the eight banks). The four
+  16-entry vote queues take 1,120 flops and the drain's output buffer 640.
+* The top is 4,261 cells (39 %) above its estimate. The router's four
+  16-entry lane FIFOs are built from flops, because the kit has no register
+  file of that size. They take 2,176 flops, and 1,586 AO32 cells that select
+  what each flop takes, besides their read multiplexers. The output FIFO of
+  the histogram port grew from two entries to four (R5-5), and the
+  configuration bus passes through the event link stages (234 flops).
+
+Every level passes the size check of the sign-off, which allows 1.5 times the
+cells that the specification's limits plan for it (22,000 at the top, 44,000
+in a lane and 40,000 in the histogram).
 
 Each module lives in a file of the same name. The units and their
 pipelines are listed below. Each partition port is registered inside the
@@ -622,7 +651,7 @@ are drawn independently starves some lanes, because the event port is in
 order. Its figure is measured and reported without a bound.
 
 The figures below come from the bench group of the block sign-off on the
-current RTL and testbench.
+current RTL and testbench (run record *Throughput on several seeds*).
 
 .. list-table::
    :header-rows: 1
@@ -640,20 +669,53 @@ current RTL and testbench.
      - texture with stripes drawn at random
      - 606.8
      - none
-   * - pan
-     - one edge per stripe, one direction
+   * - throughput
+     - one edge per stripe, one direction (pan)
      - 666.6
      - none
+   * - throughput
+     - balanced texture on seeds 2 to 9, least
+     - 663.3
+     - none, below 666.0
 
 The figure divides the items that the lanes take by the cycles from the first
 word accepted, with every buffer empty, to the first histogram word of the
 window that follows, less a measured one-item latency. Counting at the event
 port over a fixed window instead read the buffers' occupancy at its two ends
-and gave 665.8 while the lanes took 666.45 items a microsecond. On another
-seed of the balanced stream three lanes voting into the same histogram banks
-held one lane's result queue full for 78 cycles and gave 664.1: the vote queues
-send only their head, so a busy bank can stall a queue whose next vote goes
-to an idle one.
+and gave 665.8 while the lanes took 666.45 items a microsecond.
+
+The workload run measures the balanced stream on its own seed (1). The
+throughput run measures the same stream again on seeds 2 to 9, each after a
+restart that clears the maps, and reports the least.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Seed
+     - Million lane items/s
+     - Admission held, lanes 0 to 3 (cycles)
+   * - 1 (workload run)
+     - 666.6
+     - none
+   * - 2, 3, 5, 6, 7, 8, 9
+     - 666.5 to 666.6
+     - none
+   * - 4
+     - 663.3
+     - 101, 0, 0, 15
+
+Seed 4 falls short because lane 0 is held for 101 cycles in all, in two
+stalls of 51 and 27 cycles and several shorter ones. Its votes then go to
+banks 5, 6 and 7 while lanes 1 to 3 vote into the same banks. No vote waits
+more than 9 cycles at the head of its queue, but the queue is popped more
+slowly than the lane fills it, so its credits run out, its result queue
+fills and admission waits. Because the event port is in order, the other
+lanes then run out of items, and the span grows by about the held cycles.
+The vote queues send only their head, so a busy bank can stall a queue whose
+next vote goes to an idle one. The same seed from reset (the workload run
+with ``+seed=4``) reads 664.1. The figure below 666.0 is a known weakness of
+the frozen RTL, and the goal remains judged on the workload run.
 
 Memories
 --------
@@ -906,24 +968,27 @@ chain, the histogram two and the block eight.
      - Length in the current layout
    * - 0 to 3
      - chain k runs through lane k (``scan_in[0:0]`` of the lane)
-     - 5,468 each
+     - 5,467 each
    * - 4 and 5
      - histogram (``scan_in[1:0]``)
-     - 3,078 each
+     - 3,077 and 3,078
    * - 6
      - top flops on ``clk``
-     - 4,086
+     - 4,083
    * - 7
      - flops on ``reg_clk`` only
      - 62
 
+The lengths are those of the signed-off layout, as the scan chain files of
+``make handoff`` trace them (run record *Hand-off views of the block*).
 The ``reg_clk`` flops have a chain of their own, because the two shift clocks
 are asynchronous and a lockup latch would not make a chain through both safe.
 No chain crosses between the clock tree of the top and that of a partition,
 so no lockup latch is needed. The ASAP7 scan flop (SDFH) has only a QN
 output, so each flop passes on the inverse of the bit it holds. A chain with
-an even number of flops, as every chain of the current layout has, returns
-its input pattern unchanged.
+an even number of inversions returns its input pattern unchanged, and one
+with an odd number, as chains 0 to 4 and 6 have, returns it inverted. The
+scan chain files give each chain's inversions.
 
 Clock gates are the kit's integrated clock gate behind ``clk_gate``, with SE
 driven by ``scan_en`` so that gated flops shift. Synthesis infers gates
@@ -985,9 +1050,16 @@ Partitions
 
 In a lane the four SRAMs sit flush with the south edge in two pairs, the
 western pair in MY and the eastern pair in R0, so that their pin edges face a
-central logic column, 51.18 um wide. A gap of about 5 um between the two SRAMs
+central logic column, 49.94 um wide. A gap of about 5 um between the two SRAMs
 of a pair leaves room for the pin escape. The ports and ``lane_ingress`` lie
 in the band above the SRAMs.
+
+.. image:: lane.png
+   :alt: Final layout of ofe_lane, two SRAM pairs beside the logic column
+
+The picture shows the final layout of ``ofe_lane``, drawn from its GDS by
+``make layout``. The cells are green, the SRAMs blue and the signal pins on
+the north edge red. Routing and the supply straps are left out.
 
 The histogram holds two such groups of four banks, with ``vote_xbar`` and
 ``hist_drain`` in the north band. The bank pipelines of each group lie in a
@@ -1192,9 +1264,12 @@ Runs
        cycle, measured over 20,000 cycles. It prints the lane items of each
        lane and the figure ``lane_mevents_per_s``, then measures the same
        texture with stripes drawn at random (``random_mevents_per_s``).
-   * - ``+test=pan``
+   * - ``+test=throughput``
      - One edge per stripe sweeping east, so that every event has the same
-       direction, at TS_SHIFT 3. It prints ``pan_lane_mevents_per_s``.
+       direction, at TS_SHIFT 3. It prints ``pan_lane_mevents_per_s``. It then
+       measures the workload run's balanced stream on seeds 2 to 9, each after
+       a restart that clears the maps, prints each seed's figure and gives the
+       least as ``lane_mevents_min_per_s``.
    * - ``+test=directed``
      - Cases with hand-typed votes: the first events after reset and on the
        grid edges, edges east at 10 and 40 ticks a pixel, north, north-east,
@@ -1249,11 +1324,14 @@ Runs
        ``hist_ready`` rates, most separated by a restart with a random
        configuration.
 
-The whole sign-off of every level on the current RTL and testbench passed
-all twelve runs on the RTL and, in its gate-level simulation, on the
-synthesized and final netlists (run record *Coverage and mutants of the
-block testbench*, section "Mutants after the rebudget"). The throughput
-figures are given in section "Throughput". It measured 99.85 % of lines and
+The whole sign-off of every level on the current RTL, with the testbench as
+it was before its pan run became the throughput run, passed all twelve runs
+on the RTL and, in its gate-level simulation, on the synthesized and final
+netlists (run record *Coverage and mutants of the block testbench*, section
+"Mutants after the rebudget"). With the throughput run, the bench group alone
+has passed at every level, and the coverage, mutant and gate-level checks
+have not been run again. The throughput figures are given in section
+"Throughput". The whole sign-off measured 99.85 % of lines and
 99.78 % of branches covered in the block, and 100 % of both in each
 partition. Its mutant check caught 29 of 30 mutants and 18 of 20 control
 mutants in the lane, 26 of 30 and 19 of 20 in the histogram, and 29 of 30
@@ -1373,5 +1451,7 @@ Not checked
   198 of 988 at the top in the run that passed). A second draw of each
   (``--only drc --seed 2``) on the same layout also passed, so at most about
   two fifths of each die has been judged.
-* The throughput goal on every stream. It is met on the workload's seed; on
-  another seed of the same stream it read 664.1 (section "Throughput").
+* The throughput goal on every stream. It is met on the workload's seed and
+  on seven of seeds 2 to 9 of the same stream. Seed 4 reads 663.3 after a
+  restart and 664.1 from reset (section "Throughput"), and no seed beyond 9
+  was measured.
