@@ -154,6 +154,11 @@ patch = "tests/faults/vote_queue_short.patch"
 fails = "bench"
 
 [[fault]]
+patch = "tests/faults/xbar_pops_empty.patch"
+fails = "bench"
+
+# The testbench's histogram comparison catches this one, since no assertion watches the window barrier
+[[fault]]
 patch = "tests/faults/window_barrier_one.patch"
 fails = "bench"
 
