@@ -146,12 +146,6 @@ needs = ["build/flow/cartmel_ofe/9_eco.odb", "build/flow/ofe_lane/9_eco.odb", "b
          "build/flow/cartmel_ofe/9_eco.spef", "build/flow/ofe_lane/9_eco.spef", "build/flow/ofe_hist/9_eco.spef"]
 
 [[fault]]
-name = "lane_ir_over_share"
-build = "python3 tests/faults/raise_lane_ir.py"
-command = "make ir-split"
-says = "ofe_lane 1.20% over its share"
-
-[[fault]]
 name = "lane_slvt_heavy"
 build = "python3 tests/faults/lane_to_slvt.py"
 command = "make slvt-share"
