@@ -101,11 +101,7 @@ scheme = "qualified"
 from = ["u_reg_file.ack_rdata"]
 reason = "read data are held while the acknowledge is up, and the port registers them only once the synchronized acknowledge has risen"
 
-# Top hazards, each caught by its assertion
-[[fault]]
-patch = "tests/faults/ingress_extra_credit.patch"
-fails = "bench"
-
+# Histogram port hazard, caught by its assertion
 [[fault]]
 patch = "tests/faults/hist_out_margin.patch"
 fails = "bench"

@@ -94,6 +94,10 @@ reason = "the scan interface is declared alike at every level; this partition ha
 
 # Lane hazards, each caught by its assertion
 [[fault]]
+patch = "tests/faults/ingress_credit_on_arrival.patch"
+fails = "bench"
+
+[[fault]]
 patch = "tests/faults/vote_credit_token.patch"
 fails = "bench"
 
