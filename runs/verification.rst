@@ -125,6 +125,7 @@ saturate        10935, 13147, 0, 0
 Every other run had more than 50 per lane. The assertion covers the histogram side only. The link
 stages before it (3, 2, 2 and 1 for lanes 0 to 3) are fixed by structure, and no check measures the
 path from a lane's output register. The assertion was not seen to fail on a bad input in this work.
+It fails on the faults ``vote_stage_added`` and ``bank_ready_early`` of section "Planted faults".
 
 RTL fault found
 ---------------
@@ -255,3 +256,227 @@ The whole sign-off then ran at every level on this testbench (merge commit b09ef
 commit 9d28824, with ``--record``, and each level gave SIGNOFF PASS. Its gate-level simulation ran
 the new checks on the synthesized and final netlists and passed, and its mutant counts equal those
 after in the table above.
+
+Planted faults
+--------------
+
+Every assertion that guards a hazard of the plan, and every own check that ``make signoff`` runs
+beside the sign-off command, has a fault planted for it. Each fault is a ``[[fault]]`` in the
+sign-off configuration of its level, so the faults check of every whole run plants it again in a
+copy of the project and its build. The check passes only if the clean copy passes and the planted
+copy fails. An RTL fault is a patch in ``tests/faults/`` that the testbench must catch. A fault for
+a check that reads the layout patches the constraints, or damages the copy of one built file with a
+script in ``tests/faults/``, and then runs the check as its command, so that no new layout is
+needed.
+
+RTL faults
+~~~~~~~~~~
+
+The testbench runs its twelve runs on each fault, and a run stops at the first failed assertion.
+The last column counts the runs that failed out of twelve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 32 30 8
+
+   * - Level
+     - Fault
+     - What it plants
+     - First failure
+     - Runs
+   * - lane
+     - ``ingress_credit_on_arrival``
+     - The ingress FIFO returns its credit when a word arrives instead of
+       when it leaves.
+     - ``lane_ingress``, word into a full FIFO
+     - 12
+   * - lane
+     - ``vote_credit_token``
+     - A window word leaves the lane without spending a vote credit.
+     - ``vote_gen``, credit beyond the queue depth (4 runs), ``vote_rx``,
+       vote into a full queue (8 runs)
+     - 12
+   * - lane
+     - ``result_fifo_overrun``
+     - The map admits one event more than the result FIFO of ``vote_gen``
+       holds.
+     - ``vote_gen``, result into a full FIFO
+     - 9
+   * - lane
+     - ``fit_slot_short``
+     - The map takes an event item every four cycles instead of every six.
+     - ``fit_accum``, window while the previous one is folded
+     - 12
+   * - histogram
+     - ``vote_queue_short``
+     - Each vote queue is one entry short of the 16 credits of its lane.
+     - ``vote_rx``, vote into a full queue
+     - 10
+   * - histogram
+     - ``xbar_pops_empty``
+     - The crossbar takes every queue whose head is not a window token,
+       whether or not it holds a vote.
+     - ``vote_rx``, pop without a valid head (at 218 ns in every run)
+     - 12
+   * - histogram
+     - ``window_barrier_one``
+     - The drain starts on the first window token at a queue head instead
+       of waiting for all four.
+     - Histogram word compared with the model (8 runs), ``ofe_hist`` vote
+       latency (2 runs)
+     - 10
+   * - histogram
+     - ``bank_ready_early``
+     - A bank reports ready one stage early, so a new read meets the write
+       of an update in flight.
+     - ``hist_bank``, two accesses at the SRAM (9 runs), ``ofe_hist`` vote
+       latency (3 runs)
+     - 12
+   * - histogram
+     - ``bank_ready_ignored``
+     - The crossbar sees every bank ready once the banks are cleared.
+     - ``hist_bank``, update while not ready
+     - 11
+   * - histogram
+     - ``drain_over_issue``
+     - The drain issues a read with all four buffer entries reserved.
+     - ``hist_drain``, buffer overflow
+     - 8
+   * - histogram
+     - ``vote_stage_added``
+     - The crossbar's grants and the queue heads' speed and weight are
+       registered once more before the banks.
+     - ``ofe_hist`` vote latency
+     - 12
+   * - top
+     - ``hist_out_margin``
+     - ``hist_out`` counts one word on its way instead of two when it drops
+       ``in_ready``.
+     - ``hist_out``, word into a full FIFO
+     - 8
+
+The runs that pass under a fault are ``saturate`` (under six faults), ``workload`` (five),
+``throughput`` (three) and ``edges`` (two). Every fault is caught by at least eight runs.
+
+No assertion watches the window barrier itself. Under ``window_barrier_one`` the pop assertion of
+``vote_rx`` never fired, so every queue popped at the end of a drain held a valid head, a vote
+instead of its window token, and the lost votes show up in the histogram words. A variant that
+waits for the queues that hold something but not for the empty ones gave the same failures at the
+same cycles, in a scratch build. The pop assertion is therefore planted on its own, by
+``xbar_pops_empty``.
+
+The first fault for the ingress FIFO gave the router one credit more than the FIFO has entries. All
+twelve runs stopped at cycle 371 on the STATUS read after reset (``register 0x01: expected
+00000001``), because the router is idle only with every credit home, so no FIFO ever overflowed. It
+was replaced by ``ingress_credit_on_arrival``, which the ingress assertion catches.
+
+Own checks
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 34 32
+
+   * - Check
+     - Fault
+     - What it changes in the copy
+     - What the check printed
+   * - ``make reset-sim``
+     - ``reg_ack_unreset``
+     - The acknowledge register of ``reg_port`` loses its reset.
+     - ``reset xcheck: reg_ack is x at 63800`` and 56 more,
+       ``RESET_SIM FAIL simulator exit 1, 57 errors``
+   * - ``make scan-sim``
+     - ``scan_flop_bypassed``
+     - In the lane's placed netlist, one flop shifts from the scan input of
+       the flop before it, which drops that flop from the chain.
+     - ``scan shift: FAIL chain 0 phase 0: bits lost, added or wrong``
+   * - ``make flat-timing``
+     - ``clock_period_short``
+     - The top's functional constraints give ``clk`` 900 ps.
+     - ``func SS -87.5`` setup, ``FLAT_TIMING FAIL func SS setup wns
+       -87.5 ps``
+   * - ``make floorplan-final``
+     - ``hist_moved_east``
+     - ``u_hist`` is moved 15 um east in the top's final DEF.
+     - ``channel u_lane3 to u_hist is 20.39 um, wider than 12.0 um``, and a
+       top cell in the keep-out of ``u_hist``
+   * - ``make clock-report``
+     - ``lane_clock_loaded``
+     - The resistance and capacitance of the lane's 368 clock nets are
+       doubled in its parasitics.
+     - ``SS u_lane3 inside insertion 271.4 ps over the partition budget
+       250``, and link skew over 100 ps, ``CLOCK_REPORT FAIL 6 problems``
+   * - ``make slvt-share``
+     - ``lane_slvt_heavy``
+     - Every second RVT logic cell of the lane's final DEF is renamed to its
+       SLVT twin.
+     - ``SLVT_SHARE FAIL ofe_lane 47.3% over 32%; block 33.7% over 32%``
+   * - ``make column-density``
+     - ``hist_column_crowded``
+     - The cells of the east logic column of the histogram's placed DEF
+       are moved onto the west one.
+     - ``column at 38.48 um is 120.8% full, over 80%``
+   * - ``make ir-split``
+     - not kept
+     - The lane's IR drop raised to 1.2 % in its sign-off report.
+     - See below.
+
+Scan shift and the floorplan check run as ``make scan-shift SCAN_LEVELS=ofe_lane`` and ``make
+floorplan-check FLOORPLAN_LEVELS=cartmel_ofe``, the parts of ``make scan-sim`` and ``make
+floorplan-final`` that read the built files without asking for the layout to be made again. Each
+fault lists the built files that it reads under ``needs``, so that they are copied whatever the size
+of the build.
+
+The IR split is not kept as a fault. ``make ir-split`` reads the IR figures of every level from the
+reports of the whole run in ``build/signoff``, and the top's own run empties its folder before its
+faults check, so a clean copy there has no top figure and fails. It was run once instead, as below.
+The IR figures of the three levels came from ``signoff run signoff/LEVEL.toml --only ir --out
+build/signoff/ir_LEVEL`` on the layout of the faults runs. Their reports were copied into
+``build/checks/ir_fault``, ``scripts/ir_split.py`` was run on that folder, and then again after
+``tests/faults/raise_lane_ir.py`` had raised the lane's copy::
+
+   ir split: cartmel_ofe from build/checks/ir_fault/cartmel_ofe/report.json: worst 0.35% (no drop by net)
+   ir split: ofe_lane from build/checks/ir_fault/ofe_lane/report.json: worst 0.43% (no drop by net)
+   ir split: ofe_hist from build/checks/ir_fault/ofe_hist/report.json: worst 0.40% (no drop by net)
+   IR_SPLIT PASS
+
+   ir split: ofe_lane from build/checks/ir_fault/ofe_lane/report.json: worst 1.20% (no drop by net)
+   ir split: cartmel_ofe + ofe_lane on worst rail: 1.55%
+   IR_SPLIT FAIL ofe_lane 1.20% over its share of 1.0%
+
+The reports name their supply items ``drop/VDD`` and ``drop/VSS``, which ``ir_split.py`` does not
+read as rails, so every sum is taken over the worst drop of each level. That sum is never below the
+sum on one rail, so the check errs on the safe side, but the sum on each rail that the plan gives has
+not been computed.
+
+Runs
+~~~~
+
+The faults of each level ran as ``signoff run signoff/LEVEL.toml --only faults --out
+build/signoff/faults_NAME``, on the layout that main had built, with every level giving ``SIGNOFF
+PARTIAL`` and the faults check passing:
+
+==============  ======================  ==================  ==================
+Level           Faults check            Check time          Wall time
+==============  ======================  ==================  ==================
+ofe_lane        4 of 4 items passed     513 s               8 min 35 s
+ofe_hist        7 of 7 items passed     531 s               8 min 53 s
+cartmel_ofe     8 of 8 items passed     544 s               9 min 5 s
+==============  ======================  ==================  ==================
+
+A whole sign-off runs the three levels in turn, so the faults add about 27 minutes to it. Each level
+runs its faults side by side. The three runs shared the machine with other work. In the top's clean
+copy, flat timing read a functional setup slack of +12.5 ps at SS on this layout, against +45.8 ps
+in the run record *Whole sign-off passes at every level*. With ``clk`` at 900 ps it read -87.5 ps.
+
+Not checked
+~~~~~~~~~~~
+
+* Each own check is faulted in one place. The scan fault is in the lane's chain only, not in the
+  top's chains on ``reg_clk`` or in either phase. The floorplan fault is at the top only. The clock
+  fault loads the lane's tree, and the top's share of the insertion is not faulted. Flat timing is
+  faulted in setup only, not in hold. The reset fault leaves one output unknown, ``reg_ack``.
+* The overflow of the first global route, which ``make column-density`` prints, never fails the
+  check, so no fault is planted for it.
+* The IR split is not replanted at each whole run, for the reason above.
