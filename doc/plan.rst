@@ -1374,60 +1374,79 @@ The RTL holds concurrent assertions, which are active in every bench run.
    * - ``fit_accum``
      - A window never arrives while the previous one is still being folded.
 
-None of the assertions is recorded as seen to fail on a bad input. A probe in
-a scratch build counted the antecedent of the latency assertion of
-``ofe_hist`` in every lane in the directed run (14 to 31 times a lane), as the
-run record *Coverage and mutants of the block testbench* gives.
+Each assertion fails on a fault planted for it, and the faults check of every
+whole sign-off plants these faults again (run record *Coverage and mutants of
+the block testbench*, section "Planted faults"). The window barrier of the
+drain has no assertion of its own. Its fault is caught by the testbench's
+comparison of the histogram words. A probe in a scratch build counted the
+antecedent of the latency assertion of ``ofe_hist`` in every lane in the
+directed run (14 to 31 times a lane), as the run record *Coverage and mutants
+of the block testbench* gives.
 
 Layout checks
 -------------
 
 These checks cover what sign-off does not measure across levels. Each prints
-its progress and ends with ``PASS`` or ``FAIL`` and a reason, and each was
-seen to fail on a bad input. The last results come from the layout of the run
-record *Whole sign-off passes at every level*.
+its progress and ends with ``PASS`` or ``FAIL`` and a reason. Each but the IR
+split has a fault that the faults check of the top plants again at every whole
+sign-off, on a copy of a built file where a new layout would be needed. The
+IR split cannot be replanted there, because the top's run empties its own
+report before its faults check, and it was seen to fail once on a raised lane
+drop. The faults and what the checks printed are in the run record *Coverage
+and mutants of the block testbench*, section "Planted faults". The last
+results come from the layout of the run record *Whole sign-off passes at every
+level*.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 42 40
+   :widths: 16 36 22 26
 
    * - Check
      - What it holds
+     - Planted fault
      - Last result
    * - ``make scan-sim``
      - Shifts a pattern through every chain of each level's netlist, at the
        top with ``reg_clk`` 6 ns behind ``clk`` and at 10.01 ns, and fails on
        a skipped or doubled bit (DR-7).
+     - One flop of the lane's chain bypassed in its netlist.
      - PASS, all eight chains of the top in both phases.
    * - ``make reset-sim``
      - Runs the block in four states from an unknown start through both
        resets, and fails on any unknown control output at the block ports
        (DR-8).
+     - ``reg_ack`` register without its reset.
      - PASS, 826 core and 162 register clock samples with none unknown.
    * - ``make slvt-share``
      - At most 32 % SLVT cells at each level and over the block.
+     - Half of the lane's RVT cells renamed to SLVT.
      - PASS, lane 9.0 %, histogram 3.8 %, top 7.8 %, block 7.9 %.
    * - ``make clock-report``
      - Insertion, the top and partition shares of it, and skew across each
        partition boundary and at the block ports.
+     - Lane clock wiring at twice its resistance and capacitance.
      - PASS, worst insertion 448.2 ps and worst link skew 30.6 ps at SS.
    * - ``make flat-timing``
      - Flat timing with the extracted parasitics of every level, in both
        modes at SS and FF, and the slack of every partition pin (DR-10,
        DR-12).
+     - ``clk`` constrained at 900 ps.
      - PASS, func setup +45.8 ps at SS and hold +7.4 ps at FF.
    * - ``make ir-split``
      - The IR drop of the top within 2 %, each partition within 1 % and
        their sum within 3 % a rail (R5-4).
+     - Lane drop raised to 1.2 %, run once and not kept.
      - PASS, 1.91 % on the worst rail.
    * - ``make column-density``
      - Placed density of the histogram's logic columns and the overflow of
        its first global route (DR-9).
+     - East column's cells moved onto the west column.
      - PASS, 60.7 % and 60.2 %.
    * - ``make floorplan-final``
      - Die, outlines, macro orientation, keep-outs, pin sides, channel
        widths up to 12 um and utilization within a point of 52 % on the
        final layouts. CI runs the same script on the lane's placement.
+     - ``u_hist`` moved 15 um east at the top.
      - PASS, lane 51.3 %, histogram 52.3 %, channels 5.4 um.
 
 Not checked
