@@ -2,6 +2,7 @@
 """Histogram logic crowded into one column"""
 
 import re
+import sys
 
 LAYOUT = "build/flow/ofe_hist/4_place.def"
 EAST_COLUMN_UM = (146.21, 176.98)
@@ -20,5 +21,7 @@ for index, line in enumerate(lines):
     if match and low <= int(match.group(2)) < high:
         lines[index] = f"{match.group(1)}{int(match.group(2)) - offset}{match.group(3)}"
         moved += 1
+if moved == 0:
+    sys.exit(f"crowd_hist_column: no logic cell of {LAYOUT} lies in the east column")
 open(LAYOUT, "w").write("\n".join(lines))
 print(f"crowd_hist_column: {moved} cells of {LAYOUT} moved {offset / units:.2f} um west")

@@ -2,6 +2,7 @@
 """Lane logic swapped to SLVT"""
 
 import re
+import sys
 
 LAYOUT = "build/flow/ofe_lane/6_final.def"
 COMPONENT = re.compile(r"^(\s*- \S+ )(?!FILLER|DECAP|TAPCELL)(\S+_ASAP7_75t_)R( .*)$")
@@ -21,5 +22,7 @@ for index, line in enumerate(lines):
             seen += 1
             if seen % 2 == 0:
                 lines[index] = f"{match.group(1)}{match.group(2)}SL{match.group(3)}"
+if seen < 2:
+    sys.exit(f"lane_to_slvt: no RVT logic cells in the components of {LAYOUT}")
 open(LAYOUT, "w").write("\n".join(lines))
 print(f"lane_to_slvt: {seen // 2} of {seen} RVT logic cells in {LAYOUT} renamed to SLVT")
