@@ -261,13 +261,13 @@ Planted faults
 --------------
 
 Every assertion that guards a hazard of the plan, and every own check that ``make signoff`` runs
-beside the sign-off command, has a fault planted for it. Each fault is a ``[[fault]]`` in the
-sign-off configuration of its level, so the faults check of every whole run plants it again in a
-copy of the project and its build. The check passes only if the clean copy passes and the planted
-copy fails. An RTL fault is a patch in ``tests/faults/`` that the testbench must catch. A fault for
-a check that reads the layout patches the constraints, or damages the copy of one built file with a
-script in ``tests/faults/``, and then runs the check as its command, so that no new layout is
-needed.
+beside the sign-off command, has a fault planted for it. The one exception is the IR split, which
+was faulted once by hand (below). Each fault is a ``[[fault]]`` in the sign-off configuration of its
+level, so the faults check of every whole run plants it again in a copy of the project and its
+build. The check passes only if the clean copy passes and the planted copy fails. An RTL fault is a
+patch in ``tests/faults/`` that the testbench must catch. A fault for a check that reads the layout
+patches the constraints, or damages the copy of one built file with a script in ``tests/faults/``,
+and then runs the check as its command, so that no new layout is needed.
 
 RTL faults
 ~~~~~~~~~~
