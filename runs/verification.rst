@@ -454,18 +454,19 @@ Runs
 ~~~~
 
 The faults of each level ran as ``signoff run signoff/LEVEL.toml --only faults --out
-build/signoff/faults_NAME``, on the layout that main had built, with every level giving ``SIGNOFF
-PARTIAL`` and the faults check passing:
+build/signoff/faults_NAME``, on the layout that main had built, the partitions on commit 57f46e7 and
+the top on commit ae519be, which only stops two of its fault scripts when they find nothing to
+change. Every level gave ``SIGNOFF PARTIAL`` with the faults check passing:
 
 ==============  ======================  ==================  ==================
 Level           Faults check            Check time          Wall time
 ==============  ======================  ==================  ==================
 ofe_lane        4 of 4 items passed     513 s               8 min 35 s
 ofe_hist        7 of 7 items passed     531 s               8 min 53 s
-cartmel_ofe     8 of 8 items passed     544 s               9 min 5 s
+cartmel_ofe     8 of 8 items passed     502 s               8 min 23 s
 ==============  ======================  ==================  ==================
 
-A whole sign-off runs the three levels in turn, so the faults add about 27 minutes to it. Each level
+A whole sign-off runs the three levels in turn, so the faults add about 26 minutes to it. Each level
 runs its faults side by side. The three runs shared the machine with other work. In the top's clean
 copy, flat timing read a functional setup slack of +12.5 ps at SS on this layout, against +45.8 ps
 in the run record *Whole sign-off passes at every level*. With ``clk`` at 900 ps it read -87.5 ps.
