@@ -422,4 +422,63 @@ module cartmel_ofe
   // Scan chains are stitched in the layout flow
   assign scan_out = '0;
 
+  // Judge nothing before a clock edge has seen the reset, since registers start in any state
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // Check the vote latency end to end
+  // A vote leaves its lane at the edge that ends its cycle in the lane's output register, and the link
+  // delivers it to the histogram port link_cycles edges later. ofe_hist asserts the write of an
+  // uncontended vote HIST_VOTE_WRITE_CYCLES edges after that, so the write edge must come no later than
+  // VOTE_LATENCY_LIMIT - 1 edges after the vote left, the limit counting the vote's own cycle in the
+  // output register. Each link keeps its words in order and holds at most one a credit.
+  int unsigned edge_count_q = 0;
+
+  always @(posedge clk) begin
+    edge_count_q <= edge_count_q + 1;
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_vote_latency
+    int unsigned                 sent_q = 0;
+    int unsigned                 received_q = 0;
+    int unsigned                 sent_edge_q [VOTE_QUEUE_DEPTH];
+    logic [VOTE_WIDTH-1:0]       sent_data_q [VOTE_QUEUE_DEPTH];
+    int unsigned                 link_cycles;
+    logic [VOTE_WIDTH-1:0]       link_data;
+
+    always @(posedge clk) begin
+      if (!core_rst_n) begin
+        sent_q <= 0;
+        received_q <= 0;
+      end else begin
+        if (lane_vote_valid[lane]) begin
+          sent_edge_q[sent_q % VOTE_QUEUE_DEPTH] <= edge_count_q;
+          sent_data_q[sent_q % VOTE_QUEUE_DEPTH] <= lane_vote_data[lane];
+          sent_q <= sent_q + 1;
+        end
+        if (hist_vote_valid[lane]) begin
+          received_q <= received_q + 1;
+        end
+      end
+    end
+
+    assign link_cycles = edge_count_q - sent_edge_q[received_q % VOTE_QUEUE_DEPTH];
+    assign link_data = sent_data_q[received_q % VOTE_QUEUE_DEPTH];
+
+    assert property (@(posedge clk) disable iff (!core_rst_n || !checks_on)
+      hist_vote_valid[lane] |-> sent_q != received_q && hist_vote_data[lane] == link_data)
+      else $error("cartmel_ofe: lane %0d vote %0d reached the histogram out of order", lane, received_q);
+
+    assert property (@(posedge clk) disable iff (!core_rst_n || !checks_on)
+      hist_vote_valid[lane] && hist_vote_data[lane][VOTE_KIND_LSB] == VOTE_KIND_VOTE
+      |-> link_cycles + HIST_VOTE_WRITE_CYCLES < VOTE_LATENCY_LIMIT)
+      else $error("cartmel_ofe: a lane %0d vote is written %0d edges after leaving the lane, %0d of them on the link",
+                  lane, link_cycles + HIST_VOTE_WRITE_CYCLES, link_cycles);
+  end
+
 endmodule

@@ -28,8 +28,8 @@ module ofe_hist
   output logic [HIST_CHAINS-1:0] scan_out
 );
 
-  // Cycles from a vote in its port register to the SRAM write of its word, with nothing contending
-  localparam int VOTE_WRITE_CYCLES = 5;
+  // Cycles that a vote spends in the port register of vote_rx, the first of HIST_VOTE_WRITE_CYCLES
+  localparam int PORT_CYCLES = 1;
 
   logic                              rst_n_q;
 
@@ -306,7 +306,7 @@ module ofe_hist
   assign idle = idle_q;
   assign scan_out = '0;
 
-  // Check the uncontended vote latency
+  // Check the uncontended vote latency, from the vote port to the SRAM write edge of the word
   // The antecedent holds for a vote that enters an empty queue while no other vote is queued, arriving or in flight for its bank.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_latency
     logic uncontended;
@@ -337,9 +337,23 @@ module ofe_hist
       end
 
       assert property (@(posedge clk) disable iff (!rst_n_q || !checks_on)
-        $past(uncontended && port_bank[lane] == 3'(bank), VOTE_WRITE_CYCLES)
-        |-> bank_write[bank] && bank_write_address[bank] == $past(port_address[lane], VOTE_WRITE_CYCLES));
+        $past(uncontended && port_bank[lane] == 3'(bank), HIST_VOTE_WRITE_CYCLES - PORT_CYCLES)
+        |-> bank_write[bank]
+            && bank_write_address[bank] == $past(port_address[lane], HIST_VOTE_WRITE_CYCLES - PORT_CYCLES));
     end
+
+    // The vote reaches the port register one cycle after the port, so that the write above comes
+    // HIST_VOTE_WRITE_CYCLES after the vote stood at the port
+    bit port_checks_on = 1'b0;
+
+    always @(posedge clk) begin
+      if (!rst_n_q) begin
+        port_checks_on <= 1'b1;
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n_q || !port_checks_on)
+      port_vote[lane] == $past(vote_valid[lane] && vote_data[lane][VOTE_KIND_LSB] == VOTE_KIND_VOTE, PORT_CYCLES));
   end
 
 endmodule

@@ -58,6 +58,16 @@ package ofe_pkg;
   localparam int VOTE_QUEUE_DEPTH = 16;
   localparam int HIST_OUT_DEPTH = 4;
 
+  // Vote latency and crossbar wait
+  // Edges from a vote at a vote port of ofe_hist to the edge at which the SRAM of its bank takes the
+  // write of its word, with nothing contending: one into the port register and five to the write.
+  localparam int HIST_VOTE_WRITE_CYCLES = 6;
+  // Cycles from a vote in the output register of its lane to the write of its counter, with nothing
+  // contending, counting the vote's own cycle in that register as the first
+  localparam int VOTE_LATENCY_LIMIT = 10;
+  // Cycles in a row that an eligible head vote may wait for its bank without a grant
+  localparam int XBAR_WAIT_CYCLES = 9;
+
   // Time map
   localparam int TS_BITS = 16;
   localparam int MAP_WORDS = 240;

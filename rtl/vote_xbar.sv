@@ -91,4 +91,35 @@ module vote_xbar
     end
   end
 
+  // Judge nothing before a clock edge has seen the reset, since registers start in any state
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // Check the round-robin bound
+  // A bank is ready unless it took an update three cycles before, so a bank with requests grants in up
+  // to three cycles in a row and then rests three. The pointer lets at most three other lanes win before
+  // a waiting lane, so the fourth grant, at most nine cycles after the vote is first eligible, is its
+  // own. waited_q counts the cycles in which the head vote has already waited.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_fairness
+    int unsigned waited_q = 0;
+
+    always @(posedge clk) begin
+      if (!rst_n || !eligible[lane] || pop[lane]) begin
+        waited_q <= 0;
+      end else begin
+        waited_q <= waited_q + 1;
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+      eligible[lane] && !pop[lane] |-> waited_q < XBAR_WAIT_CYCLES)
+      else $error("vote_xbar: the head vote of lane %0d waits a cycle more after %0d cycles without a grant",
+                  lane, waited_q);
+  end
+
 endmodule
