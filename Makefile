@@ -55,7 +55,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 	SYNTH_SDC=$(call SDC_FUNC,$(1)) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_BLACKBOXES="$(if $(filter cartmel_ofe,$(1)),$(PARTITIONS))" SYNTH_DONT_USE="$(DONT_USE)" \
 	$(SYNTH) $(SYNTH_SCRIPT) > $(BUILD)/$(1)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
-	@grep -h 'FLOW-040' $(BUILD)/$(1)/synth/synth.log || true
+	@$(SYNTH_SUMMARY) $(BUILD)/$(1)/synth/synth.log || true
 	@cp $(BUILD)/$(1)/synth/synth.v $$@
 
 $(call stamp,$(BUILD)/$(1)/1_floorplan.stamp,$(BUILD)/$(1)/synth.v $$($(1)_FLOORPLAN_SCRIPT) flow/scan_swap.tcl flow/settings.mk $(BUILD)/$(1)/$(1).flow.sdc $(if $(filter cartmel_ofe,$(1)),$(PARTITION_LEFS)))
@@ -103,7 +103,7 @@ $(BUILD)/$(1)/6_groute.odb: $(BUILD)/$(1)/6_groute.stamp
 	  $(PNR) -log $(BUILD)/$(1)/6_groute.log flow/global_route.tcl > /dev/null || { tail -20 $(BUILD)/$(1)/6_groute.log; exit 1; }
 	@grep -h '^timing:\|^clock:\|^hold:' $(BUILD)/$(1)/reports/6_groute_timing.rpt $(BUILD)/$(1)/reports/6_groute_clock.rpt || true
 
-$(call stamp,$(BUILD)/$(1)/7_route.stamp,$(BUILD)/$(1)/6_groute.odb flow/detail_route.tcl)
+$(call stamp,$(BUILD)/$(1)/7_route.stamp,$(BUILD)/$(1)/6_groute.odb flow/detail_route.tcl tools/pnr_hooks.tcl)
 $(BUILD)/$(1)/7_route.odb: $(BUILD)/$(1)/7_route.stamp
 	@echo "detailed route: $(1)"
 	@$$($(1)_ENV) IN_DB=$(BUILD)/$(1)/6_groute.odb OUT_DB=$$@ OUT_DEF=$(BUILD)/$(1)/7_route.def \
@@ -119,7 +119,7 @@ $(BUILD)/$(1)/8_final.odb: $(BUILD)/$(1)/8_final.stamp
 
 # Repair of the last slew and load misses on the extracted layout, with the touched nets routed again.
 # Its layout, parasitics and netlist are the ones that the GDS, the views and sign-off read.
-$(call stamp,$(BUILD)/$(1)/9_eco.stamp,$(BUILD)/$(1)/8_final.odb flow/eco.tcl flow/settings.mk $(BUILD)/$(1)/$(1).flow.sdc)
+$(call stamp,$(BUILD)/$(1)/9_eco.stamp,$(BUILD)/$(1)/8_final.odb flow/eco.tcl tools/pnr_hooks.tcl flow/settings.mk $(BUILD)/$(1)/$(1).flow.sdc)
 $(BUILD)/$(1)/9_eco.odb: $(BUILD)/$(1)/9_eco.stamp
 	@echo "post-route repair: $(1)"
 	@$$($(1)_ENV) IN_DB=$(BUILD)/$(1)/8_final.odb OUT_DB=$$@ OUT_DEF=$(BUILD)/$(1)/9_eco.def \
@@ -157,21 +157,44 @@ endef
 
 $(foreach l,$(LEVELS),$(eval $(call level,$(l))))
 
-# Partition views for the top: one LEF and one Liberty view a corner, each from a session of its own,
-# and from constraints without the driving cells, which would otherwise count into every arc
+# Views of each level: one LEF and one Liberty view a corner, each from a session of its own, and from
+# constraints without the driving cells, which would otherwise count into every arc. The top's sessions
+# read its partitions' views of the same corner, and its abstract keeps its supply straps as pins alone.
 define views
 $(BUILD)/$(1)/$(1).abstract.sdc: $(call SDC_FUNC,$(1))
 	grep -v '^set_driving_cell' $$< > $$@
 
-$(call stamp,$(BUILD)/$(1)/views.stamp,$(BUILD)/$(1)/9_eco.odb $(BUILD)/$(1)/$(1).abstract.sdc flow/abstract.tcl tools/pnr_hooks.tcl)
+$(call stamp,$(BUILD)/$(1)/views.stamp,$(BUILD)/$(1)/9_eco.odb $(BUILD)/$(1)/$(1).abstract.sdc flow/abstract.tcl tools/pnr_hooks.tcl $(if $(filter cartmel_ofe,$(1)),$(foreach c,$(CORNERS),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_$(c).lib)) scripts/block_supply_pins.py signoff/cartmel_ofe.limits.toml))
 $(BUILD)/$(1)/$(1).lef $(foreach c,$(CORNERS),$(BUILD)/$(1)/$(1)_$(c).lib) &: $(BUILD)/$(1)/views.stamp
 	@echo "views: $(1)"
-	@$(foreach c,$(CORNERS),LEVEL=$(1) CORNER=$(c) LIBS="$$(call cell_libs,$(c)) $(SRAM_LIB)" \
+	@$(foreach c,$(CORNERS),LEVEL=$(1) CORNER=$(c) \
+	  LIBS="$$(call cell_libs,$(c)) $(SRAM_LIB) $(if $(filter cartmel_ofe,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_$(c).lib))" \
 	  SDC=$(BUILD)/$(1)/$(1).abstract.sdc IN_DB=$(BUILD)/$(1)/9_eco.odb OUT_DIR=$(BUILD)/$(1) \
 	  $(PNR) -log $(BUILD)/$(1)/views_$(c).log flow/abstract.tcl > /dev/null &&) true
+	$(if $(filter cartmel_ofe,$(1)),@python3 scripts/block_supply_pins.py --lef $(BUILD)/$(1)/$(1).lef --limits signoff/cartmel_ofe.limits.toml)
+
+.PHONY: views-$(1)
+views-$(1): $(BUILD)/$(1)/$(1).lef
 endef
 
-$(foreach p,$(PARTITIONS),$(eval $(call views,$(p))))
+$(foreach l,$(LEVELS),$(eval $(call views,$(l))))
+
+# Scan chain file of each level for test generation, traced through its final database. The top's
+# reads its partitions' files for the chains that run through them.
+PARTITION_CHAINS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).scan)
+define chains
+$(call stamp,$(BUILD)/$(1)/chains.stamp,$(BUILD)/$(1)/9_eco.odb constraints/$(1).shift.sdc scripts/scan_chains.tcl $(if $(filter cartmel_ofe,$(1)),$(PARTITION_CHAINS)))
+$(BUILD)/$(1)/$(1).scan: $(BUILD)/$(1)/chains.stamp
+	@LEVEL=$(1) IN_DB=$(BUILD)/$(1)/9_eco.odb SHIFT_SDC=constraints/$(1).shift.sdc OUT=$$@ \
+	  PARTITION_CHAINS="$(if $(filter cartmel_ofe,$(1)),$(PARTITION_CHAINS))" \
+	  $(PNR) -log $(BUILD)/$(1)/chains.log scripts/scan_chains.tcl > /dev/null || { grep -h 'FAIL\|Error' $(BUILD)/$(1)/chains.log; exit 1; }
+	@grep -h '^scan chains:' $(BUILD)/$(1)/chains.log
+
+.PHONY: chains-$(1)
+chains-$(1): $(BUILD)/$(1)/$(1).scan
+endef
+
+$(foreach l,$(LEVELS),$(eval $(call chains,$(l))))
 
 # Scan shift simulation of each level's placed netlist, the top's with its partitions' netlists
 .PHONY: scan-sim
@@ -185,6 +208,7 @@ abstracts: $(PARTITION_LEFS)
 layout: $(foreach l,$(LEVELS),$(BUILD)/$(l)/6_final.gds $(BUILD)/$(l)/$(l).png)
 	@mkdir -p doc
 	@cp $(BUILD)/cartmel_ofe/cartmel_ofe.png doc/layout.png
+	@cp $(BUILD)/ofe_lane/ofe_lane.png doc/lane.png
 
 # Continuous integration: the lane through global placement with its checks and its equivalence with
 # the RTL. The floorplan check reads the legalized placement, since repair buffers of global placement
