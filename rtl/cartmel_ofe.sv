@@ -481,4 +481,66 @@ module cartmel_ofe
                   lane, link_cycles + HIST_VOTE_WRITE_CYCLES, link_cycles);
   end
 
+  // Check the crossbar wait from the histogram's vote ports
+  // vote_xbar asserts the wait inside; this copy reads only the ports of u_hist, so that it also judges
+  // the histogram's netlist. A word reaches the head of its queue two cycles after it stands at the port,
+  // or in the cycle in which the credit of the word before it returns, whichever is later. A credit
+  // returns one cycle after its pop, and no drain runs while a vote is at a head.
+  bit hist_started = 1'b0;
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      hist_started <= 1'b0;
+    end else if (hist_idle) begin
+      hist_started <= 1'b1;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_vote_wait
+    int unsigned arrived_q = 0;
+    int unsigned credited_q = 0;
+    int unsigned arrival_edge_q [VOTE_QUEUE_DEPTH];
+    bit          arrival_token_q [VOTE_QUEUE_DEPTH];
+    int unsigned last_credit_q = 0;
+    int          head_start;
+    int          waited;
+    logic        head_vote;
+
+    always @(posedge clk) begin
+      if (!core_rst_n) begin
+        arrived_q <= 0;
+        credited_q <= 0;
+        last_credit_q <= 0;
+      end else begin
+        if (hist_vote_credit[lane]) begin
+          credited_q <= credited_q + 1;
+          last_credit_q <= edge_count_q;
+        end
+        if (hist_vote_valid[lane]) begin
+          arrival_edge_q[arrived_q % VOTE_QUEUE_DEPTH] <= edge_count_q;
+          arrival_token_q[arrived_q % VOTE_QUEUE_DEPTH] <= hist_vote_data[lane][VOTE_KIND_LSB] == VOTE_KIND_WINDOW;
+          arrived_q <= arrived_q + 1;
+        end
+      end
+    end
+
+    always_comb begin
+      head_vote = arrived_q != credited_q && !arrival_token_q[credited_q % VOTE_QUEUE_DEPTH];
+      head_start = int'(arrival_edge_q[credited_q % VOTE_QUEUE_DEPTH]) + 2;
+      if (int'(last_credit_q) > head_start) begin
+        head_start = int'(last_credit_q);
+      end
+      waited = int'(edge_count_q) - head_start - int'(hist_vote_credit[lane]);
+    end
+
+    // Without a credit now, the head has not been popped in the cycles from head_start to the last one
+    assert property (@(posedge clk) disable iff (!core_rst_n || !checks_on || !hist_started)
+      head_vote |-> waited <= XBAR_WAIT_CYCLES)
+      else $error("cartmel_ofe: the head vote of histogram queue %0d waited %0d cycles without a grant", lane, waited);
+
+    assert property (@(posedge clk) disable iff (!core_rst_n || !checks_on)
+      hist_vote_credit[lane] |-> arrived_q != credited_q)
+      else $error("cartmel_ofe: histogram queue %0d returned a credit with no word queued", lane);
+  end
+
 endmodule

@@ -201,4 +201,30 @@ module reg_file
   assign enable = enable_q;
   assign port_open = port_open_q;
 
+  // Judge nothing before a clock edge has seen the reset, since registers start in any state
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // Check the IDLE filter at every cycle
+  // STATUS.IDLE is 1 exactly when every idle input was 1 in each of the QUIET_CYCLES + 1 cycles that end
+  // two cycles before, one cycle for the input register and one for IDLE's own.
+  logic [QUIET_CYCLES+1:0] quiet_history_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      quiet_history_q <= '0;
+    end else begin
+      quiet_history_q <= {quiet_history_q[QUIET_CYCLES:0], router_idle && links_idle && lane_idle == '1 && hist_idle};
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+    idle_q == (quiet_history_q[QUIET_CYCLES+1:1] == '1))
+    else $error("reg_file: STATUS.IDLE is %b against its inputs of the last %0d cycles", idle_q, QUIET_CYCLES + 1);
+
 endmodule
