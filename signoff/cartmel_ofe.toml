@@ -100,3 +100,24 @@ reason = "address, write data and direction are held from before the request ris
 scheme = "qualified"
 from = ["u_reg_file.ack_rdata"]
 reason = "read data are held while the acknowledge is up, and the port registers them only once the synchronized acknowledge has risen"
+
+# Faults for the vote latency, register acknowledge, STATUS.IDLE and short reset checks of the testbench
+[[fault]]
+patch = "tests/faults/vote_link_stage_added.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reg_ack_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reg_ack_late_fall.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/idle_filter_short.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/short_reset_word_not_held.patch"
+fails = "bench"

@@ -147,3 +147,8 @@ load_ff = 3
 what = "unread_input"
 names = ["test_mode"]
 reason = "the scan interface is declared alike at every level; this partition has no reset synchronizer or other test-mode logic"
+
+# Fault for the crossbar wait checks
+[[fault]]
+patch = "tests/faults/xbar_pointer_held.patch"
+fails = "bench"

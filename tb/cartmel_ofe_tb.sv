@@ -273,6 +273,7 @@ module cartmel_ofe_tb;
 
   localparam int QUEUE_AHEAD = 32;
   localparam int REG_TIMEOUT = 400;
+  localparam int REG_ACK_CYCLES = 16;
   localparam int MEASURE_CYCLES = 20000;
 
   // Ports
@@ -346,6 +347,10 @@ module cartmel_ofe_tb;
   int rx_index = 0;
   int rx_windows = 0;
   bit keep_words = 1'b0;
+  int register_accesses = 0;
+  int resets_with_word_held = 0;
+  int slowest_ack_rise = 0;
+  int slowest_ack_fall = 0;
   logic [127:0] rx_words[$];
   int windows_pushed = 0;
 
@@ -476,14 +481,15 @@ module cartmel_ofe_tb;
       fail("reg_ack still high just after reg_rst_n fell");
   end
 
-  // The core reset reaches reg_ack through a synchroniser, so allow three reg_clk edges
-  int core_reset_edges = 0;
-  always @(posedge reg_clk) begin
-    if (rst_n === 1'b0)
-      core_reset_edges++;
-    else
-      core_reset_edges = 0;
-    if ($time > 2 && core_reset_edges > 3 && reg_ack !== 1'b0)
+  // The core reset clears the core-alive synchronizer at once, so reg_ack falls with rst_n
+  always @(negedge rst_n) begin
+    #0.01;
+    if ($time > 2 && reg_ack !== 1'b0)
+      fail("reg_ack still high just after rst_n fell");
+  end
+
+  always @(reg_clk) begin
+    if ($time > 2 && rst_n === 1'b0 && reg_ack !== 1'b0)
       fail("reg_ack is high while rst_n is asserted");
   end
 
@@ -502,10 +508,13 @@ module cartmel_ofe_tb;
     do begin
       @(negedge reg_clk);
       waited++;
-      if (waited > REG_TIMEOUT)
-        fail($sformatf("no reg_ack for address 0x%02h", address));
+      if (waited > REG_ACK_CYCLES)
+        fail($sformatf("no reg_ack within %0d reg_clk cycles for address 0x%02h", REG_ACK_CYCLES, address));
     end while (reg_ack !== 1'b1);
     read_data = reg_rdata;
+    register_accesses++;
+    if (waited > slowest_ack_rise)
+      slowest_ack_rise = waited;
 
     // Hold the request a little longer: the acknowledge and the read data must stay
     repeat (2) begin
@@ -518,9 +527,12 @@ module cartmel_ofe_tb;
     do begin
       @(negedge reg_clk);
       waited++;
-      if (waited > REG_TIMEOUT)
-        fail($sformatf("reg_ack stays high after address 0x%02h", address));
+      if (waited > REG_ACK_CYCLES)
+        fail($sformatf("reg_ack still high %0d reg_clk cycles after the request fell, address 0x%02h",
+                       REG_ACK_CYCLES, address));
     end while (reg_ack !== 1'b0);
+    if (waited > slowest_ack_fall)
+      slowest_ack_fall = waited;
   endtask
 
   // The bench states whether STATUS.IDLE is 1 when the write lands
@@ -679,6 +691,8 @@ module cartmel_ofe_tb;
     register_check(REG_WINDOWS);
     $display("events %0d, dropped %0d, windows %0d, voting fits %0d, lane items %0d, cycles %0d",
              model.events, model.dropped, model.windows, model.fits_voted, items_total, cycle);
+    $display("register accesses %0d, slowest reg_ack rise %0d and fall %0d reg_clk cycles",
+             register_accesses, slowest_ack_rise, slowest_ack_fall);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1231,7 +1245,35 @@ module cartmel_ofe_tb;
     merge_sweep(0, 10);
     merge_sweep(1, 10);
     merge_sweep(0, 40);
+    contention_sweep('{4, 6, 5, 4});
+    contention_sweep('{5, 7, 6, 5});
+    contention_sweep('{2, 4, 3, 2});
+    contention_sweep('{3, 1, 4, 3});
     finish_run();
+  endtask
+
+  // Every lane sweeps east through a tile of its own behind a held drain, the four tiles equal modulo 8.
+  // Each vote of a fit then goes to the same bank in all four lanes, at four different words, so the
+  // four queues contend for one bank at a time. The tiles lie in columns 0, 4, 6 and 8, and the rows
+  // given make tile mod 8 equal 0, 2, 4 and 6 in the four calls, which cover all eight banks.
+  task automatic contention_sweep(int rows [LANES]);
+    int columns [LANES] = '{0, 4, 6, 8};
+    int unsigned start;
+    wait_drained();
+    hist_hold_low = 1'b1;
+    push_window_only();
+    start = stream_time + 4000;
+    for (int position = 0; position < 8; position++)
+      for (int across = 0; across < 16; across++)
+        for (int lane = 0; lane < LANES; lane++)
+          push_event(16 * columns[lane] + 4 + position, 16 * rows[lane] + across, start + 10 * position);
+    repeat (1500)
+      @(posedge clk);
+    $display("contention sweep through tiles %0d, %0d, %0d and %0d: drain released at cycle %0d",
+             10 * rows[0] + columns[0], 10 * rows[1] + columns[1], 10 * rows[2] + columns[2],
+             10 * rows[3] + columns[3], cycle);
+    hist_hold_low = 1'b0;
+    stream_time = start + 10 * 8 + 2000;
   endtask
 
   // Lanes 0 and 1 sweep tile 22 and lanes 2 and 3 tile 27, in step, behind a window whose drain is held.
@@ -1472,7 +1514,7 @@ module cartmel_ofe_tb;
   // With in_drain clear the reset lands while the lanes are busy, not while a drain holds them.
   // With hold_ready set the receiver is not ready across the reset, and must not see the old head word.
   task automatic core_reset_in_traffic(int hold, bit in_drain = 1'b1, bit scan_mode = 1'b0,
-                                       bit hold_ready = 1'b0);
+                                       bit hold_ready = 1'b0, bit word_held = 1'b0);
     int waited;
 
     register_write(REG_STALE_AGE, 500, 1'b0);
@@ -1486,18 +1528,31 @@ module cartmel_ofe_tb;
     reg_addr = REG_ID;
     reg_req = 1'b1;
     hist_ready_percent = 100;
-    hist_hold_low = hold_ready;
+    hist_hold_low = hold_ready || word_held;
     repeat (2)
       @(posedge clk);
     @(negedge clk);
+
+    // Hold a word in the output register of hist_out until the reset meets it
+    if (word_held) begin
+      waited = 0;
+      while (!(hist_valid === 1'b1 && hist_ready === 1'b0)) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 5000)
+          fail("no histogram word waited in the output register for the short core reset");
+      end
+      resets_with_word_held++;
+    end
     #0.2;
     rst_n = 1'b0;
     port_closed = 1'b1;
     test_mode = scan_mode;
     model.reset();
     rx_index = 0;
-    $display("core reset asserted at cycle %0d with %0d words queued%s", cycle, ev_queue.size(),
-             scan_mode ? ", test_mode high" : "");
+    $display("core reset asserted at cycle %0d with %0d words queued%s%s", cycle, ev_queue.size(),
+             scan_mode ? string'(", test_mode high") : string'(""),
+             word_held ? string'(", a histogram word held at the port") : string'(""));
     repeat (hold)
       @(posedge clk);
     test_mode = 1'b0;
@@ -1646,7 +1701,7 @@ module cartmel_ofe_tb;
         register_reset_in_traffic(9);
         repeat (800)
           @(posedge clk);
-        core_reset_in_traffic(1);
+        core_reset_in_traffic(1, 1'b1, 1'b0, 1'b0, 1'b1);
         repeat (800)
           @(posedge clk);
         core_reset_in_traffic(4, 1'b0, 1'b1);
@@ -1655,6 +1710,8 @@ module cartmel_ofe_tb;
         acknowledged_read_across_resets();
       end
     join
+    if (resets_with_word_held != 1)
+      fail($sformatf("%0d short core resets met a held histogram word, expected 1", resets_with_word_held));
     hist_ready_percent = 100;
     finish_run();
   endtask
