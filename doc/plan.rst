@@ -552,6 +552,19 @@ exact. A counter update and its forward close in one cycle. Merging and
 forwarding never lose or double a vote, and saturation makes the result
 independent of order. Each counter ends at ``min(65535, sum of weights)``.
 
+A bank is ready in a cycle unless it took an update three cycles before,
+because that update then writes the SRAM. A bank that has requests in
+every cycle therefore grants in three cycles in a row and rests for the
+next three. A head vote whose queue is not stopped by a WINDOW word asks
+in every cycle, and no drain can run while it waits. Each grant to
+another lane moves the pointer of the bank past that lane and at least one
+step closer to the waiting lane, so at most three other lanes are served
+first and the fourth grant is its own. The latest fourth grant comes when
+the bank granted in each of the three cycles before the vote became
+eligible. The bank then rests for three cycles, grants three times and
+rests three more, so the vote waits at most 9 cycles without a grant and
+is granted in the tenth (``XBAR_WAIT_CYCLES``).
+
 After reset each bank clears its 200 used words before the histogram idle
 output rises.
 
@@ -1134,13 +1147,21 @@ Vote latency
 
 Every vote must update its counter within 10 cycles of leaving the output
 register of its lane when nothing contends, because the merge window of the
-histogram is sized to it. Inside the histogram, a vote that enters an empty
-queue with no other vote queued, arriving or in flight for its bank reaches
-its SRAM write five cycles after the port register of ``ofe_hist``. For
-lane 0 the path adds three link stages and the port register, nine cycles in
-all. The histogram may therefore add no stage without removing one.
-``ofe_hist`` asserts the five cycles for every lane, and the link stage
-counts are fixed by the parameters above.
+histogram is sized to it. The cycle in which the vote stands in the lane's
+output register counts as the first, so the SRAM must take the write of the
+counter at most nine clock edges after the edge at which the vote leaves
+that register (``VOTE_LATENCY_LIMIT``). Inside the histogram, a vote that
+enters an empty queue with no other vote queued, arriving or in flight for
+its bank reaches its SRAM write five cycles after the port register of
+``ofe_hist``, six edges after it stands at the vote port
+(``HIST_VOTE_WRITE_CYCLES``). For lane 0 the path adds three link stages,
+so the write comes nine edges after the vote left the lane. The histogram
+and the links may therefore add no stage without removing one.
+
+``ofe_hist`` asserts the six edges for every lane. ``cartmel_ofe`` measures
+the link edges of every vote of every lane as built, checks that the words
+of each link arrive in order, and asserts that the link edges and the six
+edges of the histogram stay within the limit.
 
 Clock tree
 ----------
@@ -1245,10 +1266,14 @@ The testbench fails a run when any of the following is seen:
 * an event accepted while ``rst_n`` is asserted or while CTRL.ENABLE is 0
 * a histogram word taken while ``rst_n`` is asserted, or with no window closed
 * ``ev_ready`` or ``hist_valid`` still high just after ``rst_n`` falls
-* ``reg_ack`` still high just after ``reg_rst_n`` falls, or more than three
-  ``reg_clk`` edges after ``rst_n`` falls
+* ``reg_ack`` still high just after ``reg_rst_n`` or ``rst_n`` falls, or
+  high at any ``reg_clk`` edge while either reset is asserted
 * ``reg_ack`` or ``reg_rdata`` changing while ``reg_req`` stays high
-* no ``reg_ack`` within 400 ``reg_clk`` cycles, or a stalled event port
+* ``reg_ack`` not risen within 16 ``reg_clk`` cycles of ``reg_req`` rising,
+  or not fallen within 16 of ``reg_req`` falling, in every access with both
+  domains out of reset
+* no ``reg_ack`` within 400 ``reg_clk`` cycles for an access that spans a
+  reset, or a stalled event port
 
 Runs
 ----
@@ -1289,6 +1314,11 @@ Runs
        another lane, some followed by an empty window and some with
        ``hist_ready`` at 60 %. Three sweeps behind a held drain then make
        equal votes meet at the crossbar and merge with increments up to 4.
+       Four more sweeps behind a held drain send each lane through a tile
+       of its own (tiles 40, 64, 56, 48, then 50, 74, 66, 58, then 20, 44,
+       36, 28, then 30, 14, 46, 38), equal modulo 8 in each sweep, so that
+       all four queues contend for one bank at a time at different words,
+       on every bank in turn.
    * - ``+test=backpressure``
      - ``hist_ready`` always high, held low for 6,000 cycles during a drain
        with STATUS read while the drain is held, high one cycle in ten, and
@@ -1309,6 +1339,9 @@ Runs
        that must return the ID after the reset: 20 cycles with
        ``hist_ready`` held low across a drain, 3 cycles and 1 cycle during a
        drain, and 4 cycles with ``test_mode`` high while the lanes are busy.
+       The 1-cycle reset waits until a histogram word stands in the output
+       register of ``hist_out`` with ``hist_ready`` low, and the run fails
+       unless it met one.
        Three register port resets of 4, 1 and 9 ``reg_clk`` cycles, each
        abandoning an access and raising a new one in the first cycle after
        the release. An acknowledged ID read held across five short core
@@ -1352,10 +1385,25 @@ The RTL holds concurrent assertions, which are active in every bench run.
 
    * - Unit
      - Assertion
+   * - ``cartmel_ofe``
+     - Every word of each vote link reaches the histogram in order, and the
+       link edges of every vote plus the six edges of the histogram keep the
+       SRAM write within the vote latency limit (DR-11).
+   * - ``cartmel_ofe``
+     - From the vote ports and credits of ``u_hist`` alone, a vote at the
+       head of a histogram queue is popped after at most 9 cycles of
+       waiting, and no credit returns with no word queued.
    * - ``ofe_hist``
      - A vote that enters an empty queue with no other vote queued, arriving
        or in flight for its bank reaches its SRAM write five cycles
-       after its port register (DR-11).
+       after its port register, and it reaches the port register one cycle
+       after the vote port (DR-11).
+   * - ``vote_xbar``
+     - An eligible head vote waits at most 9 cycles in a row without a
+       grant.
+   * - ``reg_file``
+     - STATUS.IDLE is 1 in a cycle exactly when every idle input was 1 in
+       each of the 16 cycles that end two cycles before it.
    * - ``hist_out``
      - No word arrives while the FIFO is full (R5-5).
    * - ``vote_rx``
@@ -1374,10 +1422,15 @@ The RTL holds concurrent assertions, which are active in every bench run.
    * - ``fit_accum``
      - A window never arrives while the previous one is still being folded.
 
-None of the assertions is recorded as seen to fail on a bad input. A probe in
-a scratch build counted the antecedent of the latency assertion of
-``ofe_hist`` in every lane in the directed run (14 to 31 times a lane), as the
-run record *Coverage and mutants of the block testbench* gives.
+The vote latency assertion of ``cartmel_ofe``, the crossbar wait of
+``vote_xbar`` and the IDLE filter of ``reg_file`` were each seen to fail on a
+fault patch of the sign-off's fault group, and so were the testbench's
+``reg_ack`` and short-reset checks (run record *Coverage and mutants of the
+block testbench*, section "Vote latency, crossbar wait, register acknowledge,
+IDLE and short resets"). The other assertions are not recorded as seen to
+fail. A probe in a scratch build counted the antecedent of the latency
+assertion of ``ofe_hist`` in every lane in the directed run (14 to 31 times a
+lane).
 
 Layout checks
 -------------
@@ -1434,18 +1487,22 @@ Not checked
 -----------
 
 * The wrap of the 32-bit counters, which needs 2^32 events.
-* The fairness of the crossbar's round-robin pointer. Counts do not depend on
-  the order of updates, and no run bounds how long a contended vote waits.
-* The 16-cycle bound on the ``reg_ack`` latency, because the testbench waits
-  up to 400 cycles. That ``reg_ack`` falls at once on a core reset is checked
-  only to within three ``reg_clk`` edges.
-* STATUS.IDLE at every cycle. It is read at known points only.
-* The short-reset fault of the handshake outputs (section "Resets") was seen
-  once, in an intermediate build of the testbench. The one-cycle reset of the
-  resets run did not meet a word at the output register in its last run, so
-  the case is not reproduced every time.
-* The path from a lane's output register to the histogram's port register.
-  Its stage counts are fixed by structure, and no check measures it.
+* STATUS.IDLE against the model. The model has no cycle timing, so IDLE is
+  compared with the model only where the testbench reads STATUS. At every
+  cycle it is checked against the idle inputs of the register file, which
+  shows the filter exact but not that each input is right.
+* The crossbar's wait bound and the vote latency where a netlist replaces
+  the module that asserts them. Sign-off's gate-level runs and its mutants
+  read no assertion of the netlist or of the mutated RTL, so at the block
+  level only the testbench's own checks apply. At the partition levels the
+  assertions of ``cartmel_ofe`` still judge the partition through its ports.
+* Crossbar fairness when a bank's pointer rests on a lane that does not
+  ask. Three mutants of the pointer logic (banks 0, 2 and 7) still survive,
+  because in the contention sweeps the lane at the pointer nearly always
+  asks and then wins.
+* The uncontended vote latency from the ports of the block. The testbench
+  cannot see when a vote leaves its lane, so the limit is held by assertions
+  alone.
 * DRC on every window of the die. The sign-off command's DRC judges a drawn
   sample of windows (36 of 143 in the lane, 44 of 220 in the histogram and
   198 of 988 at the top in the run that passed). A second draw of each

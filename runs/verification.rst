@@ -255,3 +255,150 @@ The whole sign-off then ran at every level on this testbench (merge commit b09ef
 commit 9d28824, with ``--record``, and each level gave SIGNOFF PASS. Its gate-level simulation ran
 the new checks on the synthesized and final netlists and passed, and its mutant counts equal those
 after in the table above.
+
+Vote latency, crossbar wait, register acknowledge, IDLE and short resets
+------------------------------------------------------------------------
+
+Five checks were added to the RTL assertions and the testbench, each for a limit of the
+specification that no run had measured before. The limits are those of the plan, sections "Vote
+path", "Vote latency" and "Resets", and of the *Cartmel-OFE interface specification*, sections
+"Register port" and "Reset behaviour".
+
+==================================  ==============================================  ================
+Limit                               Check                                           Where
+==================================  ==============================================  ================
+Vote latency of 10 cycles           link edges of every vote, measured per lane     ``cartmel_ofe``
+                                    as built, plus the six edges of the histogram   and ``ofe_hist``
+                                    (``HIST_VOTE_WRITE_CYCLES``), at most nine      assertions
+                                    edges to the SRAM write
+Crossbar wait of 9 cycles           an eligible head waits at most 9 cycles in a    ``vote_xbar``
+                                    row, and again from the vote ports and credits  and
+                                    of ``u_hist`` alone                             ``cartmel_ofe``
+STATUS.IDLE                         IDLE equals the 16-cycle history of its inputs  ``reg_file``
+                                    at every cycle
+``reg_ack`` within 16 cycles        every plain access, rise and fall               testbench
+``reg_ack`` falls with ``rst_n``    0.01 ns after ``rst_n`` falls, and at every     testbench
+                                    ``reg_clk`` edge while it is low
+Short reset meets a held word       the 1-cycle reset of ``resets`` waits for a     testbench
+                                    word in the output register, and the run
+                                    fails unless it met one
+==================================  ==============================================  ================
+
+The window run gained four contention sweeps. In each, every lane sweeps east through a tile of its
+own behind a held drain, and the four tiles are equal modulo 8, so every vote of a fit goes to the
+same bank in all four lanes at four different words. The four sweeps together give every bank such a
+stream. The window run now lasts 95,271 cycles.
+
+The first form of the port copy of the wait check counted one cycle too many: without a credit in the
+current cycle the head may still be popped in it, so a wait of exactly 9 cycles was judged a miss. It
+failed in ``window`` at cycle 1444 and in ``resets`` at cycle 4414 with a wait of 9, which also shows
+that the bound of the plan is reached in those runs. The check was corrected to allow 9, and the
+internal assertion of ``vote_xbar`` did not fail in either run.
+
+Synthesis leaves the netlists unchanged
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The assertions and the plain code that feeds them are dropped by synthesis. Each level was
+synthesized from commit 5f84e55 in a build of its own and compared with the netlist of the layout
+build of the main line.
+
+================  ====================================================================  ==========
+Level             SHA-256 of ``synth.v``                                                Content
+================  ====================================================================  ==========
+ofe_lane          cb667572249e62d7e2693d4d3336d4ff9f124a616cb950e86cf3560b91b491ca      identical
+ofe_hist          f1db63b3f7ce4bb15b962f65ecd00105b4c1824fc14065e7ce7e4d2ea797b46e      identical
+cartmel_ofe       f997a8c7dd7b85da2ae3d2172829bbcf98bc6f2660643f33858702d9f41da494      identical
+================  ====================================================================  ==========
+
+The block was synthesized against the partitions' timing views of that layout build.
+
+Faults
+~~~~~~
+
+Each check was seen to fail on a fault patch, run by the sign-off's fault group
+(``signoff run signoff/LEVEL.toml --only faults --out build/signoff/faults_checks_LEVEL``). The
+entries stand in a block of their own at the end of the block's and the histogram's sign-off
+configurations. Both groups passed, 5 of 5 faults caught at the block and 1 of 1 in the histogram.
+
+==============================  ===========================================  ==============================
+Fault                           Change                                       Caught
+==============================  ===========================================  ==============================
+vote_link_stage_added           lane 0's vote link has four stages           ``workload``: a lane 0 vote is
+                                                                             written 10 edges after leaving
+                                                                             the lane, 4 of them on the link
+xbar_pointer_held               bank 0's round-robin pointer never moves     ``throughput``: the head vote
+                                                                             of lane 3 waits a cycle more
+                                                                             after 9 cycles without a grant
+idle_filter_short               IDLE rises one quiet cycle early             ``workload``: STATUS.IDLE is 1
+                                                                             against its inputs of the last
+                                                                             16 cycles
+reg_ack_late                    each acknowledge waits for a 32-cycle count  ``workload``: no reg_ack within
+                                                                             16 reg_clk cycles
+reg_ack_late_fall               the core-alive synchronizer is not cleared   ``resets``: reg_ack still high
+                                by the core reset                            just after rst_n fell
+short_reset_word_not_held       the 1-cycle reset no longer waits for a      ``resets``: 0 short core resets
+                                held word (testbench)                        met a held histogram word
+==============================  ===========================================  ==============================
+
+The last fault shows the testbench's own guard. No RTL fault was run against the short reset itself,
+because the handshake outputs are now gated by the last reset stage (plan, section "Resets") and the
+staged reset clears ``hist_out`` before they open, so the case passes on the current RTL.
+
+Mutants
+~~~~~~~
+
+The histogram's mutant group ran before the new checks, on the merge of the main line (commit
+2bdb3d4), and after them, on the committed checks (commit 5f84e55). The block's group ran before
+only, on a copy of commit 2bdb3d4. Commands::
+
+   signoff run signoff/ofe_hist.toml --only mutants --out build/signoff/mutants_hist_before
+   signoff run signoff/ofe_hist.toml --only mutants --out build/signoff/mutants_hist
+   signoff run signoff/cartmel_ofe.toml --only mutants --out build/signoff/mutants_top_before
+
+================  =================  =================  =================  =================
+Level             All, before        Control, before    All, after         Control, after
+================  =================  =================  =================  =================
+ofe_hist          26 of 30           18 of 20           26 of 30           18 of 20
+cartmel_ofe       29 of 30           20 of 20           not run            not run
+================  =================  =================  =================  =================
+
+The new checks catch none of the three pointer survivors. Histogram mutants 2 (bank 7, one step of
+the pointer offset with bit 0 of its constant inverted) and 26 (bank 0, bit 1 of the winner index
+stuck at 1 on one arm) still survive, and so do the others of the first run (5, 20, 93 and 94). The
+block's mutant 4 (bank 2, one request term of the pick stuck at 0) survived before, and the block's
+group was not run after the change for lack of time. At the block level the mutated RTL is read
+without its assertions, so only the testbench's own checks could catch it there.
+
+Each of the three mutants acts only when the lane at the pointer does not ask. In the four-lane
+contention sweeps the lane at the pointer nearly always asks, and it then wins, so the pick is that of
+the correct design. A scratch build of the histogram's mutant bench (not part of the project) ran the
+window run with four more sweeps, each leaving one lane out, on mutants 2 and 26: both passed, and the
+sweeps were dropped. A stimulus that leaves the pointer on an idle lane at the moment two or three
+other lanes contend, for the right step of the pick, is still needed. The fault ``xbar_pointer_held``,
+a pointer that never moves, is caught.
+
+Bench runs
+~~~~~~~~~~
+
+``signoff run signoff/LEVEL.toml --only bench --out build/signoff/bench_LEVEL`` passed all twelve runs
+at each level, with the throughput figures unchanged.
+
+================  ==========  ========================  ==============================
+Level             Result      ``lane_mevents_per_s``    ``lane_mevents_min_per_s``
+================  ==========  ========================  ==============================
+ofe_hist          PASS        666.6                     663.3
+cartmel_ofe       PASS        666.6                     663.3
+ofe_lane          PASS        666.6                     663.3
+================  ==========  ========================  ==============================
+
+The runs took 44 s and 41 s together at the histogram and the block, each pinned to one core, and 56 s
+at the lane on four cores shared with other work, against the 40 s that sign-off asks. Every run's slowest ``reg_ack`` was 7 ``reg_clk`` cycles to rise and 2 to
+fall.
+
+Not run
+~~~~~~~
+
+Sign-off's gate-level simulation, coverage and the block's mutant group were not run on these checks.
+The gate-level runs read no assertion of a netlist, so at the block level only the testbench's checks
+(``reg_ack``, the short reset) apply there, and at the partition levels the assertions of the block's
+RTL also judge the partition's netlist through its ports.
