@@ -347,27 +347,28 @@ staged reset clears ``hist_out`` before they open, so the case passes on the cur
 Mutants
 ~~~~~~~
 
-The histogram's mutant group ran before the new checks, on the merge of the main line (commit
-2bdb3d4), and after them, on the committed checks (commit 5f84e55). The block's group ran before
-only, on a copy of commit 2bdb3d4. Commands::
+The mutant groups of the histogram and the block ran before the new checks, on the merge of the
+main line (commit 2bdb3d4, the block's on a copy of it), and after them (commit 5f84e55 for the
+histogram, 5bfa149 for the block). Commands::
 
    signoff run signoff/ofe_hist.toml --only mutants --out build/signoff/mutants_hist_before
    signoff run signoff/ofe_hist.toml --only mutants --out build/signoff/mutants_hist
    signoff run signoff/cartmel_ofe.toml --only mutants --out build/signoff/mutants_top_before
+   signoff run signoff/cartmel_ofe.toml --only mutants --out build/signoff/mutants_top
 
 ================  =================  =================  =================  =================
 Level             All, before        Control, before    All, after         Control, after
 ================  =================  =================  =================  =================
 ofe_hist          26 of 30           18 of 20           26 of 30           18 of 20
-cartmel_ofe       29 of 30           20 of 20           not run            not run
+cartmel_ofe       29 of 30           20 of 20           29 of 30           20 of 20
 ================  =================  =================  =================  =================
 
 The new checks catch none of the three pointer survivors. Histogram mutants 2 (bank 7, one step of
 the pointer offset with bit 0 of its constant inverted) and 26 (bank 0, bit 1 of the winner index
 stuck at 1 on one arm) still survive, and so do the others of the first run (5, 20, 93 and 94). The
-block's mutant 4 (bank 2, one request term of the pick stuck at 0) survived before, and the block's
-group was not run after the change for lack of time. At the block level the mutated RTL is read
-without its assertions, so only the testbench's own checks could catch it there.
+block's mutant 4 (bank 2, one request term of the pick stuck at 0) survives before and after. At the
+block level the mutated RTL is read without its assertions, so only the testbench's own checks could
+catch it there.
 
 Each of the three mutants acts only when the lane at the pointer does not ask. In the four-lane
 contention sweeps the lane at the pointer nearly always asks, and it then wins, so the pick is that of
@@ -398,7 +399,8 @@ fall.
 Not run
 ~~~~~~~
 
-Sign-off's gate-level simulation, coverage and the block's mutant group were not run on these checks.
+Sign-off's gate-level simulation and coverage were not run on these checks, and the lane's mutant
+group was not run.
 The gate-level runs read no assertion of a netlist, so at the block level only the testbench's checks
 (``reg_ack``, the short reset) apply there, and at the partition levels the assertions of the block's
 RTL also judge the partition's netlist through its ports.
