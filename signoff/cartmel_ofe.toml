@@ -154,3 +154,24 @@ build = "python3 tests/faults/crowd_hist_column.py"
 command = "make column-density"
 says = "full, over 80%"
 needs = ["build/flow/ofe_hist/4_place.def"]
+
+# Faults for the vote latency, register acknowledge, STATUS.IDLE and short reset checks of the testbench
+[[fault]]
+patch = "tests/faults/vote_link_stage_added.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reg_ack_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reg_ack_late_fall.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/idle_filter_short.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/short_reset_word_not_held.patch"
+fails = "bench"

@@ -177,3 +177,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/vote_stage_added.patch"
 fails = "bench"
+
+# Fault for the crossbar wait checks
+[[fault]]
+patch = "tests/faults/xbar_pointer_held.patch"
+fails = "bench"
