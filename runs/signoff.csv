@@ -1,5 +1,6 @@
 name,figure,value
 cartmel_ofe,bench_cycles,51328
+cartmel_ofe,bench_lane_mevents_min_per_s,663.3
 cartmel_ofe,bench_lane_mevents_per_s,666.6
 cartmel_ofe,bench_pan_lane_mevents_per_s,666.6
 cartmel_ofe,bench_random_mevents_per_s,606.8
@@ -17,6 +18,7 @@ cartmel_ofe,synth_cells,15261
 cartmel_ofe,timed_endpoints,17796
 cartmel_ofe,wire_length_um,178813
 ofe_hist,bench_cycles,51328
+ofe_hist,bench_lane_mevents_min_per_s,663.3
 ofe_hist,bench_lane_mevents_per_s,666.6
 ofe_hist,bench_pan_lane_mevents_per_s,666.6
 ofe_hist,bench_random_mevents_per_s,606.8
@@ -33,6 +35,7 @@ ofe_hist,synth_cells,24027
 ofe_hist,timed_endpoints,27104
 ofe_hist,wire_length_um,262542
 ofe_lane,bench_cycles,51328
+ofe_lane,bench_lane_mevents_min_per_s,663.3
 ofe_lane,bench_lane_mevents_per_s,666.6
 ofe_lane,bench_pan_lane_mevents_per_s,666.6
 ofe_lane,bench_random_mevents_per_s,606.8
