@@ -62,7 +62,7 @@ from the specification's formulas, and every histogram word is also compared wit
 
 * Neighbours exactly at STALE_AGE and at OUTLIER_STEP times the reach count, and one tick older do not
   (``directed``).
-* Eight gradients with |U| above 2^18 and |V| / |U| within 0.1% of each side of every sector bound, so
+* Eight gradients with ``|U|`` above 2^18 and ``|V| / |U|`` within 0.1% of each side of every sector bound, so
   that each slice of the tangent products decides a sector (``directed``).
 * A flash, every neighbour at the centre's own tick, gives U = V = 0 and no vote (``directed``).
 * The scrub race of R5.3: neighbours above and below the centre at 66990 make any entry of row 60
@@ -458,9 +458,7 @@ build/signoff/faults_NAME``, on the layout that main had built, the partitions o
 the top on commit ae519be, which only stops two of its fault scripts when they find nothing to
 change. Every level gave ``SIGNOFF PARTIAL`` with the faults check passing:
 
-==============  ======================  ==================  ===========
-
-
+==============  ======================  ==================  ==================
 Level           Faults check            Check time          Wall time
 ==============  ======================  ==================  ==================
 ofe_lane        4 of 4 items passed     513 s               8 min 35 s
@@ -483,7 +481,8 @@ Not checked
 * The overflow of the first global route, which ``make column-density`` prints, never fails the
   check, so no fault is planted for it.
 * The IR split is not replanted at each whole run, for the reason above.
-=======
+
+
 Vote latency, crossbar wait, register acknowledge, IDLE and short resets
 ------------------------------------------------------------------------
 
