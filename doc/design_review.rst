@@ -50,7 +50,8 @@ First review
      - bank = ``(d + tile) mod 8``, address unchanged. One direction spreads
        over all eight banks, and the three votes of an event still go to
        three banks.
-     - Run ``pan``, 666.5 million lane items a second.
+     - Run ``throughput``, whose pan part gives 666.5 million lane items a
+       second.
      - Fixed. Passes on the current RTL.
    * - DR-3
      - A map word holds eight 16-bit times and no valid bit. After the clear
@@ -89,9 +90,11 @@ First review
      - Run ``workload``, both figures (666.6 balanced, 606.8 random).
      - Fixed. The balanced figure is 666.6 against the goal of 666.0 and the
        random one 606.8 (run workload of the whole sign-off in the run record
-       Whole sign-off passes at every level). On another seed of the balanced
-       stream a bank hot spot gave 664.1, a weakness listed in the run record
-       Verification.
+       Whole sign-off passes at every level). Run ``throughput`` measures
+       the same stream on seeds 2 to 9, and seed 4 gives the least, 663.3,
+       because lane 0 runs out of vote credits while lanes 1 to 3 vote into
+       the same banks. This is a known weakness of the frozen vote path (run
+       record Throughput on several seeds).
    * - DR-6
      - A drain waits on ``hist_ready`` low with the lanes stalled and events
        queued. Software writes ENABLE = 0 and then STALE_AGE, and the queued
@@ -103,7 +106,8 @@ First review
        STATUS.CFG_REJECTED.
      - Run ``config``, writes while enabled, while disabled with a drain
        held, and while only the histogram is busy. Run ``backpressure``
-       reads IDLE = 0 with a drain held.
+       reads IDLE = 0 with a drain held. An assertion of ``reg_file`` checks
+       IDLE at every cycle of every run against its idle inputs.
      - Fixed. Passes on the current RTL.
    * - DR-7
      - A chain runs from ``clk`` flops through a lockup latch into
@@ -130,7 +134,9 @@ First review
      - Run ``resets``, each reset alone in mid-traffic, with the testbench
        failing on any handshake output high while its reset is asserted,
        and an access in the first cycle after each register port reset.
-       ``make reset-sim`` for unknown outputs.
+       ``reg_ack`` must be low 0.01 ns after ``rst_n`` falls, and every run
+       of ``resets`` meets a word in the output register of ``hist_out``
+       with a one-cycle core reset. ``make reset-sim`` for unknown outputs.
      - Fixed. Passes on the current RTL.
    * - DR-9
      - At 185 um the histogram left logic columns of 15.6 um for the 128-bit
@@ -170,11 +176,14 @@ First review
      - Stages at most 250 um apart and at most three on any link. The
        histogram takes five cycles from its port register to the SRAM
        write, so the path of lane 0 takes nine cycles.
-     - The latency assertion of ``ofe_hist`` (five cycles from the port
-       register to the SRAM write) with the fixed link stage counts (at most
-       three), exercised in every lane by the lone fits of run ``directed``.
-     - Fixed. Passes on the current RTL. The assertion has not been seen to fail on a bad
-       input, and the link stages are not measured.
+     - The latency assertion of ``cartmel_ofe``, which counts the edges from
+       each lane's output register through its link stages to the SRAM
+       write and allows nine, and that of ``ofe_hist`` (five cycles from the
+       port register to the SRAM write), exercised in every lane by the lone
+       fits of run ``directed``.
+     - Fixed. Passes on the current RTL. Each assertion fails on a planted
+       fault that adds one stage (run record Coverage and mutants of the
+       block testbench). Neither is read in the gate-level runs.
    * - DR-12
      - The configuration bus from the west band reached lane 3 in an
        estimated 400 to 530 ps at SS, against the 400 ps outside budget of a
