@@ -259,11 +259,15 @@ runs at least three times as fast as ``reg_clk``. The access rules around a
 reset are given in the *Cartmel-OFE interface specification*, section
 "Reset behaviour".
 
-The testbench run ``+test=resets`` passed core resets of 1, 3, 4 and 20 cycles
-and register port resets of 1, 4 and 9 ``reg_clk`` cycles. It ran in the
-whole sign-off on the testbench of commit b09ef47 and the same layout (run
-record *Coverage and mutants of the block testbench*, section "Mutants after
-the rebudget"). No minimum reset width is specified.
+The testbench run ``+test=resets`` passes core resets of 1, 3, 4 and 20 cycles
+and register port resets of 1, 4 and 9 ``reg_clk`` cycles. Its one-cycle core
+reset always meets a word in the output register of the histogram port, and
+``reg_ack`` must be low 0.01 ns after ``rst_n`` falls. In every run each
+register access must see ``reg_ack`` rise and fall within 16 ``reg_clk``
+cycles, and the slowest took 7 cycles to rise and 2 to fall (run record
+*Coverage and mutants of the block testbench*, section "Vote latency, crossbar
+wait, register acknowledge, IDLE and short resets"). No minimum reset width is
+specified.
 
 
 Test mode and scan
@@ -472,26 +476,34 @@ Known weaknesses
 
 None of the following is a failed check.
 
+* The throughput goal of 666.0 Mevents/s is met on the workload's seed
+  (666.6), and on seven of seeds 2 to 9 of the same stream. Seed 4 reads 663.3,
+  because a vote queue sends only its head and lane 0 runs out of vote credits
+  while lanes 1 to 3 vote into the same banks (*Cartmel-OFE design
+  specification*, section "Throughput", and run record *Throughput on several
+  seeds*).
 * The DRC of the sign-off command judges a drawn sample of windows (36 of 143
   in the lane, 44 of 220 in the histogram and 198 of 988 at the top). A second
   draw also passed, so at most about two fifths of each die has been judged.
 * Hold slack is 8.9 ps (lane), 12.4 ps (histogram) and 9.4 ps (top) in the
   sign-off, and flat timing reads +9.4 ps at FF.
+* The block's Liberty views read 7 to 47 ps more port slack than flat timing
+  of the same layout (run record *Hand-off views of the block*). The cause is
+  not confirmed, so read the views' port slack as up to about 50 ps
+  optimistic.
+* The block's Liberty views have no arc from ``rst_n`` to ``reg_ack``,
+  although ``reg_ack`` falls at once on a core reset. Treat that path as
+  asynchronous.
 * The shift mode's setup budgets of the partitions were not rebudgeted.
 * Only the functional and shift modes are constrained. No capture with
   ``test_mode`` at 1 and ``scan_en`` at 0 has been timed.
-* The throughput goal of 666.0 Mevents/s is met on the workload's seed
-  (666.6 in the sign-off). Another seed of the same stream read 664.1
-  (*Cartmel-OFE design specification*, section "Throughput"), because a vote
-  queue sends only its head.
-* Nine mutants survive over the three levels, each with a reason from
-  reading the RTL and none proved. The order in which the crossbar serves
-  lanes is among them, and nothing bounds how long a contended vote waits.
-* Not checked in simulation: the wrap of the 32-bit counters, the 16-cycle
-  bound on the ``reg_ack`` latency, STATUS.IDLE at every cycle, and the
-  one-cycle core reset against a word in the histogram output register,
-  which the last run of the resets test did not meet.
-* No check measures the path from a lane's output register to the port
-  register of the histogram. Its stage counts are fixed by structure.
+* Six of the 90 mutants that the sign-off draws over the three levels
+  survive, each with a reason from reading the RTL and none proved. Three of
+  them change the crossbar's round-robin pointer. The wait bound of nine cycles is asserted, but the
+  contention sweeps do not leave the pointer on a lane that does not ask.
+* The vote latency, the crossbar wait and the STATUS.IDLE filter are held by
+  RTL assertions, which the gate-level runs do not read. STATUS.IDLE is
+  compared with the model only where the testbench reads STATUS.
+* The wrap of the 32-bit counters is not simulated.
 * The constraints depend on the sign-off command's helper for their budgets
   (see "Chip-level constraints").
