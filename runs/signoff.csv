@@ -7,6 +7,7 @@ cartmel_ofe,bench_random_mevents_per_s,606.8
 cartmel_ofe,cell_area_um2,3009.37
 cartmel_ofe,core_area_um2,95732.9
 cartmel_ofe,die_area_um2,95732.9
+cartmel_ofe,die_aspect,5.99573
 cartmel_ofe,excepted_endpoints,536
 cartmel_ofe,exceptions,20
 cartmel_ofe,hold_slack_ns,0.009409
