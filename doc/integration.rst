@@ -497,9 +497,10 @@ None of the following is a failed check.
 * The shift mode's setup budgets of the partitions were not rebudgeted.
 * Only the functional and shift modes are constrained. No capture with
   ``test_mode`` at 1 and ``scan_en`` at 0 has been timed.
-* Six of the 90 mutants that the sign-off draws over the three levels
-  survive, each with a reason from reading the RTL and none proved. Three of
-  them change the crossbar's round-robin pointer. The wait bound of nine cycles is asserted, but the
+* Ten of the 150 mutants that the sign-off draws over the three levels
+  survive (3 in the lane, 6 in the histogram and 1 at the top), each with a
+  reason from reading the RTL and none proved. Three of them change the
+  crossbar's round-robin pointer. The wait bound of nine cycles is asserted, but the
   contention sweeps do not leave the pointer on a lane that does not ask.
 * The vote latency, the crossbar wait and the STATUS.IDLE filter are held by
   RTL assertions, which the gate-level runs do not read. STATUS.IDLE is
