@@ -23,6 +23,22 @@ reset-sim:
 	@SIM_FOUR_STATE="$(SIM_FOUR_STATE)" python3 scripts/reset_xcheck.py --log $(CHECKS)/reset_sim.log \
 	  $(RTL) model/fakeram_256x128.sv tests/reset_xcheck_tb.sv
 
+# Vote latency and crossbar wait read at the partition pins, with the checker bound into the testbench,
+# first on the RTL and then on the final netlists of the top and both partitions
+VOTE_PATH_RUNS ?= workload backpressure
+VOTE_PATH_BENCH := model/ofe_model_pkg.sv tb/cartmel_ofe_tb.sv tests/vote_path_checker.sv
+.PHONY: vote-path vote-path-rtl vote-path-netlist
+vote-path: vote-path-rtl vote-path-netlist
+
+vote-path-rtl:
+	@SIM="$(SIM_FOUR_STATE)" python3 scripts/vote_path.py --out $(CHECKS)/vote_path/rtl \
+	  --design $(RTL) model/fakeram_256x128.sv --bench $(VOTE_PATH_BENCH) $(foreach run,$(VOTE_PATH_RUNS),--run +test=$(run))
+
+vote-path-netlist:
+	@SIM="$(SIM_FOUR_STATE)" LIBS="$(call cell_libs,SS)" python3 scripts/vote_path.py --out $(CHECKS)/vote_path/netlist \
+	  --netlists $(BUILD) --stage 9_eco --design rtl/ofe_pkg.sv --bench $(VOTE_PATH_BENCH) \
+	  $(foreach run,$(VOTE_PATH_RUNS),--run +test=$(run))
+
 # SLVT share of the latest placed or routed layout of each level
 slvt-share:
 	@python3 scripts/slvt_share.py --build $(BUILD) --top cartmel_ofe --partitions $(PARTITIONS)
