@@ -175,3 +175,16 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/short_reset_word_not_held.patch"
 fails = "bench"
+
+# Faults for the vote path checker at the partition pins, run on the RTL
+[[fault]]
+name = "vote_link_stage_added_at_pins"
+patch = "tests/faults/vote_link_stage_added.patch"
+command = "make vote-path-rtl"
+says = "vote path: a lane 0 vote is written 10 edges after leaving the lane"
+
+[[fault]]
+name = "xbar_pointer_held_at_pins"
+patch = "tests/faults/xbar_pointer_held.patch"
+command = "make vote-path-rtl"
+says = "vote path: the head vote of histogram queue"
