@@ -25,7 +25,7 @@ reset-sim:
 
 # Vote latency and crossbar wait read at the partition pins, with the checker bound into the testbench,
 # first on the RTL and then on the final netlists of the top and both partitions
-VOTE_PATH_RUNS ?= workload backpressure
+VOTE_PATH_RUNS ?= workload throughput directed window backpressure edges config resets saturate random
 VOTE_PATH_BENCH := model/ofe_model_pkg.sv tb/cartmel_ofe_tb.sv tests/vote_path_checker.sv
 .PHONY: vote-path vote-path-rtl vote-path-netlist
 vote-path: vote-path-rtl vote-path-netlist
