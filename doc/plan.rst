@@ -1433,6 +1433,17 @@ own. Its fault is caught by the testbench's comparison of the histogram words.
 A probe in a scratch build counted the antecedent of the latency assertion of
 ``ofe_hist`` in every lane in the directed run (14 to 31 times a lane).
 
+The first two assertions are not read where the top is a netlist, so a
+copy of them reads the partition pins. ``tests/vote_path_checker.sv`` is
+bound into ``cartmel_ofe`` and reads ``vote_valid`` and ``vote_data`` of
+``u_lane0`` to ``u_lane3`` and the vote ports, credits, ``rst_n`` and
+``idle`` of ``u_hist``, which keep their names in the final netlists. It
+samples them at the falling edge of ``clk``, where they have settled behind
+the netlist's clock tree, and makes both checks with the same constants. At
+the end of a run it prints the votes and head-wait cycles that it judged,
+and a run in which it judged no vote fails. You run it with
+``make vote-path`` (section "Layout checks").
+
 Layout checks
 -------------
 
@@ -1467,6 +1478,16 @@ level*.
        (DR-8).
      - ``reg_ack`` register without its reset.
      - PASS, 826 core and 162 register clock samples with none unknown.
+   * - ``make vote-path``
+     - The vote latency (DR-11) and the crossbar wait, read at the partition
+       pins in every run but ``random`` with seeds 2 and 3, on the RTL and
+       then on the final netlists of the top and both partitions.
+     - Lane 0's vote link with four stages, and bank 0's pointer held, both
+       on the RTL.
+     - PASS on both, 609,400 votes and 1,110,025 head-wait cycles judged,
+       link edges 3, 2, 2 and 1 for lanes 0 to 3, longest wait 9 cycles
+       (run record *Coverage and mutants of the block testbench*, section
+       "Vote path checks at the block's gate level").
    * - ``make slvt-share``
      - At most 32 % SLVT cells at each level and over the block.
      - Half of the lane's RVT cells renamed to SLVT.
@@ -1507,11 +1528,19 @@ Not checked
   compared with the model only where the testbench reads STATUS. At every
   cycle it is checked against the idle inputs of the register file, which
   shows the filter exact but not that each input is right.
-* The crossbar's wait bound and the vote latency where a netlist replaces
-  the module that asserts them. Sign-off's gate-level runs and its mutants
-  read no assertion of the netlist or of the mutated RTL, so at the block
-  level only the testbench's own checks apply. At the partition levels the
-  assertions of ``cartmel_ofe`` still judge the partition through its ports.
+* The vote latency and the crossbar's wait bound in sign-off's own
+  gate-level runs and mutants. Sign-off's testbench may not reach inside the
+  design, so it cannot carry the checker of ``make vote-path``, and sign-off
+  reads no assertion of a netlist or of a mutated RTL. At the block's gate
+  level the two checks are read only by ``make vote-path``, in ten of the
+  twelve runs and from one four-state start, not in all twelve runs and
+  five starts of sign-off. At the partition levels the assertions of
+  ``cartmel_ofe`` still judge the partition's netlist through its ports.
+* The five cycles of ``ofe_hist`` from its port register to the SRAM write,
+  and the STATUS.IDLE filter of ``reg_file``, at gate level. Both are
+  asserted in the RTL alone. The vote latency check at the partition pins
+  takes the histogram's part as the constant ``HIST_VOTE_WRITE_CYCLES``
+  (6 edges).
 * Crossbar fairness when a bank's pointer rests on a lane that does not
   ask. Three mutants of the pointer logic (banks 0, 2 and 7) still survive,
   because in the contention sweeps the lane at the pointer nearly always

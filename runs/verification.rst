@@ -631,3 +631,109 @@ group was not run.
 The gate-level runs read no assertion of a netlist, so at the block level only the testbench's checks
 (``reg_ack``, the short reset) apply there, and at the partition levels the assertions of the block's
 RTL also judge the partition's netlist through its ports.
+
+
+Vote path checks at the block's gate level
+------------------------------------------
+
+The vote latency and the port copy of the crossbar wait are assertions of ``cartmel_ofe``. In
+sign-off's gate-level run of the block the top is its netlist, so neither is read there. The checks
+could not move into sign-off's testbench, because sign-off's design check fails a testbench that
+reaches inside the design. A scratch copy with the new checker added to the testbench's files
+(``signoff run signoff/cartmel_ofe.toml --only design --out build/signoff/gl_inside``) failed::
+
+   fail bench/inside: 1 places where the bench reaches inside the design: tests/vote_path_checker.sv:176 bind cartmel_ofe
+
+Sign-off's gate-level run also flattens the top's netlist and names the partition instances
+``u_u_lane0`` to ``u_u_lane3`` and ``u_u_hist`` (read in its ``flat.sv`` of an earlier run), so a path
+through ``dut.u_lane0`` would not resolve there either.
+
+The checks therefore run outside sign-off, as ``make vote-path``. ``tests/vote_path_checker.sv`` is
+bound into ``cartmel_ofe`` and reads only the pins of ``u_lane0`` to ``u_lane3`` and ``u_hist``. The
+netlist step first reads ``build/flow/cartmel_ofe/9_eco.v`` and finds the five instances under their
+own names, and then finds every pin that the checker reads in the modules of
+``build/flow/ofe_lane/9_eco.v`` and ``build/flow/ofe_hist/9_eco.v``. It then simulates those three
+netlists with cell models read from Liberty, the SRAM model, the package and the testbench, without
+the RTL of any level. The checker prints what it judged at the end of each run, and a run that judged
+no vote fails::
+
+   vote path: build/flow/cartmel_ofe/9_eco.v holds ofe_hist u_hist, ofe_lane u_lane0, ofe_lane u_lane1, ofe_lane u_lane2, ofe_lane u_lane3
+   vote path: 816521 instances in the three netlists, 247 cell models
+   vote path: lane 0: 16572 votes checked, link at most 3 edges; head wait checked in 31183 cycles, longest 9
+   VOTE_PATH PASS 65226 votes checked, 122775 head wait cycles, 0 failures
+   VOTE_PATH_CHECK PASS 9_eco netlists, 8 runs
+
+Every named run passed on the RTL (``make vote-path-rtl``, one invocation) and on the netlists
+(``make vote-path-netlist``, in two invocations, first ``workload`` and ``backpressure`` and then the
+other eight). Both levels judged the same counts in every run, and the netlist logs match the RTL logs
+line for line. ``random`` ran with seed 1 only.
+
+================  ============  ==============  ================  =================  ==============
+Run               Votes         Head-wait       Link edges,       Longest wait,      Netlist run
+                  judged        cycles          lanes 0 to 3      lanes 0 to 3
+================  ============  ==============  ================  =================  ==============
+workload          65,226        122,775         3 2 2 1           9 9 9 9            22 s
+throughput        308,514       574,366         3 2 2 1           9 9 9 9            109 s
+directed          534           866             3 2 2 1           1 3 1 2            27 s
+window            17,598        34,642          3 2 2 1           9 7 9 8            46 s
+backpressure      29,919        55,391          3 2 2 1           8 8 9 8            32 s
+edges             15,825        25,987          3 2 2 1           9 9 8 9            42 s
+config            19,116        35,554          3 2 2 1           9 9 9 8            19 s
+resets            30,061        54,568          3 2 2 1           8 9 9 8            22 s
+saturate          99,360        165,600         3 2 0 0           0 0 0 0            101 s
+random            23,247        40,276          3 2 2 1           7 9 9 9            41 s
+================  ============  ==============  ================  =================  ==============
+
+The link edges plus the histogram's 6 edges give 9 at most, under the limit of 10. The wait reaches the
+bound of 9 cycles and never passes it. ``saturate`` drives only lanes 0 and 1.
+
+Faults
+~~~~~~
+
+Both faults were applied to scratch copies of the project and ``make vote-path-rtl`` was run in each.
+Both are now planted again by the block's faults check, with ``make vote-path-rtl`` as the command.
+
+=========================  =======================================  ==========================================
+Fault                      Change                                   Checker message
+=========================  =======================================  ==========================================
+vote_link_stage_added      lane 0's vote link has four stages       ``workload`` and ``backpressure``: a lane
+                                                                    0 vote is written 10 edges after leaving
+                                                                    the lane, 4 of them on the link, limit 10
+xbar_pointer_held          bank 0's round-robin pointer never       ``backpressure``: the head vote of
+                           moves                                    histogram queue 3 waited 10 cycles
+                                                                    without a grant, bound 9
+=========================  =======================================  ==========================================
+
+With the first fault the checker counted 16,572 failures in ``workload``, one for each vote of lane
+0. The second passed ``workload`` and was caught in ``backpressure`` with 37 failures, as many as the
+wait assertion of ``cartmel_ofe`` reported in the same run, beside 32 of ``vote_xbar``. In direct
+simulator runs of the same files before the make target existed, the second fault also failed
+``throughput`` and ``random`` with seed 1, and passed ``saturate``.
+
+Bench runs
+~~~~~~~~~~
+
+The testbench itself is unchanged. ``signoff run signoff/LEVEL.toml --only bench -j 2`` passed at each
+level (``--out build/signoff/gl_bench_top``, ``gl_bench_lane``, ``gl_bench_hist``), and the design
+check at the top passed 14 of 14 items.
+
+================  ==========  ========================  ==============================
+Level             Result      ``lane_mevents_per_s``    ``lane_mevents_min_per_s``
+================  ==========  ========================  ==============================
+cartmel_ofe       PASS        666.6                     663.3
+ofe_lane          PASS        666.6                     663.3
+ofe_hist          PASS        666.6                     663.3
+================  ==========  ========================  ==============================
+
+Not run
+~~~~~~~
+
+* Sign-off's gate-level group was not run, since its testbench does not carry the checker and did not
+  change.
+* The block's faults check was not run with the two new entries. Both faults were seen to fail the
+  command by hand, as above, and the command passes on the clean project.
+* The netlist runs start from one four-state state. Sign-off's three random starts and its start
+  from all ones were not repeated, and neither were ``random`` with seeds 2 and 3.
+* No fault was planted in a netlist. The checker was seen to fail only on the RTL.
+* The five cycles inside ``ofe_hist`` and the STATUS.IDLE filter of ``reg_file`` are still judged
+  in the RTL alone, and sign-off's mutants still read no assertion or checker.
