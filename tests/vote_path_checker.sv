@@ -43,7 +43,7 @@ module vote_path_checker
   int unsigned latency_worst [LANES];
   int unsigned wait_checked [LANES];
   int          wait_worst [LANES];
-  int unsigned failures = 0;
+  int unsigned failures [LANES];
 
   initial begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -51,6 +51,7 @@ module vote_path_checker
       latency_worst[lane] = 0;
       wait_checked[lane] = 0;
       wait_worst[lane] = 0;
+      failures[lane] = 0;
     end
   end
 
@@ -116,7 +117,7 @@ module vote_path_checker
         if (hist_vote_valid[lane]) begin
           if (sent_q == received_q || hist_vote_data[lane] !== link_data) begin
             $error("vote path: lane %0d vote %0d reached the histogram out of order", lane, received_q);
-            failures <= failures + 1;
+            failures[lane]++;
           end else if (hist_vote_data[lane][VOTE_KIND_LSB] == VOTE_KIND_VOTE) begin
             latency_checked[lane] <= latency_checked[lane] + 1;
             if (link_cycles > latency_worst[lane]) begin
@@ -125,14 +126,14 @@ module vote_path_checker
             if (link_cycles + HIST_VOTE_WRITE_CYCLES >= VOTE_LATENCY_LIMIT) begin
               $error("vote path: a lane %0d vote is written %0d edges after leaving the lane, %0d of them on the link, limit %0d",
                      lane, link_cycles + HIST_VOTE_WRITE_CYCLES, link_cycles, VOTE_LATENCY_LIMIT);
-              failures <= failures + 1;
+              failures[lane]++;
             end
           end
         end
 
         if (hist_vote_credit[lane] && arrived_q == credited_q) begin
           $error("vote path: histogram queue %0d returned a credit with no word queued", lane);
-          failures <= failures + 1;
+          failures[lane]++;
         end
 
         if (hist_started && head_vote) begin
@@ -143,7 +144,7 @@ module vote_path_checker
           if (waited > XBAR_WAIT_CYCLES) begin
             $error("vote path: the head vote of histogram queue %0d waited %0d cycles without a grant, bound %0d",
                    lane, waited, XBAR_WAIT_CYCLES);
-            failures <= failures + 1;
+            failures[lane]++;
           end
         end
       end
@@ -154,17 +155,20 @@ module vote_path_checker
   final begin
     int unsigned votes;
     int unsigned waits;
+    int unsigned failed;
 
     votes = 0;
     waits = 0;
+    failed = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       $display("vote path: lane %0d: %0d votes checked, link at most %0d edges; head wait checked in %0d cycles, longest %0d",
                lane, latency_checked[lane], latency_worst[lane], wait_checked[lane], wait_worst[lane]);
       votes += latency_checked[lane];
       waits += wait_checked[lane];
+      failed += failures[lane];
     end
     $display("VOTE_PATH %s %0d votes checked, %0d head wait cycles, %0d failures",
-             votes != 0 && failures == 0 ? "PASS" : "FAIL", votes, waits, failures);
+             votes != 0 && failed == 0 ? "PASS" : "FAIL", votes, waits, failed);
     if (votes == 0) begin
       $error("vote path: no vote reached the histogram, so nothing was checked");
     end
