@@ -661,27 +661,26 @@ no vote fails::
    vote path: 816521 instances in the three netlists, 247 cell models
    vote path: lane 0: 16572 votes checked, link at most 3 edges; head wait checked in 31183 cycles, longest 9
    VOTE_PATH PASS 65226 votes checked, 122775 head wait cycles, 0 failures
-   VOTE_PATH_CHECK PASS 9_eco netlists, 8 runs
+   VOTE_PATH_CHECK PASS 9_eco netlists, 10 runs
 
-Every named run passed on the RTL (``make vote-path-rtl``, one invocation) and on the netlists
-(``make vote-path-netlist``, in two invocations, first ``workload`` and ``backpressure`` and then the
-other eight). Both levels judged the same counts in every run, and the netlist logs match the RTL logs
-line for line. ``random`` ran with seed 1 only.
+``make vote-path CHECK_THREADS=2`` at commit d673aaa passed every named run, first on the RTL and then
+on the netlists. Both levels judged the same counts in every run, and each netlist log matches the RTL
+log line for line. ``random`` ran with seed 1 only. The netlist runs took 8.3 minutes together.
 
 ================  ============  ==============  ================  =================  ==============
 Run               Votes         Head-wait       Link edges,       Longest wait,      Netlist run
                   judged        cycles          lanes 0 to 3      lanes 0 to 3
 ================  ============  ==============  ================  =================  ==============
-workload          65,226        122,775         3 2 2 1           9 9 9 9            22 s
-throughput        308,514       574,366         3 2 2 1           9 9 9 9            109 s
+workload          65,226        122,775         3 2 2 1           9 9 9 9            25 s
+throughput        308,514       574,366         3 2 2 1           9 9 9 9            66 s
 directed          534           866             3 2 2 1           1 3 1 2            27 s
-window            17,598        34,642          3 2 2 1           9 7 9 8            46 s
-backpressure      29,919        55,391          3 2 2 1           8 8 9 8            32 s
-edges             15,825        25,987          3 2 2 1           9 9 8 9            42 s
-config            19,116        35,554          3 2 2 1           9 9 9 8            19 s
-resets            30,061        54,568          3 2 2 1           8 9 9 8            22 s
-saturate          99,360        165,600         3 2 0 0           0 0 0 0            101 s
-random            23,247        40,276          3 2 2 1           7 9 9 9            41 s
+window            17,598        34,642          3 2 2 1           9 7 9 8            26 s
+backpressure      29,919        55,391          3 2 2 1           8 8 9 8            40 s
+edges             15,825        25,987          3 2 2 1           9 9 8 9            52 s
+config            19,116        35,554          3 2 2 1           9 9 9 8            31 s
+resets            30,061        54,568          3 2 2 1           8 9 9 8            24 s
+saturate          99,360        165,600         3 2 0 0           0 0 0 0            146 s
+random            23,247        40,276          3 2 2 1           7 9 9 9            59 s
 ================  ============  ==============  ================  =================  ==============
 
 The link edges plus the histogram's 6 edges give 9 at most, under the limit of 10. The wait reaches the
@@ -690,25 +689,41 @@ bound of 9 cycles and never passes it. ``saturate`` drives only lanes 0 and 1.
 Faults
 ~~~~~~
 
-Both faults were applied to scratch copies of the project and ``make vote-path-rtl`` was run in each.
-Both are now planted again by the block's faults check, with ``make vote-path-rtl`` as the command.
+Both faults were applied to scratch copies of the project at commit d673aaa, and
+``make vote-path-rtl`` was run in each. Both are now planted again by the block's faults check, with
+``make vote-path-rtl`` as the command.
 
 =========================  =======================================  ==========================================
-Fault                      Change                                   Checker message
+Fault                      Change                                   First checker message
 =========================  =======================================  ==========================================
-vote_link_stage_added      lane 0's vote link has four stages       ``workload`` and ``backpressure``: a lane
-                                                                    0 vote is written 10 edges after leaving
-                                                                    the lane, 4 of them on the link, limit 10
-xbar_pointer_held          bank 0's round-robin pointer never       ``backpressure``: the head vote of
-                           moves                                    histogram queue 3 waited 10 cycles
-                                                                    without a grant, bound 9
+vote_link_stage_added      lane 0's vote link has four stages       a lane 0 vote is written 10 edges after
+                                                                    leaving the lane, 4 of them on the link,
+                                                                    limit 10
+xbar_pointer_held          bank 0's round-robin pointer never       the head vote of histogram queue 3 waited
+                           moves                                    10 cycles without a grant, bound 9
 =========================  =======================================  ==========================================
 
-With the first fault the checker counted 16,572 failures in ``workload``, one for each vote of lane
-0. The second passed ``workload`` and was caught in ``backpressure`` with 37 failures, as many as the
-wait assertion of ``cartmel_ofe`` reported in the same run, beside 32 of ``vote_xbar``. In direct
-simulator runs of the same files before the make target existed, the second fault also failed
-``throughput`` and ``random`` with seed 1, and passed ``saturate``.
+The first fault failed all ten runs, with one failure for each vote of lane 0 (16,572 in
+``workload``). The second failed six runs and passed ``workload``, ``directed``, ``config`` and
+``saturate``.
+
+================  ==========================  ==========================
+Run               vote_link_stage_added       xbar_pointer_held
+================  ==========================  ==========================
+workload          16,572 failures             pass
+throughput        78,795                      72
+directed          201                         pass
+window            4,461                       618
+backpressure      7,791                       37
+edges             4,233                       25
+config            5,061                       pass
+resets            7,614                       15
+saturate          46,368                      pass
+random            6,231                       29
+================  ==========================  ==========================
+
+In ``backpressure`` the wait assertion of ``cartmel_ofe`` reported as many failures as the checker,
+37, and that of ``vote_xbar`` 32.
 
 Bench runs
 ~~~~~~~~~~
@@ -732,8 +747,8 @@ Not run
   change.
 * The block's faults check was not run with the two new entries. Both faults were seen to fail the
   command by hand, as above, and the command passes on the clean project.
-* The netlist runs start from one four-state state. Sign-off's three random starts and its start
-  from all ones were not repeated, and neither were ``random`` with seeds 2 and 3.
+* The netlist runs start once, from unknown values in four states. Sign-off's three random starts and
+  its start from all ones were not repeated, and neither were ``random`` with seeds 2 and 3.
 * No fault was planted in a netlist. The checker was seen to fail only on the RTL.
 * The five cycles inside ``ofe_hist`` and the STATUS.IDLE filter of ``reg_file`` are still judged
-  in the RTL alone, and sign-off's mutants still read no assertion or checker.
+  in the RTL alone. Sign-off's mutant runs carry neither the RTL assertions nor this checker.
