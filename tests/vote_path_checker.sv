@@ -19,7 +19,8 @@ module vote_path_checker
   // A netlist's partition pins change a few zero-delay steps after the rising edge of clk, behind the
   // clock tree, so every pin is read half a cycle later, where it has settled in the RTL and the netlist.
   // The link stages take the core reset, which clears with the partitions' rst_n and releases one edge
-  // after it, so the link counts as out of reset one sample after that pin.
+  // after it, so the link counts as out of reset one sample after that pin. Nothing is judged before
+  // that pin has been seen low, since a random start may hold it high.
   logic link_rst_n_q = 1'b0;
   logic link_active;
   bit   checks_on = 1'b0;
@@ -31,8 +32,10 @@ module vote_path_checker
   always @(negedge clk) begin
     edge_count_q <= edge_count_q + 1;
     link_rst_n_q <= partition_rst_n === 1'b1;
-    if (!link_active) begin
+    if (partition_rst_n === 1'b0) begin
       checks_on <= 1'b1;
+    end
+    if (!link_active) begin
       hist_started <= 1'b0;
     end else if (hist_idle) begin
       hist_started <= 1'b1;
