@@ -663,24 +663,24 @@ no vote fails::
    VOTE_PATH PASS 65226 votes checked, 122775 head wait cycles, 0 failures
    VOTE_PATH_CHECK PASS 9_eco netlists, 10 runs
 
-``make vote-path CHECK_THREADS=2`` at commit d673aaa passed every named run, first on the RTL and then
+``make vote-path CHECK_THREADS=2`` at commit eff93e1 passed every named run, first on the RTL and then
 on the netlists. Both levels judged the same counts in every run, and each netlist log matches the RTL
-log line for line. ``random`` ran with seed 1 only. The netlist runs took 8.3 minutes together.
+log line for line. ``random`` ran with seed 1 only. The netlist runs took 8.9 minutes together.
 
 ================  ============  ==============  ================  =================  ==============
 Run               Votes         Head-wait       Link edges,       Longest wait,      Netlist run
                   judged        cycles          lanes 0 to 3      lanes 0 to 3
 ================  ============  ==============  ================  =================  ==============
 workload          65,226        122,775         3 2 2 1           9 9 9 9            25 s
-throughput        308,514       574,366         3 2 2 1           9 9 9 9            66 s
-directed          534           866             3 2 2 1           1 3 1 2            27 s
-window            17,598        34,642          3 2 2 1           9 7 9 8            26 s
-backpressure      29,919        55,391          3 2 2 1           8 8 9 8            40 s
-edges             15,825        25,987          3 2 2 1           9 9 8 9            52 s
-config            19,116        35,554          3 2 2 1           9 9 9 8            31 s
-resets            30,061        54,568          3 2 2 1           8 9 9 8            24 s
-saturate          99,360        165,600         3 2 0 0           0 0 0 0            146 s
-random            23,247        40,276          3 2 2 1           7 9 9 9            59 s
+throughput        308,514       574,366         3 2 2 1           9 9 9 9            75 s
+directed          534           866             3 2 2 1           1 3 1 2            43 s
+window            17,598        34,642          3 2 2 1           9 7 9 8            39 s
+backpressure      29,919        55,391          3 2 2 1           8 8 9 8            44 s
+edges             15,825        25,987          3 2 2 1           9 9 8 9            48 s
+config            19,116        35,554          3 2 2 1           9 9 9 8            33 s
+resets            30,061        54,568          3 2 2 1           8 9 9 8            27 s
+saturate          99,360        165,600         3 2 0 0           0 0 0 0            151 s
+random            23,247        40,276          3 2 2 1           7 9 9 9            51 s
 ================  ============  ==============  ================  =================  ==============
 
 The link edges plus the histogram's 6 edges give 9 at most, under the limit of 10. The wait reaches the
@@ -689,7 +689,7 @@ bound of 9 cycles and never passes it. ``saturate`` drives only lanes 0 and 1.
 Faults
 ~~~~~~
 
-Both faults were applied to scratch copies of the project at commit d673aaa, and
+Both faults were applied to scratch copies of the project at commit eff93e1, and
 ``make vote-path-rtl`` was run in each. Both are now planted again by the block's faults check, with
 ``make vote-path-rtl`` as the command.
 
