@@ -12,7 +12,7 @@ LANE_INSTANCES := u_lane0=ofe_lane u_lane1=ofe_lane u_lane2=ofe_lane u_lane3=ofe
 # Run every check and report each verdict, failing at the end if any failed
 own-checks:
 	@failed=""; \
-	for check in reset-sim slvt-share clock-report flat-timing ir-split column-density floorplan-final; do \
+	for check in reset-sim slvt-share clock-report flat-timing ir-split column-density floorplan-final vote-path; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN_CHECKS FAIL$$failed"; exit 1; fi; \

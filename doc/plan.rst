@@ -1442,7 +1442,8 @@ samples them at the falling edge of ``clk``, where they have settled behind
 the netlist's clock tree, and makes both checks with the same constants. At
 the end of a run it prints the votes and head-wait cycles that it judged,
 and a run in which it judged no vote fails. You run it with
-``make vote-path`` (section "Layout checks").
+``make vote-path``, and ``make own-checks`` runs it with the other checks of
+section "Layout checks".
 
 Layout checks
 -------------
