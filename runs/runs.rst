@@ -372,3 +372,13 @@ are estimates.
      - 0 / 0 / 0
      - 4,158 (53.0%) / 4,452 (51.8%) / 3,188
      - lane_outline
+   * - release 1.0, fresh clone, release bars
+     - lane / hist / top
+     - sign-off, all groups
+     - +33.6 / +78.7 / +66.2 (sign-off)
+     - 0 / 0 / 0
+     - +8.9 / +12.4 / +9.4 (sign-off)
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 4,158 (53.0%) / 4,452 (51.8%) / 3,188
+     - release_1_0
