@@ -13,12 +13,13 @@ second, asynchronous clock.
 .. image:: layout.png
    :alt: Final layout of cartmel_ofe, four lanes and the histogram from west to east
 
-Unless another run is named, the figures below come from the whole sign-off
-of every level on the layout of commit 9d28824 and from ``make own-checks`` on
-the same layout, both in the run record *Lane outline after the rebudget*.
-The sign-off figures are kept in the runs table (``runs/signoff.csv``). Pin
-positions are read from the block's final DEF of that layout. ``make layout``
-gives the same DEF and GDS at the current commit.
+Unless another run is named, the figures below come from the release run of
+commit 2d0e9f9 (run record *Release 1.0*): the whole sign-off of every level
+with the release bars, ``make scan-sim`` and ``make own-checks``, on a layout
+built from an empty build folder. Its figures equal those of the earlier whole
+sign-off on the layout of commit 9d28824 (run record *Lane outline after the
+rebudget*), and they are kept in the runs table (``runs/signoff.csv``). Pin
+positions are read from the block's final DEF.
 
 
 Outline and placement
@@ -503,8 +504,12 @@ None of the following is a failed check.
   crossbar's round-robin pointer. The wait bound of nine cycles is asserted, but the
   contention sweeps do not leave the pointer on a lane that does not ask.
 * The vote latency, the crossbar wait and the STATUS.IDLE filter are held by
-  RTL assertions, which the gate-level runs do not read. STATUS.IDLE is
-  compared with the model only where the testbench reads STATUS.
+  RTL assertions, which the sign-off command's gate-level runs do not read.
+  At gate level, ``make vote-path`` reads the vote latency and the crossbar
+  wait at the partition pins of the final netlists in ten runs; the
+  histogram's five cycles to the SRAM write and the STATUS.IDLE filter are
+  checked on the RTL only. STATUS.IDLE is compared with the model only where
+  the testbench reads STATUS.
 * The wrap of the 32-bit counters is not simulated.
 * The constraints depend on the sign-off command's helper for their budgets
   (see "Chip-level constraints").

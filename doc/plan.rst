@@ -1456,8 +1456,8 @@ IR split cannot be replanted there, because the top's run empties its own
 report before its faults check, and it was seen to fail once on a raised lane
 drop. The faults and what the checks printed are in the run record *Coverage
 and mutants of the block testbench*, section "Planted faults". The last
-results come from the layout of the run record *Whole sign-off passes at every
-level*.
+results come from the release run of commit 2d0e9f9 (run record *Release
+1.0*).
 
 .. list-table::
    :header-rows: 1
@@ -1492,34 +1492,34 @@ level*.
    * - ``make slvt-share``
      - At most 32 % SLVT cells at each level and over the block.
      - Half of the lane's RVT cells renamed to SLVT.
-     - PASS, lane 9.0 %, histogram 3.8 %, top 7.8 %, block 7.9 %.
+     - PASS, lane 7.5 %, histogram 3.5 %, top 4.9 %, block 6.4 %.
    * - ``make clock-report``
      - Insertion, the top and partition shares of it, and skew across each
        partition boundary and at the block ports.
      - Lane clock wiring at twice its resistance and capacitance.
-     - PASS, worst insertion 448.2 ps and worst link skew 30.6 ps at SS.
+     - PASS, worst insertion 401.5 ps and worst link skew 32.0 ps at SS.
    * - ``make flat-timing``
      - Flat timing with the extracted parasitics of every level, in both
        modes at SS and FF, and the slack of every partition pin (DR-10,
        DR-12).
      - ``clk`` constrained at 900 ps.
-     - PASS, func setup +45.8 ps at SS and hold +7.4 ps at FF.
+     - PASS, func setup +12.5 ps at SS and hold +9.4 ps at FF.
    * - ``make ir-split``
      - The IR drop of the top within 2 %, each partition within 1 % and
        their sum within 3 % a rail (R5-4).
      - Lane drop raised to 1.2 %, run once and not kept.
-     - PASS, 1.91 % on the worst rail.
+     - PASS, 1.99 % on the worst rail.
    * - ``make column-density``
      - Placed density of the histogram's logic columns and the overflow of
        its first global route (DR-9).
      - East column's cells moved onto the west column.
-     - PASS, 60.7 % and 60.2 %.
+     - PASS, 60.1 % and 60.7 %.
    * - ``make floorplan-final``
      - Die, outlines, macro orientation, keep-outs, pin sides, channel
        widths up to 12 um and utilization within a point of 52 % on the
        final layouts. CI runs the same script on the lane's placement.
      - ``u_hist`` moved 15 um east at the top.
-     - PASS, lane 51.3 %, histogram 52.3 %, channels 5.4 um.
+     - PASS, lane 53.0 %, histogram 51.8 %, channels 5.4 um.
 
 Not checked
 -----------
