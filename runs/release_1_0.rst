@@ -132,6 +132,22 @@ cartmel_ofe     DEF 7ecfcb4efce79c741e3da539cd08e9f057961a3e89690d89a564278b4b2c
 The files are ``9_eco.def`` and ``9_eco.v`` of each level. The picture ``doc/layout.png`` that the run
 drew is identical to the committed one, and the clone had no changed file after the run.
 
+Hand-off views
+~~~~~~~~~~~~~~
+
+After the run, ``make handoff`` and then ``make block-views`` ran in the same clone and build folder,
+in 92 s and 6 s. ``make handoff`` wrote every file that the run record *Hand-off views of the block*
+lists, with the block's abstract, its three Liberty views and the three scan chain files of the same
+sizes as there, and ``build/handoff/MANIFEST.txt`` with every file and its target. The read-back
+printed the same figures as there::
+
+    block views: worst locked setup slack 80.8 ps at ev_valid
+    block views: worst locked hold slack 45.1 ps at reg_wdata[3]
+    BLOCK_VIEWS PASS cartmel_ofe SS
+    block views: worst locked setup slack 295.6 ps at hist_valid
+    block views: worst locked hold slack 16.5 ps at reg_wdata[5]
+    BLOCK_VIEWS PASS cartmel_ofe FF
+
 Not run
 ~~~~~~~
 
