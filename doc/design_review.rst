@@ -183,7 +183,11 @@ First review
        fits of run ``directed``.
      - Fixed. Passes on the current RTL. Each assertion fails on a planted
        fault that adds one stage (run record Coverage and mutants of the
-       block testbench). Neither is read in the gate-level runs.
+       block testbench). Neither is read in the sign-off command's
+       gate-level runs. ``make vote-path`` checks the same latency at the
+       partition pins on the RTL and on the final netlists in ten runs, and
+       passed in the release run of commit 2d0e9f9 with links of 3, 2, 2 and
+       1 edges for lanes 0 to 3 (run record Release 1.0).
    * - DR-12
      - The configuration bus from the west band reached lane 3 in an
        estimated 400 to 530 ps at SS, against the 400 ps outside budget of a
