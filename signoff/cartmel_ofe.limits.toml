@@ -68,3 +68,8 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 5.9
 max = 6.1
+
+# Sustained throughput of the four lanes on every seed of the throughput run, not only the workload's
+[[goal]]
+figure = "bench_lane_mevents_min_per_s"
+min = 666.0
