@@ -463,6 +463,12 @@ every entry that it frees. The link stages delay the data and the credits by
 the same number of cycles. Each direction carries at most one word or pulse a
 cycle.
 
+A credit stands for a free entry, not for a particular word. The histogram's
+vote queue may take any of its three oldest votes first (the *Cartmel-OFE
+design specification*, section "Vote path"), so a credit may follow a later
+vote of the lane before an earlier one, but never a WINDOW word before the
+votes sent ahead of it. A lane counts credits and needs nothing else.
+
 .. list-table::
    :header-rows: 1
    :widths: 35 25 40

@@ -542,11 +542,30 @@ tiles.
 Vote path
 ---------
 
-Each lane has a circular 16-entry queue in ``vote_rx``, whose head is a
-register. A pop moves only the pointers and the head. The crossbar arbitrates each
-bank round-robin between the four queue heads. Votes to one word that meet in
-the crossbar are merged into one update with an increment per counter. A
-bank starts one read-modify-write every two cycles and forwards each update
+Each lane has a 16-entry queue in ``vote_rx``. Its three oldest entries stand
+in slot registers (``VOTE_WINDOW``), in the order of arrival, and the rest
+wait in a circular buffer of 13 entries behind them. The crossbar may take
+any one of the three slots of a queue in a cycle:
+
+* A queue offers the oldest of its slots whose bank is ready in that cycle.
+  A slot behind a WINDOW word, or behind an empty slot, is never offered, so
+  no vote passes the window end that follows it.
+* Each bank arbitrates round-robin between the queues that offer it a vote.
+  Votes to one word that meet in the crossbar are merged into one update
+  with an increment per counter.
+* A granted slot leaves the queue and the slots behind it move up one place,
+  so the slots keep the order of arrival. The buffer's oldest entry, or the
+  arriving vote when the buffer is empty, fills the last slot.
+* Each pop returns one credit, as before. A queue pops at most one vote a
+  cycle, so the credit link still carries at most one pulse a cycle.
+
+The three votes of an event go to three adjacent banks, so the slots
+normally hold a vote for each bank that the lane is voting into, and a busy
+bank at the head no longer holds the lane's votes to the other two. Only
+votes of one lane can overtake each other, never a WINDOW word; their order
+is free, because each counter ends at the saturated sum of its weights.
+
+A bank starts one read-modify-write every two cycles and forwards each update
 to the next update of the same word, so back-to-back updates of one word are
 exact. A counter update and its forward close in one cycle. Merging and
 forwarding never lose or double a vote, and saturation makes the result
@@ -555,15 +574,30 @@ independent of order. Each counter ends at ``min(65535, sum of weights)``.
 A bank is ready in a cycle unless it took an update three cycles before,
 because that update then writes the SRAM. A bank that has requests in
 every cycle therefore grants in three cycles in a row and rests for the
-next three. A head vote whose queue is not stopped by a WINDOW word asks
-in every cycle, and no drain can run while it waits. Each grant to
+next three. The oldest vote of a queue that is not stopped by a WINDOW word
+is offered in every cycle in which its bank is ready, since no later slot is
+offered before it, and no drain can run while it waits. Each grant to
 another lane moves the pointer of the bank past that lane and at least one
 step closer to the waiting lane, so at most three other lanes are served
 first and the fourth grant is its own. The latest fourth grant comes when
 the bank granted in each of the three cycles before the vote became
 eligible. The bank then rests for three cycles, grants three times and
-rests three more, so the vote waits at most 9 cycles without a grant and
-is granted in the tenth (``XBAR_WAIT_CYCLES``).
+rests three more, so the oldest vote waits at most 9 cycles without a grant
+and is granted in the tenth (``XBAR_WAIT_CYCLES``). A queue with a vote in
+its oldest slot is therefore never more than 9 cycles without a pop.
+
+The window end is kept by the queues as follows:
+
+* Every vote of a window is counted before its drain starts. A WINDOW word
+  leaves the slots only when the drain pops it, and the drain starts only
+  when the oldest slot of every queue holds a WINDOW word and no update is
+  in flight. The oldest slot holds the WINDOW word only when every vote that
+  arrived before it has been granted, and a granted vote is in flight until
+  its SRAM write.
+* No vote of the next window is counted before that drain ends. Slots
+  behind a WINDOW word are never offered, and the crossbar is off while the
+  drain runs.
+* A core reset empties the queues, and the lane's credits start again at 16.
 
 After reset each bank clears its 200 used words before the histogram idle
 output rises.
@@ -797,13 +831,45 @@ Queue depths
        pipeline from admission to the FIFO is shorter than eight event slots
        (48 cycles).
    * - vote queue, per lane
-     - 16
-     - Covers the credit round trip of a three-stage vote link (about twelve
-       cycles) at one word a cycle, and bank contention.
+     - 16, of which 3 slots
+     - See "Vote queue size" below.
    * - ``hist_out`` FIFO
      - 4
      - Two words can still arrive after its ready falls, and the ready asks
        for room for one more (see "Port budgets").
+
+Vote queue size
+~~~~~~~~~~~~~~~
+
+The vote queue must hold the words in flight on its credit loop and the votes
+that wait for a busy bank, or the lane runs out of credits and its admission
+waits.
+
+* Credit loop. Lane 0's link has three stages each way. A word sent in cycle
+  t stands in the lane's output register in t + 1, passes the three stages,
+  is registered at the histogram's port in t + 5 and stands in a slot in
+  t + 6, where it is granted at the earliest. Its credit leaves the
+  histogram in t + 7, passes three stages and is counted by the lane in
+  t + 11. A lane sends at most one word a cycle, three for an item, and on
+  average half a word a cycle (three words every six cycles). Over the loop
+  of 11 cycles that is at most 6 words (two items' bursts), which the queue
+  must hold with nothing contending.
+* Contention. The oldest vote waits at most 9 cycles without a grant, and
+  the queue pops at least once in 10 cycles while it holds a vote. Over a
+  wait of 20 cycles, two such waits in a row, the lane sends 10 words at its
+  average rate.
+
+6 + 10 = 16 entries, the depth of release 1.0, which the lane's 5-bit credit
+counter holds without change. The three slots cover the three banks of one
+item. A window of three slots gives a lane a vote for each of its three banks
+while one of them is busy; with the 13 entries behind them the queue also
+holds the backlog of one busy bank, up to 13 votes of one bank less the words
+in flight.
+
+Beyond that the queue cannot help: a bank takes at most one update every two
+cycles, and when all four lanes vote into one bank at 1/6 of a vote a cycle
+each, 0.67 votes a cycle against 0.5, every queue fills whatever its depth
+(run record *Vote queue slots*).
 
 Areas
 -----
