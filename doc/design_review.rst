@@ -319,3 +319,118 @@ Found by the testbench
        testbench failing on a histogram word with no window closed.
      - Fixed. The failure was seen once, in an intermediate build of the
        testbench. The run has not reproduced it every time.
+
+
+Review of the release 1.1 vote queues
+=====================================
+
+The vote queues of release 1.1 (section "Vote path" of the *Cartmel-OFE
+design specification*) were reviewed before their RTL was committed, from the
+requirements and the changed specification only. The cases were worked
+through the text and through a small cycle model of its rules, whose figures
+are estimates. A prototype of the RTL had already been simulated to choose
+between candidate designs (run record *Vote queue slots*), and the review
+was given the text, not that RTL. The review's text described three slots.
+Release 1.1 has two, a choice that followed finding R11-6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 7 21 22 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R11-1
+     - The text said the arriving word fills the last slot when the buffer
+       is empty. Read so, a vote that reaches an empty queue stands behind
+       empty slots, is never offered, and the block hangs once the lane's
+       credits run out. A WINDOW word behind a waiting vote would also stop
+       the drain.
+     - high
+     - Occupied slots always start at slot 0, and an arriving word takes
+       the first slot left free after the cycle's pop, or the buffer when
+       that holds entries. A word arriving at an empty queue stands in
+       slot 0 in the cycle after the port register.
+     - ``ofe_hist`` latency assertion (every uncontended vote written six
+       edges after the port), run ``latency`` of the histogram vote bench.
+     - PENDING
+   * - R11-2
+     - With all four lanes voting into three adjacent banks at 1/6 of an
+       event a cycle each, each bank is asked for 0.67 updates a cycle and
+       takes 0.5, so no slot rule or depth can hold the lanes. The text also
+       claimed that the buffer holds the backlog of one busy bank, although
+       buffer entries are never offered.
+     - medium
+     - The claim was removed and the limit stated. Seed 4 is cured (666.5
+       from a restart, 666.1 from reset), because its overload was short. A
+       bank overloaded for longer still holds the lanes: seed 15 reads 664.3.
+     - Throughput run, seeds 2 to 9, and ``make seed-sweep``, seeds 1 to 32.
+     - Open for seed 15, listed in the README.
+   * - R11-3
+     - The queue size was derived from the average rate. After a hold the
+       lane sends a word a cycle, so lane 0's loop alone needs 11 credits.
+     - medium
+     - Derived again as 11 for the loop at one word a cycle and 5 for the
+       words sent while the oldest vote waits 9 cycles, which gives the
+       same 16.
+     - Section "Vote queue size".
+     - Fixed in the text.
+   * - R11-4
+     - The 9-cycle bound of the oldest vote can no longer be read at the
+       pins, because a credit may come from slot 1. A design that prefers
+       slot 1 over a ready slot 0 would pass the pin check and the top's
+       assertion.
+     - medium
+     - ``vote_xbar`` asserts that slot 1 is taken only while slot 0's bank
+       is not ready and never behind a WINDOW word, and keeps the 9-cycle
+       assertion on the oldest vote. At the pins, the bound is on the gap
+       between credits of a queue that holds a vote.
+     - Assertions in ``vote_xbar`` and ``vote_rx``, with planted faults.
+     - PENDING
+   * - R11-5
+     - Where the pointer goes after a merged grant was not stated. If it
+       moved past the last merged lane, two lanes merging on one tile
+       column could starve a third at the same bank.
+     - medium
+     - The pointer moves to the lane after the winner, whichever lanes merge
+       with it.
+     - Runs ``pointer`` of the histogram vote bench, which check the lane
+       and cycle of every credit against the round-robin order.
+     - PENDING
+   * - R11-6
+     - Scaled as release 1.0's layout grew, three slots would take the
+       histogram to about 53.1 % against the floorplan check's 53.0 %.
+     - medium
+     - Measured: three slots gave 53.4 % in the final layout and failed the
+       check. Two slots give 52.4 % and the same figures on every seed but
+       seed 4 (666.1 against 666.5 from reset). The outline is unchanged.
+     - ``make floorplan-final``.
+     - PENDING
+   * - R11-7
+     - The slot choice adds logic to the grant loop, which has no cycle to
+       spare under the 10-cycle latency limit.
+     - medium
+     - No stage was added. The layout closes the loop: the histogram's
+       final setup slack is given in the run record *Vote queue slots*.
+     - Sign-off timing of ``ofe_hist``.
+     - PENDING
+   * - R11-8
+     - "A credit may follow a later vote before an earlier one" cannot be
+       seen at a port, because a credit carries no identity.
+     - medium
+     - The port document states what a port shows: credits never exceed
+       the words received, no vote link returns a credit during a drain,
+       and the credit of a WINDOW word comes after the drain's last word.
+     - Pin checks of ``make vote-path``.
+     - PENDING
+   * - R11-9
+     - Several sections still described a single queue head, the name
+       ``VOTE_WINDOW`` clashed with the WINDOW word, and "one
+       read-modify-write every two cycles" contradicted "three in a row".
+     - low
+     - Reworded, and the parameter is ``VOTE_SLOTS``.
+     - None needed.
+     - Fixed in the text.

@@ -463,11 +463,17 @@ every entry that it frees. The link stages delay the data and the credits by
 the same number of cycles. Each direction carries at most one word or pulse a
 cycle.
 
-A credit stands for a free entry, not for a particular word. The histogram's
-vote queue may take any of its three oldest votes first (the *Cartmel-OFE
-design specification*, section "Vote path"), so a credit may follow a later
-vote of the lane before an earlier one, but never a WINDOW word before the
-votes sent ahead of it. A lane counts credits and needs nothing else.
+A credit stands for a free entry, not for a particular word, and the lane
+counts credits and needs nothing else. The histogram may count the later of
+a lane's two oldest votes first (the *Cartmel-OFE design specification*,
+section "Vote path"). At the vote ports this shows only as follows:
+
+* A lane never holds more credits than it started with, and the histogram
+  never returns more credits than it has received words.
+* While a drain runs, no credit is returned until the drain has read its
+  last word. The credits of the four WINDOW words then return in one cycle.
+* Once the initial clear of the banks is done, while a queue holds a vote
+  ahead of its first WINDOW word, its credits are at most 10 cycles apart.
 
 .. list-table::
    :header-rows: 1
@@ -715,6 +721,9 @@ resource, or states that their order is free.
    * - Votes of two lanes, or two votes of one lane, to one histogram word
      - Both are counted. Their order is free, and saturation makes the count
        independent of it: ``min(65535, sum of weights)``.
+   * - Two votes of one lane to different banks
+     - Either may be counted first. Each is counted in the window of the
+       next WINDOW word that the lane sent after it.
    * - A window end accepted while a drain runs
      - Its tokens queue behind the tokens of the running drain and reach the
        queue heads when that drain ends. The next drain then starts when all

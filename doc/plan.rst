@@ -158,8 +158,9 @@ partition, and each path into a partition starts at a top-level register.
        pass-through, vote link sender.
    * - histogram
      - ``vote_rx``
-     - Four circular 16-entry vote queues with a registered head and credit
-       return. A vote that reaches an empty queue goes straight to its head.
+     - Four 16-entry vote queues, each with two slot registers ahead of a
+       circular buffer, and credit return. A vote that reaches an empty
+       queue goes straight to slot 0.
    * - histogram
      - ``vote_xbar``
      - 4 x 8 crossbar with round-robin arbitration per bank, merge of votes
@@ -542,61 +543,64 @@ tiles.
 Vote path
 ---------
 
-Each lane has a 16-entry queue in ``vote_rx``. Its three oldest entries stand
-in slot registers (``VOTE_WINDOW``), in the order of arrival, and the rest
-wait in a circular buffer of 13 entries behind them. The crossbar may take
-any one of the three slots of a queue in a cycle:
+Each lane has a 16-entry queue in ``vote_rx``. Its two oldest entries stand
+in slot registers (``VOTE_SLOTS``), in the order of arrival, and the rest
+wait in a circular buffer of 14 entries behind them. Occupied slots always
+start at slot 0. The crossbar may take either slot of a queue:
 
-* A queue offers the oldest of its slots whose bank is ready in that cycle.
-  A slot behind a WINDOW word, or behind an empty slot, is never offered, so
-  no vote passes the window end that follows it.
+* A queue offers slot 0 when its bank is ready, and otherwise slot 1 when
+  that bank is ready. A WINDOW word is never offered, and slot 1 is not
+  offered behind a WINDOW word in slot 0, so no vote passes the window end
+  that follows it.
 * Each bank arbitrates round-robin between the queues that offer it a vote.
-  Votes to one word that meet in the crossbar are merged into one update
-  with an increment per counter.
-* A granted slot leaves the queue and the slots behind it move up one place,
-  so the slots keep the order of arrival. The buffer's oldest entry, or the
-  arriving vote when the buffer is empty, fills the last slot.
-* Each pop returns one credit, as before. A queue pops at most one vote a
-  cycle, so the credit link still carries at most one pulse a cycle.
+  The winner is the first offering lane at or after the bank's pointer, and
+  the pointer then moves to the lane after the winner, whichever lanes merge
+  with it. Votes to one word that meet in the crossbar are merged into one
+  update with an increment per counter.
+* A granted slot leaves the queue. When slot 0 leaves, slot 1 moves up. The
+  last free slot is then filled by the buffer's oldest entry, or by the
+  arriving word when the buffer is empty, so that a word arriving at an
+  empty queue stands in slot 0 in the cycle after the port register.
+* Each pop returns one credit. A queue pops at most one entry a cycle, so the
+  credit link still carries at most one pulse a cycle.
 
-The three votes of an event go to three adjacent banks, so the slots
-normally hold a vote for each bank that the lane is voting into, and a busy
-bank at the head no longer holds the lane's votes to the other two. Only
-votes of one lane can overtake each other, never a WINDOW word; their order
-is free, because each counter ends at the saturated sum of its weights.
+The three votes of an event go to three adjacent banks, and two consecutive
+votes of one event always go to two different banks, so a busy bank for
+slot 0 seldom holds the lane's next vote. Only votes of one lane can overtake
+each other, and never a WINDOW word. Their order is free, because each
+counter ends at the saturated sum of its weights.
 
-A bank starts one read-modify-write every two cycles and forwards each update
-to the next update of the same word, so back-to-back updates of one word are
-exact. A counter update and its forward close in one cycle. Merging and
-forwarding never lose or double a vote, and saturation makes the result
+A bank takes updates at half the clock rate on average. It forwards each
+update to the next update of the same word, so back-to-back updates of one
+word are exact. A counter update and its forward close in one cycle. Merging
+and forwarding never lose or double a vote, and saturation makes the result
 independent of order. Each counter ends at ``min(65535, sum of weights)``.
 
 A bank is ready in a cycle unless it took an update three cycles before,
 because that update then writes the SRAM. A bank that has requests in
 every cycle therefore grants in three cycles in a row and rests for the
 next three. The oldest vote of a queue that is not stopped by a WINDOW word
-is offered in every cycle in which its bank is ready, since no later slot is
-offered before it, and no drain can run while it waits. Each grant to
-another lane moves the pointer of the bank past that lane and at least one
-step closer to the waiting lane, so at most three other lanes are served
-first and the fourth grant is its own. The latest fourth grant comes when
-the bank granted in each of the three cycles before the vote became
-eligible. The bank then rests for three cycles, grants three times and
-rests three more, so the oldest vote waits at most 9 cycles without a grant
-and is granted in the tenth (``XBAR_WAIT_CYCLES``). A queue with a vote in
-its oldest slot is therefore never more than 9 cycles without a pop.
+is offered in every cycle in which its bank is ready, since slot 1 is offered
+only when slot 0's bank is not ready, and no drain can run while it waits.
+Each grant to another lane moves the pointer of the bank past that lane and
+at least one step closer to the waiting lane, so at most three other lanes
+are served first and the fourth grant is its own. The latest fourth grant
+comes when the bank granted in each of the three cycles before the vote
+became eligible. The bank then rests for three cycles, grants three times
+and rests three more, so the oldest vote waits at most 9 cycles without a
+grant and is granted in the tenth (``XBAR_WAIT_CYCLES``). A queue with a
+vote in slot 0 is therefore never more than 9 cycles without a pop.
 
 The window end is kept by the queues as follows:
 
 * Every vote of a window is counted before its drain starts. A WINDOW word
   leaves the slots only when the drain pops it, and the drain starts only
-  when the oldest slot of every queue holds a WINDOW word and no update is
-  in flight. The oldest slot holds the WINDOW word only when every vote that
-  arrived before it has been granted, and a granted vote is in flight until
-  its SRAM write.
-* No vote of the next window is counted before that drain ends. Slots
-  behind a WINDOW word are never offered, and the crossbar is off while the
-  drain runs.
+  when slot 0 of every queue holds a WINDOW word and no update is in flight.
+  Slot 0 holds the WINDOW word only when every vote that arrived before it
+  has been granted, and a granted vote is in flight until its SRAM write.
+* No vote of the next window is counted before that drain ends. Slot 1 is
+  not offered behind a WINDOW word in slot 0, and the crossbar is off while
+  the drain runs.
 * A core reset empties the queues, and the lane's credits start again at 16.
 
 After reset each bank clears its 200 used words before the histogram idle
@@ -605,8 +609,8 @@ output rises.
 Window and drain
 ----------------
 
-A WINDOW vote word at the head of a queue stops that queue. When all four
-heads hold WINDOW words and no update is in flight, the drain starts. It
+A WINDOW vote word in slot 0 of a queue stops that queue. When slot 0 of all
+four queues holds a WINDOW word and no update is in flight, the drain starts. It
 reads the 1,600 words in the order of the histogram port (word index
 ``tile*16 + d``), sends each word on the output link with ``out_last`` on the
 last, and writes it to 0. The four tokens are then popped and the queues
@@ -698,7 +702,8 @@ are drawn independently starves some lanes, because the event port is in
 order. Its figure is measured and reported without a bound.
 
 The figures below come from the bench group of the block sign-off on the
-current RTL and testbench (run record *Throughput on several seeds*).
+current RTL and testbench, and from ``make seed-sweep`` (run record
+*Throughput on several seeds*).
 
 .. list-table::
    :header-rows: 1
@@ -722,8 +727,12 @@ current RTL and testbench (run record *Throughput on several seeds*).
      - none
    * - throughput
      - balanced texture on seeds 2 to 9, least
-     - 663.3
-     - none, below 666.0
+     - 666.5
+     - 666.0, met
+   * - workload, ``make seed-sweep``
+     - balanced texture from reset on seeds 1 to 32, least
+     - 664.3 (seed 15)
+     - none, below 666.0 on seed 15 only
 
 The figure divides the items that the lanes take by the cycles from the first
 word accepted, with every buffer empty, to the first histogram word of the
@@ -733,36 +742,21 @@ and gave 665.8 while the lanes took 666.45 items a microsecond.
 
 The workload run measures the balanced stream on its own seed (1). The
 throughput run measures the same stream again on seeds 2 to 9, each after a
-restart that clears the maps, and reports the least.
+restart that clears the maps, and reports the least as the goal's figure.
+``make seed-sweep`` runs the workload run from reset on seeds 1 to 32
+outside sign-off, so the vote path is not judged only on the seeds that the
+goal reads.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 50
-
-   * - Seed
-     - Million lane items/s
-     - Admission held, lanes 0 to 3 (cycles)
-   * - 1 (workload run)
-     - 666.6
-     - none
-   * - 2, 3, 5, 6, 7, 8, 9
-     - 666.5 to 666.6
-     - none
-   * - 4
-     - 663.3
-     - 101, 0, 0, 15
-
-Seed 4 falls short because lane 0 is held for 101 cycles in all, in two
-stalls of 51 and 27 cycles and several shorter ones. Its votes then go to
-banks 5, 6 and 7 while lanes 1 to 3 vote into the same banks. No vote waits
-more than 9 cycles at the head of its queue, but the queue is popped more
-slowly than the lane fills it, so its credits run out, its result queue
-fills and admission waits. Because the event port is in order, the other
-lanes then run out of items, and the span grows by about the held cycles.
-The vote queues send only their head, so a busy bank can stall a queue whose
-next vote goes to an idle one. The same seed from reset (the workload run
-with ``+seed=4``) reads 664.1. The figure below 666.0 is a known weakness of
-the frozen RTL, and the goal remains judged on the workload run.
+Release 1.0's queues offered only their head, and seed 4 read 663.3 after a
+restart: lane 0's head waited for a busy bank while its next votes went to
+an idle one, its credits ran out and admission was held, and because the
+event port is in order every lane lost those cycles. With two slots a queue
+votes into another bank while slot 0 waits, and seeds 2 to 9 read 666.5 to
+666.6. Seed 15 from reset still reads 664.3. There all four lanes vote into
+one bank at about 0.67 votes a cycle for some 900 cycles, more than a bank
+takes, so no queue discipline can hold the lanes (section "Vote queue size"
+and run record *Vote queue slots*). That seed is a known weakness of release
+1.1.
 
 Memories
 --------
@@ -847,29 +841,27 @@ waits.
 
 * Credit loop. Lane 0's link has three stages each way. A word sent in cycle
   t stands in the lane's output register in t + 1, passes the three stages,
-  is registered at the histogram's port in t + 5 and stands in a slot in
+  is registered at the histogram's port in t + 5 and stands in slot 0 in
   t + 6, where it is granted at the earliest. Its credit leaves the
   histogram in t + 7, passes three stages and is counted by the lane in
-  t + 11. A lane sends at most one word a cycle, three for an item, and on
-  average half a word a cycle (three words every six cycles). Over the loop
-  of 11 cycles that is at most 6 words (two items' bursts), which the queue
-  must hold with nothing contending.
-* Contention. The oldest vote waits at most 9 cycles without a grant, and
-  the queue pops at least once in 10 cycles while it holds a vote. Over a
-  wait of 20 cycles, two such waits in a row, the lane sends 10 words at its
-  average rate.
+  t + 11. After a hold, ``vote_gen`` sends one word a cycle until it has
+  caught up, so lane 0 needs 11 credits to send at that rate with nothing
+  contending (9, 9 and 7 for lanes 1 to 3).
+* Contention. The oldest vote waits at most 9 cycles without a grant. At its
+  average rate of half a word a cycle, a lane sends 5 more words in that
+  time.
 
-6 + 10 = 16 entries, the depth of release 1.0, which the lane's 5-bit credit
-counter holds without change. The three slots cover the three banks of one
-item. A window of three slots gives a lane a vote for each of its three banks
-while one of them is busy; with the 13 entries behind them the queue also
-holds the backlog of one busy bank, up to 13 votes of one bank less the words
-in flight.
+11 + 5 = 16 entries, the depth of release 1.0, which the lane's 5-bit credit
+counter holds without change. Two slots let a lane vote into another bank
+while the bank of slot 0 is busy. The entries in the buffer are not offered,
+so once both slots wait for one busy bank the queue stops as a head-only
+queue would, until that bank serves it.
 
-Beyond that the queue cannot help: a bank takes at most one update every two
-cycles, and when all four lanes vote into one bank at 1/6 of a vote a cycle
-each, 0.67 votes a cycle against 0.5, every queue fills whatever its depth
-(run record *Vote queue slots*).
+No depth helps when a bank is asked for more than it takes. A bank takes at
+most one update every two cycles on average, and when all four lanes vote
+into one bank at 1/6 of a vote a cycle each, 0.67 votes a cycle against 0.5,
+every queue fills whatever its depth. Seed 15 of the workload stream does
+this for about 900 cycles (run record *Vote queue slots*).
 
 Areas
 -----
