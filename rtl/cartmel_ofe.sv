@@ -533,7 +533,9 @@ module cartmel_ofe
       waited = int'(edge_count_q) - head_start - int'(hist_vote_credit[lane]);
     end
 
-    // Without a credit now, the head has not been popped in the cycles from head_start to the last one
+    // Without a credit now, the queue has popped nothing in the cycles from head_start to the last one
+    // A pop of a later slot also returns a credit, so this bounds the gaps between pops of a queue that
+    // holds a vote, and the wait of its oldest vote is bounded inside ofe_hist.
     assert property (@(posedge clk) disable iff (!core_rst_n || !checks_on || !hist_started)
       head_vote |-> waited <= XBAR_WAIT_CYCLES)
       else $error("cartmel_ofe: the head vote of histogram queue %0d waited %0d cycles without a grant", lane, waited);

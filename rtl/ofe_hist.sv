@@ -38,12 +38,17 @@ module ofe_hist
   logic [LANES-1:0]                  vote_credit;
 
   logic [LANES-1:0]                  pop;
+  logic [LANES-1:0][VOTE_SLOT_BITS-1:0] pop_slot;
+  logic [LANES-1:0][VOTE_SLOTS-1:0] slot_valid;
+  logic [LANES-1:0][VOTE_SLOTS-1:0] slot_token;
+  logic [LANES-1:0][VOTE_SLOTS-1:0][2:0] slot_bank;
+  logic [LANES-1:0][VOTE_SLOTS-1:0][7:0] slot_address;
+  logic [LANES-1:0][VOTE_SLOTS-1:0][2:0] slot_speed;
+  logic [LANES-1:0][VOTE_SLOTS-1:0][1:0] slot_weight;
   logic [LANES-1:0]                  head_valid;
   logic [LANES-1:0]                  head_token;
-  logic [LANES-1:0][2:0]             head_bank;
-  logic [LANES-1:0][7:0]             head_address;
-  logic [LANES-1:0][2:0]             head_speed;
-  logic [LANES-1:0][1:0]             head_weight;
+  logic [LANES-1:0][2:0]             pick_speed;
+  logic [LANES-1:0][1:0]             pick_weight;
   logic [LANES-1:0]                  port_vote;
   logic [LANES-1:0][2:0]             port_bank;
   logic [LANES-1:0][7:0]             port_address;
@@ -97,12 +102,15 @@ module ofe_hist
     .vote_data    (vote_data),
     .vote_credit  (vote_credit),
     .pop          (pop | {LANES{pop_tokens}}),
+    .pop_slot     (pop_slot),
+    .slot_valid   (slot_valid),
+    .slot_token   (slot_token),
+    .slot_bank    (slot_bank),
+    .slot_address (slot_address),
+    .slot_speed   (slot_speed),
+    .slot_weight  (slot_weight),
     .head_valid   (head_valid),
     .head_token   (head_token),
-    .head_bank    (head_bank),
-    .head_address (head_address),
-    .head_speed   (head_speed),
-    .head_weight  (head_weight),
     .port_vote    (port_vote),
     .port_bank    (port_bank),
     .port_address (port_address),
@@ -117,12 +125,17 @@ module ofe_hist
     .clk           (clk),
     .rst_n         (rst_n_q),
     .enable        (xbar_enable),
-    .head_valid    (head_valid),
-    .head_token    (head_token),
-    .head_bank     (head_bank),
-    .head_address  (head_address),
+    .slot_valid    (slot_valid),
+    .slot_token    (slot_token),
+    .slot_bank     (slot_bank),
+    .slot_address  (slot_address),
+    .slot_speed    (slot_speed),
+    .slot_weight   (slot_weight),
     .bank_ready    (bank_ready),
     .pop           (pop),
+    .pop_slot      (pop_slot),
+    .pick_speed    (pick_speed),
+    .pick_weight   (pick_weight),
     .grant_valid   (grant_valid),
     .grant_address (grant_address),
     .grant_lanes   (grant_lanes)
@@ -134,8 +147,8 @@ module ofe_hist
     .update_valid   (grant_valid[0]),
     .update_address (grant_address[0]),
     .update_lanes   (grant_lanes[0]),
-    .update_speed   (head_speed),
-    .update_weight  (head_weight),
+    .update_speed   (pick_speed),
+    .update_weight  (pick_weight),
     .ready          (bank_ready[0]),
     .busy           (bank_busy[0]),
     .init_done      (bank_init_done[0]),
@@ -152,8 +165,8 @@ module ofe_hist
     .update_valid   (grant_valid[1]),
     .update_address (grant_address[1]),
     .update_lanes   (grant_lanes[1]),
-    .update_speed   (head_speed),
-    .update_weight  (head_weight),
+    .update_speed   (pick_speed),
+    .update_weight  (pick_weight),
     .ready          (bank_ready[1]),
     .busy           (bank_busy[1]),
     .init_done      (bank_init_done[1]),
@@ -170,8 +183,8 @@ module ofe_hist
     .update_valid   (grant_valid[2]),
     .update_address (grant_address[2]),
     .update_lanes   (grant_lanes[2]),
-    .update_speed   (head_speed),
-    .update_weight  (head_weight),
+    .update_speed   (pick_speed),
+    .update_weight  (pick_weight),
     .ready          (bank_ready[2]),
     .busy           (bank_busy[2]),
     .init_done      (bank_init_done[2]),
@@ -188,8 +201,8 @@ module ofe_hist
     .update_valid   (grant_valid[3]),
     .update_address (grant_address[3]),
     .update_lanes   (grant_lanes[3]),
-    .update_speed   (head_speed),
-    .update_weight  (head_weight),
+    .update_speed   (pick_speed),
+    .update_weight  (pick_weight),
     .ready          (bank_ready[3]),
     .busy           (bank_busy[3]),
     .init_done      (bank_init_done[3]),
@@ -206,8 +219,8 @@ module ofe_hist
     .update_valid   (grant_valid[4]),
     .update_address (grant_address[4]),
     .update_lanes   (grant_lanes[4]),
-    .update_speed   (head_speed),
-    .update_weight  (head_weight),
+    .update_speed   (pick_speed),
+    .update_weight  (pick_weight),
     .ready          (bank_ready[4]),
     .busy           (bank_busy[4]),
     .init_done      (bank_init_done[4]),
@@ -224,8 +237,8 @@ module ofe_hist
     .update_valid   (grant_valid[5]),
     .update_address (grant_address[5]),
     .update_lanes   (grant_lanes[5]),
-    .update_speed   (head_speed),
-    .update_weight  (head_weight),
+    .update_speed   (pick_speed),
+    .update_weight  (pick_weight),
     .ready          (bank_ready[5]),
     .busy           (bank_busy[5]),
     .init_done      (bank_init_done[5]),
@@ -242,8 +255,8 @@ module ofe_hist
     .update_valid   (grant_valid[6]),
     .update_address (grant_address[6]),
     .update_lanes   (grant_lanes[6]),
-    .update_speed   (head_speed),
-    .update_weight  (head_weight),
+    .update_speed   (pick_speed),
+    .update_weight  (pick_weight),
     .ready          (bank_ready[6]),
     .busy           (bank_busy[6]),
     .init_done      (bank_init_done[6]),
@@ -260,8 +273,8 @@ module ofe_hist
     .update_valid   (grant_valid[7]),
     .update_address (grant_address[7]),
     .update_lanes   (grant_lanes[7]),
-    .update_speed   (head_speed),
-    .update_weight  (head_weight),
+    .update_speed   (pick_speed),
+    .update_weight  (pick_weight),
     .ready          (bank_ready[7]),
     .busy           (bank_busy[7]),
     .init_done      (bank_init_done[7]),

@@ -56,6 +56,9 @@ package ofe_pkg;
   localparam int ROUTER_FIFO_DEPTH = 16;
   localparam int LANE_IN_DEPTH = 8;
   localparam int VOTE_QUEUE_DEPTH = 16;
+  // Oldest entries of a vote queue that the crossbar may take
+  localparam int VOTE_SLOTS = 2;
+  localparam int VOTE_SLOT_BITS = 1;
   localparam int HIST_OUT_DEPTH = 4;
 
   // Vote latency and crossbar wait

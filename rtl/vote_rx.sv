@@ -9,12 +9,15 @@ module vote_rx
   input  logic [LANES-1:0][VOTE_WIDTH-1:0]      vote_data,
   output logic [LANES-1:0]            vote_credit,
   input  logic [LANES-1:0]            pop,
+  input  logic [LANES-1:0][VOTE_SLOT_BITS-1:0] pop_slot,
+  output logic [LANES-1:0][VOTE_SLOTS-1:0] slot_valid,
+  output logic [LANES-1:0][VOTE_SLOTS-1:0] slot_token,
+  output logic [LANES-1:0][VOTE_SLOTS-1:0][2:0] slot_bank,
+  output logic [LANES-1:0][VOTE_SLOTS-1:0][7:0] slot_address,
+  output logic [LANES-1:0][VOTE_SLOTS-1:0][2:0] slot_speed,
+  output logic [LANES-1:0][VOTE_SLOTS-1:0][1:0] slot_weight,
   output logic [LANES-1:0]            head_valid,
   output logic [LANES-1:0]            head_token,
-  output logic [LANES-1:0][2:0]       head_bank,
-  output logic [LANES-1:0][7:0]       head_address,
-  output logic [LANES-1:0][2:0]       head_speed,
-  output logic [LANES-1:0][1:0]       head_weight,
   output logic [LANES-1:0]            port_vote,
   output logic [LANES-1:0][2:0]       port_bank,
   output logic [LANES-1:0][7:0]       port_address,
@@ -24,8 +27,9 @@ module vote_rx
 );
 
   localparam int DEPTH = VOTE_QUEUE_DEPTH;
+  localparam int SLOTS = VOTE_SLOTS;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
-  localparam int RING = DEPTH - 1;
+  localparam int RING = DEPTH - SLOTS;
   localparam int RING_BITS = $clog2(RING);
 
   // Queue entry fields
@@ -80,20 +84,23 @@ module vote_rx
     assign port_bank[lane] = incoming[lane].bank;
     assign port_address[lane] = incoming[lane].address;
 
-    // Circular buffer behind a head register
-    // A pop only loads the head register and the pointers, to keep the arbitration off the buffer's
-    // enables. The buffer holds the entries behind the head, so it is one shorter than the queue.
-    logic                  has_two;
+    // The oldest entries stand in slot registers, which the crossbar reads, and the rest wait in a
+    // circular buffer behind them. Occupied slots always start at slot 0. A pop takes one slot out and
+    // closes the gap, and an arriving entry takes the first slot left free. A pop only loads the slots
+    // and the pointers, to keep the arbitration off the buffer's enables: an entry is written to the
+    // buffer whenever the slots were full, and read back in the same cycle when a pop leaves room for
+    // it in the last slot.
     logic                  ring_write;
     logic                  ring_read;
+    logic                  slots_full;
     logic [RING_BITS-1:0]  write_ptr_q;
     logic [RING_BITS-1:0]  read_ptr_q;
-    entry_t                head_q;
+    entry_t                slot_q [SLOTS];
     entry_t                ring_q [RING];
 
-    assign has_two = count_q[lane] >= COUNT_BITS'(2);
-    assign ring_write = input_valid_q[lane] && count_q[lane] != '0;
-    assign ring_read = pop[lane] && (has_two || input_valid_q[lane]);
+    assign slots_full = count_q[lane] >= COUNT_BITS'(SLOTS);
+    assign ring_write = input_valid_q[lane] && slots_full;
+    assign ring_read = pop[lane] && slots_full && (count_q[lane] > COUNT_BITS'(SLOTS) || input_valid_q[lane]);
 
     always_ff @(posedge clk) begin
       if (ring_write) begin
@@ -115,11 +122,38 @@ module vote_rx
       end
     end
 
-    // Load the head from the buffer, or straight from the port when the buffer is empty
-    always_ff @(posedge clk) begin
-      if (pop[lane] || count_q[lane] == '0) begin
-        head_q <= has_two ? ring_q[read_ptr_q] : incoming[lane];
+    // Each slot keeps its entry, takes the next one's when a slot ahead of it or itself is popped, or
+    // takes the arriving entry when it is the first free slot
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+      logic   shift;
+      logic   fill;
+      entry_t after;
+
+      assign shift = pop[lane] && pop_slot[lane] <= VOTE_SLOT_BITS'(slot);
+
+      // The entry that follows this slot: the next slot's, the buffer's oldest, or the arriving one
+      if (slot < SLOTS - 1) begin : g_inner
+        assign after = (count_q[lane] > COUNT_BITS'(slot + 1)) ? slot_q[slot + 1] : incoming[lane];
+      end else begin : g_last
+        assign after = (count_q[lane] > COUNT_BITS'(SLOTS)) ? ring_q[read_ptr_q] : incoming[lane];
       end
+
+      assign fill = count_q[lane] == COUNT_BITS'(slot);
+
+      always_ff @(posedge clk) begin
+        if (shift) begin
+          slot_q[slot] <= after;
+        end else if (fill) begin
+          slot_q[slot] <= incoming[lane];
+        end
+      end
+
+      assign slot_valid[lane][slot] = count_q[lane] > COUNT_BITS'(slot);
+      assign slot_token[lane][slot] = slot_q[slot].token;
+      assign slot_bank[lane][slot] = slot_q[slot].bank;
+      assign slot_address[lane][slot] = slot_q[slot].address;
+      assign slot_speed[lane][slot] = slot_q[slot].speed;
+      assign slot_weight[lane][slot] = slot_q[slot].weight;
     end
 
     always_ff @(posedge clk) begin
@@ -131,27 +165,25 @@ module vote_rx
     end
 
     assign head_valid[lane] = (count_q[lane] != '0);
-    assign head_token[lane] = head_q.token;
-    assign head_bank[lane] = head_q.bank;
-    assign head_address[lane] = head_q.address;
-    assign head_speed[lane] = head_q.speed;
-    assign head_weight[lane] = head_q.weight;
+    assign head_token[lane] = slot_q[0].token;
     assign queue_empty[lane] = (count_q[lane] == '0);
 
     // Banks with a vote waiting in this queue
     always_comb begin
-      logic [RING_BITS-1:0] slot;
+      logic [RING_BITS-1:0] ring_slot;
 
       bank_queued[lane] = '0;
-      if (head_valid[lane] && !head_q.token) begin
-        bank_queued[lane][head_q.bank] = 1'b1;
-      end
-      slot = read_ptr_q;
-      for (int held = 1; held < DEPTH; held++) begin
-        if (COUNT_BITS'(held) < count_q[lane] && !ring_q[slot].token) begin
-          bank_queued[lane][ring_q[slot].bank] = 1'b1;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (COUNT_BITS'(slot) < count_q[lane] && !slot_q[slot].token) begin
+          bank_queued[lane][slot_q[slot].bank] = 1'b1;
         end
-        slot = next_slot(slot);
+      end
+      ring_slot = read_ptr_q;
+      for (int held = SLOTS; held < DEPTH; held++) begin
+        if (COUNT_BITS'(held) < count_q[lane] && !ring_q[ring_slot].token) begin
+          bank_queued[lane][ring_q[ring_slot].bank] = 1'b1;
+        end
+        ring_slot = next_slot(ring_slot);
       end
     end
 
@@ -169,7 +201,14 @@ module vote_rx
       input_valid_q[lane] |-> (count_q[lane] < COUNT_BITS'(DEPTH) || pop[lane]));
 
     assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
-      pop[lane] |-> head_valid[lane]);
+      pop[lane] |-> int'(pop_slot[lane]) < SLOTS && slot_valid[lane][pop_slot[lane]]);
+
+    // Check that no vote leaves past a WINDOW word
+    for (genvar slot = 1; slot < SLOTS; slot++) begin : g_order
+      assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+        pop[lane] && int'(pop_slot[lane]) == slot |-> !slot_q[0].token)
+        else $error("vote_rx: lane %0d popped slot %0d with a WINDOW word ahead of it", lane, slot);
+    end
   end
 
   // Return one credit per pop
