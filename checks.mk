@@ -189,3 +189,11 @@ stall-probe:
 	  grep -E '^(head |stall |summary |seed [0-9]+: [0-9.]+ million|least |FIGURE )' $(CHECKS)/stall_probe.log; } > $(STALL_TABLE)
 	@grep -E '^(stall |head |summary )' $(STALL_TABLE) | cut -c1-160
 	@echo "stall probe: done, table in $(STALL_TABLE)"
+
+# Workload run from reset on seeds 1 to 32, outside sign-off. It writes the table of the run record
+# Throughput on several seeds, a generated file.
+SEED_TABLE := runs/throughput_sweep.txt
+.PHONY: seed-sweep
+seed-sweep:
+	@SIM="$(SIM_FOUR_STATE)" python3 scripts/seed_sweep.py --out $(CHECKS)/seed_sweep --table $(SEED_TABLE) \
+	  --jobs 4 $(RTL) model/fakeram_256x128.sv model/ofe_model_pkg.sv tb/cartmel_ofe_tb.sv
