@@ -14,3 +14,7 @@ CHECK_PNR_LINK_ERRORS = STA-0198|neither a module nor a library cell|STA-\d+\] .
 
 # Testbench with monitors bound in, for the stall probe: $(call SIM_PROBE,TOP,FILES)
 SIM_PROBE = poppy sim --timescale 1ns/1ps --threads $(CHECK_THREADS) --top $(1) $(2)
+
+# Stand-alone testbench of a partition, run once for each set of plusargs put after it:
+# $(call SIM_BENCH,TOP,FILES)
+SIM_BENCH = poppy sim --timescale 1ns/1ps --threads $(CHECK_THREADS) --top $(1) $(2)
