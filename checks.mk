@@ -197,3 +197,31 @@ SEED_TABLE := runs/throughput_sweep.txt
 seed-sweep:
 	@SIM="$(SIM_FOUR_STATE)" python3 scripts/seed_sweep.py --out $(CHECKS)/seed_sweep --table $(SEED_TABLE) \
 	  --jobs 4 $(RTL) model/fakeram_256x128.sv model/ofe_model_pkg.sv tb/cartmel_ofe_tb.sv
+
+# Vote path of the histogram alone: four lane senders within their credits, out_ready held as each run
+# needs, and every drained word, credit cycle and credit gap judged at the ports. Each run must end
+# with BENCH PASS.
+HIST_VOTE_RUNS ?= latency pointer overtake merge window adjacent saturate random:1 random:2 random:3
+HIST_VOTE_BENCH := $(RTL) model/fakeram_256x128.sv tests/ofe_hist_vote_tb.sv
+.PHONY: hist-vote-bench
+hist-vote-bench:
+	@mkdir -p $(CHECKS)/hist_vote_bench
+	@failed=""; \
+	for run in $(HIST_VOTE_RUNS); do \
+	  plusargs="+test=$${run%%:*}"; \
+	  case $$run in *:*) plusargs="$$plusargs +seed=$${run#*:}";; esac; \
+	  log=$(CHECKS)/hist_vote_bench/$$(echo $$run | tr ':' '_').log; \
+	  start=$$(date +%s.%N); \
+	  $(call SIM_BENCH,ofe_hist_vote_tb,$(HIST_VOTE_BENCH)) $$plusargs > $$log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(echo "$$start $$(date +%s.%N)" | awk '{printf "%.1f", $$2 - $$1}'); \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	    echo "hist vote bench: $$plusargs passed in $$seconds s"; \
+	  else \
+	    grep -h '^check \|^BENCH' $$log | head -20; \
+	    echo "hist vote bench: $$plusargs FAILED in $$seconds s, simulator exit $$status, log $$log"; \
+	    failed="$$failed $$run"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "HIST_VOTE_BENCH FAIL$$failed"; exit 1; fi; \
+	echo "HIST_VOTE_BENCH PASS $(words $(HIST_VOTE_RUNS)) runs"
