@@ -171,7 +171,8 @@ block-views: $(BUILD)/cartmel_ofe/cartmel_ofe.lef
 
 # Vote path stall probe: the throughput run with monitors bound onto the vote queues, the crossbar, the
 # banks and each lane's result admission, outside sign-off. It writes the stall table of the run record
-# Throughput on several seeds, a generated file.
+# Throughput on several seeds, a generated file, and fails when a lane takes no vote from slot 1 over a
+# whole seed.
 STALL_TABLE := runs/throughput_stalls.txt
 .PHONY: stall-probe
 stall-probe:

@@ -20,7 +20,7 @@ PINS = {
     "ofe_hist": {"rst_n": 1, "idle": 1, **{f"vote{lane}_{pin}": width for lane in range(4)
                                           for pin, width in (("valid", 1), ("data", 17), ("credit", 1))}},
 }
-SUMMARY = re.compile(r"^VOTE_PATH (PASS|FAIL) (\d+) votes checked, (\d+) head wait cycles, (\d+) failures$")
+SUMMARY = re.compile(r"^VOTE_PATH (PASS|FAIL) (\d+) votes checked, (\d+) pop wait cycles, (\d+) failures$")
 
 
 def netlist_sources(build, stage, libraries, out):

@@ -187,4 +187,10 @@ says = "vote path: a lane 0 vote is written 10 edges after leaving the lane"
 name = "xbar_pointer_held_at_pins"
 patch = "tests/faults/xbar_pointer_held.patch"
 command = "make vote-path-rtl"
-says = "vote path: the head vote of histogram queue"
+says = "cycles without a pop, bound 9"
+
+# Fault for the stall probe, which counts each lane's votes taken from a later slot
+[[fault]]
+patch = "tests/faults/xbar_lane_head_only.patch"
+command = "make stall-probe"
+says = "took no vote from a later slot"

@@ -182,3 +182,88 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/xbar_pointer_held.patch"
 fails = "bench"
+
+# Faults of the vote slots: a vote counted twice, a vote lost, a queue never granted and a vote taken
+# past its window end
+[[fault]]
+patch = "tests/faults/xbar_late_grant_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/xbar_pops_losers.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/xbar_offers_full_queues.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/xbar_passes_window.patch"
+fails = "bench"
+
+# Faults for the checks of the histogram's own testbench (make hist-vote-bench), each named by the
+# check that it must fail
+[[fault]]
+patch = "tests/faults/bank_counter_wraps.patch"
+command = "make hist-vote-bench"
+says = "check scoreboard failed"
+
+[[fault]]
+patch = "tests/faults/drain_last_early.patch"
+command = "make hist-vote-bench"
+says = "check drain failed"
+
+[[fault]]
+patch = "tests/faults/drain_ready_unregistered.patch"
+command = "make hist-vote-bench"
+says = "check ready rule failed"
+
+[[fault]]
+patch = "tests/faults/rx_pop_without_credit.patch"
+command = "make hist-vote-bench"
+says = "check wait failed"
+
+[[fault]]
+patch = "tests/faults/bank_rest_long.patch"
+command = "make hist-vote-bench"
+says = "check wait failed"
+
+[[fault]]
+patch = "tests/faults/rx_credit_late.patch"
+command = "make hist-vote-bench"
+says = "check latency failed"
+
+[[fault]]
+patch = "tests/faults/hist_credit_crossed.patch"
+command = "make hist-vote-bench"
+says = "check credit count failed"
+
+[[fault]]
+patch = "tests/faults/xbar_pointer_stuck_bank5.patch"
+command = "make hist-vote-bench"
+says = "check order failed"
+
+[[fault]]
+patch = "tests/faults/xbar_pointer_to_winner.patch"
+command = "make hist-vote-bench"
+says = "check order failed"
+
+[[fault]]
+patch = "tests/faults/xbar_pointer_reset_lane1.patch"
+command = "make hist-vote-bench"
+says = "check order failed"
+
+[[fault]]
+patch = "tests/faults/xbar_pointer_held_contended.patch"
+command = "make hist-vote-bench"
+says = "check order failed"
+
+[[fault]]
+patch = "tests/faults/xbar_offer_past_window.patch"
+command = "make hist-vote-bench"
+says = "check scoreboard failed"
+
+[[fault]]
+patch = "tests/faults/xbar_slot_one_first.patch"
+command = "make hist-vote-bench"
+says = "check credit timing failed"

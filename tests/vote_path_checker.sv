@@ -105,6 +105,12 @@ module vote_path_checker
     assign link_cycles = edge_count_q - sent_edge_q[received_q % VOTE_QUEUE_DEPTH];
     assign link_data = sent_data_q[received_q % VOTE_QUEUE_DEPTH];
 
+    // Cycles without a pop while the oldest queued word is a vote
+    // A credit does not tell which slot was popped, and slot 1 may leave before slot 0. No pop passes a
+    // WINDOW word, so the word at the credit count is a WINDOW word exactly when the oldest word is one.
+    // The wait runs from the last credit, or from a vote's arrival at an empty queue, so it bounds the
+    // gap between pops of a queue that holds a vote. That gap is never longer than the oldest vote's own
+    // wait, but an oldest vote passed over while slot 1 keeps popping shows only in vote_xbar's assertion.
     always_comb begin
       head_vote = arrived_q != credited_q && !arrival_token_q[credited_q % VOTE_QUEUE_DEPTH];
       head_start = int'(arrival_edge_q[credited_q % VOTE_QUEUE_DEPTH]) + 2;
@@ -145,7 +151,7 @@ module vote_path_checker
             wait_worst[lane] <= waited;
           end
           if (waited > XBAR_WAIT_CYCLES) begin
-            $error("vote path: the head vote of histogram queue %0d waited %0d cycles without a grant, bound %0d",
+            $error("vote path: histogram queue %0d held a vote %0d cycles without a pop, bound %0d",
                    lane, waited, XBAR_WAIT_CYCLES);
             failures[lane]++;
           end
@@ -164,13 +170,13 @@ module vote_path_checker
     waits = 0;
     failed = 0;
     for (int lane = 0; lane < LANES; lane++) begin
-      $display("vote path: lane %0d: %0d votes checked, link at most %0d edges; head wait checked in %0d cycles, longest %0d",
+      $display("vote path: lane %0d: %0d votes checked, link at most %0d edges; pop wait checked in %0d cycles, longest %0d",
                lane, latency_checked[lane], latency_worst[lane], wait_checked[lane], wait_worst[lane]);
       votes += latency_checked[lane];
       waits += wait_checked[lane];
       failed += failures[lane];
     end
-    $display("VOTE_PATH %s %0d votes checked, %0d head wait cycles, %0d failures",
+    $display("VOTE_PATH %s %0d votes checked, %0d pop wait cycles, %0d failures",
              votes != 0 && failed == 0 ? "PASS" : "FAIL", votes, waits, failed);
     if (votes == 0) begin
       $error("vote path: no vote reached the histogram, so nothing was checked");

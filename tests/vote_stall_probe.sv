@@ -17,8 +17,9 @@ module vote_stall_probe
   input  logic                             xbar_enable,
   input  logic [LANES-1:0]                 head_valid,
   input  logic [LANES-1:0]                 head_token,
-  input  logic [LANES-1:0][2:0]            head_bank,
+  input  logic [LANES-1:0][VOTE_SLOTS-1:0][2:0] slot_bank,
   input  logic [LANES-1:0]                 pop,
+  input  logic [LANES-1:0][VOTE_SLOT_BITS-1:0] pop_slot,
   input  logic [LANES-1:0][4:0]            queue_count,
   input  logic [HIST_BANKS-1:0]            bank_ready,
   input  logic [HIST_BANKS-1:0][LANES-1:0] grant_lanes,
@@ -84,6 +85,10 @@ module vote_stall_probe
   int held_total [LANES];
   int starved [LANES];
   int bank_grants [HIST_BANKS];
+  int slot_pops [LANES][VOTE_SLOTS];
+
+  // Lanes and spans with no vote taken from a later slot
+  int window_unused = 0;
 
   function automatic void clear_span();
     long_waits = 0;
@@ -97,6 +102,8 @@ module vote_stall_probe
       stall_open[lane] = 1'b0;
       held_total[lane] = 0;
       starved[lane] = 0;
+      for (int slot = 0; slot < VOTE_SLOTS; slot++)
+        slot_pops[lane][slot] = 0;
     end
     for (int bank = 0; bank < HIST_BANKS; bank++)
       bank_grants[bank] = 0;
@@ -154,6 +161,7 @@ module vote_stall_probe
     string held_text;
     string starved_text;
     string grant_text;
+    string later_text;
     for (int lane = 0; lane < LANES; lane++) begin
       if (wait_cycles[lane] > 0)
         end_wait(lane);
@@ -169,9 +177,29 @@ module vote_stall_probe
     grant_text = "";
     for (int bank = 0; bank < HIST_BANKS; bank++)
       grant_text = {grant_text, $sformatf(" %0d", bank_grants[bank])};
-    $display("summary %s: %0d cycles from %0d; stalls above %0d cycles %0d (longest %0d, %s); head waits above %0d cycles %0d (longest %0d, %s); admission held per lane:%s; no item prepared per lane:%s; updates per bank:%s",
+    later_text = "";
+    for (int slot = 1; slot < VOTE_SLOTS; slot++) begin
+      later_text = {later_text, $sformatf("; votes from slot %0d per lane:", slot)};
+      for (int lane = 0; lane < LANES; lane++)
+        later_text = {later_text, $sformatf(" %0d", slot_pops[lane][slot])};
+    end
+    $display("summary %s: %0d cycles from %0d; stalls above %0d cycles %0d (longest %0d, %s); head waits above %0d cycles %0d (longest %0d, %s); admission held per lane:%s; no item prepared per lane:%s; updates per bank:%s%s",
              label(measurement), cycle - span_start, span_start, LONG_STALL, long_stalls, longest_stall, longest_stall_at,
-             LONG_STALL, long_waits, longest_wait, longest_wait_at, held_text, starved_text, grant_text);
+             LONG_STALL, long_waits, longest_wait, longest_wait_at, held_text, starved_text, grant_text, later_text);
+
+    // Flag a lane whose later slots gave nothing on a seed
+    // The pan votes into the same few directions throughout, so a lane can go through it without ever
+    // finding its slot 0 bank busy. Only the seeds' spans are judged.
+    for (int lane = 0; lane < LANES && measurement > 0; lane++) begin
+      int later;
+      later = 0;
+      for (int slot = 1; slot < VOTE_SLOTS; slot++)
+        later += slot_pops[lane][slot];
+      if (later == 0) begin
+        window_unused++;
+        $display("stall probe: lane %0d took no vote from a later slot in the span of %s", lane, label(measurement));
+      end
+    end
   endfunction
 
   always @(posedge clk) begin
@@ -194,10 +222,16 @@ module vote_stall_probe
 
       for (int lane = 0; lane < LANES; lane++) begin
         int bank;
-        bank = head_bank[lane];
+        bit head_taken;
+        bank = slot_bank[lane][0];
+        head_taken = pop[lane] && pop_slot[lane] == '0;
+
+        // Count the pops by slot
+        if (pop[lane])
+          slot_pops[lane][pop_slot[lane]]++;
 
         // Classify a head that is not taken in this cycle
-        if (head_valid[lane] && !head_token[lane] && !pop[lane]) begin
+        if (head_valid[lane] && !head_token[lane] && !head_taken) begin
           if (wait_cycles[lane] == 0) begin
             wait_start[lane] = cycle;
             wait_bank[lane] = bank;
@@ -265,7 +299,7 @@ module vote_stall_probe
             stall_no_credit[lane]++;
           if (queue_count[lane] == 5'(VOTE_QUEUE_DEPTH))
             stall_full[lane]++;
-          if (head_valid[lane] && !head_token[lane] && !pop[lane]) begin
+          if (head_valid[lane] && !head_token[lane] && !head_taken) begin
             if (!xbar_enable)
               stall_off[lane]++;
             else if (bank_ready[bank])
@@ -288,6 +322,8 @@ module vote_stall_probe
     if (active)
       end_span();
     $display("stall probe: %0d measured spans", measurement);
+    if (window_unused != 0)
+      $error("stall probe: %0d times a lane took no vote from a later slot in a seed's span", window_unused);
   end
 
 endmodule
@@ -304,8 +340,9 @@ bind cartmel_ofe_tb vote_stall_probe #(
   .xbar_enable   (dut.u_hist.xbar_enable),
   .head_valid    (dut.u_hist.head_valid),
   .head_token    (dut.u_hist.head_token),
-  .head_bank     (dut.u_hist.head_bank),
+  .slot_bank     (dut.u_hist.slot_bank),
   .pop           (dut.u_hist.pop),
+  .pop_slot      (dut.u_hist.pop_slot),
   .queue_count   (dut.u_hist.u_rx.count_q),
   .bank_ready    (dut.u_hist.bank_ready),
   .grant_lanes   (dut.u_hist.grant_lanes),
