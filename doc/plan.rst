@@ -908,7 +908,9 @@ rows.
      - two of 30.77
 
 The histogram's outline comes from the second sizing pass of the run record
-*Outline for a 6:1 strip*. The RTL is frozen at commit 843e574. On the frozen
+*Outline for a 6:1 strip*. The RTL of release 1.0 was frozen at commit 843e574,
+and that of release 1.1, with the slotted vote queues, is frozen at commit
+ff4bd1a. On the 1.0
 RTL, with the post-route repair of the run record *Post-route slew repair*,
 the final layouts came to 51.3 % utilization in the lane and 52.3 % in the
 histogram. The port rebudget (run record *Port rebudget*) then left the lane
