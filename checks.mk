@@ -110,6 +110,20 @@ partition-port-slack:
 	    || { echo "PORT_SLACK FAIL $(level) $(corner), see $(PORT_SLACK)/$(level)_$(corner).log"; exit 1; }; \
 	  grep -h '^port slack:' $(PORT_SLACK)/$(level)_$(corner).log;)) true
 
+# Per-port slack of the layout against the frozen budgets, from the tables of flat-timing and
+# partition-port-slack: each partition's side under its budget, and the outside's side (flat slack
+# less the partition's), at both corners. A side without slack at any port fails.
+BUDGET_SLACK := $(CHECKS)/budget_slack
+.PHONY: budget-slack
+budget-slack:
+	@mkdir -p $(BUDGET_SLACK)
+	@status=0; \
+	$(foreach p,$(PARTITIONS),python3 scripts/budget_slack.py --level $(p) --budgets $(REBUDGET_DIR)/$(p)_budgets.tsv \
+	  --flat $(CHECKS)/flat/port_slack_func.tsv --slow $(PORT_SLACK)/$(p)_SS.tsv --fast $(PORT_SLACK)/$(p)_FF.tsv \
+	  --instances $(call rebudget_instances,$(p)) --table $(BUDGET_SLACK)/$(p).tsv \
+	  --source "the layout of commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)" || status=1;) \
+	exit $$status
+
 # Port rebudget, made once. rebudget-inputs keeps the tables it starts from in runs/rebudget (flat
 # timing's per-port slack and each partition's own, before the rebudget) and refuses once the budgets
 # stand; rebudget-sdc writes the budget section of each partition's functional constraints from those
