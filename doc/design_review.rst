@@ -356,7 +356,8 @@ Release 1.1 has two, a choice that followed finding R11-6.
        slot 0 in the cycle after the port register.
      - ``ofe_hist`` latency assertion (every uncontended vote written six
        edges after the port), run ``latency`` of the histogram vote bench.
-     - PENDING
+     - Closed. The assertion and run passed in the whole sign-off of
+       ee2a560 (run record *Whole sign-off of the slotted vote queues*).
    * - R11-2
      - With all four lanes voting into three adjacent banks at 1/6 of an
        event a cycle each, each bank is asked for 0.67 updates a cycle and
@@ -389,7 +390,9 @@ Release 1.1 has two, a choice that followed finding R11-6.
        assertion on the oldest vote. At the pins, the bound is on the gap
        between credits of a queue that holds a vote.
      - Assertions in ``vote_xbar`` and ``vote_rx``, with planted faults.
-     - PENDING
+     - Closed. Both assertions hold in every bench run of that sign-off,
+       whose faults check caught ``xbar_slot_one_first`` and
+       ``xbar_passes_window``.
    * - R11-5
      - Where the pointer goes after a merged grant was not stated. If it
        moved past the last merged lane, two lanes merging on one tile
@@ -399,7 +402,8 @@ Release 1.1 has two, a choice that followed finding R11-6.
        with it.
      - Runs ``pointer`` of the histogram vote bench, which check the lane
        and cycle of every credit against the round-robin order.
-     - PENDING
+     - Closed. Run ``pointer`` passed, and the faults check caught the
+       four planted pointer faults with it.
    * - R11-6
      - Scaled as release 1.0's layout grew, three slots would take the
        histogram to about 53.1 % against the floorplan check's 53.0 %.
@@ -408,7 +412,8 @@ Release 1.1 has two, a choice that followed finding R11-6.
        check. Two slots give 52.4 % and the same figures on every seed but
        seed 4 (666.1 against 666.5 from reset). The outline is unchanged.
      - ``make floorplan-final``.
-     - PENDING
+     - Open. The final utilization is 52.4 %, within the check's point
+       above 52 % but 0.4 points over the 52 % of the plan's floorplan.
    * - R11-7
      - The slot choice adds logic to the grant loop, which has no cycle to
        spare under the 10-cycle latency limit.
@@ -416,7 +421,7 @@ Release 1.1 has two, a choice that followed finding R11-6.
      - No stage was added. The layout closes the loop: the histogram's
        final setup slack is given in the run record *Vote queue slots*.
      - Sign-off timing of ``ofe_hist``.
-     - PENDING
+     - Closed. The histogram's setup slack was +38.0 ps at sign-off.
    * - R11-8
      - "A credit may follow a later vote before an earlier one" cannot be
        seen at a port, because a credit carries no identity.
@@ -425,7 +430,8 @@ Release 1.1 has two, a choice that followed finding R11-6.
        the words received, no vote link returns a credit during a drain,
        and the credit of a WINDOW word comes after the drain's last word.
      - Pin checks of ``make vote-path``.
-     - PENDING
+     - Closed. ``make vote-path`` passed on the RTL and on the final
+       netlists in that sign-off.
    * - R11-9
      - Several sections still described a single queue head, the name
        ``VOTE_WINDOW`` clashed with the WINDOW word, and "one
