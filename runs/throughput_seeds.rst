@@ -123,8 +123,64 @@ The random runs still draw several arguments of one call in one statement
 (``texture_source::new`` and ``restart``), so their configuration can differ between simulators. They
 were left as they are.
 
+Release 1.1
+-----------
+
+Release 1.1 keeps each vote queue's two oldest votes in slots, and the crossbar takes slot 1 while
+the bank of slot 0 is busy (run record *Vote queue slots*). The RTL is that of commit ff4bd1a, and
+the figures below are unchanged at every later commit, none of which touches the RTL or the bench.
+
+The throughput run, in ``make stall-probe`` at commit f3af1fb (the table in
+``runs/throughput_stalls.txt`` was regenerated with the same content as at commit 87d09b7):
+
+=====================  ============  ======================  =============================
+Seed                   Million       Admission held,         Votes taken from slot 1,
+                       items/s       lanes 0 to 3            lanes 0 to 3
+=====================  ============  ======================  =============================
+Pan                    666.6         0, 0, 0, 0              5, 8, 0, 6
+2                      666.6         0, 0, 0, 0              277, 221, 387, 317
+3                      666.5         0, 0, 0, 0              304, 396, 266, 314
+4                      666.5         7, 0, 0, 0              402, 361, 504, 389
+5                      666.6         0, 0, 0, 0              275, 264, 271, 182
+6                      666.6         0, 0, 0, 0              222, 199, 151, 243
+7                      666.5         0, 0, 0, 0              307, 380, 337, 301
+8                      666.5         0, 0, 0, 0              240, 283, 240, 271
+9                      666.5         0, 0, 0, 0              298, 278, 297, 397
+=====================  ============  ======================  =============================
+
+The least of seeds 2 to 9 is 666.5, at seed 4, against 663.3 with head-only queues. No lane stall
+was longer than 9 cycles and no head waited more than 9 cycles. The whole sign-off of commit ee2a560
+read the same figure (run record *Whole sign-off of the slotted vote queues*).
+
+The workload run from reset, on seeds 1 to 32, is written by ``make seed-sweep`` (commit 87d09b7,
+``runs/throughput_sweep.txt``, a generated file). Every run passed:
+
+=====  =========  =====  =========  =====  =========  =====  =========
+Seed   Million    Seed   Million    Seed   Million    Seed   Million
+       items/s           items/s           items/s           items/s
+=====  =========  =====  =========  =====  =========  =====  =========
+1      666.6      9      666.5      17     666.6      25     666.5
+2      666.5      10     666.6      18     666.6      26     666.5
+3      666.5      11     666.4      19     666.6      27     666.4
+4      666.1      12     666.5      20     666.6      28     666.6
+5      666.6      13     666.6      21     666.6      29     666.6
+6      666.6      14     666.6      22     666.5      30     666.6
+7      666.6      15     **664.3**  23     666.6      31     666.5
+8      666.5      16     666.5      24     666.5      32     666.6
+=====  =========  =====  =========  =====  =========  =====  =========
+
+The least is 664.3, at seed 15, the only seed below 666.0. Its cause is not the queue: between
+cycles 16,100 and 16,900 the four lanes vote into bank 4 together at about 0.67 votes a cycle,
+against the 0.5 updates a cycle that a bank takes, and no slot rule or queue depth holds the lanes
+through such a burst (run record *Vote queue slots*, section "Seed 15"). Seed 15 is outside the
+seeds that the goal ``bench_lane_mevents_min_per_s`` reads, so the goal passes at 666.5, but the
+design does not hold 666.0 on every seed.
+
 Not run or not checked
 ----------------------
+
+The first four items are of release 1.0's measurement. For release 1.1, seeds 1 to 32 were run
+from reset, and the bench's coverage, mutant and gate-level checks ran in its whole sign-off.
 
 * Seeds 2 to 9 were measured after a restart. From reset, seed 1 is the workload run, and seeds 2 to
   5 were run once outside sign-off with ``+test=workload +seed=N`` (666.5, 666.5, 664.1 and 666.6).
@@ -136,3 +192,4 @@ Not run or not checked
   every seed and in seed 4's loss, as above. The probe was seen to fail with a missing simulator, an
   unknown test name and a run that prints no seed figures.
 * The share of lane 0's credits held on its link was not measured.
+* The seed sweep ran in the project's simulator only, not in the sign-off command's.
