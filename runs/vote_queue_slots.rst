@@ -67,9 +67,54 @@ together, about 0.67 votes a cycle, so every queue fills whatever its
 discipline. To confirm this, the RTL was simulated with more slots and a
 deeper queue (outside the design): seed 15 read 664.7 with five slots, 665.2
 with eight, and 665.4 and 665.7 with eight slots and queues of 20 and 24
-entries. None reached 666.0. The remedy would be to merge a lane's own votes
-to one word in one update, which needs a wider increment in every bank, and
-it was not built.
+entries. None reached 666.0. The remedy is to merge a lane's own votes to one word
+in one update, which needs a wider increment in every bank (section
+"Merging a lane's own votes").
+
+Merging a lane's own votes
+--------------------------
+
+A lane's votes for one word come from different event items, three or more
+entries apart in its queue, so a merge of slot 0 with slot 1 almost never
+applies (3 pairs in 66,174 pops at seed 15, which still read 664.3). The
+merge was therefore made in the receiver. A vote that arrives for the word
+and speed of the vote in slot 0 adds its weight to slot 0 and takes no queue
+entry. Slots carry a 3-bit weight, and the bank increment grows from 4 to 5
+bits. No merge is made while a WINDOW word is queued, and each merged vote
+returns one credit, delayed by a cycle where it meets the credit of a pop.
+The RTL is kept as ``runs/vote_merge/receiver_merge.patch`` (against commit
+eb4dd5f) and is not part of the design.
+
+It holds every seed. The workload run from reset reads 666.4 or more on
+seeds 1 to 32 (``make seed-sweep``), seed 15 reads 666.6, and the throughput
+run's least of seeds 2 to 9 is 666.5. The 12 runs of the locked testbench,
+``make vote-path-rtl`` and ``make reset-sim`` pass. ``make hist-vote-bench``
+fails its credit timing check in the six runs that merge, because its model
+expects a credit only with a pop. That model was not changed.
+
+It does not fit the frozen outline:
+
+========================  ==========  ===============
+Histogram                 Two slots   Receiver merge
+========================  ==========  ===============
+Synthesized cells         24,541      26,124
+Synthesized area (um2)    14,529.8    14,756.2
+Final cell area (um2)     4,503.2     4,771.8
+Final utilization         52.4 %      55.5 %
+Setup slack, layout (ps)  23.9        -61.6
+========================  ==========  ===============
+
+Most of the growth is in the banks, whose wider increment takes each
+``hist_bank`` from 1,884 to 2,041 cells. Merging into either slot or into
+any queued entry was larger still (26,398 and 31,417 synthesized cells). A
+2-bit weight keeps the banks as they are but cannot merge two merged votes,
+and seed 15 then reads 664.7. The layout's worst path is in the drain, after
+a congested global route. No merge design that was tried fits within one
+point of the 52 % utilization, so release 1.1 keeps two slots and the miss
+at seed 15. The figures come from the patch applied to commit eb4dd5f in a
+build of its own, with ``make seed-sweep``, the bench runs of the locked
+testbench, ``make build/flow/ofe_hist/6_final.gds THREADS=4`` and ``make
+floorplan-check FLOORPLAN_LEVELS=ofe_hist``.
 
 Area and timing
 ---------------
@@ -104,4 +149,5 @@ Not run or not checked
 
 * The three-slot layout and the trial designs with more slots or deeper
   queues were not taken further than the figures above.
-* Merging a lane's own votes, which would address seed 15, was not built.
+* The receiver merge was laid out in two of its four variants, and neither closed timing. Its
+  histogram testbench model, sign-off, gate-level, fault and mutant runs were not run.
