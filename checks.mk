@@ -240,3 +240,29 @@ hist-vote-bench:
 	done; \
 	if [ -n "$$failed" ]; then echo "HIST_VOTE_BENCH FAIL$$failed"; exit 1; fi; \
 	echo "HIST_VOTE_BENCH PASS $(words $(HIST_VOTE_RUNS)) runs"
+
+# Idle output of one lane alone: each word judged from its acceptance to its credit, each vote word,
+# the reset and initial clear, and the return to idle once the lane has gone quiet. Each run must end
+# with BENCH PASS.
+LANE_IDLE_RUNS ?= single burst random:1 random:2
+LANE_IDLE_BENCH := $(RTL) model/fakeram_256x128.sv tests/lane_idle_tb.sv
+.PHONY: lane-idle-bench
+lane-idle-bench:
+	@mkdir -p $(CHECKS)/lane_idle_bench
+	@failed=""; \
+	for run in $(LANE_IDLE_RUNS); do \
+	  plusargs="+test=$${run%%:*}"; \
+	  case $$run in *:*) plusargs="$$plusargs +seed=$${run#*:}";; esac; \
+	  log=$(CHECKS)/lane_idle_bench/$$(echo $$run | tr ':' '_').log; \
+	  $(call SIM_BENCH,lane_idle_tb,$(LANE_IDLE_BENCH)) $$plusargs > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	    echo "lane idle bench: $$plusargs passed"; \
+	  else \
+	    grep -h '^check \|^BENCH' $$log | head -20; \
+	    echo "lane idle bench: $$plusargs FAILED, simulator exit $$status, log $$log"; \
+	    failed="$$failed $$run"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "LANE_IDLE_BENCH FAIL$$failed"; exit 1; fi; \
+	echo "LANE_IDLE_BENCH PASS $(words $(LANE_IDLE_RUNS)) runs"

@@ -108,3 +108,10 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/fit_slot_short.patch"
 fails = "bench"
+
+# Mutant 94 of the release 1.1 draw: idle no longer waits for a word in the input register, so it reads
+# 1 for one cycle after a word reaches an idle lane
+[[fault]]
+patch = "tests/faults/mutant_ofe_lane_94.patch"
+command = "make lane-idle-bench"
+says = "check idle_with_word failed"
