@@ -216,7 +216,7 @@ seed-sweep:
 # Vote path of the histogram alone: four lane senders within their credits, out_ready held as each run
 # needs, and every drained word, credit cycle and credit gap judged at the ports. Each run must end
 # with BENCH PASS.
-HIST_VOTE_RUNS ?= latency pointer overtake merge window adjacent saturate random:1 random:2 random:3
+HIST_VOTE_RUNS ?= latency pointer silent overtake merge window adjacent saturate random:1 random:2 random:3
 HIST_VOTE_BENCH := $(RTL) model/fakeram_256x128.sv tests/ofe_hist_vote_tb.sv
 .PHONY: hist-vote-bench
 hist-vote-bench:

@@ -22,6 +22,11 @@ module ofe_hist_vote_tb;
   // among them, so a vote sent in cycle t into an empty queue is credited by t + 12.
   localparam int CREDIT_GAP_LIMIT = XBAR_WAIT_CYCLES + 1;
 
+  // Initial clear
+  // Each bank clears its 200 used words after reset, one SRAM write a cycle, so idle cannot show the
+  // clear done within CLEAR_CYCLES edges of the reset release.
+  localparam int CLEAR_CYCLES = 2 * TILES;
+
   localparam int COUNTER_MAX = 65535;
   localparam int STALL_LIMIT = 5000;
 
@@ -184,8 +189,18 @@ module ofe_hist_vote_tb;
   int          lone_sent [LANES];
   int          lone_checked = 0;
 
+  // Idle checks
+  // A word sent in cycle t stands in the port register in t + 1, so the registered idle is low from
+  // t + 2 until the cycle after its credit.
+  int          release_edges = 0;
+  int          idle_rise = -1;
+  int          sent_ago [2][LANES];
+  int          credited_ago [LANES];
+  int          idle_judged = 0;
+
   // Expected credit cycles of the directed cases
   bit          order_on = 1'b0;
+  string       order_check = "order";
   string       case_name = "";
   int          case_base = 0;
   int          expected_credits [LANES][$];
@@ -262,6 +277,9 @@ module ofe_hist_vote_tb;
       triple_tile[lane] = 0;
       triple_direction[lane] = 0;
       triple_speed[lane] = 0;
+      sent_ago[0][lane] = 0;
+      sent_ago[1][lane] = 0;
+      credited_ago[lane] = 0;
     end
     for (int bank = 0; bank < HIST_BANKS; bank++) begin
       model_pointer[bank] = 0;
@@ -545,11 +563,12 @@ module ofe_hist_vote_tb;
             next_due = "none";
             if (expected_credits[lane].size() != 0)
               next_due = $sformatf("+%0d", expected_credits[lane][0] - case_base);
-            fail("order", $sformatf("%s: lane %0d credited at +%0d, next credit due at %s", case_name, lane,
-                                    cycle - case_base, next_due));
+            fail(order_check, $sformatf("%s: lane %0d credited at +%0d, next credit due at %s", case_name,
+                                        lane, cycle - case_base, next_due));
           end
         end else if (due) begin
-          fail("order", $sformatf("%s: lane %0d credit due at +%0d did not come", case_name, lane, cycle - case_base));
+          fail(order_check, $sformatf("%s: lane %0d credit due at +%0d did not come", case_name, lane,
+                                      cycle - case_base));
         end
         if (due)
           void'(expected_credits[lane].pop_front());
@@ -570,6 +589,37 @@ module ofe_hist_vote_tb;
     while (index < expected_credits[lane].size() && expected_credits[lane][index] <= at)
       index++;
     expected_credits[lane].insert(index, at);
+  endfunction
+
+  // Idle of one cycle, judged before the credits of the cycle are counted
+  function automatic void check_idle();
+    if (rst_n !== 1'b1) begin
+      release_edges = 0;
+      return;
+    end
+    release_edges++;
+
+    // Low through the initial clear
+    if (idle !== 1'b0 && release_edges <= CLEAR_CYCLES)
+      fail("idle clear", $sformatf("idle is %b %0d cycles after the reset release, before the %0d words of each bank can be cleared",
+                                   idle, release_edges, CLEAR_CYCLES));
+    if (idle === 1'b1 && idle_rise < 0)
+      idle_rise = release_edges;
+
+    // Low while a word sent two or more cycles ago waits for its credit
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (sent_ago[1][lane] > credited_ago[lane]) begin
+        idle_judged++;
+        if (idle !== 1'b0)
+          fail("idle vote", $sformatf("idle is %b while lane %0d has a word sent by cycle %0d and not credited by then",
+                                      idle, lane, cycle - 2));
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      sent_ago[1][lane] = sent_ago[0][lane];
+      sent_ago[0][lane] = words_sent[lane];
+      credited_ago[lane] = words_credited[lane];
+    end
   endfunction
 
   // Histogram words
@@ -783,6 +833,7 @@ module ofe_hist_vote_tb;
     if (rst_n === 1'b1)
       bench_on = 1'b1;
     if (bench_on) begin
+      check_idle();
       check_credits(vote_credit);
       check_output();
       if (cycle > cycle_limit) begin
@@ -916,12 +967,18 @@ module ofe_hist_vote_tb;
       fail("wait", "no cycle with an uncredited vote in slot 0 was judged");
     if (timed_credits == 0)
       fail("credit timing", "no credit was timed");
+    if (idle_rise < 0)
+      fail("idle clear", "idle never rose after the reset release");
+    if (idle_judged == 0)
+      fail("idle vote", "no cycle with a word waiting for its credit was judged");
     $display("summary: %0d windows, %0d words and %0d nonzero counters compared, %0d credits timed",
              drained_windows, words_compared, counters_nonzero, timed_credits);
     $display("summary: %0d lone votes timed, %0d cases and %0d credits in written cycles",
              lone_checked, cases_checked, order_checked);
     $display("summary: %0d cycles judged for the credit gap, longest gap per lane %0d %0d %0d %0d (bound %0d)",
              armed_cycles, longest_quiet[0], longest_quiet[1], longest_quiet[2], longest_quiet[3], XBAR_WAIT_CYCLES);
+    $display("summary: idle first rose %0d cycles after the reset release (bound %0d), %0d lane cycles with a word waiting judged",
+             idle_rise, CLEAR_CYCLES, idle_judged);
     end_run();
   endtask
 
@@ -1019,6 +1076,54 @@ module ofe_hist_vote_tb;
         end_case();
       end
     end
+    finish_run();
+  endtask
+
+  // Pointers left on lanes that do not ask
+  // A lone vote of lane P - 1 leaves the pointer on P. Lanes P to P + K - 1 then stay silent while lane
+  // P + K asks, alone or with the lanes after it, so the winner stands K steps past the pointer. All
+  // four lanes then ask, and the first credit shows where the pointer went.
+  task automatic run_silent();
+    reset_block();
+    order_check = "silent order";
+    for (int bank = 0; bank < HIST_BANKS; bank++) begin
+      for (int pointer = 0; pointer < LANES; pointer++) begin
+        for (int skip = 1; skip < LANES; skip++) begin
+          for (int group = 0; group < 2; group++) begin
+            int askers;
+            int next;
+            if (group == 1 && skip == LANES - 1)
+              continue;
+            askers = group == 0 ? 1 : LANES - skip;
+            start_case($sformatf("bank %0d, pointer on lane %0d, lane %0d wins with %0d asking", bank, pointer,
+                                 (pointer + skip) % LANES, askers));
+
+            // Leave the pointer on the chosen lane
+            vote_at((pointer + LANES - 1) % LANES, 0, tile_in_bank(bank, 0), 0, 1, 2);
+            credit_at((pointer + LANES - 1) % LANES, 3);
+
+            // Winner K steps past the pointer, then the lanes after it in turn
+            for (int rank = 0; rank < askers; rank++) begin
+              int lane;
+              lane = (pointer + skip + rank) % LANES;
+              vote_at(lane, 10, tile_in_bank(bank, 1 + rank), 0, 2 + rank, 1 + rank % 2);
+              credit_at(lane, 13 + rank);
+            end
+            next = (pointer + skip + askers) % LANES;
+
+            // Every lane asks: the pointer's lane and the two after it, a rest, then the last
+            for (int rank = 0; rank < LANES; rank++) begin
+              int lane;
+              lane = (next + rank) % LANES;
+              vote_at(lane, 20, tile_in_bank(bank, 4 + rank), 8, rank, 2 - rank % 2);
+              credit_at(lane, rank < 3 ? 23 + rank : 29);
+            end
+            end_case();
+          end
+        end
+      end
+    end
+    order_check = "order";
     finish_run();
   endtask
 
@@ -1355,6 +1460,7 @@ module ofe_hist_vote_tb;
     case (test_name)
       "latency": run_latency();
       "pointer": run_pointer();
+      "silent": run_silent();
       "overtake": run_overtake();
       "merge": run_merge();
       "window": run_window();
