@@ -189,6 +189,13 @@ patch = "tests/faults/xbar_pointer_held.patch"
 command = "make vote-path-rtl"
 says = "cycles without a pop, bound 9"
 
+# Surviving mutant 5 of release 1.1: bank 2 leaves the request of the lane after the pointer out of the
+# winner index, caught by the histogram's own testbench
+[[fault]]
+patch = "tests/faults/mutant_cartmel_ofe_5.patch"
+command = "make hist-vote-bench"
+says = "check silent order failed"
+
 # Fault for the stall probe, which counts each lane's votes taken from a later slot
 [[fault]]
 patch = "tests/faults/xbar_lane_head_only.patch"

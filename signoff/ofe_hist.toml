@@ -267,3 +267,28 @@ says = "check scoreboard failed"
 patch = "tests/faults/xbar_slot_one_first.patch"
 command = "make hist-vote-bench"
 says = "check credit timing failed"
+
+# Surviving mutants of release 1.1, each answered by a check of the histogram's own testbench
+# Mutant 5: banks_ready stuck at 1 in the idle term
+[[fault]]
+patch = "tests/faults/mutant_ofe_hist_5.patch"
+command = "make hist-vote-bench"
+says = "check idle clear failed"
+
+# Mutant 15: bank 7 adds 3 instead of 2 to the pointer for the winner index
+[[fault]]
+patch = "tests/faults/mutant_ofe_hist_15.patch"
+command = "make hist-vote-bench"
+says = "check silent order failed"
+
+# Mutant 23: the queues' empty flag ignores lane 0's port register
+[[fault]]
+patch = "tests/faults/mutant_ofe_hist_23.patch"
+command = "make hist-vote-bench"
+says = "check idle vote failed"
+
+# Mutant 29: bank 0's winner index with bit 1 stuck at 1 when the lane after the pointer is silent
+[[fault]]
+patch = "tests/faults/mutant_ofe_hist_29.patch"
+command = "make hist-vote-bench"
+says = "check silent order failed"
