@@ -1091,7 +1091,7 @@ module ofe_hist_vote_tb;
         for (int skip = 1; skip < LANES; skip++) begin
           for (int group = 0; group < 2; group++) begin
             int askers;
-            int next;
+            int following;
             if (group == 1 && skip == LANES - 1)
               continue;
             askers = group == 0 ? 1 : LANES - skip;
@@ -1109,12 +1109,12 @@ module ofe_hist_vote_tb;
               vote_at(lane, 10, tile_in_bank(bank, 1 + rank), 0, 2 + rank, 1 + rank % 2);
               credit_at(lane, 13 + rank);
             end
-            next = (pointer + skip + askers) % LANES;
+            following = (pointer + skip + askers) % LANES;
 
             // Every lane asks: the pointer's lane and the two after it, a rest, then the last
             for (int rank = 0; rank < LANES; rank++) begin
               int lane;
-              lane = (next + rank) % LANES;
+              lane = (following + rank) % LANES;
               vote_at(lane, 20, tile_in_bank(bank, 4 + rank), 8, rank, 2 - rank % 2);
               credit_at(lane, rank < 3 ? 23 + rank : 29);
             end
