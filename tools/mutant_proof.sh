@@ -1,50 +1,52 @@
 #!/bin/sh
-# Equivalence of a mutated RTL with the committed RTL at a level's ports
+# Equivalence of a mutated RTL with the RTL after reset
 set -eu
 level=$1
 patch=$(realpath "$2")
-name=$(basename "$patch" .patch)
-work=$(realpath -m "$3")/$name
-rm -rf "$work"
-mkdir -p "$work/in" "$work/src"
+mkdir -p "$3"
+work=$(realpath "$3")
+root=$(pwd)
+rm -rf "$work/mutant" "$work/in" "$work/synth"
+mkdir -p "$work/mutant" "$work/in" "$work/synth"
 
-# Copy the sources and apply the mutant
-cp -r rtl "$work/src/rtl"
-if ! (cd "$work/src" && patch -s -p1 < "$patch"); then
-  echo "mutant proof: $name FAIL (patch does not apply)"
-  exit 1
-fi
-if diff -rq rtl "$work/src/rtl" > /dev/null; then
-  echo "mutant proof: $name FAIL (patch changes nothing)"
-  exit 1
-fi
+# Copy the sources and plant the mutant
+echo "mutant proof: $level with $(basename "$patch")"
+cp -r rtl "$work/mutant/rtl"
+patch -s -p1 -d "$work/mutant" < "$patch"
 
-# Reference from the committed RTL, the SRAM kept as a box
-echo "mutant proof: $name, reference of $level"
+# Reference from the RTL as committed, the SRAM compared at its pins
 gatesyn ref --top "$level" --lib "$SRAM_LIB" -o "$work/in/ref.v" --threads "$THREADS" $RTL > "$work/ref.log" 2>&1
 
-# Lower the mutated RTL to generic gates without optimising it. The checker takes no word cells in the
-# candidate, and no x: the async load of the reset register becomes a plain clear, and x constants become 0.
-echo "mutant proof: $name, mutated RTL lowered to gates"
-(cd "$work/src" && yosys -q -l ../lower.log -p "read_liberty -lib $SRAM_LIB; \
-  read_slang --ignore-assertions --top $level $RTL; hierarchy -top $level; proc; flatten; \
-  opt_dff -nodffe -nosdff t:\$aldff; memory -nomap; memory_map; techmap; setundef -zero; opt_clean; \
-  write_verilog -noexpr -noattr ../in/mutant.v") > /dev/null
+# Synthesize the mutated RTL with the flow's own script, keeping its stages as hints
+(cd "$work/mutant" && SYNTH_TOP=$level SYNTH_OUT="$work/synth" SYNTH_LIBS="$LIBS" SYNTH_RTL="$RTL" \
+  SYNTH_SDC="$root/$SDC" SYNTH_EFFORT=medium SYNTH_BLACKBOXES="" SYNTH_DONT_USE="$DONT_USE" THREADS=$THREADS \
+  gatesyn "$root/tools/synth.tcl" > "$work/synth/synth.log" 2>&1) \
+  || { tail -20 "$work/synth/synth.log"; echo "mutant proof: FAIL, synthesis of the mutant stopped"; exit 1; }
+grep -h 'PROOF-001' "$work/synth/synth.log" \
+  || { echo "mutant proof: FAIL, synthesis did not prove its netlist against the mutated RTL"; exit 1; }
+cp "$work/synth/synth.v" "$work/in/net.v"
+cp -r "$work/synth/stages" "$work/in/stages"
 
-libs=$(for lib in $SRAM_LIB; do printf "'%s', " "$lib"; done | sed 's/, $//')
-sed -e "s|@LEVEL@|$level|g" -e "s|@LIBS@|$libs|" -e "s|@THREADS@|$THREADS|" -e "s|@BUDGET@|$BUDGET|" \
-  tools/mutant_proof.yaml > "$work/job.yaml"
+# Job file, run in the real folder with the inputs one folder down
+libs=$(for lib in $LIBS; do printf "'%s', " "$lib"; done | sed 's/, $//')
+sed -e "s|@LEVEL@|$level|g" -e "s|@LIBS@|$libs|" -e "s|@THREADS@|$THREADS|" -e "s|@BUDGET@|$PROOF_BUDGET|" \
+  "$root/tools/mutant_proof.yaml" > "$work/job.yaml"
 
-# Only exit 0 is a proof: a difference, no answer or a refused input all fail
-echo "mutant proof: $name, equivalence at the ports of $level from reset, budget $BUDGET s"
+echo "mutant proof: RTL against the netlist of the mutated RTL, from a reset"
 cd "$work"
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
-grep -h 'Verdict:' run.log || true
+verdict=$(grep -h 'Verdict:' run.log | tail -1 | sed 's/^.*Verdict: //')
+if [ -z "$verdict" ]; then
+  tail -20 run.log
+  echo "mutant proof: FAIL, no verdict (exit $status)"
+  exit 1
+fi
+echo "mutant proof: $verdict"
 if [ $status -eq 0 ]; then
-  echo "mutant proof: $name PASS (equivalent)"
+  echo "mutant proof: PASS $level $(basename "$patch" .patch)"
 else
-  grep -h 'Found difference\|diagnosis: points' run.log | head -3
-  echo "mutant proof: $name FAIL (exit $status)"
+  grep -h 'diagnosis:' run.log | head -5 | sed 's/^.*diagnosis:/mutant proof: diagnosis:/' | cut -c1-400
+  echo "mutant proof: FAIL $level $(basename "$patch" .patch) (exit $status)"
   exit 1
 fi
