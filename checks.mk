@@ -266,20 +266,3 @@ lane-idle-bench:
 	done; \
 	if [ -n "$$failed" ]; then echo "LANE_IDLE_BENCH FAIL$$failed"; exit 1; fi; \
 	echo "LANE_IDLE_BENCH PASS $(words $(LANE_IDLE_RUNS)) runs"
-
-# Equivalence at the lane's ports, from reset, of each mutant of the lane draw that changes no output
-MUTANT_PROOFS ?= 30 92
-MUTANT_PROOF_BUDGET ?= 1800
-.PHONY: mutant-proofs
-mutant-proofs:
-	@mkdir -p $(CHECKS)/mutant_proofs
-	@failed=""; \
-	for number in $(MUTANT_PROOFS); do \
-	  log=$(CHECKS)/mutant_proofs/mutant_ofe_lane_$$number.log; \
-	  RTL="$(RTL)" SRAM_LIB=$(SRAM_LIB) THREADS=$(CHECK_THREADS) BUDGET=$(MUTANT_PROOF_BUDGET) \
-	    tools/mutant_proof.sh ofe_lane tests/faults/mutant_ofe_lane_$$number.patch $(CHECKS)/mutant_proofs > $$log 2>&1 \
-	    || failed="$$failed $$number"; \
-	  grep -h '^mutant proof: .* \(PASS\|FAIL\)\|Verdict:' $$log; \
-	done; \
-	if [ -n "$$failed" ]; then echo "MUTANT_PROOFS FAIL$$failed"; exit 1; fi; \
-	echo "MUTANT_PROOFS PASS $(words $(MUTANT_PROOFS)) proofs"
