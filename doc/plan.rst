@@ -1417,22 +1417,18 @@ Runs
        ``hist_ready`` rates, most separated by a restart with a random
        configuration.
 
-The whole sign-off of every level on the current RTL, with the testbench as
-it was before its pan run became the throughput run, passed all twelve runs
-on the RTL and, in its gate-level simulation, on the synthesized and final
-netlists (run record *Coverage and mutants of the block testbench*, section
-"Mutants after the rebudget"). With the throughput run, the bench group alone
-has passed at every level, and the coverage, mutant and gate-level checks
-have not been run again. The throughput figures are given in section
-"Throughput". The whole sign-off measured 99.85 % of lines and
-99.78 % of branches covered in the block, and 100 % of both in each
-partition. Its mutant check caught 29 of 30 mutants and 18 of 20 control
-mutants in the lane, 26 of 30 and 19 of 20 in the histogram, and 29 of 30
-and 20 of 20 in the block. The mutants that survive change only a held
-value that is never used, a load that is overwritten, idle terms that the
-STATUS filter hides, a drain address that every drain start loads, or the
-order in which the crossbar serves lanes, and the same record gives the
-reason for each.
+The release run of 1.1 (run record *Release 1.1*) passed all twelve runs on
+the RTL and, in its gate-level simulation, on the synthesized and final
+netlists at every level. It measured 99.86 % of lines and 99.80 % of
+branches covered in the block, and 100 % of both in each partition. Its
+mutant check caught 29 of 30 mutants and 18 of 20 control mutants in the
+lane, 26 of 30 and 19 of 20 in the histogram, and 29 of 30 and 20 of 20 in
+the block. Six of the nine survivors are caught by a test of their own
+partition, the lane's idle testbench or the histogram's vote testbench, and
+are planted as faults. Three (lane 30 and 92, histogram 96) change no port by
+reading the RTL, and the equivalence checker did not prove them (run record
+*Coverage and mutants of the block testbench*, section "Surviving mutants of
+release 1.1").
 
 Assertions
 ----------
@@ -1588,7 +1584,9 @@ Not checked
 * STATUS.IDLE against the model. The model has no cycle timing, so IDLE is
   compared with the model only where the testbench reads STATUS. At every
   cycle it is checked against the idle inputs of the register file, which
-  shows the filter exact but not that each input is right.
+  shows the filter exact. The idle outputs of the lane and the histogram are
+  judged at every cycle by their own testbenches, and those of the router
+  and the link stages are not judged on their own.
 * The vote latency and the crossbar's wait bound in sign-off's own
   gate-level runs and mutants. Sign-off's testbench may not reach inside the
   design, so it cannot carry the checker of ``make vote-path``, and sign-off
@@ -1602,10 +1600,10 @@ Not checked
   asserted in the RTL alone. The vote latency check at the partition pins
   takes the histogram's part as the constant ``HIST_VOTE_WRITE_CYCLES``
   (6 edges).
-* Crossbar fairness when a bank's pointer rests on a lane that does not
-  ask. Three mutants of the pointer logic (banks 0, 2 and 7) still survive,
-  because in the contention sweeps the lane at the pointer nearly always
-  asks and then wins.
+* Three mutants that change no port by reading the RTL (lane 30 and 92, a
+  held Syy bit and a window load that phase 6 overwrites, and histogram 96,
+  the reset of the drain address). The equivalence checker gave no answer
+  for any of them.
 * The uncontended vote latency from the ports of the block. The testbench
   cannot see when a vote leaves its lane, so the limit is held by assertions
   alone.
@@ -1614,7 +1612,8 @@ Not checked
   198 of 988 at the top in the run that passed). A second draw of each
   (``--only drc --seed 2``) on the same layout also passed, so at most about
   two fifths of each die has been judged.
-* The throughput goal on every stream. It is met on the workload's seed and
-  on seven of seeds 2 to 9 of the same stream. Seed 4 reads 663.3 after a
-  restart and 664.1 from reset (section "Throughput"), and no seed beyond 9
-  was measured.
+* The throughput goal on every stream. The least of seeds 2 to 9 is 666.5,
+  but seed 15 of the workload run from reset reads 664.3, because the four
+  lanes vote into one bank faster than it takes updates (section
+  "Throughput"). A merge of a lane's own votes in the receiver holds every
+  seed but does not fit the outline (run record *Vote queue slots*).
