@@ -369,7 +369,9 @@ Release 1.1 has two, a choice that followed finding R11-6.
        from a restart, 666.1 from reset), because its overload was short. A
        bank overloaded for longer still holds the lanes: seed 15 reads 664.3.
      - Throughput run, seeds 2 to 9, and ``make seed-sweep``, seeds 1 to 32.
-     - Open for seed 15, listed in the README.
+     - Open for seed 15, listed in the README. A merge of a lane's own
+       votes in the receiver holds it (666.6) but needs 55.5 %
+       utilization (run record *Vote queue slots*).
    * - R11-3
      - The queue size was derived from the average rate. After a hold the
        lane sends a word a cycle, so lane 0's loop alone needs 11 credits.
