@@ -382,3 +382,43 @@ are estimates.
      - 0 / 0 / 0
      - 4,158 (53.0%) / 4,452 (51.8%) / 3,188
      - release_1_0
+   * - three vote slots (not kept)
+     - hist
+     - final
+     - +26.3
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 4,596 (53.4%)
+     - vote_queue_slots
+   * - two vote slots, whole sign-off of ee2a560
+     - lane / hist / top
+     - sign-off, all groups
+     - +33.6 / +38.0 / +36.1 (sign-off)
+     - 0 / 0 / 0
+     - +8.9 / +10.6 / +9.0 (sign-off)
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 4,158 (53.0%) / 4,503 (52.4%) / 3,186
+     - signoff_1_1
+   * - receiver merge of a lane's votes (not kept)
+     - hist
+     - final, after repair
+     - -61.6
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 4,772 (55.5%)
+     - vote_queue_slots
+   * - release 1.1, fresh clone of eb4dd5f, release bars
+     - lane / hist / top
+     - sign-off, all groups
+     - +33.6 / +38.0 / +36.1 (sign-off)
+     - 0 / 0 / 0
+     - +8.9 / +10.6 / +9.0 (sign-off)
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 4,158 (53.0%) / 4,503 (52.4%) / 3,186
+     - release_1_1
