@@ -14,12 +14,13 @@ second, asynchronous clock.
    :alt: Final layout of cartmel_ofe, four lanes and the histogram from west to east
 
 Unless another run is named, the figures below come from the release run of
-commit 2d0e9f9 (run record *Release 1.0*): the whole sign-off of every level
-with the release bars, ``make scan-sim`` and ``make own-checks``, on a layout
-built from an empty build folder. Its figures equal those of the earlier whole
-sign-off on the layout of commit 9d28824 (run record *Lane outline after the
-rebudget*), and they are kept in the runs table (``runs/signoff.csv``). Pin
-positions are read from the block's final DEF.
+1.1, commit c7ed73c (run record *Release 1.1*): the whole sign-off of every
+level with the release bars, ``make scan-sim``, ``make own-checks`` and ``make
+handoff``, on a layout built from an empty build folder. Its figures are kept
+in the runs table (``runs/signoff.csv``). Release 1.1 changes the vote queues
+inside the histogram partition only. The block's pins, outline, supply,
+clocks, resets and constraints are those of release 1.0. Pin positions are
+read from the block's final DEF.
 
 
 Outline and placement
@@ -163,13 +164,13 @@ from its pins to its cells.
      - 0.43 %
    * - ``ofe_hist``
      - 1 %
-     - 0.40 %
+     - 0.33 %
    * - top and partition together, worst rail
      - 3 %
      - 1.99 % (12.5 mV)
 
 The drop analysis counts each SRAM at 2.5 mW above the power of its own view.
-The sign-off power of the top is 195.3 mW on the workload run at 1.0 GHz, and
+The sign-off power of the top is 195.2 mW on the workload run at 1.0 GHz, and
 the sign-off counts each partition copy at the power of its own run
 (33.0 mW a lane and 54.5 mW for the histogram).
 
@@ -200,7 +201,7 @@ derate on cells and nets, setup at SS (0.63 V, 100 C) and hold at SS and FF.
 
 ``clk`` enters at the middle of the north edge and runs on a buffered trunk
 along the north strip. ``make clock-report`` reads the following insertion
-delays on the final layout of commit 9d28824.
+delays on the final layout.
 
 .. list-table::
    :header-rows: 1
@@ -210,17 +211,17 @@ delays on the final layout of commit 9d28824.
      - SS
      - FF
    * - worst insertion, pin to register (``u_lane0``)
-     - 401.5 ps
-     - 239.1 ps
+     - 400.3 ps
+     - 239.9 ps
    * - top registers, mean insertion
-     - 347.1 ps
-     - 215.3 ps
+     - 344.5 ps
+     - 216.4 ps
    * - spread over the 875 port registers of the block
-     - 10.3 ps
-     - 10.0 ps
+     - 11.6 ps
+     - 10.1 ps
    * - worst skew across a partition boundary
-     - 32.0 ps
-     - 17.1 ps
+     - 33.2 ps
+     - 20.4 ps
 
 The port budgets count from the mean clock arrival at the block's registers,
 because the chip balances this tree with those of its neighbours. You should
@@ -478,31 +479,41 @@ Known weaknesses
 None of the following is a failed check.
 
 * The throughput goal of 666.0 Mevents/s is met on the workload's seed
-  (666.6), and on seven of seeds 2 to 9 of the same stream. Seed 4 reads 663.3,
-  because a vote queue sends only its head and lane 0 runs out of vote credits
-  while lanes 1 to 3 vote into the same banks (*Cartmel-OFE design
-  specification*, section "Throughput", and run record *Throughput on several
-  seeds*).
+  (666.6) and as the least of seeds 2 to 9 (666.5), and the workload run
+  from reset reads at least 666.0 on 31 of seeds 1 to 32. Seed 15 reads
+  664.3, because the four lanes vote into one histogram bank faster than it
+  takes updates, and the event port is in order, so every lane loses the
+  same cycles (*Cartmel-OFE design specification*, section "Throughput",
+  and run record *Throughput on several seeds*). Expect the rate to fall
+  below 666.0 Mevents/s on streams whose motion sends most votes of all four
+  lanes to one direction for hundreds of cycles.
 * The DRC of the sign-off command judges a drawn sample of windows (36 of 143
   in the lane, 44 of 220 in the histogram and 198 of 988 at the top). A second
   draw also passed, so at most about two fifths of each die has been judged.
-* Hold slack is 8.9 ps (lane), 12.4 ps (histogram) and 9.4 ps (top) in the
-  sign-off, and flat timing reads +9.4 ps at FF.
+* Hold slack is 8.9 ps (lane), 10.6 ps (histogram) and 9.0 ps (top) in the
+  sign-off, and flat timing reads +9.2 ps at FF and +5.6 ps of setup at SS.
 * The block's Liberty views read 7 to 47 ps more port slack than flat timing
-  of the same layout (run record *Hand-off views of the block*). The cause is
-  not confirmed, so read the views' port slack as up to about 50 ps
-  optimistic.
+  of the same layout in release 1.0 (run record *Hand-off views of the
+  block*). The cause is not confirmed, so read the views' port slack as up
+  to about 50 ps optimistic. This comparison was not repeated on release
+  1.1's layout.
+* The partition port budgets are frozen from an earlier layout. Each
+  partition closes against them and flat timing passes, but on the final
+  layout the top's side of 113 partition port checks takes more than its
+  budget (``make budget-slack``, runs/rebudget/release_1_1/). Judge the
+  partition pins by flat timing, not by the budgets.
 * The block's Liberty views have no arc from ``rst_n`` to ``reg_ack``,
   although ``reg_ack`` falls at once on a core reset. Treat that path as
   asynchronous.
 * The shift mode's setup budgets of the partitions were not rebudgeted.
 * Only the functional and shift modes are constrained. No capture with
   ``test_mode`` at 1 and ``scan_en`` at 0 has been timed.
-* Ten of the 150 mutants that the sign-off draws over the three levels
-  survive (3 in the lane, 6 in the histogram and 1 at the top), each with a
-  reason from reading the RTL and none proved. Three of them change the
-  crossbar's round-robin pointer. The wait bound of nine cycles is asserted, but the
-  contention sweeps do not leave the pointer on a lane that does not ask.
+* Nine of the 150 mutants that the sign-off draws over the three levels
+  survive its own testbench. Six are caught by the partitions' own
+  testbenches and planted as faults. Three (a held Syy bit and a window
+  load in the lane, the reset of the drain address in the histogram) change
+  no port by reading the RTL, and the equivalence checker gave no answer
+  for them.
 * The vote latency, the crossbar wait and the STATUS.IDLE filter are held by
   RTL assertions, which the sign-off command's gate-level runs do not read.
   At gate level, ``make vote-path`` reads the vote latency and the crossbar
