@@ -266,3 +266,24 @@ lane-idle-bench:
 	done; \
 	if [ -n "$$failed" ]; then echo "LANE_IDLE_BENCH FAIL$$failed"; exit 1; fi; \
 	echo "LANE_IDLE_BENCH PASS $(words $(LANE_IDLE_RUNS)) runs"
+
+# Sequential equivalence, with Yosys and ABC, of each mutant that no test can catch: the RTL against
+# the RTL with the mutant's patch, from one arbitrary power-up state and a reset, in functional mode
+# (scripts/seq_proof.sh). A patch with a lemma file beside it (the same name ending in .lemmas) is
+# proved with those lemmas by property directed reachability, any other by ABC's dprove. Only a proof
+# passes; a difference or no answer within SEQ_BUDGET seconds fails. SEQ_PROOFS lists level:patch.
+SEQ_PROOFS ?= ofe_lane:tests/faults/mutant_ofe_lane_30.patch ofe_lane:tests/faults/mutant_ofe_lane_92.patch \
+  ofe_hist:tests/faults/mutant_ofe_hist_96.patch
+SEQ_BUDGET ?= 3600
+.PHONY: seq-proofs
+seq-proofs:
+	@failed=""; \
+	for proof in $(SEQ_PROOFS); do \
+	  level=$${proof%%:*}; patch=$${proof#*:}; name=$$(basename $$patch .patch); \
+	  lemmas=$${patch%.patch}.lemmas; engine=dprove; [ -f "$$lemmas" ] && engine=pdr || lemmas=""; \
+	  RTL="$(RTL)" SEQ_BUDGET=$(SEQ_BUDGET) SEQ_LEMMAS=$$lemmas SEQ_ENGINE=$$engine \
+	    scripts/seq_proof.sh $$level $$patch $(CHECKS)/seq_proofs/$${level}_$$name \
+	    || failed="$$failed $${level}:$$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SEQ_PROOFS FAIL$$failed"; exit 1; fi; \
+	echo "SEQ_PROOFS PASS $(words $(SEQ_PROOFS)) proofs"
