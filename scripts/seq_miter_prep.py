@@ -109,15 +109,19 @@ clock = ys.SigSpec(wire("clk"))
 # ("WIRE[BIT]", or several such terms joined by "&", each may be inverted by "!") is 1, or never
 # with "-". The lemmas strengthen the property that the
 # engine proves, so that it can be shown by induction; they never weaken it, since the outputs are
-# compared as well.
+# compared as well. A line "never CONDITION" is an invariant of the design itself (see below).
 lemma_rules = []
+never_rules = []
 if os.environ.get("SEQ_LEMMAS"):
     for line in open(os.environ["SEQ_LEMMAS"]):
         line = line.split("#", 1)[0].split()
         if line:
             if len(line) != 2:
                 sys.exit(f"seq_miter_prep: FAIL, lemma line {' '.join(line)} is not REGEX CONDITION")
-            lemma_rules.append((re.compile(line[0]), line[1], [0]))
+            if line[0] == "never":
+                never_rules.append(line[1])
+            else:
+                lemma_rules.append((re.compile(line[0]), line[1], [0]))
 
 
 def condition_bit(text):
@@ -125,13 +129,20 @@ def condition_bit(text):
     result = None
     for term in text.split("&"):
         inverted = term.startswith("!")
-        match = re.fullmatch(r"(.+)\[(\d+)\]", term.lstrip("!"))
-        if not match:
-            sys.exit(f"seq_miter_prep: FAIL, condition term {term} is not WIRE[BIT] or !WIRE[BIT]")
-        found = wire(match.group(1))
-        if int(match.group(2)) >= found.width:
-            sys.exit(f"seq_miter_prep: FAIL, condition term {term} is past the wire's width")
-        bit = ys.SigSpec(found).extract(int(match.group(2)), 1)
+        bits = []
+        for part in term.lstrip("!").split("^"):
+            match = re.fullmatch(r"(.+)\[(\d+)\]", part)
+            if not match:
+                sys.exit(f"seq_miter_prep: FAIL, condition term {term} is not WIRE[BIT], !WIRE[BIT] or A^B")
+            found = wire(match.group(1))
+            if int(match.group(2)) >= found.width:
+                sys.exit(f"seq_miter_prep: FAIL, condition term {term} is past the wire's width")
+            bits.append(ys.SigSpec(found).extract(int(match.group(2)), 1))
+        bit = bits[0]
+        for other in bits[1:]:
+            either = module.addWire(new_id("lemma_xor"), 1)
+            module.addXor(new_id("lemma_xor"), bit, other, ys.SigSpec(either))
+            bit = ys.SigSpec(either)
         if inverted:
             inverse = module.addWire(new_id("lemma_not"), 1)
             module.addNot(new_id("lemma_not"), bit, ys.SigSpec(inverse))
@@ -193,6 +204,16 @@ for bit_label, q_bit in lemma_outputs:
         module.addAnd(new_id("lemma"), q_bit, condition_bit(rule[1]), ys.SigSpec(shown))
         lemma_count["conditional"] += 1
         rule[2][0] += 1
+# Invariants of one copy, "never CONDITION": from the end of the held reset on, CONDITION is never 1.
+# The gold copy shows each as an output "never:N", 1 where it breaks, and the gate copy shows 0 there,
+# so the miter requires the gold copy to keep it; the lemmas keep the gate copy's registers equal.
+for index, text in enumerate(never_rules):
+    shown = module.addWire(ID(f"\\never:{index}"), 1)
+    shown.port_output = True
+    if name == "gold":
+        module.addAnd(new_id("never"), condition_bit(text), ys.SigSpec(at_end), ys.SigSpec(shown))
+    else:
+        module.connect(ys.SigSpec(shown), ys.SigSpec(ys.Const(0, 1)))
 for rule in lemma_rules:
     if rule[2][0] == 0:
         sys.exit(f"seq_miter_prep: FAIL, lemma {rule[0].pattern} matches no flip-flop bit")
@@ -240,7 +261,7 @@ ys.run_pass(f"rename {module.name.str()} {name}", design)
 ys.run_pass(f"write_rtlil {target}", design)
 print(f"seq_miter_prep: {name}: {len(flops)} flip-flops, {init_bits} power-up bits, {len(macros)} SRAM macros, "
       f"reset held for {reset_cycles} cycles, tied to 0: {' '.join(zero_inputs) or 'none'}"
-      + (f", lemmas {lemma_count}" if os.environ.get("SEQ_LEMMAS") else ""))
+      + (f", lemmas {lemma_count}, invariants {len(never_rules)}" if os.environ.get("SEQ_LEMMAS") else ""))
 
 # Leave at once: the interpreter's own teardown of the design crashes Yosys 0.69
 sys.stdout.flush()
