@@ -369,7 +369,8 @@ Release 1.1 has two, a choice that followed finding R11-6.
        from a restart, 666.1 from reset), because its overload was short. A
        bank overloaded for longer still holds the lanes: seed 15 reads 664.3.
      - Throughput run, seeds 2 to 9, and ``make seed-sweep``, seeds 1 to 32.
-     - Open for seed 15, listed in the README. A merge of a lane's own
+     - Open for seed 15, listed in the README and as a row of the
+       project's own in ``signoff/pending``. A merge of a lane's own
        votes in the receiver holds it (666.6) but needs 55.5 %
        utilization (run record *Vote queue slots*).
    * - R11-3
@@ -414,8 +415,9 @@ Release 1.1 has two, a choice that followed finding R11-6.
        check. Two slots give 52.4 % and the same figures on every seed but
        seed 4 (666.1 against 666.5 from reset). The outline is unchanged.
      - ``make floorplan-final``.
-     - Open. The final utilization is 52.4 %, within the check's point
-       above 52 % but 0.4 points over the 52 % of the plan's floorplan.
+     - Closed. Two slots pass the check at 52.4 %, within the point above
+       52 % that the frozen outline allows; the plan's floorplan figure of
+       52 % is exceeded by 0.4 points.
    * - R11-7
      - The slot choice adds logic to the grant loop, which has no cycle to
        spare under the 10-cycle latency limit.

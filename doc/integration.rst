@@ -513,7 +513,10 @@ None of the following is a failed check.
   testbenches and planted as faults. Three (a held Syy bit and a window
   load in the lane, the reset of the drain address in the histogram) change
   no port by reading the RTL, and the equivalence checker gave no answer
-  for them.
+  for them. Yosys and ABC prove each of the three equivalent to the RTL
+  in the functional mode from any power-up state and reset
+  (``make seq-proofs``); the scan and capture modes are outside those
+  proofs.
 * The vote latency, the crossbar wait and the STATUS.IDLE filter are held by
   RTL assertions, which the sign-off command's gate-level runs do not read.
   At gate level, ``make vote-path`` reads the vote latency and the crossbar

@@ -1603,7 +1603,8 @@ Not checked
 * Three mutants that change no port by reading the RTL (lane 30 and 92, a
   held Syy bit and a window load that phase 6 overwrites, and histogram 96,
   the reset of the drain address). The equivalence checker gave no answer
-  for any of them.
+  for any of them; Yosys and ABC prove them equivalent to the RTL in the
+  functional mode (``make seq-proofs``), but not in the scan modes.
 * The uncontended vote latency from the ports of the block. The testbench
   cannot see when a vote leaves its lane, so the limit is held by assertions
   alone.
