@@ -31,6 +31,14 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
+# Scan capture on every clock pin, at the scan clock's rate
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+optional = true
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
 # Event port
 [[timing.port]]
 name = "ev_*"

@@ -28,6 +28,14 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
+# Scan capture on every clock pin, at the scan clock's rate
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+optional = true
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
 # Outline at the specification's 52% utilization, frozen with the RTL: 215.46 x 92.07 um
 [[goal]]
 figure = "die_area_um2"
