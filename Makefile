@@ -17,6 +17,11 @@ PARTITION_LIBS_SS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_SS.lib)
 PARTITION_LIBS_FF := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_FF.lib)
 PARTITION_GDS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/6_final.gds)
 
+# The top's layout reads budget views of its partitions, so that it closes on its own side of every
+# frozen port budget. Sign-off, flat timing and the block's views read the partitions' real views.
+PARTITION_BUDGET_LIBS_SS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_budget_SS.lib)
+PARTITION_BUDGET_LIBS_FF := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_budget_FF.lib)
+
 .PHONY: all synth place abstracts layout ci-place clean FORCE
 all: place
 
@@ -32,8 +37,10 @@ endef
 # Stages of one level
 define level
 $(1)_DIR := $(BUILD)/$(1)
-$(1)_LIBS := $$(call cell_libs,SS) $(SRAM_LIB) $(if $(filter cartmel_ofe,$(1)),$(PARTITION_LIBS_SS))
-$(1)_LIBS_FAST := $$(call cell_libs,FF) $(SRAM_LIB) $(if $(filter cartmel_ofe,$(1)),$(PARTITION_LIBS_FF))
+$(1)_LIBS := $$(call cell_libs,SS) $(SRAM_LIB) $(if $(filter cartmel_ofe,$(1)),$(PARTITION_BUDGET_LIBS_SS))
+$(1)_LIBS_FAST := $$(call cell_libs,FF) $(SRAM_LIB) $(if $(filter cartmel_ofe,$(1)),$(PARTITION_BUDGET_LIBS_FF))
+$(1)_VIEW_LIBS := $$(call cell_libs,SS) $(SRAM_LIB) $(if $(filter cartmel_ofe,$(1)),$(PARTITION_LIBS_SS))
+$(1)_VIEW_LIBS_FAST := $$(call cell_libs,FF) $(SRAM_LIB) $(if $(filter cartmel_ofe,$(1)),$(PARTITION_LIBS_FF))
 $(1)_FLOORPLAN_SCRIPT := $(if $(filter cartmel_ofe,$(1)),flow/floorplan_top.tcl,flow/floorplan_partition.tcl)
 $(1)_MACRO_LEFS := $(SRAM_LEF) $(if $(filter cartmel_ofe,$(1)),$(PARTITION_LEFS))
 $(1)_ENV = LEVEL=$(1) SDC=$(BUILD)/$(1)/$(1).flow.sdc LIBS="$$($(1)_LIBS)" MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
@@ -47,7 +54,7 @@ $(BUILD)/$(1)/$(1).flow.sdc: $(call SDC_FUNC,$(1))
 	@mkdir -p $$(@D)
 	@grep -v '^set_case_analysis' $$< > $$@
 
-$(call stamp,$(BUILD)/$(1)/synth.stamp,$(RTL) $(call SDC_FUNC,$(1)) $(SYNTH_SCRIPT) tools/tools.mk flow/settings.mk $(if $(filter cartmel_ofe,$(1)),$(PARTITION_LIBS_SS)),$(SYNTH_EFFORT))
+$(call stamp,$(BUILD)/$(1)/synth.stamp,$(RTL) $(call SDC_FUNC,$(1)) $(SYNTH_SCRIPT) tools/tools.mk flow/settings.mk $(if $(filter cartmel_ofe,$(1)),$(PARTITION_BUDGET_LIBS_SS)),$(SYNTH_EFFORT))
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 	@echo "synthesis: $(1)"
 	@rm -rf $(BUILD)/$(1)/synth && mkdir -p $(BUILD)/$(1)/synth
@@ -89,7 +96,7 @@ $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.stamp
 	  $(PNR) -log $(BUILD)/$(1)/4_place.log flow/detail_place.tcl > /dev/null
 	@grep -h '^timing:' $(BUILD)/$(1)/reports/4_place_timing.rpt || true
 
-$(call stamp,$(BUILD)/$(1)/5_cts.stamp,$(BUILD)/$(1)/4_place.odb flow/cts.tcl flow/report_clock.tcl flow/settings.mk $(BUILD)/$(1)/$(1).flow.sdc $(if $(filter cartmel_ofe,$(1)),$(PARTITION_LIBS_FF)))
+$(call stamp,$(BUILD)/$(1)/5_cts.stamp,$(BUILD)/$(1)/4_place.odb flow/cts.tcl flow/report_clock.tcl flow/settings.mk $(BUILD)/$(1)/$(1).flow.sdc $(if $(filter cartmel_ofe,$(1)),$(PARTITION_BUDGET_LIBS_FF)))
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.stamp
 	@echo "clock tree: $(1)"
 	@$$($(1)_ENV) IN_DB=$(BUILD)/$(1)/4_place.odb OUT_DB=$$@ OUT_DEF=$(BUILD)/$(1)/5_cts.def \
@@ -178,6 +185,23 @@ views-$(1): $(BUILD)/$(1)/$(1).lef
 endef
 
 $(foreach l,$(LEVELS),$(eval $(call views,$(l))))
+
+# Budget view of a partition at one corner: the mean register clock arrival that its budgets count
+# from, measured in a session of its own, and its timing view with each port's arcs moved onto the
+# port's budget in its functional constraints
+define budget_view
+$(BUILD)/$(1)/$(1)_budget_$(2).latency: $(BUILD)/$(1)/views.stamp flow/budget_latency.tcl
+	@LEVEL=$(1) CORNER=$(2) LIBS="$$(call cell_libs,$(2)) $(SRAM_LIB)" SDC=$(BUILD)/$(1)/$(1).abstract.sdc \
+	  IN_DB=$(BUILD)/$(1)/9_eco.odb OUT=$$@ $(PNR) -log $(BUILD)/$(1)/budget_latency_$(2).log flow/budget_latency.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/$(1)/budget_latency_$(2).log; exit 1; }
+
+$(BUILD)/$(1)/$(1)_budget_$(2).lib: $(BUILD)/$(1)/$(1)_$(2).lib $(BUILD)/$(1)/$(1)_budget_$(2).latency scripts/budget_view.py \
+  $(call SDC_FUNC,$(1))
+	@python3 scripts/budget_view.py --lib $(BUILD)/$(1)/$(1)_$(2).lib --sdc $(call SDC_FUNC,$(1)) \
+	  --latency $(BUILD)/$(1)/$(1)_budget_$(2).latency --out $$@
+endef
+
+$(foreach p,$(PARTITIONS),$(foreach c,SS FF,$(eval $(call budget_view,$(p),$(c)))))
 
 # Scan chain file of each level for test generation, traced through its final database. The top's
 # reads its partitions' files for the chains that run through them.

@@ -12,7 +12,7 @@ LANE_INSTANCES := u_lane0=ofe_lane u_lane1=ofe_lane u_lane2=ofe_lane u_lane3=ofe
 # Run every check and report each verdict, failing at the end if any failed
 own-checks:
 	@failed=""; \
-	for check in reset-sim slvt-share clock-report flat-timing ir-split column-density floorplan-final vote-path; do \
+	for check in reset-sim slvt-share clock-report flat-timing budget-check ir-split column-density floorplan-final vote-path; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN_CHECKS FAIL$$failed"; exit 1; fi; \
@@ -50,7 +50,7 @@ clock-report:
 	  case $$level in \
 	    ofe_lane) db="$(call LATEST_DB,ofe_lane)"; spef="$(call LATEST_SPEF,ofe_lane)"; libs="$(ofe_lane_LIBS)"; fast="$(ofe_lane_LIBS_FAST)"; parts="";; \
 	    ofe_hist) db="$(call LATEST_DB,ofe_hist)"; spef="$(call LATEST_SPEF,ofe_hist)"; libs="$(ofe_hist_LIBS)"; fast="$(ofe_hist_LIBS_FAST)"; parts="";; \
-	    *) db="$(call LATEST_DB,cartmel_ofe)"; spef="$(call LATEST_SPEF,cartmel_ofe)"; libs="$(cartmel_ofe_LIBS)"; fast="$(cartmel_ofe_LIBS_FAST)"; parts="$(PARTITIONS)";; \
+	    *) db="$(call LATEST_DB,cartmel_ofe)"; spef="$(call LATEST_SPEF,cartmel_ofe)"; libs="$(cartmel_ofe_VIEW_LIBS)"; fast="$(cartmel_ofe_VIEW_LIBS_FAST)"; parts="$(PARTITIONS)";; \
 	  esac; \
 	  if [ -z "$$db" ]; then echo "clock report: $$level has no clock tree database"; echo "CLOCK_REPORT FAIL no tree at $$level"; exit 1; fi; \
 	  LEVEL=$$level IN_DB=$$db SPEF="$$spef" LIBS="$$libs" LIBS_FAST="$$fast" PARTITIONS="$$parts" \
@@ -112,7 +112,8 @@ partition-port-slack:
 
 # Per-port slack of the layout against the frozen budgets, from the tables of flat-timing and
 # partition-port-slack: each partition's side under its budget, and the outside's side (flat slack
-# less the partition's), at both corners. A side without slack at any port fails.
+# less the partition's), at both corners. A side without slack at any port fails, but for the misses
+# that the open items list with their figures.
 BUDGET_SLACK := $(CHECKS)/budget_slack
 .PHONY: budget-slack
 budget-slack:
@@ -121,8 +122,15 @@ budget-slack:
 	$(foreach p,$(PARTITIONS),python3 scripts/budget_slack.py --level $(p) --budgets $(REBUDGET_DIR)/$(p)_budgets.tsv \
 	  --flat $(CHECKS)/flat/port_slack_func.tsv --slow $(PORT_SLACK)/$(p)_SS.tsv --fast $(PORT_SLACK)/$(p)_FF.tsv \
 	  --instances $(call rebudget_instances,$(p)) --table $(BUDGET_SLACK)/$(p).tsv \
-	  --source "the layout of commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)" || status=1;) \
+	  --source "the layout of commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)" --pending signoff/pending \
+	  || status=1;) \
 	exit $$status
+
+# Both sides of every frozen budget on the layout, after flat timing: each partition alone, then the table
+.PHONY: budget-check
+budget-check:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) partition-port-slack > /dev/null
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) budget-slack
 
 # Port rebudget, made once. rebudget-inputs keeps the tables it starts from in runs/rebudget (flat
 # timing's per-port slack and each partition's own, before the rebudget) and refuses once the budgets

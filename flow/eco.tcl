@@ -1,4 +1,4 @@
-# Post-route slew and load repair
+# Post-route slew, load and setup repair
 
 set_thread_count $::env(THREADS)
 define_corners slow fast
@@ -74,7 +74,7 @@ note [format "before: %d slew and %d load violations, setup %.1f ps, hold %.1f p
   $slew_before $cap_before $setup_before $hold_before]
 report_check_types -max_slew -max_capacitance -violators > [file join $::env(REPORTS) ${stage}_before.rpt]
 
-if {$slew_before + $cap_before == 0} {
+if {$slew_before + $cap_before == 0 && $setup_before >= 0} {
   # Leave a clean layout as it is
   note "nothing to repair, layout unchanged"
   close $report
@@ -99,6 +99,13 @@ set pins_before [net_pins $block]
 # placement, so a small margin is kept for their routes.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+
+# Repair setup where the extracted layout misses it. At the top these are mostly its own side of
+# the partitions' port budgets, which its budget views show. Hold is left to the earlier stages,
+# since hold buffers on the vote words there cost the setup side of the same budgets.
+if {$setup_before < 0} {
+  repair_timing -setup -setup_margin 5
+}
 
 # Legalize only the new and resized cells, holding every other cell where it was routed
 set held {}

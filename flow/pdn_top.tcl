@@ -46,4 +46,70 @@ add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch {0.34 0.08}
 
 pdngen
 
+# Trim the M9 straps and their pins to the die. The grid generator ends them 9 nm past the north and
+# south edges, and the abstract would carry those ends as pins outside the outline. The rails on M1
+# and M2 stay centred on the die's edges, as the rows need.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set trimmed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+        continue
+      }
+      set x1 [expr {max([$box xMin], [$die xMin])}]
+      set y1 [expr {max([$box yMin], [$die yMin])}]
+      set x2 [expr {min([$box xMax], [$die xMax])}]
+      set y2 [expr {min([$box yMax], [$die yMax])}]
+      if {$x1 == [$box xMin] && $y1 == [$box yMin] && $x2 == [$box xMax] && $y2 == [$box yMax]} {
+        continue
+      }
+      set layer [$box getTechLayer]
+      set shape [$box getWireShapeType]
+      set direction [$box getDirection]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 $shape $direction
+      incr trimmed
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    set outside 0
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[[$box getTechLayer] getName] eq "M9" && ([$box xMin] < [$die xMin] || [$box yMin] < [$die yMin]
+          || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax])} {
+        set outside 1
+      }
+    }
+    if {!$outside} {
+      continue
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    foreach entry $boxes {
+      lassign $entry layer x1 y1 x2 y2
+      if {[$layer getName] ne "M9"} {
+        odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+        continue
+      }
+      odb::dbBox_create $bpin $layer [expr {max($x1, [$die xMin])}] [expr {max($y1, [$die yMin])}] \
+        [expr {min($x2, [$die xMax])}] [expr {min($y2, [$die yMax])}]
+    }
+    $bpin setPlacementStatus $status
+    incr trimmed
+  }
+}
+puts "power grid: $trimmed supply shapes and pins trimmed to the die"
+
 write_db $::env(OUT_DB)

@@ -8,8 +8,9 @@ and check, at each corner, the partition's side keeps its own slack and the outs
 slack less the partition's (the outside delay against the budget). The least over corners and
 instances is written in the rebudget table's format. A port where the partition's side or flat timing
 has no slack fails, since each partition closes against its budget and flat timing closes the whole.
-The outside's side is the top's and is signed off by flat timing, so a port where the outside delay
-is over its budget is counted and listed, not failed.
+A port where the outside delay is over its budget fails too, unless the open items list it under the
+key budget:LEVEL:PORT:CHECK with its best figure in ps, and the layout does no worse than that figure;
+such a port is reported as a listed miss.
 """
 
 import argparse
@@ -73,7 +74,19 @@ def main():
     parser.add_argument("--instances", nargs="+", required=True)
     parser.add_argument("--table", required=True, help="per-port table to write")
     parser.add_argument("--source", required=True, help="the layout that the tables were measured on")
+    parser.add_argument("--pending", required=True, help="the open items, whose budget: rows list known misses")
     args = parser.parse_args()
+
+    listed = {}
+    with open(args.pending) as pending:
+        for line in pending:
+            if not line.startswith(f"budget:{args.level}:"):
+                continue
+            fields = line.split()
+            if len(fields) < 2:
+                raise ValueError(f"{args.pending}: unparsed line: {line.strip()}")
+            _, _, port, check = fields[0].split(":")
+            listed[(port, check)] = float(fields[1])
 
     budgets = read_budgets(args.budgets)
     flat = read_table(args.flat, ("instance", "pin", "corner"))
@@ -121,7 +134,10 @@ def main():
                     least[key] = (slack, port)
                 if slack < 0:
                     entry = (slack, f"{port} {kind}: {side} slack {slack:.1f} ps against the budget of {budget:g} ps")
-                    (over if side == "outside" else failures).append(entry)
+                    if side == "outside" and (port, kind) in listed and slack >= listed[(port, kind)] - 0.05:
+                        over.append(entry)
+                    else:
+                        failures.append(entry)
         table.append("\t".join(row))
 
     with open(args.table, "w") as out:
@@ -132,16 +148,18 @@ def main():
     for key in ("flat setup", "inside setup", "outside setup", "flat hold", "inside hold", "outside hold"):
         if key in least:
             print(f"budget slack: {args.level}: {key} {least[key][0]:+.1f} ps ({least[key][1]})")
-    if over:
-        print(f"budget slack: {args.level}: outside delay over its budget in {len(over)} port checks, worst:")
-        for _, entry in sorted(over)[:5]:
-            print(f"budget slack: {args.level}:   {entry}")
+    for _, entry in sorted(over):
+        print(f"budget slack: {args.level}: listed miss, {entry}")
+    for port, check in sorted(listed):
+        if not any(entry.startswith(f"{port} {check}:") for _, entry in over):
+            print(f"budget slack: {args.level}: {port} {check} is listed as open and now holds its budget")
     if failures:
         for _, failure in sorted(failures)[:5]:
             print(f"budget slack: {args.level}: {failure}")
-        print(f"{NAME} FAIL {args.level}: {len(failures)} port checks without slack inside the partition or flat")
+        print(f"{NAME} FAIL {args.level}: {len(failures)} port checks without slack on a side of their budget")
         return 1
-    print(f"{NAME} PASS {args.level}: {len(budgets)} ports, the partition and flat timing with slack at every one")
+    print(f"{NAME} PASS {args.level}: {len(budgets)} ports, both sides of every budget hold"
+          + (f" but for {len(over)} listed misses" if over else ""))
     return 0
 
 
