@@ -295,3 +295,26 @@ seq-proofs:
 	done; \
 	if [ -n "$$failed" ]; then echo "SEQ_PROOFS FAIL$$failed"; exit 1; fi; \
 	echo "SEQ_PROOFS PASS $(words $(SEQ_PROOFS)) proofs"
+
+# Hand-off constraints by corner: each level's constraints of every mode in constraints/, read in one
+# session a corner on the final layout after the clock tree, with each budget's clock reference written
+# out as the register clock pin that the session resolved. No file of the sign-off command is needed
+# to read them. The top's session reads its partitions by their Liberty views of that corner.
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_SDC_CHECK := $(CHECKS)/handoff_sdc
+HANDOFF_SDC_MADE_BY ?=
+handoff_sdc_env = PNR="$(CHECK_PNR)" PNR_LINK_ERRORS='$(CHECK_PNR_LINK_ERRORS)' THREADS=$(CHECK_THREADS) \
+  $(foreach c,$(HANDOFF_CORNERS),LIBS_$(c)="$(call cell_libs,$(c)) $(SRAM_LIB)")
+.PHONY: handoff-sdc handoff-sdc-check
+handoff-sdc:
+	@$(handoff_sdc_env) python3 scripts/handoff_sdc.py generate --levels $(LEVELS) --partitions $(PARTITIONS) \
+	  --corners $(HANDOFF_CORNERS) --build $(BUILD) --out $(HANDOFF)/constraints --logs $(HANDOFF_SDC_CHECK)/generate \
+	  $(if $(HANDOFF_SDC_MADE_BY),--made-by $(HANDOFF_SDC_MADE_BY))
+
+# Port slack of the hand-off against the project: at each corner and in each mode, the worst setup and
+# hold slack through every port under the hand-off's constraints, in a session that refuses to source
+# any file outside the hand-off, must equal that under the project's own constraints within 1 ps. Both
+# sessions read the hand-off's netlist and parasitics, and at the top the partitions' Liberty views.
+handoff-sdc-check:
+	@$(handoff_sdc_env) python3 scripts/handoff_sdc.py check --levels $(LEVELS) --partitions $(PARTITIONS) \
+	  --corners $(HANDOFF_CORNERS) --handoff $(HANDOFF) --out $(HANDOFF_SDC_CHECK)
