@@ -40,10 +40,11 @@ signoff: layout
 
 # Hand-off views for chip integration: GDS, netlist and parasitics of every level, the netlist of the
 # whole block in one file (every level's modules, as flat timing links them), the abstract and timing
-# views of the block and of its partitions, the scan chains of every level, the constraints by mode,
-# and the per-port slack before the rebudget (the committed tables it was made from) and after it (flat
-# timing, each partition alone and the block's own views, on this layout). MANIFEST.txt lists every
-# file with the target that made it.
+# views of the block and of its partitions, the scan chains of every level, the constraints of every
+# mode at each corner with the budgets' clock references written out (read back against the project's
+# own before the manifest is written), and the per-port slack before the rebudget (the committed tables
+# it was made from) and after it (flat timing, each partition alone and the block's own views, on this
+# layout). MANIFEST.txt lists every file with the target that made it.
 HANDOFF := build/handoff
 HANDOFF_MADE_BY := $(HANDOFF)/.made_by
 
@@ -60,8 +61,8 @@ handoff: layout $(foreach l,$(LEVELS),$(BUILD)/$(l)/$(l).lef $(BUILD)/$(l)/$(l).
 	  $(call handoff_put,$(BUILD)/$(l)/9_eco.spef,$(l)/$(l).spef,eco-$(l) (post-route repair)) && \
 	  $(call handoff_put,$(BUILD)/$(l)/$(l).lef,$(l)/$(l).lef,views-$(l)) && \
 	  $(foreach c,$(CORNERS),$(call handoff_put,$(BUILD)/$(l)/$(l)_$(c).lib,$(l)/$(l)_$(c).lib,views-$(l)) &&) \
-	  $(call handoff_put,$(BUILD)/$(l)/$(l).scan,$(l)/$(l).scan,chains-$(l)) && \
-	  $(foreach m,func shift,$(call handoff_put,constraints/$(l).$(m).sdc,constraints/$(l).$(m).sdc,committed source) &&)) true
+	  $(call handoff_put,$(BUILD)/$(l)/$(l).scan,$(l)/$(l).scan,chains-$(l)) &&) true
+	@$(MAKE) --no-print-directory handoff-sdc HANDOFF_SDC_MADE_BY=$(HANDOFF_MADE_BY)
 	@cat $(foreach l,$(PARTITIONS) cartmel_ofe,$(CHECKS)/flat/$(l).v) > $(HANDOFF)/cartmel_ofe_flat.v
 	@printf '%s\t%s\n' cartmel_ofe_flat.v flat-timing >> $(HANDOFF_MADE_BY)
 	@$(foreach p,$(PARTITIONS),$(call handoff_put,$(REBUDGET_DIR)/$(p)_budgets.tsv,port_slack/$(p)_budgets.tsv,committed $(REBUDGET_DIR) (rebudget-sdc)) && \
@@ -70,6 +71,7 @@ handoff: layout $(foreach l,$(LEVELS),$(BUILD)/$(l)/$(l).lef $(BUILD)/$(l)/$(l).
 	@$(foreach m,func shift,$(call handoff_put,$(REBUDGET_DIR)/flat_port_slack_$(m).tsv,port_slack/before/flat_port_slack_$(m).tsv,committed $(REBUDGET_DIR) (rebudget-inputs)) && \
 	  $(call handoff_put,$(CHECKS)/flat/port_slack_$(m).tsv,port_slack/after/flat_port_slack_$(m).tsv,flat-timing) &&) true
 	@$(foreach c,SS FF,$(call handoff_put,$(BLOCK_VIEWS)/cartmel_ofe_$(c).tsv,port_slack/after/cartmel_ofe_views_$(c).tsv,block-views) &&) true
+	@$(MAKE) --no-print-directory handoff-sdc-check
 	@python3 scripts/handoff_manifest.py --dir $(HANDOFF) --made-by $(HANDOFF_MADE_BY) --out $(HANDOFF)/MANIFEST.txt
 	@echo "handoff: views in $(HANDOFF)"
 	@cat $(HANDOFF)/MANIFEST.txt
