@@ -88,6 +88,9 @@ foreach line $lines {
     if {[file normalize $path] ni $::handoff::helpers} {
       error "handoff sdc: $where sources $path, which is not the budget helper"
     }
+    if {[lindex $written end] eq "" && [string trim [lindex $lines $number]] eq ""} {
+      set written [lrange $written 0 end-1]
+    }
     continue
   }
   if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> variable clock]} {
