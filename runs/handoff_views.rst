@@ -199,3 +199,160 @@ Not checked
   (0 to 126.36 um against -0.009 to 126.369 um). They were left as drawn.
 - The chain files were compared with the stitching's record and the flushed lengths, not read by a
   test generator.
+
+Self-contained hand-off SDC
+---------------------------
+
+The constraints that ``make handoff`` copied into the hand-off were the project's own, and each of
+them sources the sign-off command's helper and takes its budgets from ``at_mean_arrival``. Without
+that file they do not read. ``make handoff`` now writes one file for each level, mode and corner
+instead, ``constraints/<level>.<mode>.<corner>.sdc``, and reads it back against the project's
+constraints before it writes the manifest.
+
+``make handoff-sdc`` (``scripts/handoff_sdc.py`` with ``scripts/handoff_sdc.tcl``) runs one session
+for each level, mode and corner on the final layout: the ``9_eco`` netlist and SPEF, the cell
+libraries and SRAM view of that corner alone, the partitions' Liberty views of that corner at the
+top, ``clock_tree_built`` set, and the project's constraints. The session records the words that
+``at_mean_arrival`` returns, and the script writes the project's file again with the ``source`` line
+dropped and each budget given as ``-clock clk -reference_pin [get_pins {...}]``. It takes the modes
+from the files in ``constraints/``, so a ``capture`` file will be picked up once it exists, and fails
+on any other use of the helper, any other ``source`` and any variable left over. The views have TT,
+so it writes SS, TT and FF.
+
+``make handoff-sdc-check`` (``scripts/handoff_port_slack.tcl``) times every port of every level in
+two sessions at each corner and in each mode, one under the project's file and one under the
+hand-off's, both on the hand-off's netlist and SPEF and, at the top, the partitions' Liberty views
+from ``build/handoff``. The hand-off session replaces ``source`` with a procedure that refuses any
+path outside ``build/handoff``, and fails if ``at_mean_arrival`` or ``mean_clock_arrival`` exists
+after the file is read or if a reference pin names anything but one pin. The script also reads the
+text of each hand-off file for a ``source`` of another file and for the helper's names. It writes the
+table ``build/checks/handoff_sdc/port_slack.tsv`` and fails on a difference over 1 ps, a port in one
+table only, a path on one side only, an unparsed line, a session that fails or times out, a missing
+hand-off file, and any ``.sdc`` in the hand-off that it did not read.
+
+Both ran on release 1.1's layout in ``build/flow`` (commit c7ed73c), with the scripts of commit
+cc492a0. ``make handoff`` itself was not run, because it depends on ``make layout``. The hand-off's
+netlists, SPEF and views were first compared with ``build/flow`` and are byte-equal to the ``9_eco``
+files and views there. The manifest was then written again with ``scripts/handoff_manifest.py``
+from the earlier manifest's entries and the new files' own.
+
+======================================  ============================  ===============================
+Run                                     Sessions                      Wall time
+======================================  ============================  ===============================
+``make handoff-sdc``                    18                            24.0 s, at most 1.7 s a session
+``make handoff-sdc-check``              36                            37.3 s, at most 1.6 s a session
+======================================  ============================  ===============================
+
+A second ``make handoff-sdc`` wrote byte-equal files. The reference registers, the same in both
+modes:
+
+===========  ======  =====================================================  ============
+Level        Corner  Reference of ``clk`` (clock pin ``CLK``)               Mean arrival
+===========  ======  =====================================================  ============
+ofe_lane     SS      ``u_accum.g_axis[0].g_level[1].g_node[2].sum_q[1]``    167.4 ps
+ofe_lane     TT      ``u_map.win_tc[13]``                                   120.7 ps
+ofe_lane     FF      ``u_map.result_count[2]``                              94.5 ps
+ofe_hist     SS      ``u_drain.buffer_data_q[0][30]``                       185.2 ps
+ofe_hist     TT      ``u_rx.g_lane[2].ring_q[9][10]``                       136.3 ps
+ofe_hist     FF      ``u_bank5.e_data_q[45]``                               108.3 ps
+cartmel_ofe  SS      ``g_event_link[3].g_stage[0].u_stage.data_q[28]``      321.2 ps
+cartmel_ofe  TT      ``u_router.fifo_q[3][9][27]``                          245.2 ps
+cartmel_ofe  FF      ``g_event_link[1].cfg_q[40]``                          202.3 ps
+===========  ======  =====================================================  ============
+
+Each register name ends in ``$_DFF_P_`` or ``$_DFFE_PP_``. At the top, ``reg_clk`` counts from
+``u_reg_port.rdata_q[4]`` at SS (66.7 ps) and TT (49.2 ps) and from ``u_reg_port.addr_q[3]`` at FF
+(39.5 ps).
+
+Result
+~~~~~~
+
+::
+
+    handoff sdc check: ofe_lane func SS: 107 ports, 208 slacks compared, 6 without a path under both, worst difference 0.000 ps, 0 over 1.0 ps
+    handoff sdc check: ofe_hist func FF: 216 ports, 426 slacks compared, 6 without a path under both, worst difference 0.000 ps, 0 over 1.0 ps
+    handoff sdc check: cartmel_ofe shift SS: 294 ports, 516 slacks compared, 72 without a path under both, worst difference 0.000 ps, 0 over 1.0 ps
+    handoff sdc check: 7404 rows in build/checks/handoff_sdc/port_slack.tsv
+    handoff sdc check: worst difference over every level, mode and corner 0.000 ps
+    HANDOFF_SDC_CHECK PASS 18 level, mode and corner sets within 1.0 ps
+
+Every mode and corner of a level gave the counts of that level's line above. Of the 7,404 rows,
+6,900 have a path under both files and are equal at the table's 0.001 ps. The other 504 have a path
+under neither: the clock pins, ``scan_en`` and ``test_mode`` at every level, and at the top also the
+hold of ``rst_n`` and ``reg_rst_n``, which are false paths, and the 31 inputs that the block does not
+read. Lines of the table, in ps:
+
+::
+
+    level        mode   corner  port          direction  check  project   handoff   difference
+    cartmel_ofe  func   SS      ev_ready      output     setup  68.281    68.281    0.000
+    cartmel_ofe  func   SS      ev_valid      input      setup  57.182    57.182    0.000
+    cartmel_ofe  func   SS      hist_ready    input      hold   77.059    77.059    0.000
+    cartmel_ofe  func   FF      reg_wdata[5]  input      hold   9.574     9.574     0.000
+    cartmel_ofe  shift  SS      scan_out[7]   output     hold   539.143   539.143   0.000
+    ofe_lane     func   FF      in_valid      input      hold   13.711    13.711    0.000
+    ofe_hist     func   SS      vote1_credit  output     setup  502.457   502.457   0.000
+    ofe_hist     shift  TT      rst_n         input      hold   202.108   202.108   0.000
+
+========================================  =========================  ================================
+                                          Before                     After
+========================================  =========================  ================================
+Constraint files in the hand-off          6, one a level and mode    18, one a level, mode and corner
+Files that source another file            6 (the helper)             none
+Read with sourcing outside it refused     fails                      passes
+Largest port slack difference             not measured               0.000 ps
+========================================  =========================  ================================
+
+Seen to fail
+~~~~~~~~~~~~
+
+With the helper's ``source /opt/signoff/sdc.tcl`` put back into a copy of the hand-off, in
+``ofe_lane.func.SS.sdc`` above its budgets, ``make handoff-sdc-check HANDOFF=...`` failed both in the
+text and in the session::
+
+    handoff sdc check: build/scratch/handoff_source/constraints/ofe_lane.func.SS.sdc line 32 sources /opt/signoff/sdc.tcl
+    handoff sdc check: build/scratch/handoff_source/constraints/ofe_lane.func.SS.sdc line 32 names the budget helper: source /opt/signoff/sdc.tcl
+    handoff sdc check: ofe_lane func SS handoff: port slack: refused 1 sourced files: /opt/signoff/sdc.tcl
+    handoff sdc check: ofe_lane func SS handoff: HANDOFF_PORT_SLACK FAIL ofe_lane SS build/scratch/handoff_source/constraints/ofe_lane.func.SS.sdc sources files outside the hand-off
+    HANDOFF_SDC_CHECK FAIL 2 findings
+
+The project's own ``constraints/ofe_lane.func.sdc``, as the hand-off held it before, failed the same
+way in a hand-off session at SS (``refused 1 sourced files: /opt/signoff/sdc.tcl``). The check also
+failed on a copy with the ``in_valid`` setup budget of ``ofe_lane.func.FF.sdc`` raised by
+2 ps (``in_valid setup differs by -2.000 ps``), on a copy without ``cartmel_ofe.shift.TT.sdc`` and with
+the project's ``cartmel_ofe.func.sdc`` beside the others (``no ...cartmel_ofe.shift.TT.sdc``, ``is in
+the hand-off and was not read back``), and its table reader on a table line with a slack of ``abc``
+(``unparsed line 4``, called alone, outside make).
+
+The sign-off command's timer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command resolves the helper in a timer of its own. Given the same layout and the
+project's constraints of the functional mode at SS and FF, that timer chose other reference
+registers for ``clk`` at every level (the same ones for ``reg_clk``). At the top at SS the two
+registers' clock arrivals are within 0.25 ps. Those registers were put in place of the hand-off's
+in a copy, and the read-back then found port slack differences of up to 30.2 ps at the top
+(``ev_ready`` setup at SS, 68.3 ps against 38.1 ps), 6.5 ps in the histogram and 5.0 ps in the
+lane. The report of that ``ev_ready`` path shows the cause: the clock pessimism removed between the
+reference register and the port's register is 38.0 ps with the hand-off's register and 8.0 ps with
+the other, which shares less of the tree. The hand-off therefore matches the project's constraints
+as the project's own checks read them, and not the sign-off command's port slack at those ports.
+
+That second timer also read the hand-off files of ``ofe_hist`` and ``cartmel_ofe`` (functional
+mode, SS) with sourcing outside the hand-off refused, without an error and with a path at the same
+ports. Its port slack differs from the check's by up to 22.4 ps in the histogram (``out_valid``
+setup) and 38.8 ps at the top (``scan_out[2]`` setup). That is a difference between the two timers
+on the same constraints, which the read-back does not judge, and its cause was not looked into.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+- ``make handoff`` as a whole, and hence the new ``handoff`` recipe end to end. Its two new steps ran
+  alone on the existing hand-off.
+- No ``capture`` file exists, so the pick-up of a third mode was not exercised.
+- The branch that fails on a port present in one table only was not seen to fail, because both
+  sessions read the same netlist.
+- No session with several corners read the files, and no chip-level tool placed the block with
+  them.
+- The choice of reference register that the sign-off command's timer makes was compared in the
+  functional mode only, at SS and FF.
