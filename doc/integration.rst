@@ -415,19 +415,84 @@ Only the first three rows are locked by the specification. The others are
 the block's own constraints. Your paths to and from the block must fit within
 these outside delays, and must not be faster than the minimum for hold.
 
-Both constraint files source the sign-off command's helper, which gives each
-budget against the block register whose clock arrival is nearest the mean
-(``at_mean_arrival``). Outside that environment you must supply this procedure
-or replace its result with ``-clock clk`` (or ``-clock reg_clk``) and the
-block's mean insertion as clock latency.
+The project's constraint files take the reference of each budget from a helper
+of the sign-off command (``at_mean_arrival``), which picks, at each corner of
+a session, the block register whose clock arrival is nearest the mean. You do
+not read those files. The hand-off holds one file for each mode and corner
+instead, ``constraints/cartmel_ofe.<mode>.<corner>.sdc`` in ``build/handoff``,
+for SS, TT and FF. Each is the project's file with the helper resolved on the
+final layout at that corner: every budget names its reference register as
+``-clock clk -reference_pin [get_pins {...}]`` (or ``reg_clk``), and the file
+sources nothing. A comment above the budgets gives the register and the mean
+clock arrival. Read the file of the corner that you time, in a session with
+that corner alone, because the register differs from corner to corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 44 14
+
+   * - Corner
+     - Clock
+     - Reference register (clock pin ``CLK``)
+     - Mean arrival
+   * - SS
+     - ``clk``
+     - ``g_event_link[3].g_stage[0].u_stage.data_q[28]$_DFFE_PP_``
+     - 321.2 ps
+   * - TT
+     - ``clk``
+     - ``u_router.fifo_q[3][9][27]$_DFFE_PP_``
+     - 245.2 ps
+   * - FF
+     - ``clk``
+     - ``g_event_link[1].cfg_q[40]$_DFF_P_``
+     - 202.3 ps
+   * - SS
+     - ``reg_clk``
+     - ``u_reg_port.rdata_q[4]$_DFFE_PP_``
+     - 66.7 ps
+   * - TT
+     - ``reg_clk``
+     - ``u_reg_port.rdata_q[4]$_DFFE_PP_``
+     - 49.2 ps
+   * - FF
+     - ``reg_clk``
+     - ``u_reg_port.addr_q[3]$_DFFE_PP_``
+     - 39.5 ps
+
+Both modes use the same registers. The names are those of the hand-off
+netlist, so the files hold for this layout only, and ``make handoff`` writes
+them again for any other.
+
+``make handoff-sdc-check`` times every port of every level, setup and hold,
+at each corner and in each mode, once under the project's constraints and
+once under the hand-off file, in sessions that read the hand-off's netlist and
+parasitics. At the top both sessions read the partitions through their
+Liberty views of that corner. The hand-off session refuses to source any file
+outside ``build/handoff``. On release 1.1's layout the two agree at every
+port: each of the 6,900 slacks with a path is equal to the table's 0.001 ps
+(run record *Hand-off views of the block*, section "Self-contained hand-off
+SDC").
+
+The budgets are not neutral to the choice of reference register. Its clock
+path shares part of the tree with that of each port register, and the timer
+removes the pessimism of the shared part. The sign-off command's own timer
+resolves the same constraints to other registers for ``clk`` (the same ones
+for ``reg_clk``), whose arrival at the top at SS is within 0.25 ps of the
+hand-off's. Timed with those registers in place of the hand-off's, port slack
+in the functional mode moves by up to 30.2 ps at the top (``ev_ready`` setup
+at SS, 68.3 ps with the hand-off's register and 38.1 ps with the sign-off's),
+6.5 ps in the histogram and 5.0 ps in the lane. The hand-off files reproduce
+the project's own checks, not the sign-off command's figures at those ports.
 
 
 Hand-off views
 ==============
 
 ``make layout`` builds every level to GDS, and ``make handoff`` runs it, runs
-flat timing and each partition's port slack, and collects the views in
-``build/handoff``.
+flat timing and each partition's port slack, collects the views in
+``build/handoff``, writes the constraints of each corner there and reads them
+back (see "Chip-level constraints").
 
 .. list-table::
    :header-rows: 1
@@ -451,8 +516,9 @@ flat timing and each partition's port slack, and collects the views in
        with.
    * - ``<level>/<level>.scan``
      - The scan chains of each level.
-   * - ``constraints/``
-     - The functional and shift constraints of every level.
+   * - ``constraints/<level>.<mode>.<corner>.sdc``
+     - The functional and shift constraints of every level at SS, TT and
+       FF, with the reference register of every budget written out.
    * - ``port_slack/``
      - The per-port slack before and after the partition port rebudget, and
        each partition's budgets.
@@ -525,5 +591,7 @@ None of the following is a failed check.
   checked on the RTL only. STATUS.IDLE is compared with the model only where
   the testbench reads STATUS.
 * The wrap of the 32-bit counters is not simulated.
-* The constraints depend on the sign-off command's helper for their budgets
-  (see "Chip-level constraints").
+* The project's constraints depend on the sign-off command's helper for their
+  budgets. The hand-off's files do not, but their reference registers are
+  those of the project's own checks, and the sign-off command's choice reads
+  up to 30.2 ps less port slack (see "Chip-level constraints").
