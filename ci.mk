@@ -60,7 +60,8 @@ handoff: layout $(foreach l,$(LEVELS),$(BUILD)/$(l)/$(l).lef $(BUILD)/$(l)/$(l).
 	  $(call handoff_put,$(BUILD)/$(l)/9_eco.v,$(l)/$(l).v,eco-$(l) (post-route repair)) && \
 	  $(call handoff_put,$(BUILD)/$(l)/9_eco.spef,$(l)/$(l).spef,eco-$(l) (post-route repair)) && \
 	  $(call handoff_put,$(BUILD)/$(l)/$(l).lef,$(l)/$(l).lef,views-$(l)) && \
-	  $(foreach c,$(CORNERS),$(call handoff_put,$(BUILD)/$(l)/$(l)_$(c).lib,$(l)/$(l)_$(c).lib,views-$(l)) &&) \
+	  $(foreach c,$(CORNERS),$(call handoff_put,$(BUILD)/$(l)/$(l)_$(c).lib,$(l)/$(l)_$(c).lib,views-$(l)) && \
+	    $(call handoff_put,$(BUILD)/$(l)/$(l)_$(c).reference,$(l)/$(l)_$(c).reference,views-$(l)) &&) \
 	  $(call handoff_put,$(BUILD)/$(l)/$(l).scan,$(l)/$(l).scan,chains-$(l)) &&) true
 	@$(MAKE) --no-print-directory handoff-sdc HANDOFF_SDC_MADE_BY=$(HANDOFF_MADE_BY)
 	@cat $(foreach l,$(PARTITIONS) cartmel_ofe,$(CHECKS)/flat/$(l).v) > $(HANDOFF)/cartmel_ofe_flat.v

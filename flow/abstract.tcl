@@ -9,9 +9,35 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 read_spef [file rootname $::env(IN_DB)].spef
 
+# Propagate the clocks here as well. Only the budget helper sets them propagated, and without it the
+# writer takes the clocks as ideal and the view loses its clock tree latency.
+set_propagated_clock [all_clocks]
+
 # Timing view of this corner alone
 set level $::env(LEVEL)
 write_timing_model -library_name ${level}_$::env(CORNER) [file join $::env(OUT_DIR) ${level}_$::env(CORNER).lib]
+
+# Record the register that the port budgets count from, with its early and late clock arrival under
+# this session's derates. The view holds only the least and greatest latency to the registers, and
+# its delay arcs carry no derate, so a reader that times ports against the budgets needs this
+# reference to read no more slack than flat timing does.
+set reference [open [file join $::env(OUT_DIR) ${level}_$::env(CORNER).reference] w]
+puts $reference "# Budget reference of $level at $::env(CORNER): clock arrival in ps at the register nearest the mean, derated"
+puts $reference [join {clock pin early late mean} "\t"]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set words [at_mean_arrival $name]
+  if {[llength $words] != 4} {
+    error "abstract: no reference register for $name"
+  }
+  set pin [lindex $words 3]
+  with_output_to_variable text {report_arrival -digits 3 $pin}
+  if {![regexp "\\($name \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+    error "abstract: unparsed arrival of [get_full_name $pin]: $text"
+  }
+  puts $reference [join [list $name [get_full_name $pin] $early $late [format %.3f [mean_clock_arrival $name]]] "\t"]
+}
+close $reference
 
 # Abstract, once. Shapes within 1 um of the edge are kept nearly as drawn, so that the top can land
 # on the pins with legal spacing, and the rest of each layer in use is closed.
