@@ -174,13 +174,15 @@ rebudget-check:
 
 # The block's abstract and timing views read back into the timer with the block alone, at the slow and
 # the fast corner, each in a session of its own, and its ports timed against the budgets of the limits
+# from the budget reference recorded beside each view
 BLOCK_VIEWS := $(CHECKS)/block_views
 .PHONY: block-views
-block-views: $(BUILD)/cartmel_ofe/cartmel_ofe.lef
+block-views: $(BUILD)/cartmel_ofe/cartmel_ofe.lef $(foreach corner,SS FF,$(BUILD)/cartmel_ofe/cartmel_ofe_$(corner).reference)
 	@mkdir -p $(BLOCK_VIEWS)
 	@$(foreach corner,SS FF,\
 	  LEVEL=cartmel_ofe CORNER=$(corner) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
 	    BLOCK_LEF=$(BUILD)/cartmel_ofe/cartmel_ofe.lef BLOCK_LIB=$(BUILD)/cartmel_ofe/cartmel_ofe_$(corner).lib \
+	    BLOCK_REFERENCE=$(BUILD)/cartmel_ofe/cartmel_ofe_$(corner).reference \
 	    LIBS="$(call cell_libs,$(corner))" LIMITS=signoff/cartmel_ofe.limits.toml BLOCK_TOML=signoff/cartmel_ofe.toml \
 	    OUT_DIR=$(BLOCK_VIEWS) OUT=$(BLOCK_VIEWS)/cartmel_ofe_$(corner).tsv THREADS=$(CHECK_THREADS) \
 	    $(CHECK_PNR) -log $(BLOCK_VIEWS)/cartmel_ofe_$(corner).log scripts/check_block_views.tcl > /dev/null; \

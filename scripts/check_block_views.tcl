@@ -232,10 +232,38 @@ if {$view_pins ne $lef_pins} {
 }
 puts "block views: [llength $view_pins] signal pins in the timing view, [llength $lef_pins] in the abstract"
 
+# Budget reference that the view writer recorded beside the view: the register nearest the mean
+# arrival, early and late under the corner's derates
+set reference [dict create]
+if {![file exists $::env(BLOCK_REFERENCE)]} {
+  fail "no budget reference $::env(BLOCK_REFERENCE) beside the view"
+} else {
+  set channel [open $::env(BLOCK_REFERENCE)]
+  set header ""
+  foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set fields [split $line \t]
+    if {$header eq ""} {
+      set header $fields
+      continue
+    }
+    if {[llength $fields] != 5 || ![string is double -strict [lindex $fields 2]] || ![string is double -strict [lindex $fields 3]]} {
+      fail "unparsed line of $::env(BLOCK_REFERENCE): $line"
+      continue
+    }
+    lassign $fields clock pin early late mean
+    dict set reference $clock [list $pin $early $late]
+  }
+  close $channel
+}
+
 # Clocks of the limits in func mode, on the view's clock pins. The timer takes the view's clock tree
 # latency off an ideal clock at the block's pin, the least latency on early paths and the greatest on
-# late ones. The budgets count from the mean arrival at the registers, so each pin gets the difference
-# to the midpoint of the two as a latency of its own.
+# late ones. Each pin gets a latency of its own on top, so that early paths count from the reference
+# register's late arrival and late paths from its early one, as flat timing does with the budgets'
+# reference pin under OCV.
 foreach table [read_tables $::env(LIMITS) timing.clock] {
   if {"func" ni [dict get $table modes]} {
     continue
@@ -254,17 +282,28 @@ foreach table [read_tables $::env(LIMITS) timing.clock] {
     fail "clock pin $clock has no clock tree latency in the view"
     continue
   }
-  set latency [expr {([dict get $tree min] + [dict get $tree max]) / 2.0}]
-  set_clock_latency -min [expr {[dict get $tree min] - $latency}] [get_pins u_block/$clock]
-  set_clock_latency -max [expr {[dict get $tree max] - $latency}] [get_pins u_block/$clock]
-  puts [format "block views: clock %s, %s ns, view latency %.1f to %.1f ps, budgets from %.1f ps" $clock \
-    [dict get $table period_ns] [dict get $tree min] [dict get $tree max] $latency]
+  if {![dict exists $reference $clock]} {
+    fail "clock $clock has no budget reference beside the view"
+    continue
+  }
+  lassign [dict get $reference $clock] pin early late
+  set_clock_latency -min [expr {[dict get $tree min] - $late}] [get_pins u_block/$clock]
+  set_clock_latency -max [expr {[dict get $tree max] - $early}] [get_pins u_block/$clock]
+  puts [format "block views: clock %s, %s ns, view latency %.1f to %.1f ps, budgets from %.1f to %.1f ps at %s" $clock \
+    [dict get $table period_ns] [dict get $tree min] [dict get $tree max] $early $late $pin]
 }
 foreach clock [dict keys $clock_pins] {
   if {![llength [get_clocks -quiet $clock]]} {
     fail "clock pin $clock of the view has no clock in the limits"
   }
 }
+
+# Derate the view's delay arcs as the block's own constraints derate its cells. The writer leaves
+# these arcs underated and derates only the checks.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
 
 # Held inputs of func mode, and the neighbour's drive and load of the block's other port table
 set_case_analysis 0 [get_ports {scan_en test_mode}]
