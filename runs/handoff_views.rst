@@ -164,10 +164,8 @@ Port                Check  Corner  Flat (ps)    View (ps)
 ``reg_wdata[5]``    hold   FF      9.4          16.5
 ==================  =====  ======  ===========  ==========
 
-Flat timing counts the budgets from one reference register with 5 % OCV between its clock path and
-that of the register at the port, which the view, with the block's clock latency folded into its
-arcs, cannot show. That is the likely cause, and it was not confirmed. Until it is, the view's port
-slack should be read as up to about 50 ps optimistic.
+The cause was found later on the release 1.1 layout, and the read-back was fixed. See Views against
+flat timing below.
 
 The per-port tables go into the hand-off as ``port_slack/after/cartmel_ofe_views_SS.tsv`` and
 ``_FF.tsv``.
@@ -184,7 +182,6 @@ Not checked
 -----------
 
 - No chip-level placement or route was run on the abstract, and no other tool read the views.
-- The gap between the views and flat timing above was not explained.
 - The read-back's reference is the midpoint of the view's two latencies, not the mean over the
   registers that sign-off takes. At SS the two are 52 ps apart for ``clk``, so the reference can be
   off by up to 26 ps.
@@ -356,3 +353,91 @@ Not run or not checked
   them.
 - The choice of reference register that the sign-off command's timer makes was compared in the
   functional mode only, at SS and FF.
+
+Views against flat timing
+=========================
+
+This section covers the release 1.1 layout (commit c7ed73c). The view writer was run directly, one
+session a corner with the views rule's settings and 4 threads, into scratch folders, so that no
+layout or view of the build was rewritten. Flat timing of the block's own ports was run on the
+netlists and parasitics that ``make flat-timing`` extracted, one session a corner, with the
+functional constraints (``scripts/flat_port_slack.tcl``). The views were read back with
+``scripts/check_block_views.tcl``. The release views are reproduced byte for byte by the writer.
+
+Before the fix, the views read up to 64 ps more slack than flat timing at SS (``ev_ready`` setup),
+and up to 48 ps more hold slack (``scan_out[5]``). The gap was 5 to 13 ps on the register port, whose
+clock tree is 50 ps long, and 15 to 64 ps on the ports of ``clk``, whose tree is 300 ps long.
+
+Causes tested
+-------------
+
+Each candidate was tested by changing one thing and comparing the view or its port slack:
+
+=========================================  =================================================  ==============================================
+Change                                     Effect on the view                                 Effect on port slack against flat (SS)
+=========================================  =================================================  ==============================================
+Derates removed at writing                 Setup and hold checks move by 35 and 25 ps.        Input gap grows from 17.6 to 52.8 ps (setup)
+                                           Clock-to-output arcs and clock tree latency stay   and from 34.1 to 60.3 ps (hold). Output gap
+                                           byte for byte.                                     stays at 64.3 ps.
+Reference pin removed at writing           None, byte for byte, once the clocks are set       None
+                                           propagated in the writer.
+Neighbour drive on data inputs at writing  None, byte for byte                                None
+Output load removed at writing             None, byte for byte                                None
+Read-back derates the view by 5 %          (reading only)                                     Worst setup gap 64.3 to 25.5 ps, hold 48.0 to
+                                                                                              34.0 ps
+Read-back counts from the reference        (reading only)                                     Worst setup gap 64.3 to 36.9 ps, hold 48.0 to
+register's derated arrival                                                                    34.0 ps
+Both read-back changes                     (reading only)                                     Worst setup gap 4.8 ps, hold 6.6 ps
+=========================================  =================================================  ==============================================
+
+The writer derates the setup and hold checks, which hold the capture clock's latency inside the
+block, but leaves the clock-to-output arcs and the clock tree latency underated, and it ignores the
+input and output delays with their reference pin. A reader that derates the view's delay arcs, as the
+top's sign-off does with the constraints' 5 % on every cell, gets the launch side right. The block's
+read-back set no derate, so the outputs read 25 to 40 ps too much slack. The read-back then counted
+the budgets from the midpoint of the view's least and greatest latency (306.5 ps at SS). Flat timing
+counts them from the reference register's late arrival on setup of an input and from its early
+arrival on hold, 5 % apart each way, with no reconvergence credit. That was the rest of the gap.
+
+The writer itself propagated the clocks only through a side effect of the budget helper, which sets
+them propagated while it picks the reference register. Without that, the view was written with ideal
+clocks (a ``min_clock_tree_path`` of 0 ps), so the writer now sets them propagated itself.
+
+Partition views at the top
+--------------------------
+
+The partitions' views are read by the top with real clocks and the top's 5 % derates, and no budget
+reference is involved there. The top's netlist and parasitics with the partitions' views, timed under
+the top's functional constraints, read the same slack as flat timing at every partition pin within
+1.5 ps, at SS and FF (617 pins, setup and hold). The fix does not touch the views of any level: the
+writer with the fix wrote every Liberty view and both partition abstracts byte for byte as before, at
+SS, TT and FF. The partitions' port slack therefore moves by 0.0 ps, and the top needs no new layout
+for it.
+
+Fix
+---
+
+The view writer now records, beside each Liberty view, the register that the budgets count from (the
+one that the budget helper picks), with its early and late clock arrival under the corner's derates
+(``<level>_<corner>.reference``, which goes into the hand-off). At SS these are:
+
+=============  =====================================  ==========  =========  =========
+Level          Register                               Early (ps)  Late (ps)  Mean (ps)
+=============  =====================================  ==========  =========  =========
+cartmel_ofe    ``u_router.decoded_gy_q[3]``, clk      279.2       320.5      299.8
+cartmel_ofe    ``u_reg_port.rdata_q[4]``, reg_clk     45.7        53.3       49.5
+ofe_lane       ``u_map.current[91]``                  125.4       148.5      136.9
+ofe_hist       ``u_bank1.a_speed_q[2]``               151.5       176.5      164.0
+=============  =====================================  ==========  =========  =========
+
+The read-back derates the view's delay arcs by 5 % and sets the latency at the block's clock pin, so
+that early paths count from the reference's late arrival and late paths from its early one. Worst gap
+of the view over flat timing, in ps, without the two scan ports of ``reg_clk`` (see below):
+
+======  =============  ============  =============  ============
+Corner  Setup before   Hold before   Setup after    Hold after
+======  =============  ============  =============  ============
+SS      64.3           48.0          4.8            6.6
+TT      47.1           37.5          2.9            7.2
+FF      37.8           30.9          3.3            7.7
+======  =============  ============  =============  ============
