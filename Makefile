@@ -166,19 +166,22 @@ $(foreach l,$(LEVELS),$(eval $(call level,$(l))))
 
 # Views of each level: one LEF and one Liberty view a corner, each from a session of its own, and from
 # constraints without the driving cells, which would otherwise count into every arc. Beside each Liberty
-# view goes the register that the port budgets count from, with its early and late arrival. The top's
-# sessions read its partitions' views of the same corner, and its abstract keeps its supply straps as
-# pins alone.
+# view goes the register that the port budgets count from, with its early and late arrival under the
+# driving cells. The top's sessions read its partitions' views of the same corner, and its abstract
+# keeps its supply straps as pins alone.
 define views
 $(BUILD)/$(1)/$(1).abstract.sdc: $(call SDC_FUNC,$(1))
 	grep -v '^set_driving_cell' $$< > $$@
 
-$(call stamp,$(BUILD)/$(1)/views.stamp,$(BUILD)/$(1)/9_eco.odb $(BUILD)/$(1)/$(1).abstract.sdc flow/abstract.tcl tools/pnr_hooks.tcl $(if $(filter cartmel_ofe,$(1)),$(foreach c,$(CORNERS),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_$(c).lib)) scripts/block_supply_pins.py signoff/cartmel_ofe.limits.toml))
+$(BUILD)/$(1)/$(1).drive.sdc: $(call SDC_FUNC,$(1))
+	grep '^set_driving_cell' $$< > $$@
+
+$(call stamp,$(BUILD)/$(1)/views.stamp,$(BUILD)/$(1)/9_eco.odb $(BUILD)/$(1)/$(1).abstract.sdc $(BUILD)/$(1)/$(1).drive.sdc flow/abstract.tcl scripts/reset_arcs.py tools/pnr_hooks.tcl $(if $(filter cartmel_ofe,$(1)),$(foreach c,$(CORNERS),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_$(c).lib)) scripts/block_supply_pins.py signoff/cartmel_ofe.limits.toml))
 $(BUILD)/$(1)/$(1).lef $(foreach c,$(CORNERS),$(BUILD)/$(1)/$(1)_$(c).lib $(BUILD)/$(1)/$(1)_$(c).reference) &: $(BUILD)/$(1)/views.stamp
 	@echo "views: $(1)"
 	@$(foreach c,$(CORNERS),LEVEL=$(1) CORNER=$(c) \
 	  LIBS="$$(call cell_libs,$(c)) $(SRAM_LIB) $(if $(filter cartmel_ofe,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_$(c).lib))" \
-	  SDC=$(BUILD)/$(1)/$(1).abstract.sdc IN_DB=$(BUILD)/$(1)/9_eco.odb OUT_DIR=$(BUILD)/$(1) \
+	  SDC=$(BUILD)/$(1)/$(1).abstract.sdc DRIVE=$(BUILD)/$(1)/$(1).drive.sdc IN_DB=$(BUILD)/$(1)/9_eco.odb OUT_DIR=$(BUILD)/$(1) \
 	  $(PNR) -log $(BUILD)/$(1)/views_$(c).log flow/abstract.tcl > /dev/null &&) true
 	$(if $(filter cartmel_ofe,$(1)),@python3 scripts/block_supply_pins.py --lef $(BUILD)/$(1)/$(1).lef --limits signoff/cartmel_ofe.limits.toml)
 

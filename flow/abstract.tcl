@@ -15,14 +15,30 @@ set_propagated_clock [all_clocks]
 
 # Timing view of this corner alone
 set level $::env(LEVEL)
-write_timing_model -library_name ${level}_$::env(CORNER) [file join $::env(OUT_DIR) ${level}_$::env(CORNER).lib]
+set view [file join $::env(OUT_DIR) ${level}_$::env(CORNER).lib]
+write_timing_model -library_name ${level}_$::env(CORNER) $view
+
+# Take the arcs of a reset's assertion from a second view timed through the registers' asynchronous
+# set and clear, which the timer leaves out by default. Without it, a reset that reaches an output
+# through a synchronizer's clear has no arc (rst_n to reg_ack) or only the short one through the
+# test mode bypass (rst_n to ev_ready and hist_valid). Only the unclocked arcs are taken, because
+# that view also has clock paths through the clear pins, which start at a synchronizer's clock edge.
+# That edge only releases the reset, and a release changes no register through its clear.
+set reset_view [file join $::env(OUT_DIR) ${level}_$::env(CORNER).reset.lib]
+set ::sta_preset_clear_arcs_enabled 1
+write_timing_model -library_name ${level}_$::env(CORNER) $reset_view
+set ::sta_preset_clear_arcs_enabled 0
+puts [exec python3 [file join [file dirname [info script]] .. scripts reset_arcs.py] --view $view --reset-view $reset_view]
+file delete $reset_view
 
 # Record the register that the port budgets count from, with its early and late clock arrival under
-# this session's derates. The view holds only the least and greatest latency to the registers, and
-# its delay arcs carry no derate, so a reader that times ports against the budgets needs this
-# reference to read no more slack than flat timing does.
+# this session's derates and the neighbour's drive on the clock ports, as sign-off measures it. The
+# view holds only the least and greatest latency from an undriven clock pin, so a reader that times
+# the ports against the budgets needs this reference to read no more slack than flat timing does.
+# The drive is set only now, since it would count into every arc of the view.
+source $::env(DRIVE)
 set reference [open [file join $::env(OUT_DIR) ${level}_$::env(CORNER).reference] w]
-puts $reference "# Budget reference of $level at $::env(CORNER): clock arrival in ps at the register nearest the mean, derated"
+puts $reference "# Budget reference of $level at $::env(CORNER): clock arrival in ps at the register nearest the mean, derated, clock ports driven as in $::env(DRIVE)"
 puts $reference [join {clock pin early late mean} "\t"]
 foreach clock [all_clocks] {
   set name [get_name $clock]
