@@ -259,11 +259,12 @@ if {![file exists $::env(BLOCK_REFERENCE)]} {
   close $channel
 }
 
-# Clocks of the limits in func mode, on the view's clock pins. The timer takes the view's clock tree
-# latency off an ideal clock at the block's pin, the least latency on early paths and the greatest on
-# late ones. Each pin gets a latency of its own on top, so that early paths count from the reference
-# register's late arrival and late paths from its early one, as flat timing does with the budgets'
-# reference pin under OCV.
+# Clocks of the limits in func mode, on the view's clock pins, propagated from the neighbour's
+# drive as in the block's constraints. The view's arcs hold the latency inside the block, so the
+# budgets must count from the reference register: each input delay gets its late arrival on top of
+# the budget and its early arrival below the hold budget, and each output delay the other way round,
+# as flat timing does with the budgets' reference pin under OCV.
+set periods [dict create]
 foreach table [read_tables $::env(LIMITS) timing.clock] {
   if {"func" ni [dict get $table modes]} {
     continue
@@ -274,9 +275,12 @@ foreach table [read_tables $::env(LIMITS) timing.clock] {
     fail "clock $clock of the limits is no clock pin of the view"
     continue
   }
-  create_clock -name $clock -period [expr {[dict get $table period_ns] * 1000}] [get_ports $clock]
+  set period [expr {[dict get $table period_ns] * 1000}]
+  dict set periods $clock $period
+  create_clock -name $clock -period $period [get_ports $clock]
   set_clock_uncertainty -setup [expr {$setup * 1000}] [get_clocks $clock]
   set_clock_uncertainty -hold [expr {$hold * 1000}] [get_clocks $clock]
+  set_propagated_clock [get_clocks $clock]
   set tree [dict get $clock_pins $clock]
   if {![dict exists $tree min] || ![dict exists $tree max]} {
     fail "clock pin $clock has no clock tree latency in the view"
@@ -287,8 +291,6 @@ foreach table [read_tables $::env(LIMITS) timing.clock] {
     continue
   }
   lassign [dict get $reference $clock] pin early late
-  set_clock_latency -min [expr {[dict get $tree min] - $late}] [get_pins u_block/$clock]
-  set_clock_latency -max [expr {[dict get $tree max] - $early}] [get_pins u_block/$clock]
   puts [format "block views: clock %s, %s ns, view latency %.1f to %.1f ps, budgets from %.1f to %.1f ps at %s" $clock \
     [dict get $table period_ns] [dict get $tree min] [dict get $tree max] $early $late $pin]
 }
@@ -305,11 +307,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Held inputs of func mode, and the neighbour's drive and load of the block's other port table
+# Held inputs of func mode, and the neighbour's drive and load of the block's other port table, on
+# the clock ports too
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 foreach table [read_tables $::env(BLOCK_TOML) timing.port] {
   if {[dict get $table name] eq "*" && "func" in [dict get $table modes]} {
-    set_driving_cell -lib_cell [dict get $table driver] -pin Y [all_inputs -no_clocks]
+    set_driving_cell -lib_cell [dict get $table driver] -pin Y [all_inputs]
     set_load [dict get $table load_ff] [all_outputs]
     set default_budget $table
   }
@@ -331,12 +334,16 @@ foreach table [read_tables $::env(BLOCK_TOML) allow] {
   }
 }
 
-# Budgets: the locked ones of the limits, then the scan ports at the block's default
+# Budgets: the locked ones of the limits, then the scan ports at the block's default. The scan
+# ports of reg_clk take the register port's budget, as the block's constraints give them.
 set budgets {}
 foreach table [read_tables $::env(LIMITS) timing.port] {
   if {"func" in [dict get $table modes]} {
     foreach pattern [dict get $table name] {
       lappend budgets $pattern locked $table
+      if {$pattern eq "reg_req"} {
+        set register_budget $table
+      }
     }
   }
 }
@@ -344,17 +351,24 @@ foreach pattern {scan_in* scan_out*} {
   lappend budgets $pattern default $default_budget
 }
 
+# Resets and the clock whose period bounds each, as in the block's constraints
+set resets {rst_n clk reg_rst_n reg_clk}
+
 set out [open $::env(OUT) w]
 puts $out "# Block $design from its abstract and its $corner timing view alone, against the port budgets: worst slack in ps"
 puts $out [join {pin direction budget clock delay_max setup hold} "\t"]
 set timed 0
 set locked_ports 0
+set output_budgets [dict create]
 set worst_setup ""
 set worst_hold ""
 foreach port [get_ports *] {
   set name [get_full_name $port]
   set direction [get_property $port direction]
   if {[llength [get_clocks -quiet $name]]} {
+    continue
+  }
+  if {[dict exists $resets $name]} {
     continue
   }
   set budget ""
@@ -385,15 +399,24 @@ foreach port [get_ports *] {
     continue
   }
   set clock [lindex $clocks 0]
+  if {![dict exists $reference $clock]} {
+    puts $out [join [list $name $direction $kind $clock - "no reference" "no reference"] "\t"]
+    continue
+  }
+  if {$kind eq "default" && $clock eq "reg_clk"} {
+    set table $register_budget
+  }
+  lassign [dict get $reference $clock] pin early late
   if {$direction eq "input"} {
     lassign [dict get $table input_ns] low high
-    set_input_delay -clock $clock -max [expr {$high * 1000}] $port
-    set_input_delay -clock $clock -min [expr {$low * 1000}] $port
+    set_input_delay -clock $clock -max [expr {$high * 1000 + $late}] $port
+    set_input_delay -clock $clock -min [expr {$low * 1000 + $early}] $port
     set through [list -from $port]
   } else {
     lassign [dict get $table output_ns] low high
-    set_output_delay -clock $clock -max [expr {$high * 1000}] $port
-    set_output_delay -clock $clock -min [expr {$low * 1000}] $port
+    set_output_delay -clock $clock -max [expr {$high * 1000 - $early}] $port
+    set_output_delay -clock $clock -min [expr {$low * 1000 - $late}] $port
+    dict set output_budgets $name [list $clock $low $high]
     set through [list -to $port]
   }
   set setup [worst_slack -path_delay max {*}$through]
@@ -417,6 +440,37 @@ foreach port [get_ports *] {
   if {$hold ne "none" && ($worst_hold eq "" || $hold < [lindex $worst_hold 0])} {
     set worst_hold [list $hold $name]
   }
+}
+
+# Resets: a zero delay on their own clock, one period of it as the bound ignoring clock latency, and
+# no hold check, with the outputs at their budgets as plain delays, since the bound ignores the
+# reference's latency too. A view holds the capture latency inside its setup arcs, so the bound reads
+# too much slack into the block's registers, and only the outputs of the reset's own clock are timed.
+dict for {name budget} $output_budgets {
+  lassign $budget clock low high
+  set_output_delay -clock $clock -max [expr {$high * 1000}] [get_ports $name]
+  set_output_delay -clock $clock -min [expr {$low * 1000}] [get_ports $name]
+}
+dict for {name clock} $resets {
+  set port [get_ports -quiet $name]
+  if {![llength $port]} {
+    fail "reset $name is no port of the view"
+    continue
+  }
+  set_input_delay 0 -clock $clock $port
+  set_max_delay -ignore_clock_latency [dict get $periods $clock] -from $port
+  set_false_path -hold -from $port
+  set outputs {}
+  dict for {output budget} $output_budgets {
+    if {[lindex $budget 0] eq $clock} {
+      lappend outputs $output
+    }
+  }
+  set setup [worst_slack -path_delay max -from $port -to [get_ports $outputs]]
+  set hold [worst_slack -path_delay min -from $port]
+  puts $out [join [list $name input reset $clock [dict get $periods $clock] $setup $hold] "\t"]
+  puts "block views: reset $name, worst slack $setup ps to the outputs of $clock under its bound of [dict get $periods $clock] ps"
+  incr timed
 }
 close $out
 puts "block views: $timed ports timed, $locked_ports of them against locked budgets, table in $::env(OUT)"
