@@ -193,6 +193,18 @@ block-views: $(BUILD)/cartmel_ofe/cartmel_ofe.lef $(foreach corner,SS FF,$(BUILD
 	    exit 1; \
 	  fi;) true
 
+# Port slack and port pairs of the block's views against flat timing of the same layout, at every
+# corner of the views. It reads the netlists and parasitics that flat timing extracted, and the views
+# in VIEWS_DIR, which a scratch run of the view writer can stand in for.
+VIEWS_DIR ?= $(BUILD)/cartmel_ofe
+VIEWS_VS_FLAT := $(CHECKS)/views_vs_flat
+.PHONY: views-vs-flat
+views-vs-flat:
+	@$(foreach c,$(CORNERS),LIBS_$(c)="$(call cell_libs,$(c)) $(SRAM_LIB)") PNR="$(CHECK_PNR)" THREADS=$(CHECK_THREADS) \
+	  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" LIMITS=signoff/cartmel_ofe.limits.toml BLOCK_TOML=signoff/cartmel_ofe.toml \
+	  python3 scripts/views_vs_flat.py --views $(VIEWS_DIR) --flat $(CHECKS)/flat --out $(VIEWS_VS_FLAT) \
+	  --instances $(LANE_INSTANCES) --corners $(CORNERS) --sdc $(call SDC_FUNC,cartmel_ofe)
+
 # Vote path stall probe: the throughput run with monitors bound onto the vote queues, the crossbar, the
 # banks and each lane's result admission, outside sign-off. It writes the stall table of the run record
 # Throughput on several seeds, a generated file, and fails when a lane takes no vote from slot 1 over a
