@@ -164,25 +164,28 @@ endef
 
 $(foreach l,$(LEVELS),$(eval $(call level,$(l))))
 
-# Views of each level: one LEF and one Liberty view a corner, each from a session of its own, and from
-# constraints without the driving cells, which would otherwise count into every arc. Beside each Liberty
-# view goes the register that the port budgets count from, with its early and late arrival under the
-# driving cells. The top's sessions read its partitions' views of the same corner, and its abstract
-# keeps its supply straps as pins alone.
+# Views of each level: one LEF, and one Liberty view a corner and mode, each from a session of its own
+# and from constraints without the driving cells, which would otherwise count into every arc. Beside
+# each Liberty view goes the register that the port budgets count from, with its early and late
+# arrival under the driving cells. The top's sessions read its partitions' views of the same corner
+# and mode, and its abstract keeps its supply straps as pins alone.
+VIEW_MODES := func shift
 define views
-$(BUILD)/$(1)/$(1).abstract.sdc: $(call SDC_FUNC,$(1))
+$(foreach m,$(VIEW_MODES),
+$(BUILD)/$(1)/$(1).$(m).abstract.sdc: constraints/$(1).$(m).sdc
 	grep -v '^set_driving_cell' $$< > $$@
 
-$(BUILD)/$(1)/$(1).drive.sdc: $(call SDC_FUNC,$(1))
+$(BUILD)/$(1)/$(1).$(m).drive.sdc: constraints/$(1).$(m).sdc
 	grep '^set_driving_cell' $$< > $$@
+)
 
-$(call stamp,$(BUILD)/$(1)/views.stamp,$(BUILD)/$(1)/9_eco.odb $(BUILD)/$(1)/$(1).abstract.sdc $(BUILD)/$(1)/$(1).drive.sdc flow/abstract.tcl scripts/reset_arcs.py tools/pnr_hooks.tcl $(if $(filter cartmel_ofe,$(1)),$(foreach c,$(CORNERS),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_$(c).lib)) scripts/block_supply_pins.py signoff/cartmel_ofe.limits.toml))
-$(BUILD)/$(1)/$(1).lef $(foreach c,$(CORNERS),$(BUILD)/$(1)/$(1)_$(c).lib $(BUILD)/$(1)/$(1)_$(c).reference) &: $(BUILD)/$(1)/views.stamp
+$(call stamp,$(BUILD)/$(1)/views.stamp,$(BUILD)/$(1)/9_eco.odb $(foreach m,$(VIEW_MODES),$(BUILD)/$(1)/$(1).$(m).abstract.sdc $(BUILD)/$(1)/$(1).$(m).drive.sdc) flow/abstract.tcl scripts/reset_arcs.py tools/pnr_hooks.tcl $(if $(filter cartmel_ofe,$(1)),$(foreach c,$(CORNERS),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_$(c).lib $(BUILD)/$(p)/$(p)_$(c)_shift.lib)) scripts/block_supply_pins.py signoff/cartmel_ofe.limits.toml))
+$(BUILD)/$(1)/$(1).lef $(foreach c,$(CORNERS),$(foreach v,$(c) $(c)_shift,$(BUILD)/$(1)/$(1)_$(v).lib $(BUILD)/$(1)/$(1)_$(v).reference)) &: $(BUILD)/$(1)/views.stamp
 	@echo "views: $(1)"
-	@$(foreach c,$(CORNERS),LEVEL=$(1) CORNER=$(c) \
-	  LIBS="$$(call cell_libs,$(c)) $(SRAM_LIB) $(if $(filter cartmel_ofe,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_$(c).lib))" \
-	  SDC=$(BUILD)/$(1)/$(1).abstract.sdc DRIVE=$(BUILD)/$(1)/$(1).drive.sdc IN_DB=$(BUILD)/$(1)/9_eco.odb OUT_DIR=$(BUILD)/$(1) \
-	  $(PNR) -log $(BUILD)/$(1)/views_$(c).log flow/abstract.tcl > /dev/null &&) true
+	@$(foreach c,$(CORNERS),$(foreach m,$(VIEW_MODES),LEVEL=$(1) CORNER=$(c) MODE=$(m) \
+	  LIBS="$$(call cell_libs,$(c)) $(SRAM_LIB) $(if $(filter cartmel_ofe,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_$(c)$(if $(filter shift,$(m)),_shift).lib))" \
+	  SDC=$(BUILD)/$(1)/$(1).$(m).abstract.sdc DRIVE=$(BUILD)/$(1)/$(1).$(m).drive.sdc IN_DB=$(BUILD)/$(1)/9_eco.odb OUT_DIR=$(BUILD)/$(1) \
+	  $(PNR) -log $(BUILD)/$(1)/views_$(c)_$(m).log flow/abstract.tcl > /dev/null &&)) true
 	$(if $(filter cartmel_ofe,$(1)),@python3 scripts/block_supply_pins.py --lef $(BUILD)/$(1)/$(1).lef --limits signoff/cartmel_ofe.limits.toml)
 
 .PHONY: views-$(1)

@@ -40,11 +40,12 @@ signoff: layout
 
 # Hand-off views for chip integration: GDS, netlist and parasitics of every level, the netlist of the
 # whole block in one file (every level's modules, as flat timing links them), the abstract and timing
-# views of the block and of its partitions, the scan chains of every level, the constraints of every
-# mode at each corner with the budgets' clock references written out (read back against the project's
-# own before the manifest is written), and the per-port slack before the rebudget (the committed tables
-# it was made from) and after it (flat timing, each partition alone and the block's own views, on this
-# layout). MANIFEST.txt lists every file with the target that made it.
+# views of the block and of its partitions in each mode with their budget references, the scan chains
+# of every level, the constraints of every mode at each corner with the budgets' clock references
+# written out (read back against the project's own before the manifest is written), and the per-port
+# slack before the rebudget (the committed tables it was made from) and after it (flat timing, each
+# partition alone and the block's own views, on this layout). MANIFEST.txt lists every file with the
+# target that made it.
 HANDOFF := build/handoff
 HANDOFF_MADE_BY := $(HANDOFF)/.made_by
 
@@ -60,8 +61,8 @@ handoff: layout $(foreach l,$(LEVELS),$(BUILD)/$(l)/$(l).lef $(BUILD)/$(l)/$(l).
 	  $(call handoff_put,$(BUILD)/$(l)/9_eco.v,$(l)/$(l).v,eco-$(l) (post-route repair)) && \
 	  $(call handoff_put,$(BUILD)/$(l)/9_eco.spef,$(l)/$(l).spef,eco-$(l) (post-route repair)) && \
 	  $(call handoff_put,$(BUILD)/$(l)/$(l).lef,$(l)/$(l).lef,views-$(l)) && \
-	  $(foreach c,$(CORNERS),$(call handoff_put,$(BUILD)/$(l)/$(l)_$(c).lib,$(l)/$(l)_$(c).lib,views-$(l)) && \
-	    $(call handoff_put,$(BUILD)/$(l)/$(l)_$(c).reference,$(l)/$(l)_$(c).reference,views-$(l)) &&) \
+	  $(foreach c,$(CORNERS),$(foreach v,$(c) $(c)_shift,$(call handoff_put,$(BUILD)/$(l)/$(l)_$(v).lib,$(l)/$(l)_$(v).lib,views-$(l)) && \
+	    $(call handoff_put,$(BUILD)/$(l)/$(l)_$(v).reference,$(l)/$(l)_$(v).reference,views-$(l)) &&)) \
 	  $(call handoff_put,$(BUILD)/$(l)/$(l).scan,$(l)/$(l).scan,chains-$(l)) &&) true
 	@$(MAKE) --no-print-directory handoff-sdc HANDOFF_SDC_MADE_BY=$(HANDOFF_MADE_BY)
 	@cat $(foreach l,$(PARTITIONS) cartmel_ofe,$(CHECKS)/flat/$(l).v) > $(HANDOFF)/cartmel_ofe_flat.v

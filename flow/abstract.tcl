@@ -13,10 +13,14 @@ read_spef [file rootname $::env(IN_DB)].spef
 # writer takes the clocks as ideal and the view loses its clock tree latency.
 set_propagated_clock [all_clocks]
 
-# Timing view of this corner alone
+# Timing view of this corner and mode alone, named without the mode for the functional one
 set level $::env(LEVEL)
-set view [file join $::env(OUT_DIR) ${level}_$::env(CORNER).lib]
-write_timing_model -library_name ${level}_$::env(CORNER) $view
+set view_name ${level}_$::env(CORNER)
+if {[info exists ::env(MODE)] && $::env(MODE) ne "func"} {
+  append view_name _$::env(MODE)
+}
+set view [file join $::env(OUT_DIR) $view_name.lib]
+write_timing_model -library_name $view_name $view
 
 # Take the arcs of a reset's assertion from a second view timed through the registers' asynchronous
 # set and clear, which the timer leaves out by default. Without it, a reset that reaches an output
@@ -24,9 +28,9 @@ write_timing_model -library_name ${level}_$::env(CORNER) $view
 # test mode bypass (rst_n to ev_ready and hist_valid). Only the unclocked arcs are taken, because
 # that view also has clock paths through the clear pins, which start at a synchronizer's clock edge.
 # That edge only releases the reset, and a release changes no register through its clear.
-set reset_view [file join $::env(OUT_DIR) ${level}_$::env(CORNER).reset.lib]
+set reset_view [file join $::env(OUT_DIR) $view_name.reset.lib]
 set ::sta_preset_clear_arcs_enabled 1
-write_timing_model -library_name ${level}_$::env(CORNER) $reset_view
+write_timing_model -library_name $view_name $reset_view
 set ::sta_preset_clear_arcs_enabled 0
 puts [exec python3 [file join [file dirname [info script]] .. scripts reset_arcs.py] --view $view --reset-view $reset_view]
 file delete $reset_view
@@ -37,8 +41,8 @@ file delete $reset_view
 # the ports against the budgets needs this reference to read no more slack than flat timing does.
 # The drive is set only now, since it would count into every arc of the view.
 source $::env(DRIVE)
-set reference [open [file join $::env(OUT_DIR) ${level}_$::env(CORNER).reference] w]
-puts $reference "# Budget reference of $level at $::env(CORNER): clock arrival in ps at the register nearest the mean, derated, clock ports driven as in $::env(DRIVE)"
+set reference [open [file join $::env(OUT_DIR) $view_name.reference] w]
+puts $reference "# Budget reference of $view_name: clock arrival in ps at the register nearest the mean, derated, clock ports driven as in $::env(DRIVE)"
 puts $reference [join {clock pin early late mean} "\t"]
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -57,7 +61,7 @@ close $reference
 
 # Abstract, once. Shapes within 1 um of the edge are kept nearly as drawn, so that the top can land
 # on the pins with legal spacing, and the rest of each layer in use is closed.
-if {$::env(CORNER) eq "SS"} {
+if {$view_name eq "${level}_SS"} {
   set edge_detail 1.0
   set lef_file [file join $::env(OUT_DIR) $level.lef]
   source $::env(PNR_HOOKS)
