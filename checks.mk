@@ -182,7 +182,7 @@ block-views: $(BUILD)/cartmel_ofe/cartmel_ofe.lef $(foreach corner,SS FF,$(BUILD
 	@$(foreach corner,SS FF,\
 	  LEVEL=cartmel_ofe CORNER=$(corner) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
 	    BLOCK_LEF=$(BUILD)/cartmel_ofe/cartmel_ofe.lef BLOCK_LIB=$(BUILD)/cartmel_ofe/cartmel_ofe_$(corner).lib \
-	    BLOCK_REFERENCE=$(BUILD)/cartmel_ofe/cartmel_ofe_$(corner).reference \
+	    BLOCK_REFERENCE=$(BUILD)/cartmel_ofe/cartmel_ofe_$(corner).reference SDC=$(call SDC_FUNC,cartmel_ofe) \
 	    LIBS="$(call cell_libs,$(corner))" LIMITS=signoff/cartmel_ofe.limits.toml BLOCK_TOML=signoff/cartmel_ofe.toml \
 	    OUT_DIR=$(BLOCK_VIEWS) OUT=$(BLOCK_VIEWS)/cartmel_ofe_$(corner).tsv THREADS=$(CHECK_THREADS) \
 	    $(CHECK_PNR) -log $(BLOCK_VIEWS)/cartmel_ofe_$(corner).log scripts/check_block_views.tcl > /dev/null; \
@@ -194,16 +194,20 @@ block-views: $(BUILD)/cartmel_ofe/cartmel_ofe.lef $(foreach corner,SS FF,$(BUILD
 	  fi;) true
 
 # Port slack and port pairs of the block's views against flat timing of the same layout, at every
-# corner of the views. It reads the netlists and parasitics that flat timing extracted, and the views
-# in VIEWS_DIR, which a scratch run of the view writer can stand in for.
+# corner and in each mode of the views. It reads the netlists and parasitics that flat timing
+# extracted, and the views in VIEWS_DIR, which a scratch run of the view writer can stand in for.
 VIEWS_DIR ?= $(BUILD)/cartmel_ofe
 VIEWS_VS_FLAT := $(CHECKS)/views_vs_flat
 .PHONY: views-vs-flat
 views-vs-flat:
-	@$(foreach c,$(CORNERS),LIBS_$(c)="$(call cell_libs,$(c)) $(SRAM_LIB)") PNR="$(CHECK_PNR)" THREADS=$(CHECK_THREADS) \
-	  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" LIMITS=signoff/cartmel_ofe.limits.toml BLOCK_TOML=signoff/cartmel_ofe.toml \
-	  python3 scripts/views_vs_flat.py --views $(VIEWS_DIR) --flat $(CHECKS)/flat --out $(VIEWS_VS_FLAT) \
-	  --instances $(LANE_INSTANCES) --corners $(CORNERS) --sdc $(call SDC_FUNC,cartmel_ofe)
+	@status=0; \
+	for mode in $(VIEW_MODES); do \
+	  $(foreach c,$(CORNERS),LIBS_$(c)="$(call cell_libs,$(c)) $(SRAM_LIB)") PNR="$(CHECK_PNR)" THREADS=$(CHECK_THREADS) \
+	    TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" LIMITS=signoff/cartmel_ofe.limits.toml BLOCK_TOML=signoff/cartmel_ofe.toml \
+	    python3 scripts/views_vs_flat.py --views $(VIEWS_DIR) --flat $(CHECKS)/flat --out $(VIEWS_VS_FLAT)/$$mode \
+	    --instances $(LANE_INSTANCES) --corners $(CORNERS) --mode $$mode --sdc constraints/cartmel_ofe.$$mode.sdc || status=1; \
+	done; \
+	exit $$status
 
 # Vote path stall probe: the throughput run with monitors bound onto the vote queues, the crossbar, the
 # banks and each lane's result admission, outside sign-off. It writes the stall table of the run record

@@ -3,6 +3,7 @@
 set_thread_count $::env(THREADS)
 set design $::env(LEVEL)
 set corner $::env(CORNER)
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set failures {}
 
 proc fail {message} {
@@ -259,40 +260,49 @@ if {![file exists $::env(BLOCK_REFERENCE)]} {
   close $channel
 }
 
-# Clocks of the limits in func mode, on the view's clock pins, propagated from the neighbour's
-# drive as in the block's constraints. The view's arcs hold the latency inside the block, so the
-# budgets must count from the reference register: each input delay gets its late arrival on top of
-# the budget and its early arrival below the hold budget, and each output delay the other way round,
-# as flat timing does with the budgets' reference pin under OCV.
+# Clocks of the limits in this mode, on the view's clock pins, propagated from the neighbour's drive
+# as in the block's constraints. The first entry that names a clock binds it, and "*" names every
+# clock pin. The view's arcs hold the latency inside the block, so the budgets must count from the
+# reference register: each input delay gets its late arrival on top of the budget and its early
+# arrival below the hold budget, and each output delay the other way round, as flat timing does
+# with the budgets' reference pin under OCV.
 set periods [dict create]
 foreach table [read_tables $::env(LIMITS) timing.clock] {
-  if {"func" ni [dict get $table modes]} {
+  if {$mode ni [dict get $table modes]} {
     continue
   }
-  set clock [dict get $table name]
-  lassign [dict get $table uncertainty_ns] hold setup
-  if {![dict exists $clock_pins $clock]} {
-    fail "clock $clock of the limits is no clock pin of the view"
-    continue
+  set names [dict get $table name]
+  if {$names eq "*"} {
+    set names [dict keys $clock_pins]
   }
-  set period [expr {[dict get $table period_ns] * 1000}]
-  dict set periods $clock $period
-  create_clock -name $clock -period $period [get_ports $clock]
-  set_clock_uncertainty -setup [expr {$setup * 1000}] [get_clocks $clock]
-  set_clock_uncertainty -hold [expr {$hold * 1000}] [get_clocks $clock]
-  set_propagated_clock [get_clocks $clock]
-  set tree [dict get $clock_pins $clock]
-  if {![dict exists $tree min] || ![dict exists $tree max]} {
-    fail "clock pin $clock has no clock tree latency in the view"
-    continue
+  foreach clock $names {
+    if {[dict exists $periods $clock]} {
+      continue
+    }
+    lassign [dict get $table uncertainty_ns] hold setup
+    if {![dict exists $clock_pins $clock]} {
+      fail "clock $clock of the limits is no clock pin of the view"
+      continue
+    }
+    set period [expr {[dict get $table period_ns] * 1000}]
+    dict set periods $clock $period
+    create_clock -name $clock -period $period [get_ports $clock]
+    set_clock_uncertainty -setup [expr {$setup * 1000}] [get_clocks $clock]
+    set_clock_uncertainty -hold [expr {$hold * 1000}] [get_clocks $clock]
+    set_propagated_clock [get_clocks $clock]
+    set tree [dict get $clock_pins $clock]
+    if {![dict exists $tree min] || ![dict exists $tree max]} {
+      fail "clock pin $clock has no clock tree latency in the view"
+      continue
+    }
+    if {![dict exists $reference $clock]} {
+      fail "clock $clock has no budget reference beside the view"
+      continue
+    }
+    lassign [dict get $reference $clock] pin early late
+    puts [format "block views: %s mode, clock %s, %s ns, view latency %.1f to %.1f ps, budgets from %.1f to %.1f ps at %s" \
+      $mode $clock [dict get $table period_ns] [dict get $tree min] [dict get $tree max] $early $late $pin]
   }
-  if {![dict exists $reference $clock]} {
-    fail "clock $clock has no budget reference beside the view"
-    continue
-  }
-  lassign [dict get $reference $clock] pin early late
-  puts [format "block views: clock %s, %s ns, view latency %.1f to %.1f ps, budgets from %.1f to %.1f ps at %s" $clock \
-    [dict get $table period_ns] [dict get $tree min] [dict get $tree max] $early $late $pin]
 }
 foreach clock [dict keys $clock_pins] {
   if {![llength [get_clocks -quiet $clock]]} {
@@ -307,11 +317,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Held inputs of func mode, and the neighbour's drive and load of the block's other port table, on
+# Held inputs of the mode, and the neighbour's drive and load of the block's other port table, on
 # the clock ports too
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_case_analysis [expr {$mode eq "shift"}] [get_ports {scan_en test_mode}]
 foreach table [read_tables $::env(BLOCK_TOML) timing.port] {
-  if {[dict get $table name] eq "*" && "func" in [dict get $table modes]} {
+  if {[dict get $table name] eq "*" && $mode in [dict get $table modes]} {
     set_driving_cell -lib_cell [dict get $table driver] -pin Y [all_inputs]
     set_load [dict get $table load_ff] [all_outputs]
     set default_budget $table
@@ -334,28 +344,46 @@ foreach table [read_tables $::env(BLOCK_TOML) allow] {
   }
 }
 
-# Budgets: the locked ones of the limits, then the scan ports at the block's default. The scan
-# ports of reg_clk take the register port's budget, as the block's constraints give them.
+# Budgets: the locked ones of the limits, then every other port at the block's default of the mode
 set budgets {}
 foreach table [read_tables $::env(LIMITS) timing.port] {
-  if {"func" in [dict get $table modes]} {
+  if {$mode in [dict get $table modes]} {
     foreach pattern [dict get $table name] {
       lappend budgets $pattern locked $table
-      if {$pattern eq "reg_req"} {
-        set register_budget $table
-      }
     }
   }
 }
-foreach pattern {scan_in* scan_out*} {
-  lappend budgets $pattern default $default_budget
+lappend budgets * default $default_budget
+
+# Port delays of the block's constraints in this mode, which may be wider than the limits' budgets
+# (the register port in shift, the scan ports of reg_clk) and are the ones that flat timing uses. A
+# port takes the last line that names it, as the timer does.
+set constraint_delays {}
+set channel [open $::env(SDC)]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^set_(input|output)_delay\s.*-(max|min)\s+(-?[0-9.]+)\s+\[get_ports\s+(?:\{([^\}]+)\}|(\S+))\]} $line -> kind side value braced bare]} {
+    foreach pattern "$braced$bare" {
+      lappend constraint_delays [string map {[ \\[ ] \\]} $pattern] $kind $side $value
+    }
+  }
+}
+close $channel
+proc constraint_delay {name kind side} {
+  global constraint_delays
+  set found ""
+  foreach {pattern entry_kind entry_side value} $constraint_delays {
+    if {$entry_kind eq $kind && $entry_side eq $side && [string match $pattern $name]} {
+      set found $value
+    }
+  }
+  return $found
 }
 
 # Resets and the clock whose period bounds each, as in the block's constraints
 set resets {rst_n clk reg_rst_n reg_clk}
 
 set out [open $::env(OUT) w]
-puts $out "# Block $design from its abstract and its $corner timing view alone, against the port budgets: worst slack in ps"
+puts $out "# Block $design from its abstract and its $corner timing view of $mode mode alone, against the port budgets: worst slack in ps"
 puts $out [join {pin direction budget clock delay_max setup hold} "\t"]
 set timed 0
 set locked_ports 0
@@ -403,25 +431,30 @@ foreach port [get_ports *] {
     puts $out [join [list $name $direction $kind $clock - "no reference" "no reference"] "\t"]
     continue
   }
-  if {$kind eq "default" && $clock eq "reg_clk"} {
-    set table $register_budget
-  }
   lassign [dict get $reference $clock] pin early late
+  lassign [dict get $table [expr {$direction eq "input" ? "input_ns" : "output_ns"}]] low high
+  set low [expr {$low * 1000}]
+  set high [expr {$high * 1000}]
+  set kind_name [expr {$direction eq "input" ? "input" : "output"}]
+  if {[set value [constraint_delay $name $kind_name min]] ne ""} {
+    set low $value
+  }
+  if {[set value [constraint_delay $name $kind_name max]] ne ""} {
+    set high $value
+  }
   if {$direction eq "input"} {
-    lassign [dict get $table input_ns] low high
-    set_input_delay -clock $clock -max [expr {$high * 1000 + $late}] $port
-    set_input_delay -clock $clock -min [expr {$low * 1000 + $early}] $port
+    set_input_delay -clock $clock -max [expr {$high + $late}] $port
+    set_input_delay -clock $clock -min [expr {$low + $early}] $port
     set through [list -from $port]
   } else {
-    lassign [dict get $table output_ns] low high
-    set_output_delay -clock $clock -max [expr {$high * 1000 - $early}] $port
-    set_output_delay -clock $clock -min [expr {$low * 1000 - $late}] $port
+    set_output_delay -clock $clock -max [expr {$high - $early}] $port
+    set_output_delay -clock $clock -min [expr {$low - $late}] $port
     dict set output_budgets $name [list $clock $low $high]
     set through [list -to $port]
   }
   set setup [worst_slack -path_delay max {*}$through]
   set hold [worst_slack -path_delay min {*}$through]
-  puts $out [join [list $name $direction $kind $clock [expr {$high * 1000}] $setup $hold] "\t"]
+  puts $out [join [list $name $direction $kind $clock $high $setup $hold] "\t"]
   incr timed
   if {$kind ne "locked"} {
     continue
@@ -448,8 +481,8 @@ foreach port [get_ports *] {
 # too much slack into the block's registers, and only the outputs of the reset's own clock are timed.
 dict for {name budget} $output_budgets {
   lassign $budget clock low high
-  set_output_delay -clock $clock -max [expr {$high * 1000}] [get_ports $name]
-  set_output_delay -clock $clock -min [expr {$low * 1000}] [get_ports $name]
+  set_output_delay -clock $clock -max $high [get_ports $name]
+  set_output_delay -clock $clock -min $low [get_ports $name]
 }
 dict for {name clock} $resets {
   set port [get_ports -quiet $name]
@@ -484,7 +517,7 @@ if {$worst_hold ne ""} {
 }
 
 if {[llength $failures]} {
-  puts "BLOCK_VIEWS FAIL $design $corner: [llength $failures] findings"
+  puts "BLOCK_VIEWS FAIL $design $corner $mode: [llength $failures] findings"
   exit 1
 }
-puts "BLOCK_VIEWS PASS $design $corner"
+puts "BLOCK_VIEWS PASS $design $corner $mode"

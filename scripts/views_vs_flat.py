@@ -166,7 +166,8 @@ def main():
     parser.add_argument("--top", default="cartmel_ofe")
     parser.add_argument("--instances", nargs="+", required=True, help="INSTANCE=LEVEL")
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
-    parser.add_argument("--sdc", required=True, help="functional constraints of flat timing")
+    parser.add_argument("--mode", default="func", help="mode of the views and of the constraints")
+    parser.add_argument("--sdc", required=True, help="constraints of flat timing in that mode")
     parser.add_argument("--tolerance", type=float, default=5.0, help="ps of view slack over flat that pass")
     parser.add_argument("--flat-tables", help="folder of flat tables already written, so that flat timing is not run")
     parser.add_argument("--timeout", type=int, default=1800)
@@ -182,7 +183,8 @@ def main():
     instances = dict(entry.split("=", 1) for entry in args.instances)
     needed = [lef, args.sdc, os.path.join(args.flat, f"{args.top}.v"), os.path.join(args.flat, f"{args.top}.spef")]
     needed += [os.path.join(args.flat, f"{level}.{kind}") for level in sorted(set(instances.values())) for kind in ("v", "spef")]
-    needed += [os.path.join(args.views, f"{args.top}_{corner}.{kind}") for corner in args.corners for kind in ("lib", "reference")]
+    suffix = "" if args.mode == "func" else f"_{args.mode}"
+    needed += [os.path.join(args.views, f"{args.top}_{corner}{suffix}.{kind}") for corner in args.corners for kind in ("lib", "reference")]
     absent = [path for path in needed if not os.path.isfile(path)]
     if absent:
         print(f"{NAME} FAIL missing {' '.join(absent)}")
@@ -206,7 +208,7 @@ def main():
             broken = False
             for kind, set_clear, table in (("plain", "0", flat_table),
                                            ("set_clear", "1", os.path.join(args.out, f"flat_set_clear_{corner}.tsv"))):
-                env = dict(os.environ, CORNER=corner, MODE="func", TOP=args.top, LIBS=os.environ[f"LIBS_{corner}"],
+                env = dict(os.environ, CORNER=corner, MODE=args.mode, TOP=args.top, LIBS=os.environ[f"LIBS_{corner}"],
                            NETLISTS=" ".join(netlists), SPEFS=" ".join(spefs), SDC=args.sdc, OUT=table,
                            OUT_PAIRS=pair_tables[kind], SET_CLEAR=set_clear)
                 print(f"views vs flat: flat timing at {corner}{' through set and clear' if set_clear == '1' else ''}")
@@ -222,9 +224,9 @@ def main():
         # The view read back alone at this corner
         view_table = os.path.join(args.out, f"view_{corner}.tsv")
         cell_libs = os.environ[f"LIBS_{corner}"].split()
-        env = dict(os.environ, LEVEL=args.top, CORNER=corner, BLOCK_LEF=lef,
-                   BLOCK_LIB=os.path.join(args.views, f"{args.top}_{corner}.lib"),
-                   BLOCK_REFERENCE=os.path.join(args.views, f"{args.top}_{corner}.reference"),
+        env = dict(os.environ, LEVEL=args.top, CORNER=corner, MODE=args.mode, SDC=args.sdc, BLOCK_LEF=lef,
+                   BLOCK_LIB=os.path.join(args.views, f"{args.top}_{corner}{suffix}.lib"),
+                   BLOCK_REFERENCE=os.path.join(args.views, f"{args.top}_{corner}{suffix}.reference"),
                    LIBS=" ".join(lib for lib in cell_libs if "fakeram" not in lib), OUT_DIR=args.out, OUT=view_table)
         print(f"views vs flat: view read back at {corner}")
         code, text = run(pnr + [os.path.join(HERE, "check_block_views.tcl")], env,
@@ -251,7 +253,7 @@ def main():
         # through a synchronizer's output, which never falls at a clock edge.
         try:
             plain = read_pairs(pair_tables["plain"])
-            library = os.path.join(args.views, f"{args.top}_{corner}.lib")
+            library = os.path.join(args.views, f"{args.top}_{corner}{suffix}.lib")
             clocks = view_clocks(library)
             set_clear = {pair for pair in read_pairs(pair_tables["set_clear"]) if pair[0] not in clocks}
             arcs = view_pairs(library)
@@ -261,7 +263,7 @@ def main():
             continue
         pairs_path = os.path.join(args.out, f"pairs_{corner}.tsv")
         with open(pairs_path, "w") as out:
-            out.write(f"# Port pairs of {args.top} at {corner}: joined in flat timing, in flat timing through set and clear, "
+            out.write(f"# Port pairs of {args.top} at {corner} in {args.mode} mode: joined in flat timing, in flat timing through set and clear, "
                       "and in the view\n")
             out.write("\t".join(("from", "to", "flat", "flat_set_clear", "view")) + "\n")
             for pair in sorted(plain | set_clear | arcs):
@@ -273,7 +275,7 @@ def main():
               f"{len(set_clear)} from inputs through set and clear, table in {pairs_path}")
         table = os.path.join(args.out, f"views_vs_flat_{corner}.tsv")
         with open(table, "w") as out:
-            out.write(f"# Port slack in ps of {args.top} at {corner}: flat timing and the view read back\n")
+            out.write(f"# Port slack in ps of {args.top} at {corner} in {args.mode} mode: flat timing and the view read back\n")
             out.write("\t".join(("pin", "direction", "group", "check", "flat", "view", "view_minus_flat", "verdict")) + "\n")
             for row in rows:
                 out.write("\t".join(str(field) for field in row) + "\n")
@@ -308,9 +310,9 @@ def main():
         out.write("\n".join(summary) + "\n")
     print(f"views vs flat: summary by port group in {summary_path}")
     if failures:
-        print(f"{NAME} FAIL {len(failures)} findings")
+        print(f"{NAME} FAIL {args.mode}: {len(failures)} findings")
         return 1
-    print(f"{NAME} PASS {' '.join(args.corners)}, tolerance {args.tolerance:.1f} ps")
+    print(f"{NAME} PASS {args.mode} {' '.join(args.corners)}, tolerance {args.tolerance:.1f} ps")
     return 0
 
 
