@@ -499,7 +499,10 @@ dict for {name clock} $resets {
       lappend outputs $output
     }
   }
-  set setup [worst_slack -path_delay max -from $port -to [get_ports $outputs]]
+  set setup none
+  if {[llength $outputs]} {
+    set setup [worst_slack -path_delay max -from $port -to [get_ports $outputs]]
+  }
   set hold [worst_slack -path_delay min -from $port]
   puts $out [join [list $name input reset $clock [dict get $periods $clock] $setup $hold] "\t"]
   puts "block views: reset $name, worst slack $setup ps to the outputs of $clock under its bound of [dict get $periods $clock] ps"
