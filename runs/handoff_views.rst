@@ -187,11 +187,13 @@ Not checked
   off by up to 26 ps.
 - The resets, ``scan_en`` and ``test_mode`` were not timed. ``scan_in[7]`` and ``scan_out[7]`` were
   timed at 0.4 ns on ``reg_clk``, tighter than their 2.5 ns in the constraints.
-- The views hold func mode only. Shift-mode timing of the scan ports is in no view.
+- The views hold func mode only. Shift-mode timing of the scan ports is in no view. Views against
+  flat timing below adds shift-mode views.
 - The view writer warned that it leaves out path exceptions with ``-through`` or ``-to``. At the top
   these are the crossings between ``clk`` and ``reg_clk``, inside the block.
 - The view has no arc from ``rst_n`` to ``reg_ack``, although ``reg_ack`` falls on either reset.
-  Whether that path runs through a synchronizer's clear was not looked at.
+  Whether that path runs through a synchronizer's clear was not looked at. It does, and the arc is
+  added in Views against flat timing below.
 - The M9 straps, as pins in the DEF and the abstract, run 9 nm past the outline at the north and south edges
   (0 to 126.36 um against -0.009 to 126.369 um). They were left as drawn.
 - The chain files were compared with the stitching's record and the flushed lengths, not read by a
@@ -357,87 +359,225 @@ Not run or not checked
 Views against flat timing
 =========================
 
-This section covers the release 1.1 layout (commit c7ed73c). The view writer was run directly, one
-session a corner with the views rule's settings and 4 threads, into scratch folders, so that no
-layout or view of the build was rewritten. Flat timing of the block's own ports was run on the
-netlists and parasitics that ``make flat-timing`` extracted, one session a corner, with the
-functional constraints (``scripts/flat_port_slack.tcl``). The views were read back with
-``scripts/check_block_views.tcl``. The release views are reproduced byte for byte by the writer.
+This section covers the release 1.1 layout (commit c7ed73c) in the build folder. The view writer
+(``flow/abstract.tcl``) was run directly, one session a corner and mode with the views rule's
+settings and 4 threads, into scratch folders, so that no layout and no view of the build was
+rewritten. Run as released, it reproduces the release views byte for byte. Flat timing of the
+block's own ports was run one session a corner on the netlists and parasitics that ``make
+flat-timing`` had extracted (``scripts/flat_port_slack.tcl``), and the views were read back with
+``scripts/check_block_views.tcl``.
 
-Before the fix, the views read up to 64 ps more slack than flat timing at SS (``ev_ready`` setup),
-and up to 48 ps more hold slack (``scan_out[5]``). The gap was 5 to 13 ps on the register port, whose
-clock tree is 50 ps long, and 15 to 64 ps on the ports of ``clk``, whose tree is 300 ps long.
+With the release read-back, the views read up to 64.8 ps more setup slack and 48.0 ps more hold
+slack than flat timing at SS, both at ``scan_out[5]``. The gap was 4 to 18 ps on the register port,
+whose clock tree is 50 ps long, and 13 to 65 ps on the ports of ``clk``, whose tree is 300 ps long.
 
 Causes tested
 -------------
 
-Each candidate was tested by changing one thing and comparing the view or its port slack:
+Each candidate was tested by changing one thing, writing the view again or reading it back, and
+comparing the view or its port slack. Gaps are the greatest excess of the view's slack over flat
+timing's at SS, setup and hold.
 
-=========================================  =================================================  ==============================================
-Change                                     Effect on the view                                 Effect on port slack against flat (SS)
-=========================================  =================================================  ==============================================
-Derates removed at writing                 Setup and hold checks move by 35 and 25 ps.        Input gap grows from 17.6 to 52.8 ps (setup)
-                                           Clock-to-output arcs and clock tree latency stay   and from 34.1 to 60.3 ps (hold). Output gap
-                                           byte for byte.                                     stays at 64.3 ps.
-Reference pin removed at writing           None, byte for byte, once the clocks are set       None
-                                           propagated in the writer.
-Neighbour drive on data inputs at writing  None, byte for byte                                None
-Output load removed at writing             None, byte for byte                                None
-Read-back derates the view by 5 %          (reading only)                                     Worst setup gap 64.3 to 25.5 ps, hold 48.0 to
-                                                                                              34.0 ps
-Read-back counts from the reference        (reading only)                                     Worst setup gap 64.3 to 36.9 ps, hold 48.0 to
-register's derated arrival                                                                    34.0 ps
-Both read-back changes                     (reading only)                                     Worst setup gap 4.8 ps, hold 6.6 ps
-=========================================  =================================================  ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 38 22
+
+   * - Change
+     - Effect on the view
+     - Gap at SS, setup / hold (ps)
+   * - None (release views, release read-back)
+     - \-
+     - 64.8 / 48.0
+   * - Derates removed at writing
+     - Checks move by 35 ps (setup) and 25 ps (hold). Clock-to-output arcs and clock tree latency
+       stay byte for byte.
+     - 64.8 / 60.3 (inputs 52.8 / 60.3)
+   * - Budgets' reference pin removed at writing
+     - None, byte for byte, with the clocks propagated
+     - 64.8 / 48.0
+   * - Neighbour drive on every input and on the clock ports at writing
+     - None, byte for byte
+     - 64.8 / 48.0
+   * - Output load removed at writing
+     - None, byte for byte
+     - 64.8 / 48.0
+   * - Read-back derates the view's delay arcs by 5 %
+     - (reading only)
+     - 25.5 / 34.0
+   * - Read-back counts the budgets from the reference register's derated arrival
+     - (reading only)
+     - 37.5 / 34.0
+   * - Both of the above
+     - (reading only)
+     - 4.8 / 6.6
+   * - Both, and flat timing without the neighbour drive on the clock ports
+     - (flat timing only)
+     - -0.1 / 1.7
 
 The writer derates the setup and hold checks, which hold the capture clock's latency inside the
-block, but leaves the clock-to-output arcs and the clock tree latency underated, and it ignores the
-input and output delays with their reference pin. A reader that derates the view's delay arcs, as the
-top's sign-off does with the constraints' 5 % on every cell, gets the launch side right. The block's
-read-back set no derate, so the outputs read 25 to 40 ps too much slack. The read-back then counted
-the budgets from the midpoint of the view's least and greatest latency (306.5 ps at SS). Flat timing
-counts them from the reference register's late arrival on setup of an input and from its early
-arrival on hold, 5 % apart each way, with no reconvergence credit. That was the rest of the gap.
+block, but leaves the clock-to-output arcs and the clock tree latency underated. It ignores the input
+and output delays with their reference pin, and the driving cells and loads. A reader that derates the
+view's delay arcs, as the top's sign-off does with the constraints' 5 % on every cell, gets the launch
+side right. The release read-back set no derate, so the outputs read 25 to 40 ps too much slack. It
+then counted the budgets from the midpoint of the view's least and greatest latency (306.5 ps at SS,
+with an ideal clock at the pin). Flat timing counts them from the reference register's late arrival
+on setup of an input and from its early arrival on hold, 5 % apart each way, with no reconvergence
+credit between that register and the one at the port. That was most of the rest. The last 5 ps of
+hold at SS was the neighbour's drive on the clock port, which flat timing puts before the clock tree
+and the release read-back left out.
 
-The writer itself propagated the clocks only through a side effect of the budget helper, which sets
-them propagated while it picks the reference register. Without that, the view was written with ideal
-clocks (a ``min_clock_tree_path`` of 0 ps), so the writer now sets them propagated itself.
+The writer propagated the clocks only through a side effect of the budget helper, which sets them
+propagated while it picks the reference register. With the helper's reference left out, the view was
+written with ideal clocks (a ``min_clock_tree_path`` of 0 ps). The writer now propagates them itself.
 
 Partition views at the top
 --------------------------
 
 The partitions' views are read by the top with real clocks and the top's 5 % derates, and no budget
-reference is involved there. The top's netlist and parasitics with the partitions' views, timed under
-the top's functional constraints, read the same slack as flat timing at every partition pin within
-1.5 ps, at SS and FF (617 pins, setup and hold). The fix does not touch the views of any level: the
-writer with the fix wrote every Liberty view and both partition abstracts byte for byte as before, at
-SS, TT and FF. The partitions' port slack therefore moves by 0.0 ps, and the top needs no new layout
-for it.
+reference is involved there. The top's extracted netlist with the partitions' views, timed under the
+top's functional constraints, read the same slack as flat timing at every partition pin within 1.5 ps
+(SS and FF, 617 pins, setup and hold). That was a one-off session of the form of
+``scripts/flat_port_slack.tcl`` with the partitions linked from their views, and it was not kept. The
+fix leaves every functional Liberty view and every abstract byte for byte as it was, at all three
+levels and corners, so the partitions' port slack moves by 0.0 ps and the top needs no new layout for
+it.
 
 Fix
 ---
 
-The view writer now records, beside each Liberty view, the register that the budgets count from (the
+The view writer now writes, beside each Liberty view, the register that the budgets count from (the
 one that the budget helper picks), with its early and late clock arrival under the corner's derates
-(``<level>_<corner>.reference``, which goes into the hand-off). At SS these are:
+and with the neighbour's drive on the clock ports, as sign-off measures it
+(``<level>_<corner>.reference``, in the hand-off). At SS:
 
-=============  =====================================  ==========  =========  =========
-Level          Register                               Early (ps)  Late (ps)  Mean (ps)
-=============  =====================================  ==========  =========  =========
-cartmel_ofe    ``u_router.decoded_gy_q[3]``, clk      279.2       320.5      299.8
-cartmel_ofe    ``u_reg_port.rdata_q[4]``, reg_clk     45.7        53.3       49.5
-ofe_lane       ``u_map.current[91]``                  125.4       148.5      136.9
-ofe_hist       ``u_bank1.a_speed_q[2]``               151.5       176.5      164.0
-=============  =====================================  ==========  =========  =========
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 10 10 10
 
-The read-back derates the view's delay arcs by 5 % and sets the latency at the block's clock pin, so
-that early paths count from the reference's late arrival and late paths from its early one. Worst gap
-of the view over flat timing, in ps, without the two scan ports of ``reg_clk`` (see below):
+   * - Level
+     - Register
+     - Early (ps)
+     - Late (ps)
+     - Mean (ps)
+   * - cartmel_ofe
+     - ``g_event_link[3].g_stage[0].u_stage.data_q[28]`` on ``clk``
+     - 297.9
+     - 344.5
+     - 321.2
+   * - cartmel_ofe
+     - ``u_reg_port.rdata_q[4]`` on ``reg_clk``
+     - 60.5
+     - 72.9
+     - 66.7
+   * - ofe_lane
+     - ``u_accum.g_axis[0].g_level[1].g_node[2].sum_q[1]``
+     - 152.8
+     - 181.9
+     - 167.4
+   * - ofe_hist
+     - ``u_drain.buffer_data_q[0][30]``
+     - 170.2
+     - 200.3
+     - 185.2
 
-======  =============  ============  =============  ============
-Corner  Setup before   Hold before   Setup after    Hold after
-======  =============  ============  =============  ============
-SS      64.3           48.0          4.8            6.6
-TT      47.1           37.5          2.9            7.2
-FF      37.8           30.9          3.3            7.7
-======  =============  ============  =============  ============
+The read-back now propagates each clock from the neighbour's drive, as the block's constraints do,
+derates the view's delay arcs by 5 %, and counts each port delay from the reference: an input's
+budget plus the reference's late arrival for setup and its early arrival for hold, and an output's
+budget less them the other way round. It takes the port delays of the mode's constraints, which are
+wider than the limits' budgets for the scan ports of ``reg_clk`` in func (2.5 ns) and for the register
+port in shift (5.0 ns).
+
+``make views-vs-flat`` compares every port of the block at SS, TT and FF, setup and hold, in func and
+in shift, and fails where the view reads more than 5 ps over flat timing, where a port or an arc is
+missing, or where a line does not parse. It was seen to fail on a reference moved 20 ps early (18.4 ps
+over flat at every event input), on a view with ``hist_ready`` renamed, on the release view without the
+reset arc, on a flat table without ``hist_valid`` and on a flat table with a word for a slack. Worst
+excess of the view over flat timing, in ps, from ``make views-vs-flat`` on the views that the fixed
+writer wrote from this layout:
+
+======  ============  ===========  =========================  ========================
+Corner  Setup before  Hold before  Setup after (func)         Hold after (func)
+======  ============  ===========  =========================  ========================
+SS      64.8          48.0         0.1 (``reg_addr[2]``)      1.3 (``ev_data[2]``)
+TT      47.1          37.5         0.1 (``reg_addr[0]``)      3.8 (``scan_in[4]``)
+FF      37.8          30.9         0.8 (``hist_data[54]``)    5.2 (``scan_in[4]``)
+======  ============  ===========  =========================  ========================
+
+The shift mode reads the same excesses. The check therefore still fails at FF, on the hold of
+``scan_in[4]`` (94.5 ps through the view, 89.3 ps flat). Flat timing picks its reference register
+among all registers of the flat netlist, at FF a lane register (``u_lane1/u_map.bank_data[40]``,
+183.2 to 211.6 ps). The writer, like the top's sign-off, sees the partitions as macros and picks
+among the top's own registers (188.1 to 216.6 ps), 4.9 ps later. Every input's hold reads that much
+more through the view at FF, and ``scan_in[4]`` had 0.3 ps on top of it. The miss stands in
+signoff/pending.
+
+At SS and TT the outputs read up to 27.1 ps less through the view than flat (``ev_ready`` hold at SS),
+because flat timing credits the clock tree that the launching register shares with the reference
+register, and the view can't.
+
+Arcs
+----
+
+At each corner the check also lists every pair of ports, or of a port and a clock, that a path joins
+in flat timing, and fails on one that has no arc or check in the view. Flat timing as the project runs
+it (without timing through the registers' asynchronous set and clear) joins 263 pairs, and the release
+view has all of them. ``rst_n`` to ``reg_ack`` is not among them: ``reg_ack`` falls on a core reset
+through the clear of ``u_core_reset.synced`` and then that of ``u_reg_port.u_core_sync.q``, and the
+timer, like the writer, does not time through a set or clear pin by default. Flat timing with that
+timing turned on joins two more pairs: ``rst_n`` to ``reg_ack`` (830 ps at SS), and ``clk`` to
+``reg_ack``, which starts at the clock pin of ``u_core_reset.synced``. That register falls only
+through its clear, so the second pair is not a real path, and the check counts only the pairs from
+inputs there.
+
+The writer now writes a second view of the same session with that timing turned on and takes from it
+the unclocked arcs (``scripts/reset_arcs.py``). The block's view gains ``rst_n`` to ``reg_ack``, and the
+reset assertion arcs become the ones through the synchronizers' clears:
+
+=============================  ===========  ==========
+Arc, late fall at SS           Before (ps)  After (ps)
+=============================  ===========  ==========
+``rst_n`` to ``reg_ack``       none         769.7
+``rst_n`` to ``hist_valid``    342.2        593.4
+``rst_n`` to ``ev_ready``      451.2        594.0
+``reg_rst_n`` to ``reg_ack``   205.3        317.7
+=============================  ===========  ==========
+
+The older arcs ran through the test mode bypass of the reset synchronizers. The bypass mux was
+mapped to an OA222 with a consensus term, in which case analysis on ``test_mode`` cuts no arc. The
+clocked arcs and the checks stay those of the plain view, because the second view also has clock
+paths through clear pins that only a release starts (with them the minimum period of ``clk`` read
+1,099 ps). The partitions have no unclocked arc, so their views are unchanged. Through the views,
+``rst_n`` now reads -93.7 ps at SS against its bound of one period less the output budget of
+``hist_valid`` (1,000 less 450 ps), where flat timing without the set and clear reads +107.7 ps
+through the bypass. Flat timing with it reads -93.1 ps.
+
+Shift mode
+----------
+
+The writer also writes a shift-mode view of every level and corner, from the shift constraints
+without driving cells and with a budget reference of its own. The top's shift sessions read the
+partitions' shift views. The block's shift view differs from its functional one by up to 22 ps in
+the reset arcs, which now run through the synchronizers' bypass, by up to 6.5 ps in the reset checks
+and by up to 2.5 ps in the clock-to-output arcs of ``ev_ready`` and ``reg_ack``. The partitions'
+shift views have the same arcs as their functional ones. Worst slack of the scan ports in shift, in
+ps, through the view and in flat timing:
+
+==============  =================  =================  ================  ================
+Ports           Setup SS, view     Setup SS, flat     Hold FF, view     Hold FF, flat
+==============  =================  =================  ================  ================
+``scan_in``     5,566.6            5,567.6            26.8              22.7
+``scan_out``    5,328.6            5,340.8            59.7              75.4
+==============  =================  =================  ================  ================
+
+Not checked
+-----------
+
+- The fixed views were not written by ``make views-*``, which would have rebuilt from synthesis here,
+  and the hand-off in the build folder still holds the release views without references. ``make
+  handoff`` writes the new files.
+- Through a view, a bound that ignores clock latency (the resets' ``set_max_delay
+  -ignore_clock_latency``) still counts the capture latency inside the view's setup arcs, so paths from
+  a reset into the block's registers read up to the clock latency too much slack. The read-back times
+  the resets only to the outputs of their own clock.
+- No tool other than the place and route tool's timer read the views, and no chip-level placement ran
+  on the abstract.
