@@ -503,15 +503,22 @@ back (see "Chip-level constraints").
    * - ``cartmel_ofe/cartmel_ofe.lef``
      - The block's abstract, to place it.
    * - ``cartmel_ofe/cartmel_ofe_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - The block's timing views at each corner.
+     - The block's timing views of the functional mode at each corner.
+   * - ``cartmel_ofe/cartmel_ofe_SS_shift.lib``, ``_TT_shift.lib``,
+       ``_FF_shift.lib``
+     - The block's timing views of the shift mode at each corner.
+   * - ``cartmel_ofe/cartmel_ofe_<corner>.reference`` and
+       ``_<corner>_shift.reference``
+     - The budget reference of each view: the register that the port budgets
+       count from, with its early and late clock arrival (see below).
    * - ``cartmel_ofe/cartmel_ofe.gds``
      - The final GDS of the whole block, the partitions' GDS merged in.
    * - ``<level>/<level>.gds``, ``.v``, ``.spef``
      - Final GDS, netlist and extracted parasitics of each level.
    * - ``cartmel_ofe_flat.v``
      - The netlists of every level in one file, as flat timing links them.
-   * - ``ofe_lane/ofe_lane.lef``, ``ofe_hist/ofe_hist.lef`` and their
-       ``_SS``, ``_TT`` and ``_FF`` Liberty views
+   * - ``ofe_lane/ofe_lane.lef``, ``ofe_hist/ofe_hist.lef`` and their Liberty
+       views and references in both modes
      - The partitions' abstracts and timing views that the top was built
        with.
    * - ``<level>/<level>.scan``
@@ -527,6 +534,120 @@ back (see "Chip-level constraints").
 
 The 24 SRAM cells in the GDS are empty, because the kit provides an abstract
 of ``fakeram_256x128`` only. Sign-off drew them from their LEF pins.
+
+Timing views
+------------
+
+Each Liberty view holds one cell, ``cartmel_ofe``, with the clock latency to
+the block's registers inside its arcs. Its setup and hold checks carry the
+5 % derate of the block's constraints, but its clock-to-output and reset arcs
+do not. You must therefore derate the view's delay arcs as you derate your own
+cells (5 % early and late), and you must not derate its checks again. Time the
+view with your own propagated clock at its ``clk`` and ``reg_clk`` pins. The
+view's ``min_clock_tree_path`` and ``max_clock_tree_path`` are meant for an
+ideal clock and are not a budget reference. The views were written without
+driving cells or loads, and their tables cover the slew at the clock pins and
+the inputs and the load at the outputs.
+
+To time the block's ports against its budgets rather than against your own
+registers, drive each clock pin from a ``BUFx2_ASAP7_75t_R``, as the block's
+constraints do, propagate the clocks from there, and count each port delay
+from the reference register of the view's ``.reference`` file, as flat timing
+does with the budgets' reference pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Port delay
+     - Input
+     - Output
+   * - ``-max``
+     - budget + late arrival
+     - budget - early arrival
+   * - ``-min``
+     - minimum + early arrival
+     - minimum - late arrival
+
+The reference files of the release 1.1 layout give these arrivals, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Clock
+     - Corner
+     - Early
+     - Late
+     - Mean
+   * - ``clk``
+     - SS
+     - 297.9
+     - 344.5
+     - 321.2
+   * - ``clk``
+     - FF
+     - 188.1
+     - 216.6
+     - 202.3
+   * - ``reg_clk``
+     - SS
+     - 60.5
+     - 72.9
+     - 66.7
+   * - ``reg_clk``
+     - FF
+     - 36.2
+     - 42.7
+     - 39.5
+
+Read this way, through ``make views-vs-flat``, the views read at most 0.8 ps
+more setup slack than flat timing of the same layout at every port, corner
+and mode, and 1.3 ps (SS), 3.8 ps (TT) and 5.2 ps (FF) more hold slack at the
+inputs. The outputs read up to 27 ps less than flat timing, because a view
+cannot credit the clock tree that a port register shares with the reference
+register (run record *Hand-off views of the block*, section "Views against
+flat timing", on views written from the release 1.1 layout).
+
+The views also carry the arcs of a reset's assertion through the reset
+synchronizers' clears. The late arcs at SS are 770 ps from ``rst_n`` to
+``reg_ack``, 594 ps to ``ev_ready``, 593 ps to ``hist_valid`` and 318 ps from
+``reg_rst_n`` to ``reg_ack``, all falling outputs, before your derate and
+load. The clocked arcs
+take no path through a set or clear pin.
+
+Scan ports in shift mode
+------------------------
+
+The shift views are written from the shift constraints, with ``scan_en`` and
+``test_mode`` at 1 and both clocks at 10 ns. At the scan ports they have the
+same arcs as the functional views, because the scan flops' checks do not
+depend on ``scan_en``. Elsewhere they differ by up to 22 ps, in the reset arcs
+through the synchronizers' bypass. Worst slack of the scan ports in shift
+against the budgets of the shift constraints (4 ns), in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Ports
+     - Setup SS, view
+     - Setup SS, flat
+     - Hold FF, view
+     - Hold FF, flat
+   * - ``scan_in``
+     - 5,566.6
+     - 5,567.6
+     - 26.8
+     - 22.7
+   * - ``scan_out``
+     - 5,328.6
+     - 5,340.8
+     - 59.7
+     - 75.4
+
+The hold figures equal those of the functional mode, since the shift mode
+keeps its hold budgets of 0.
 
 
 Estimates from the SRAM view
@@ -558,19 +679,27 @@ None of the following is a failed check.
   draw also passed, so at most about two fifths of each die has been judged.
 * Hold slack is 8.9 ps (lane), 10.6 ps (histogram) and 9.0 ps (top) in the
   sign-off, and flat timing reads +9.2 ps at FF and +5.6 ps of setup at SS.
-* The block's Liberty views read 7 to 47 ps more port slack than flat timing
-  of the same layout in release 1.0 (run record *Hand-off views of the
-  block*). The cause is not confirmed, so read the views' port slack as up
-  to about 50 ps optimistic. This comparison was not repeated on release
-  1.1's layout.
+* Read against the budgets as above, the views read up to 5.2 ps more hold
+  slack than flat timing at the inputs at FF (``scan_in[4]``), over the
+  5 ps that ``make views-vs-flat`` allows. Flat timing picks its budget
+  reference among every register of the flat netlist, at FF a lane register,
+  and the views, like the top's sign-off, among the top's own registers, which
+  arrive 4.9 ps later.
+* A view holds the capture latency inside its setup arcs, so a bound that
+  ignores clock latency (the resets' maximum delay) reads up to that latency
+  too much slack into the block's registers through a view. Judge the resets'
+  paths into the block by flat timing.
+* The assertion of ``rst_n`` reaches ``hist_valid`` and ``ev_ready`` through
+  the synchronizer's clear in about 643 ps at SS, through the view and in flat
+  timing through set and clear alike, more than the 550 and 600 ps that the
+  constraints leave it (one clock period less the output budget). The sign-off
+  does not time through a register's set or clear, so it does not see this
+  path. Treat a reset's assertion at these outputs as asynchronous.
 * The partition port budgets are frozen from an earlier layout. Each
   partition closes against them and flat timing passes, but on the final
   layout the top's side of 113 partition port checks takes more than its
   budget (``make budget-slack``, runs/rebudget/release_1_1/). Judge the
   partition pins by flat timing, not by the budgets.
-* The block's Liberty views have no arc from ``rst_n`` to ``reg_ack``,
-  although ``reg_ack`` falls at once on a core reset. Treat that path as
-  asynchronous.
 * The shift mode's setup budgets of the partitions were not rebudgeted.
 * Only the functional and shift modes are constrained. No capture with
   ``test_mode`` at 1 and ``scan_en`` at 0 has been timed.
