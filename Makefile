@@ -165,7 +165,7 @@ endef
 $(foreach l,$(LEVELS),$(eval $(call level,$(l))))
 
 # Views of each level: one LEF, and one Liberty view a corner and mode, each from a session of its own
-# and from constraints without the driving cells, which would otherwise count into every arc. Beside
+# and from constraints without the driving cells, so that no writer counts them into the arcs. Beside
 # each Liberty view goes the register that the port budgets count from, with its early and late
 # arrival under the driving cells. The top's sessions read its partitions' views of the same corner
 # and mode, and its abstract keeps its supply straps as pins alone.
