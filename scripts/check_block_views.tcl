@@ -475,6 +475,15 @@ foreach port [get_ports *] {
   }
 }
 
+if {$worst_setup ne ""} {
+  puts "block views: worst locked setup slack [lindex $worst_setup 0] ps at [lindex $worst_setup 1]"
+  report_checks -path_delay max -through [get_pins u_block/[lindex $worst_setup 1]] -format full_clock_expanded
+}
+if {$worst_hold ne ""} {
+  puts "block views: worst locked hold slack [lindex $worst_hold 0] ps at [lindex $worst_hold 1]"
+  report_checks -path_delay min -through [get_pins u_block/[lindex $worst_hold 1]] -format full_clock_expanded
+}
+
 # Resets: a zero delay on their own clock, one period of it as the bound ignoring clock latency, and
 # no hold check, with the outputs at their budgets as plain delays, since the bound ignores the
 # reference's latency too. A view holds the capture latency inside its setup arcs, so the bound reads
@@ -510,14 +519,6 @@ dict for {name clock} $resets {
 }
 close $out
 puts "block views: $timed ports timed, $locked_ports of them against locked budgets, table in $::env(OUT)"
-if {$worst_setup ne ""} {
-  puts "block views: worst locked setup slack [lindex $worst_setup 0] ps at [lindex $worst_setup 1]"
-  report_checks -path_delay max -through [get_pins u_block/[lindex $worst_setup 1]] -format full_clock_expanded
-}
-if {$worst_hold ne ""} {
-  puts "block views: worst locked hold slack [lindex $worst_hold 0] ps at [lindex $worst_hold 1]"
-  report_checks -path_delay min -through [get_pins u_block/[lindex $worst_hold 1]] -format full_clock_expanded
-}
 
 if {[llength $failures]} {
   puts "BLOCK_VIEWS FAIL $design $corner $mode: [llength $failures] findings"
