@@ -438,9 +438,9 @@ reference is involved there. The top's extracted netlist with the partitions' vi
 top's functional constraints, read the same slack as flat timing at every partition pin within 1.5 ps
 (SS and FF, 617 pins, setup and hold). That was a one-off session of the form of
 ``scripts/flat_port_slack.tcl`` with the partitions linked from their views, and it was not kept. The
-fix leaves every functional Liberty view and every abstract byte for byte as it was, at all three
-levels and corners, so the partitions' port slack moves by 0.0 ps and the top needs no new layout for
-it.
+fix leaves the partitions' functional Liberty views and every abstract byte for byte as they were,
+at every corner, so the partitions' port slack moves by 0.0 ps and the top needs no new layout for
+it. Only the block's own functional view changes, in its reset arcs (see Arcs below).
 
 Fix
 ---
