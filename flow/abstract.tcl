@@ -1,4 +1,4 @@
-# Partition views for the top
+# Views of one level for the level above
 
 set_thread_count $::env(THREADS)
 foreach lib $::env(LIBS) {
