@@ -15,6 +15,10 @@ sdc = ["constraints/cartmel_ofe.func.sdc"]
 name = "shift"
 sdc = ["constraints/cartmel_ofe.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/cartmel_ofe.capture.sdc"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["model/fakeram_256x128.sv"]
@@ -49,6 +53,14 @@ load_ff = 3
 [[timing.port]]
 name = "*"
 modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "*"
+modes = ["capture"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
@@ -100,6 +112,13 @@ reason = "address, write data and direction are held from before the request ris
 scheme = "qualified"
 from = ["u_reg_file.ack_rdata"]
 reason = "read data are held while the acknowledge is up, and the port registers them only once the synchronized acknowledge has risen"
+
+# Resets in capture
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["capture"]
+reason = "with test_mode at 1 each reset synchronizer passes its pin through, so in capture the tester drives the clear of every reset stage and synchronizer straight from rst_n and reg_rst_n, and times their release itself"
 
 # Histogram port hazard, caught by its assertion
 [[fault]]

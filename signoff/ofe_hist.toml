@@ -14,6 +14,10 @@ sdc = ["constraints/ofe_hist.func.sdc"]
 name = "shift"
 sdc = ["constraints/ofe_hist.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/ofe_hist.capture.sdc"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["model/fakeram_256x128.sv"]
@@ -139,6 +143,63 @@ load_ff = 3
 [[timing.port]]
 name = ["idle", "vote*_credit", "out_valid", "out_last", "out_data*"]
 modes = ["shift"]
+output_ns = [0.034, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = ["clk", "scan_in*", "scan_en", "test_mode", "scan_out*"]
+modes = ["capture"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["capture"]
+input_ns = [0.244, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = ["out_ready"]
+modes = ["capture"]
+input_ns = [0.044, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = ["vote0_valid", "vote0_data*"]
+modes = ["capture"]
+input_ns = [0.203, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = ["vote1_valid", "vote1_data*"]
+modes = ["capture"]
+input_ns = [0.136, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = ["vote2_valid", "vote2_data*"]
+modes = ["capture"]
+input_ns = [0.103, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = ["vote3_valid", "vote3_data*"]
+modes = ["capture"]
+input_ns = [0.110, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = ["idle", "vote*_credit", "out_valid", "out_last", "out_data*"]
+modes = ["capture"]
 output_ns = [0.034, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3

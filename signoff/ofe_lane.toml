@@ -14,6 +14,10 @@ sdc = ["constraints/ofe_lane.func.sdc"]
 name = "shift"
 sdc = ["constraints/ofe_lane.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/ofe_lane.capture.sdc"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["model/fakeram_256x128.sv"]
@@ -83,6 +87,35 @@ load_ff = 3
 [[timing.port]]
 name = ["idle", "in_credit", "vote_valid", "vote_data*"]
 modes = ["shift"]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = ["clk", "scan_in*", "scan_en", "test_mode", "scan_out*"]
+modes = ["capture"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = ["in_valid", "in_data*", "cfg_*"]
+modes = ["capture"]
+input_ns = [0.034, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = ["rst_n", "vote_credit"]
+modes = ["capture"]
+input_ns = [0.062, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = ["idle", "in_credit", "vote_valid", "vote_data*"]
+modes = ["capture"]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
