@@ -31,7 +31,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--top", default="cartmel_ofe")
     parser.add_argument("--instances", nargs="+", required=True, help="INSTANCE=LEVEL")
-    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--modes", nargs="+", default=["func", "shift", "capture"])
     parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
