@@ -94,24 +94,31 @@ floorplan-check:
 	    --settings flow/settings.mk --chains 0 --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $$views || exit 1; \
 	done
 
-# Worst slack through each port of each partition alone, under its own functional constraints, at the
+# Worst slack through each port of each partition alone, under its own constraints of each mode, at the
 # slow and the fast corner, each in a session of its own. Read with flat timing's per-port slack by the
-# rebudget. It reads the netlists and parasitics that flat timing extracted.
+# rebudget and by budget-slack. It reads the netlists and parasitics that flat timing extracted. The
+# functional tables are <partition>_<corner>.tsv, those of the test modes <partition>_<mode>_<corner>.tsv.
 PORT_SLACK := $(CHECKS)/port_slack
+TEST_MODES := shift capture
+port_slack_name = $(1)$(if $(filter-out func,$(2)),_$(2))_$(3)
+
+# One partition, mode and corner: $(call port_slack_run,LEVEL,CORNER,SDC,OUT)
+port_slack_run = test -s $(CHECKS)/flat/$(1).v -a -s $(CHECKS)/flat/$(1).spef \
+    || { echo "PORT_SLACK FAIL no extracted $(1), run make flat-timing"; exit 1; }; \
+  LEVEL=$(1) CORNER=$(2) LIBS="$(call cell_libs,$(2)) $(SRAM_LIB)" NETLIST=$(CHECKS)/flat/$(1).v \
+    SPEF=$(CHECKS)/flat/$(1).spef SDC=$(3) OUT=$(4).tsv \
+    THREADS=$(CHECK_THREADS) $(CHECK_PNR) -log $(4).log scripts/port_slack.tcl > /dev/null \
+    || { echo "PORT_SLACK FAIL $(1) $(2) $(3), see $(4).log"; exit 1; }; \
+  grep -h '^port slack:' $(4).log;
+
 .PHONY: partition-port-slack
 partition-port-slack:
 	@mkdir -p $(PORT_SLACK)
-	@$(foreach level,$(PARTITIONS),$(foreach corner,SS FF,\
-	  test -s $(CHECKS)/flat/$(level).v -a -s $(CHECKS)/flat/$(level).spef \
-	    || { echo "PORT_SLACK FAIL no extracted $(level), run make flat-timing"; exit 1; }; \
-	  LEVEL=$(level) CORNER=$(corner) LIBS="$(call cell_libs,$(corner)) $(SRAM_LIB)" NETLIST=$(CHECKS)/flat/$(level).v \
-	    SPEF=$(CHECKS)/flat/$(level).spef SDC=constraints/$(level).func.sdc OUT=$(PORT_SLACK)/$(level)_$(corner).tsv \
-	    THREADS=$(CHECK_THREADS) $(CHECK_PNR) -log $(PORT_SLACK)/$(level)_$(corner).log scripts/port_slack.tcl > /dev/null \
-	    || { echo "PORT_SLACK FAIL $(level) $(corner), see $(PORT_SLACK)/$(level)_$(corner).log"; exit 1; }; \
-	  grep -h '^port slack:' $(PORT_SLACK)/$(level)_$(corner).log;)) true
+	@$(foreach level,$(PARTITIONS),$(foreach mode,func $(TEST_MODES),$(foreach corner,SS FF,\
+	  $(call port_slack_run,$(level),$(corner),constraints/$(level).$(mode).sdc,$(PORT_SLACK)/$(call port_slack_name,$(level),$(mode),$(corner)))))) true
 
-# Per-port slack of the layout against the frozen budgets, from the tables of flat-timing and
-# partition-port-slack: each partition's side under its budget, and the outside's side (flat slack
+# Per-port slack of the layout against the frozen budgets of each mode, from the tables of flat-timing
+# and partition-port-slack: each partition's side under its budget, and the outside's side (flat slack
 # less the partition's), at both corners. A side without slack at any port fails, but for the misses
 # that the open items list with their figures.
 BUDGET_SLACK := $(CHECKS)/budget_slack
@@ -119,11 +126,12 @@ BUDGET_SLACK := $(CHECKS)/budget_slack
 budget-slack:
 	@mkdir -p $(BUDGET_SLACK)
 	@status=0; \
-	$(foreach p,$(PARTITIONS),python3 scripts/budget_slack.py --level $(p) --budgets $(REBUDGET_DIR)/$(p)_budgets.tsv \
-	  --flat $(CHECKS)/flat/port_slack_func.tsv --slow $(PORT_SLACK)/$(p)_SS.tsv --fast $(PORT_SLACK)/$(p)_FF.tsv \
-	  --instances $(call rebudget_instances,$(p)) --table $(BUDGET_SLACK)/$(p).tsv \
-	  --source "the layout of commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)" --pending signoff/pending \
-	  || status=1;) \
+	$(foreach p,$(PARTITIONS),$(foreach m,func $(TEST_MODES),python3 scripts/budget_slack.py --level "$(p)$(if $(filter-out func,$(m)), $(m))" \
+	  --budgets $(call rebudget_dir,$(m))/$(p)_budgets.tsv --flat $(CHECKS)/flat/port_slack_$(m).tsv \
+	  --slow $(PORT_SLACK)/$(call port_slack_name,$(p),$(m),SS).tsv --fast $(PORT_SLACK)/$(call port_slack_name,$(p),$(m),FF).tsv \
+	  --instances $(call rebudget_instances,$(p)) --table $(BUDGET_SLACK)/$(p)$(if $(filter-out func,$(m)),_$(m)).tsv \
+	  --source "the layout of commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown), mode $(m)" \
+	  --pending signoff/pending || status=1;)) \
 	exit $$status
 
 # Both sides of every frozen budget on the layout, after flat timing: each partition alone, then the table
@@ -132,17 +140,25 @@ budget-check:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) partition-port-slack > /dev/null
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) budget-slack
 
-# Port rebudget, made once. rebudget-inputs keeps the tables it starts from in runs/rebudget (flat
-# timing's per-port slack and each partition's own, before the rebudget) and refuses once the budgets
-# stand; rebudget-sdc writes the budget section of each partition's functional constraints from those
-# tables, and the hold budgets alone into its shift constraints; rebudget-check, in CI, regenerates the
-# sections into a scratch copy and fails on any difference from the committed constraints.
+# Port rebudget, made once for each mode. rebudget-inputs keeps the functional tables it starts from in
+# runs/rebudget (flat timing's per-port slack and each partition's own, before the rebudget) and refuses
+# once the budgets stand; rebudget-test-inputs does the same for the shift and capture modes, each in a
+# folder of its own, with each partition timed under the mode's starting budgets (4 ns setup, 0 hold),
+# and refuses once a mode's tables stand. rebudget-sdc writes the budget section of each partition's
+# constraints of every mode from those tables; rebudget-check, in CI, regenerates the sections into a
+# scratch copy and fails on any difference from the committed constraints.
 REBUDGET_DIR := runs/rebudget
 REBUDGET_BASE := --base-max 400 --base-min 0 --margin-setup 50 --margin-hold 20
+REBUDGET_TEST_BASE := --base-max 4000 --base-min 0 --margin-setup 50 --margin-hold 20
 rebudget_instances = $(if $(filter ofe_lane,$(1)),u_lane0 u_lane1 u_lane2 u_lane3,u_hist)
+rebudget_dir = $(REBUDGET_DIR)$(if $(filter-out func,$(1)),/$(1))
 rebudget_args = --level $(1) --flat $(REBUDGET_DIR)/flat_port_slack_func.tsv --slow $(REBUDGET_DIR)/$(1)_SS.tsv \
   --fast $(REBUDGET_DIR)/$(1)_FF.tsv --instances $(call rebudget_instances,$(1)) $(REBUDGET_BASE) --source $(REBUDGET_DIR)
-.PHONY: rebudget-inputs rebudget-sdc rebudget-check
+rebudget_test_args = --level $(1) --flat $(REBUDGET_DIR)/$(2)/flat_port_slack.tsv --slow $(REBUDGET_DIR)/$(2)/$(1)_SS.tsv \
+  --fast $(REBUDGET_DIR)/$(2)/$(1)_FF.tsv --instances $(call rebudget_instances,$(1)) $(REBUDGET_TEST_BASE) \
+  --source $(REBUDGET_DIR)/$(2)
+rebudget_mode_args = $(if $(filter func,$(2)),$(call rebudget_args,$(1)),$(call rebudget_test_args,$(1),$(2)))
+.PHONY: rebudget-inputs rebudget-test-inputs rebudget-sdc rebudget-check
 rebudget-inputs:
 	@if grep -q '^# BEGIN rebudget' $(foreach p,$(PARTITIONS),constraints/$(p).func.sdc); then \
 	  echo "REBUDGET FAIL the budgets stand already: the rebudget is made once, from the tables in $(REBUDGET_DIR)"; exit 1; fi
@@ -153,23 +169,43 @@ rebudget-inputs:
 	@$(foreach p,$(PARTITIONS),cp $(PORT_SLACK)/$(p)_SS.tsv $(PORT_SLACK)/$(p)_FF.tsv $(REBUDGET_DIR)/ &&) true
 	@echo "rebudget: input tables in $(REBUDGET_DIR)"
 
+# Each partition's test mode constraints with the budget section cut out, so that it is timed under the
+# starting budgets that REBUDGET_TEST_BASE names
+REBUDGET_START := $(CHECKS)/rebudget_start
+rebudget-test-inputs:
+	@for mode in $(TEST_MODES); do \
+	  if [ -e $(REBUDGET_DIR)/$$mode ]; then \
+	    echo "REBUDGET FAIL the $$mode tables stand already: the rebudget is made once, from $(REBUDGET_DIR)/$$mode"; exit 1; fi; \
+	done
+	@$(MAKE) --no-print-directory flat-timing
+	@rm -rf $(REBUDGET_START) && mkdir -p $(REBUDGET_START)
+	@$(foreach p,$(PARTITIONS),$(foreach m,$(TEST_MODES),\
+	  sed '/^# BEGIN rebudget/,/^# END rebudget/d' constraints/$(p).$(m).sdc > $(REBUDGET_START)/$(p).$(m).sdc && \
+	  ! grep -q '_delay .*\[get_ports' $(REBUDGET_START)/$(p).$(m).sdc \
+	    || { echo "REBUDGET FAIL $(REBUDGET_START)/$(p).$(m).sdc holds a port budget besides the starting ones"; exit 1; }; \
+	  $(foreach c,SS FF,$(call port_slack_run,$(p),$(c),$(REBUDGET_START)/$(p).$(m).sdc,$(REBUDGET_START)/$(p)_$(m)_$(c))))) true
+	@$(foreach m,$(TEST_MODES),mkdir -p $(REBUDGET_DIR)/$(m) && \
+	  cp $(CHECKS)/flat/port_slack_$(m).tsv $(REBUDGET_DIR)/$(m)/flat_port_slack.tsv && \
+	  $(foreach p,$(PARTITIONS),$(foreach c,SS FF,cp $(REBUDGET_START)/$(p)_$(m)_$(c).tsv $(REBUDGET_DIR)/$(m)/$(p)_$(c).tsv &&)) true;)
+	@echo "rebudget: input tables of $(TEST_MODES) in $(foreach m,$(TEST_MODES),$(REBUDGET_DIR)/$(m))"
+
 rebudget-sdc:
-	@$(foreach p,$(PARTITIONS),python3 scripts/rebudget.py $(call rebudget_args,$(p)) --sdc constraints/$(p).func.sdc \
-	  --table $(REBUDGET_DIR)/$(p)_budgets.tsv || exit 1; \
-	  python3 scripts/rebudget.py $(call rebudget_args,$(p)) --hold-only --sdc constraints/$(p).shift.sdc \
-	  --table $(REBUDGET_DIR)/$(p)_budgets.tsv > /dev/null || exit 1;)
+	@$(foreach p,$(PARTITIONS),$(foreach m,func $(TEST_MODES),python3 scripts/rebudget.py $(call rebudget_mode_args,$(p),$(m)) \
+	  --sdc constraints/$(p).$(m).sdc --table $(call rebudget_dir,$(m))/$(p)_budgets.tsv || exit 1;))
 
 rebudget-check:
 	@rm -rf $(CHECKS)/rebudget_check && mkdir -p $(CHECKS)/rebudget_check
-	@$(foreach p,$(PARTITIONS),$(foreach m,func shift,cp constraints/$(p).$(m).sdc $(CHECKS)/rebudget_check/ && \
-	  python3 scripts/rebudget.py $(call rebudget_args,$(p)) $(if $(filter shift,$(m)),--hold-only) \
-	    --sdc $(CHECKS)/rebudget_check/$(p).$(m).sdc --table $(CHECKS)/rebudget_check/$(p)_budgets.tsv \
+	@$(foreach p,$(PARTITIONS),$(foreach m,func $(TEST_MODES),cp constraints/$(p).$(m).sdc $(CHECKS)/rebudget_check/ && \
+	  python3 scripts/rebudget.py $(call rebudget_mode_args,$(p),$(m)) \
+	    --sdc $(CHECKS)/rebudget_check/$(p).$(m).sdc --table $(CHECKS)/rebudget_check/$(p)_$(m)_budgets.tsv \
 	    > $(CHECKS)/rebudget_check/$(p).$(m).log || { cat $(CHECKS)/rebudget_check/$(p).$(m).log; exit 1; }; \
 	  grep -q '^# BEGIN rebudget' constraints/$(p).$(m).sdc \
 	    || { echo "REBUDGET_CHECK FAIL constraints/$(p).$(m).sdc has no budget section"; exit 1; }; \
 	  cmp -s constraints/$(p).$(m).sdc $(CHECKS)/rebudget_check/$(p).$(m).sdc \
-	    || { echo "REBUDGET_CHECK FAIL constraints/$(p).$(m).sdc differs from its budgets regenerated from $(REBUDGET_DIR)"; \
-	         diff constraints/$(p).$(m).sdc $(CHECKS)/rebudget_check/$(p).$(m).sdc | head -5; exit 1; };))
+	    || { echo "REBUDGET_CHECK FAIL constraints/$(p).$(m).sdc differs from its budgets regenerated from $(call rebudget_dir,$(m))"; \
+	         diff constraints/$(p).$(m).sdc $(CHECKS)/rebudget_check/$(p).$(m).sdc | head -5; exit 1; }; \
+	  cmp -s $(call rebudget_dir,$(m))/$(p)_budgets.tsv $(CHECKS)/rebudget_check/$(p)_$(m)_budgets.tsv \
+	    || { echo "REBUDGET_CHECK FAIL $(call rebudget_dir,$(m))/$(p)_budgets.tsv differs from the table regenerated"; exit 1; };))
 	@echo "REBUDGET_CHECK PASS"
 
 # The block's abstract and timing views read back into the timer with the block alone, at the slow and

@@ -43,7 +43,7 @@ signoff: layout
 # views of the block and of its partitions in each mode with their budget references, the scan chains
 # of every level, the constraints of every mode at each corner with the budgets' clock references
 # written out (read back against the project's own before the manifest is written), and the per-port
-# slack before the rebudget (the committed tables it was made from) and after it (flat timing, each
+# slack before the rebudget of each mode (the committed tables it was made from) and after it (flat timing, each
 # partition alone and the block's own views, on this layout). MANIFEST.txt lists every file with the
 # target that made it.
 HANDOFF := build/handoff
@@ -70,8 +70,13 @@ handoff: layout $(foreach l,$(LEVELS),$(BUILD)/$(l)/$(l).lef $(BUILD)/$(l)/$(l).
 	@$(foreach p,$(PARTITIONS),$(call handoff_put,$(REBUDGET_DIR)/$(p)_budgets.tsv,port_slack/$(p)_budgets.tsv,committed $(REBUDGET_DIR) (rebudget-sdc)) && \
 	  $(foreach c,SS FF,$(call handoff_put,$(REBUDGET_DIR)/$(p)_$(c).tsv,port_slack/before/$(p)_$(c).tsv,committed $(REBUDGET_DIR) (rebudget-inputs)) && \
 	    $(call handoff_put,$(PORT_SLACK)/$(p)_$(c).tsv,port_slack/after/$(p)_$(c).tsv,partition-port-slack) &&)) true
-	@$(foreach m,func shift,$(call handoff_put,$(REBUDGET_DIR)/flat_port_slack_$(m).tsv,port_slack/before/flat_port_slack_$(m).tsv,committed $(REBUDGET_DIR) (rebudget-inputs)) && \
-	  $(call handoff_put,$(CHECKS)/flat/port_slack_$(m).tsv,port_slack/after/flat_port_slack_$(m).tsv,flat-timing) &&) true
+	@$(foreach m,func shift,$(call handoff_put,$(REBUDGET_DIR)/flat_port_slack_$(m).tsv,port_slack/before/flat_port_slack_$(m).tsv,committed $(REBUDGET_DIR) (rebudget-inputs)) &&) true
+	@$(foreach m,func $(TEST_MODES),$(call handoff_put,$(CHECKS)/flat/port_slack_$(m).tsv,port_slack/after/flat_port_slack_$(m).tsv,flat-timing) &&) true
+	@$(foreach m,$(TEST_MODES),mkdir -p $(HANDOFF)/port_slack/$(m)/before $(HANDOFF)/port_slack/$(m)/after && \
+	  $(call handoff_put,$(REBUDGET_DIR)/$(m)/flat_port_slack.tsv,port_slack/$(m)/before/flat_port_slack.tsv,committed $(REBUDGET_DIR)/$(m) (rebudget-test-inputs)) && \
+	  $(foreach p,$(PARTITIONS),$(call handoff_put,$(REBUDGET_DIR)/$(m)/$(p)_budgets.tsv,port_slack/$(m)/$(p)_budgets.tsv,committed $(REBUDGET_DIR)/$(m) (rebudget-sdc)) && \
+	    $(foreach c,SS FF,$(call handoff_put,$(REBUDGET_DIR)/$(m)/$(p)_$(c).tsv,port_slack/$(m)/before/$(p)_$(c).tsv,committed $(REBUDGET_DIR)/$(m) (rebudget-test-inputs)) && \
+	      $(call handoff_put,$(PORT_SLACK)/$(p)_$(m)_$(c).tsv,port_slack/$(m)/after/$(p)_$(c).tsv,partition-port-slack) &&)) true &&) true
 	@$(foreach c,SS FF,$(call handoff_put,$(BLOCK_VIEWS)/cartmel_ofe_$(c).tsv,port_slack/after/cartmel_ofe_views_$(c).tsv,block-views) &&) true
 	@$(MAKE) --no-print-directory handoff-sdc-check
 	@python3 scripts/handoff_manifest.py --dir $(HANDOFF) --made-by $(HANDOFF_MADE_BY) --out $(HANDOFF)/MANIFEST.txt

@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
 """Rebudget the partition ports once from flat timing.
 
-Reads, for the functional mode, flat timing's worst slack through each partition pin (every instance)
-and each partition's own worst slack through each port under the budgets it was built with, at the
-slow and the fast corner. For a port p of a partition with instances i, at the corner where the flat
-slack is least:
+Reads, for one mode, flat timing's worst slack through each partition pin (every instance) and each
+partition's own worst slack through each port under the budgets it was measured with, at the slow and
+the fast corner. For a port p of a partition with instances i, at the corner where the flat slack is
+least:
 
-  outside delay  o_i = B + s_part - s_flat_i       (setup, from the budget B it was built with)
+  outside delay  o_i = B + s_part - s_flat_i       (setup, from the budget B it was measured with)
   new budget     B'  = max_i o_i + min(M, min_i s_flat_i / 2)
   hold           h_i = b + h_flat_i - h_part       (outside least delay, from the budget b)
                  b'  = min_i h_i - min(m, min_i h_flat_i / 2)
@@ -16,10 +16,8 @@ instance where that is less, the partition keeps the rest, and one lane budget h
 lane instances. Both sides are then judged at both corners on the layout measured, and a port where
 either would be left without slack fails. -max is rounded up and -min down to the picosecond, both
 against the partition. Ports with no path on either side keep the budget they had. The new budgets
-are written as a section of the partition's functional constraints, and a table of every port's
-figures beside it. With --hold-only, only the -min budgets are written, for the shift mode: flat
-timing's hold slack through every partition pin is the same in both modes, since the paths and the
-clock are, and only the period differs.
+are written as a section of the partition's constraints of that mode, and a table of every port's
+figures beside it.
 """
 
 import argparse
@@ -69,7 +67,7 @@ def value(text):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--level", required=True)
-    parser.add_argument("--flat", required=True, help="flat timing's port slack table, functional mode")
+    parser.add_argument("--flat", required=True, help="flat timing's port slack table of the mode")
     parser.add_argument("--slow", required=True, help="the partition's own port slack at the slow corner")
     parser.add_argument("--fast", required=True, help="the partition's own port slack at the fast corner")
     parser.add_argument("--instances", nargs="+", required=True)
@@ -77,9 +75,7 @@ def main():
     parser.add_argument("--base-min", type=float, required=True, help="the -min budget the partition was built with, ps")
     parser.add_argument("--margin-setup", type=float, required=True, help="the outside's setup margin M, ps")
     parser.add_argument("--margin-hold", type=float, required=True, help="the outside's hold margin m, ps")
-    parser.add_argument("--sdc", required=True, help="functional constraints, whose rebudget section is rewritten")
-    parser.add_argument("--hold-only", action="store_true",
-                        help="write only the -min budgets, for a mode whose setup budgets are not rebudgeted")
+    parser.add_argument("--sdc", required=True, help="constraints of the mode, whose rebudget section is rewritten")
     parser.add_argument("--table", required=True, help="per-port table written beside the section")
     parser.add_argument("--source", required=True, help="where the input tables stand, named in the section")
     args = parser.parse_args()
@@ -163,13 +159,9 @@ def main():
         f"# {args.margin_setup:g} ps (setup) or {args.margin_hold:g} ps (hold), or half of the flat slack where that is less.",
         "# Ports with no path on one side keep the budget above.",
     ]
-    if args.hold_only:
-        section.insert(4, "# Only the hold budgets are written here: the outside's least delay does not depend on the mode.")
     for pin, direction, budget_max, budget_min in lines:
         command = "set_input_delay" if direction == "input" else "set_output_delay"
         for flag, budget in (("-max", budget_max), ("-min", budget_min)):
-            if args.hold_only and flag == "-max":
-                continue
             section.append(f"{command} {{*}}$outside {flag} {budget:g} [get_ports {{{pin}}}]")
     section.append(END)
 

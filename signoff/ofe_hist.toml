@@ -28,11 +28,10 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the floorplan"
 
-# Partition port budgets, with the neighbour's drive and load. The functional budgets are those of the
-# rebudget from flat timing, port by port in the section of constraints/ofe_hist.func.sdc that
-# scripts/rebudget.py writes. Each entry holds its ports to the loosest budget among them; the scan
-# ports keep the plan's 400 ps. In the shift mode the setup budgets stay at 4 ns, and the hold budgets
-# are those of the functional mode.
+# Partition port budgets, with the neighbour's drive and load. The budgets of each mode are those of
+# the rebudget from flat timing of that mode, port by port in the section of constraints/ofe_hist.<mode>.sdc
+# that scripts/rebudget.py writes. Each entry holds its ports to the loosest budget among them; the scan
+# ports keep the plan's 400 ps in func and 4 ns in shift and capture.
 [[timing.port]]
 name = ["clk", "scan_in*", "scan_en", "test_mode", "scan_out*"]
 modes = ["func"]
@@ -101,49 +100,49 @@ load_ff = 3
 [[timing.port]]
 name = ["rst_n"]
 modes = ["shift"]
-input_ns = [0.244, 4.0]
+input_ns = [0.326, 0.787]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = ["out_ready"]
 modes = ["shift"]
-input_ns = [0.044, 4.0]
+input_ns = [0.023, 0.164]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = ["vote0_valid", "vote0_data*"]
 modes = ["shift"]
-input_ns = [0.203, 4.0]
+input_ns = [0.093, 0.251]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = ["vote1_valid", "vote1_data*"]
 modes = ["shift"]
-input_ns = [0.136, 4.0]
+input_ns = [0.182, 0.302]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = ["vote2_valid", "vote2_data*"]
 modes = ["shift"]
-input_ns = [0.103, 4.0]
+input_ns = [0.093, 0.245]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = ["vote3_valid", "vote3_data*"]
 modes = ["shift"]
-input_ns = [0.110, 4.0]
+input_ns = [0.174, 0.386]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = ["idle", "vote*_credit", "out_valid", "out_last", "out_data*"]
 modes = ["shift"]
-output_ns = [0.034, 4.0]
+output_ns = [0.161, 0.176]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
@@ -158,49 +157,49 @@ load_ff = 3
 [[timing.port]]
 name = ["rst_n"]
 modes = ["capture"]
-input_ns = [0.244, 4.0]
+input_ns = [0.326, 0.787]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = ["out_ready"]
 modes = ["capture"]
-input_ns = [0.044, 4.0]
+input_ns = [0.023, 0.164]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = ["vote0_valid", "vote0_data*"]
 modes = ["capture"]
-input_ns = [0.203, 4.0]
+input_ns = [0.093, 0.251]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = ["vote1_valid", "vote1_data*"]
 modes = ["capture"]
-input_ns = [0.136, 4.0]
+input_ns = [0.182, 0.302]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = ["vote2_valid", "vote2_data*"]
 modes = ["capture"]
-input_ns = [0.103, 4.0]
+input_ns = [0.093, 0.245]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = ["vote3_valid", "vote3_data*"]
 modes = ["capture"]
-input_ns = [0.110, 4.0]
+input_ns = [0.174, 0.386]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = ["idle", "vote*_credit", "out_valid", "out_last", "out_data*"]
 modes = ["capture"]
-output_ns = [0.034, 4.0]
+output_ns = [0.161, 0.176]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 

@@ -28,11 +28,10 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the floorplan"
 
-# Partition port budgets, with the neighbour's drive and load. The functional budgets are those of the
-# rebudget from flat timing, port by port in the section of constraints/ofe_lane.func.sdc that
-# scripts/rebudget.py writes. Each entry holds its ports to the loosest budget among them; the scan
-# ports keep the plan's 400 ps. In the shift mode the setup budgets stay at 4 ns, and the hold budgets
-# are those of the functional mode.
+# Partition port budgets, with the neighbour's drive and load. The budgets of each mode are those of
+# the rebudget from flat timing of that mode, port by port in the section of constraints/ofe_lane.<mode>.sdc
+# that scripts/rebudget.py writes. Each entry holds its ports to the loosest budget among them; the scan
+# ports keep the plan's 400 ps in func and 4 ns in shift and capture.
 [[timing.port]]
 name = ["clk", "scan_in*", "scan_en", "test_mode", "scan_out*"]
 modes = ["func"]
@@ -73,21 +72,21 @@ load_ff = 3
 [[timing.port]]
 name = ["in_valid", "in_data*", "cfg_*"]
 modes = ["shift"]
-input_ns = [0.034, 4.0]
+input_ns = [0.038, 0.181]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = ["rst_n", "vote_credit"]
 modes = ["shift"]
-input_ns = [0.062, 4.0]
+input_ns = [0.073, 0.501]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = ["idle", "in_credit", "vote_valid", "vote_data*"]
 modes = ["shift"]
-output_ns = [0.0, 4.0]
+output_ns = [0.062, 0.396]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
@@ -102,21 +101,21 @@ load_ff = 3
 [[timing.port]]
 name = ["in_valid", "in_data*", "cfg_*"]
 modes = ["capture"]
-input_ns = [0.034, 4.0]
+input_ns = [0.038, 0.181]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = ["rst_n", "vote_credit"]
 modes = ["capture"]
-input_ns = [0.062, 4.0]
+input_ns = [0.073, 0.501]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = ["idle", "in_credit", "vote_valid", "vote_data*"]
 modes = ["capture"]
-output_ns = [0.0, 4.0]
+output_ns = [0.062, 0.396]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
