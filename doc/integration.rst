@@ -281,6 +281,13 @@ the reset synchronizers pass their pins straight through, so the tester drives
 the reset of every register from ``rst_n`` and ``reg_rst_n``. In the
 functional mode both pins must be held at 0.
 
+In the capture mode ``test_mode`` stays at 1 and ``scan_en`` is 0, so every
+scan flop takes its functional input and every clock gate follows its enable.
+Both clocks again run at 100 MHz and are asynchronous to each other, because
+you pulse each from its own pin and every path between them passes a
+``sync_2ff`` or is held by the register port handshake. The resets stay under
+the tester's control as in shift.
+
 Every flop is a scan flop, except the reset synchronizers, the reset stages
 and the crossing synchronizers. The block has eight chains. Each of chains 0
 to 5 runs from the block's ``scan_in`` pin straight into one chain of a
@@ -332,9 +339,10 @@ own because the two shift clocks are asynchronous.
 Chip-level constraints
 ======================
 
-The block's constraints come in two modes, ``constraints/cartmel_ofe.func.sdc``
-and ``constraints/cartmel_ofe.shift.sdc``. Every input is driven by a
-``BUFx2_ASAP7_75t_R`` and every output loaded with 3 fF.
+The block's constraints come in three modes, ``constraints/cartmel_ofe.func.sdc``,
+``constraints/cartmel_ofe.shift.sdc`` and ``constraints/cartmel_ofe.capture.sdc``.
+Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded with
+3 fF.
 
 .. list-table::
    :header-rows: 1
@@ -355,6 +363,10 @@ and ``constraints/cartmel_ofe.shift.sdc``. Every input is driven by a
      - 1, 1
      - both 10 ns
      - Resets and both crossings bounded by 10 ns, with no hold check.
+   * - capture
+     - 0, 1
+     - both 10 ns
+     - As in shift.
 
 The budgets are the delays outside the block, counted from the mean clock
 arrival at the block's registers. The specification locks those of the
@@ -410,9 +422,15 @@ functional ports.
      - shift
      - 0 / 4 ns
      - 0 / 4 ns
+   * - every port
+     - as in shift
+     - capture
+     - as in shift
+     - as in shift
 
 Only the first three rows are locked by the specification. The others are
-the block's own constraints. Your paths to and from the block must fit within
+the block's own constraints. The capture mode was added after release 1.1
+and timed on its layout. Your paths to and from the block must fit within
 these outside delays, and must not be faster than the minimum for hold.
 
 The project's constraint files take the reference of each budget from a helper
@@ -524,11 +542,12 @@ back (see "Chip-level constraints").
    * - ``<level>/<level>.scan``
      - The scan chains of each level.
    * - ``constraints/<level>.<mode>.<corner>.sdc``
-     - The functional and shift constraints of every level at SS, TT and
-       FF, with the reference register of every budget written out.
+     - The functional, shift and capture constraints of every level at SS,
+       TT and FF, with the reference register of every budget written out.
    * - ``port_slack/``
      - The per-port slack before and after the partition port rebudget, and
-       each partition's budgets.
+       each partition's budgets, for the functional mode and, in ``shift/``
+       and ``capture/``, for the test modes.
    * - ``MANIFEST.txt``
      - The list of views.
 
@@ -700,9 +719,11 @@ None of the following is a failed check.
   layout the top's side of 113 partition port checks takes more than its
   budget (``make budget-slack``, runs/rebudget/release_1_1/). Judge the
   partition pins by flat timing, not by the budgets.
-* The shift mode's setup budgets of the partitions were not rebudgeted.
-* Only the functional and shift modes are constrained. No capture with
-  ``test_mode`` at 1 and ``scan_en`` at 0 has been timed.
+* The capture mode was added after release 1.1. It passes the sign-off
+  command's timing at every level and flat timing, with the same slack as
+  shift (run record *Capture mode and the test mode budgets*), but no
+  capture pattern has been simulated, and the sign-off command takes its
+  entry for the bypassed resets on its reason alone.
 * Nine of the 150 mutants that the sign-off draws over the three levels
   survive its own testbench. Six are caught by the partitions' own
   testbenches and planted as faults. Three (a held Syy bit and a window

@@ -60,8 +60,9 @@ Where the budgets stand
 -----------------------
 
 ``make rebudget-sdc`` writes each port's budget into a marked section of
-``constraints/<partition>.func.sdc`` (and the hold budgets into ``.shift.sdc``) from the committed
-tables, with a table of every port's figures in runs/rebudget/<partition>_budgets.tsv. ``make
+``constraints/<partition>.func.sdc`` (and, until the test modes had budgets of their own, the hold
+budgets into ``.shift.sdc``) from the committed tables, with a table of every port's figures in
+runs/rebudget/<partition>_budgets.tsv. ``make
 rebudget-check`` regenerates the sections in a scratch folder and fails on any difference; it runs
 first in ``make ci``. It was seen to fail once with one budget edited by hand (``in_valid`` -max 600
 for 638, attempt 1), and the script was seen to fail on a flat table with a negative slack at
@@ -116,3 +117,46 @@ here, in runs/rebudget/after/, are of this layout)::
     flat, through a histogram pin:  setup +278.1 ps (u_hist/rst_n, SS), hold +41.4 ps (u_hist/vote2_data[12], FF)
     ofe_lane alone, new budgets:    setup +136.9 ps (vote_data[16], SS), hold +9.8 ps (cfg_speed_shift[2], FF)
     ofe_hist alone, new budgets:    setup +291.4 ps (out_valid, SS), hold +17.6 ps (out_data[20], FF)
+
+Shift and capture budgets
+-------------------------
+
+Until release 1.1 the partitions' shift constraints kept the 4 ns setup budgets of the starting split,
+which were never derived, and copied the functional hold budgets. The capture mode came with the same
+budgets. Both test modes were then rebudgeted once, by the rule above, from flat timing of the release
+1.1 layout (commit c7ed73c), the layout in which they are signed off. The functional budgets stand as
+they are, and ``make rebudget-check`` still regenerates them byte for byte.
+
+``make rebudget-test-inputs`` ran flat timing in every mode and timed each partition alone under the
+mode's starting budgets (4 ns for setup and 0 ps for hold, the constraints with the budget section cut
+out). Its tables stand in runs/rebudget/shift/ and runs/rebudget/capture/ (``flat_port_slack.tsv``,
+``<partition>_SS.tsv`` and ``<partition>_FF.tsv``), and the target refuses once a mode's folder exists.
+``make rebudget-sdc`` writes the budget section of ``constraints/<partition>.shift.sdc`` and
+``.capture.sdc`` from them, and the table ``<partition>_budgets.tsv`` beside them. The scan ports keep
+4 ns, as they keep 400 ps in the functional mode.
+
+The two modes give the same tables. On this layout flat timing's slack through every partition pin is
+the functional slack plus 9,000 ps for setup (between 8,999.9 and 9,000.1 ps), since only the period
+differs, and the same for hold, so the outside delays are those of the functional paths of this
+layout. The budgets and the slack that they leave on the layout measured are (``make rebudget-sdc``):
+
+=========  ==============  ============  ===========================  ===========================
+Partition  -max (ps)       -min (ps)     Setup left, inside /         Hold left, inside /
+                                         outside (ps)                 outside (ps)
+=========  ==============  ============  ===========================  ===========================
+ofe_lane   181 to 704      -30 to 73     +9,093.2 / +50.0             +12.4 / +13.0
+ofe_hist   164 to 787      -25 to 326    +9,155.5 / +50.0             +27.5 / +19.1
+=========  ==============  ============  ===========================  ===========================
+
+The partition's side keeps over 9 ns of setup, so the test modes no longer bind the partition ports
+at all, and the outside's side holds its margin of 50 ps. Against the functional budgets, which come
+from the layout of commit 0e38ae0, the -max budgets moved by -270 to +306 ps and the -min budgets by
+-138 to +146 ps, both extremes at the histogram (``vote0_data[7]`` and ``vote1_credit``).
+
+``make budget-slack`` now judges every mode. On this layout both sides have slack at every port in
+shift and capture, and no outside delay is over its budget, while the functional budgets still leave
+the top's side over its budget at 113 port checks (27 of the lane, 86 of the histogram), as in release
+1.1. The sign-off port entries of both partitions take the loosest budget of each entry in each mode.
+``make rebudget-check`` was seen to fail once with one capture budget edited by hand (``in_valid``
+-max 600 for 526) and once with a line added to a shift budget table, and ``make
+rebudget-test-inputs`` refuses once the tables stand.
