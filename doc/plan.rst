@@ -1019,10 +1019,12 @@ goes quiet.
 Modes, scan and clock gating
 ----------------------------
 
-The block has two modes. In func, ``scan_en`` and ``test_mode`` are 0. In
+The block has three modes. In func, ``scan_en`` and ``test_mode`` are 0. In
 shift, both are 1 and ``clk`` and ``reg_clk`` run at 100 MHz, asynchronous to
-each other. With ``test_mode`` at 1 each ``rst_sync`` passes its reset pin
-through, so the tester controls the resets directly.
+each other. Capture is the same but with ``scan_en`` at 0, so each flop takes
+its functional input on the tester's clock. With ``test_mode`` at 1 each
+``rst_sync`` passes its reset pin through, so the tester controls the resets
+directly.
 
 Every flop except the reset synchronizers, the reset stages and the crossing
 synchronizers is a scan flop. The
@@ -1295,9 +1297,14 @@ rebudget"). The budgets stand port by port in a section of each partition's
 functional constraints that the rebudget script writes from the tables it
 started from, which are kept with the run records; continuous integration
 regenerates the section and fails on any difference, so the budgets stay
-frozen. The scan ports and the shift mode keep the starting budgets. Each
-partition must close against its frozen budget, and flat timing must close
-under the same constraints. The per-port slack before and after the
+frozen. The scan ports keep the starting budgets. The shift and capture
+modes were rebudgeted once by the same rule, from flat timing of the release
+1.1 layout (run record "Port rebudget"). Each partition must close against
+its frozen budget, and the top's side of every budget must hold too: the
+top's layout is built against budget views of the partitions, in which each
+port reads its budget rather than the partition's own timing (run record
+"Both sides of the port budgets"). Flat timing must close under the same
+constraints. The per-port slack before and after the
 rebudget is part of the hand-off.
 
 Verification
