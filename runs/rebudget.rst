@@ -123,8 +123,11 @@ Shift and capture budgets
 
 Until release 1.1 the partitions' shift constraints kept the 4 ns setup budgets of the starting split,
 which were never derived, and copied the functional hold budgets. The capture mode came with the same
-budgets. Both test modes were then rebudgeted once, by the rule above, from flat timing of the release
-1.1 layout (commit c7ed73c), the layout in which they are signed off. The functional budgets stand as
+budgets. Both test modes were then rebudgeted once, by the rule above, from flat timing of the layout
+that release 1.2 signs off, whose top is built against budget views (commit 4b75858, run record *Both
+sides of the port budgets*; the partitions are those of release 1.1). A first derivation on release
+1.1's layout (commit da2612d) was replaced before any release, since the new top changed the outside
+delays: on the new top, 26 lane port checks of each test mode were over those budgets. The functional budgets stand as
 they are, and ``make rebudget-check`` still regenerates them byte for byte.
 
 ``make rebudget-test-inputs`` ran flat timing in every mode and timed each partition alone under the
@@ -144,19 +147,16 @@ layout. The budgets and the slack that they leave on the layout measured are (``
 Partition  -max (ps)       -min (ps)     Setup left, inside /         Hold left, inside /
                                          outside (ps)                 outside (ps)
 =========  ==============  ============  ===========================  ===========================
-ofe_lane   181 to 704      -30 to 73     +9,093.2 / +50.0             +12.4 / +13.0
-ofe_hist   164 to 787      -25 to 326    +9,155.5 / +50.0             +27.5 / +19.1
+ofe_lane   199 to 581      0 to 111      +9,224.1 / +50.0             +15.8 / +17.3
+ofe_hist   152 to 630      -10 to 273    +9,198.4 / +50.0             +14.2 / +16.6
 =========  ==============  ============  ===========================  ===========================
 
 The partition's side keeps over 9 ns of setup, so the test modes no longer bind the partition ports
-at all, and the outside's side holds its margin of 50 ps. Against the functional budgets, which come
-from the layout of commit 0e38ae0, the -max budgets moved by -270 to +306 ps and the -min budgets by
--138 to +146 ps, both extremes at the histogram (``vote0_data[7]`` and ``vote1_credit``).
+at all, and the outside's side holds its margin of 50 ps.
 
 ``make budget-slack`` now judges every mode. On this layout both sides have slack at every port in
-shift and capture, and no outside delay is over its budget, while the functional budgets still leave
-the top's side over its budget at 113 port checks (27 of the lane, 86 of the histogram), as in release
-1.1. The sign-off port entries of both partitions take the loosest budget of each entry in each mode.
+shift and capture. In the functional mode the top's side misses its budget at seven histogram port
+checks, which signoff/pending lists (run record *Both sides of the port budgets*). The sign-off port entries of both partitions take the loosest budget of each entry in each mode.
 ``make rebudget-check`` was seen to fail once with one capture budget edited by hand (``in_valid``
 -max 600 for 526) and once with a line added to a shift budget table, and ``make
 rebudget-test-inputs`` refuses once the tables stand.

@@ -100,49 +100,49 @@ load_ff = 3
 [[timing.port]]
 name = ["rst_n"]
 modes = ["shift"]
-input_ns = [0.326, 0.787]
+input_ns = [0.273, 0.63]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = ["out_ready"]
 modes = ["shift"]
-input_ns = [0.023, 0.164]
+input_ns = [0.039, 0.191]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = ["vote0_valid", "vote0_data*"]
 modes = ["shift"]
-input_ns = [0.093, 0.251]
+input_ns = [0.195, 0.36]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = ["vote1_valid", "vote1_data*"]
 modes = ["shift"]
-input_ns = [0.182, 0.302]
+input_ns = [0.124, 0.323]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = ["vote2_valid", "vote2_data*"]
 modes = ["shift"]
-input_ns = [0.093, 0.245]
+input_ns = [0.091, 0.213]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = ["vote3_valid", "vote3_data*"]
 modes = ["shift"]
-input_ns = [0.174, 0.386]
+input_ns = [0.115, 0.269]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = ["idle", "vote*_credit", "out_valid", "out_last", "out_data*"]
 modes = ["shift"]
-output_ns = [0.161, 0.176]
+output_ns = [0.08, 0.152]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
@@ -157,49 +157,49 @@ load_ff = 3
 [[timing.port]]
 name = ["rst_n"]
 modes = ["capture"]
-input_ns = [0.326, 0.787]
+input_ns = [0.273, 0.63]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = ["out_ready"]
 modes = ["capture"]
-input_ns = [0.023, 0.164]
+input_ns = [0.039, 0.191]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = ["vote0_valid", "vote0_data*"]
 modes = ["capture"]
-input_ns = [0.093, 0.251]
+input_ns = [0.195, 0.36]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = ["vote1_valid", "vote1_data*"]
 modes = ["capture"]
-input_ns = [0.182, 0.302]
+input_ns = [0.124, 0.323]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = ["vote2_valid", "vote2_data*"]
 modes = ["capture"]
-input_ns = [0.093, 0.245]
+input_ns = [0.091, 0.213]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = ["vote3_valid", "vote3_data*"]
 modes = ["capture"]
-input_ns = [0.174, 0.386]
+input_ns = [0.115, 0.269]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = ["idle", "vote*_credit", "out_valid", "out_last", "out_data*"]
 modes = ["capture"]
-output_ns = [0.161, 0.176]
+output_ns = [0.08, 0.152]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 

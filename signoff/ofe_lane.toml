@@ -72,21 +72,21 @@ load_ff = 3
 [[timing.port]]
 name = ["in_valid", "in_data*", "cfg_*"]
 modes = ["shift"]
-input_ns = [0.038, 0.181]
+input_ns = [0.042, 0.199]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = ["rst_n", "vote_credit"]
 modes = ["shift"]
-input_ns = [0.073, 0.501]
+input_ns = [0.082, 0.367]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = ["idle", "in_credit", "vote_valid", "vote_data*"]
 modes = ["shift"]
-output_ns = [0.062, 0.396]
+output_ns = [0.111, 0.272]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
@@ -101,21 +101,21 @@ load_ff = 3
 [[timing.port]]
 name = ["in_valid", "in_data*", "cfg_*"]
 modes = ["capture"]
-input_ns = [0.038, 0.181]
+input_ns = [0.042, 0.199]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = ["rst_n", "vote_credit"]
 modes = ["capture"]
-input_ns = [0.073, 0.501]
+input_ns = [0.082, 0.367]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = ["idle", "in_credit", "vote_valid", "vote_data*"]
 modes = ["capture"]
-output_ns = [0.062, 0.396]
+output_ns = [0.111, 0.272]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
