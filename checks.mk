@@ -304,9 +304,10 @@ hist-vote-bench:
 	echo "HIST_VOTE_BENCH PASS $(words $(HIST_VOTE_RUNS)) runs"
 
 # Idle output of one lane alone: each word judged from its acceptance to its credit, each vote word,
-# the reset and initial clear, and the return to idle once the lane has gone quiet. Each run must end
-# with BENCH PASS.
-LANE_IDLE_RUNS ?= single burst random:1 random:2
+# the reset and initial clear, and the return to idle once the lane has gone quiet. The resets run
+# also judges that no vote follows a short reset before a new item, and the stall run that items just
+# inside the stall rule are taken at once. Each run must end with BENCH PASS.
+LANE_IDLE_RUNS ?= single burst random:1 random:2 resets stall
 LANE_IDLE_BENCH := $(RTL) model/fakeram_256x128.sv tests/lane_idle_tb.sv
 .PHONY: lane-idle-bench
 lane-idle-bench:

@@ -147,3 +147,24 @@ fails = "bench"
 patch = "tests/faults/mutant_ofe_lane_94.patch"
 command = "make lane-idle-bench"
 says = "check idle_with_word failed"
+
+# Mutant 17 of the seed 11 draw: the first level flag of the plane sums keeps its value through a
+# reset, so a one-cycle reset in the middle of a window leaves a last slice that pops a result nobody
+# counted and blocks the lane
+[[fault]]
+patch = "tests/faults/mutant_ofe_lane_17.patch"
+command = "make lane-idle-bench"
+says = "check idle_rise failed"
+
+# Mutant 28 of the seed 11 draw: bit 2 of a held item's time reads 1 in the stall rule, so an item up
+# to 4 ticks inside the rule waits for scrub passes
+[[fault]]
+patch = "tests/faults/mutant_ofe_lane_28.patch"
+command = "make lane-idle-bench"
+says = "check stall_fresh failed"
+
+# The vote word in flight at a reset leaves again after it
+[[fault]]
+patch = "tests/faults/vote_valid_unreset.patch"
+command = "make lane-idle-bench"
+says = "check vote_after_reset failed"

@@ -110,9 +110,12 @@ module lane_idle_tb;
   int          in_credits = LANE_IN_DEPTH;
   int          words_sent = 0;
   int          clears_pending = 0;
+  int          clear_sent_edge = -1;
   int          credits_seen = 0;
   int          votes_seen = 0;
   int          windows_seen = 0;
+  int          items_since_reset = 0;
+  int          resets_applied = 0;
   int          sent_edge [$];
   int          credit_due [$];
   int          event_time = 100;
@@ -176,8 +179,9 @@ module lane_idle_tb;
     if (idle !== 1'b0 && idle !== 1'b1)
       fail("idle_known", $sformatf("idle is %b after reset", idle));
 
-    // Return to idle once the lane has gone quiet
-    if (idle === 1'b1)
+    // Return to idle once the lane has gone quiet. An idle sample taken before a CLEAR word can show in
+    // idle does not end that CLEAR.
+    if (idle === 1'b1 && cycle >= clear_sent_edge + IDLE_DELAY)
       clears_pending = 0;
     if (idle_edge >= 0 && sent_edge.size() == 0 && outgoing.size() == 0 && idle !== 1'b1
         && cycle > last_activity + QUIET_LIMIT + clears_pending * CLEAR_CYCLES)
@@ -192,8 +196,12 @@ module lane_idle_tb;
     if (in_valid) begin
       sent_edge.push_back(cycle);
       words_sent++;
-      if (in_data[IN_KIND_LSB +: IN_KIND_BITS] == IN_KIND_CLEAR)
+      if (in_data[IN_KIND_LSB +: IN_KIND_BITS] == IN_KIND_CLEAR) begin
         clears_pending++;
+        clear_sent_edge = cycle;
+      end
+      if (in_data[IN_KIND_LSB +: IN_KIND_BITS] == IN_KIND_FIT || in_data[IN_KIND_LSB +: IN_KIND_BITS] == IN_KIND_WINDOW)
+        items_since_reset++;
       last_activity = cycle;
     end
     if (in_credit === 1'b1) begin
@@ -206,6 +214,9 @@ module lane_idle_tb;
       last_activity = cycle;
     end
     if (vote_valid === 1'b1) begin
+      if (items_since_reset == 0)
+        fail("vote_after_reset", $sformatf("a vote word leaves %0d cycles after reset, before any FIT or WINDOW word was sent",
+                                           cycle - reset_edge));
       if (vote_data[VOTE_KIND_LSB] == VOTE_KIND_WINDOW)
         windows_seen++;
       else
@@ -270,6 +281,23 @@ module lane_idle_tb;
   task automatic wait_idle();
     while (!(outgoing.size() == 0 && sent_edge.size() == 0 && credit_due.size() == 0 && idle === 1'b1))
       @(negedge clk);
+  endtask
+
+  // Reset the lane for a number of cycles, dropping every word and credit in flight
+  task automatic reset_lane(int length);
+    rst_n = 1'b0;
+    outgoing.delete();
+    outgoing_gap.delete();
+    sent_edge.delete();
+    credit_due.delete();
+    in_credits = LANE_IN_DEPTH;
+    clears_pending = 0;
+    items_since_reset = 0;
+    resets_applied++;
+    reset_edge = cycle + 1;
+    idle_edge = -1;
+    wait_cycles(length);
+    rst_n = 1'b1;
   endtask
 
   function automatic void send(logic [1:0] kind, int gx, int gy, int t16, int gap);
@@ -344,6 +372,73 @@ module lane_idle_tb;
     wait_idle();
   endtask
 
+  // Resets of one and two cycles at each step of the fits of a small moving edge, whose later fits
+  // vote. A reset drops the work in flight, so no vote may follow it before a new item, and the lane
+  // must come back to idle.
+  task automatic run_resets();
+    int gx_base;
+    int gy_base;
+    for (int length = 1; length <= 2; length++) begin
+      for (int delay = 16; delay < 52; delay++) begin
+        gx_base = 2 + 4 * (delay % 9);
+        gy_base = 10 + 60 * (length - 1) + 2 * (delay / 9);
+        for (int column = 0; column < 3; column++)
+          for (int row = 0; row < 3; row++)
+            send(IN_KIND_FIT, gx_base + column, gy_base + row, next_time(row == 0 ? 20 : 1), 0);
+        while (outgoing.size() != 0)
+          wait_cycles(1);
+        wait_cycles(delay);
+        reset_lane(length);
+        wait_idle();
+        send(IN_KIND_FIT, gx_base, gy_base, next_time(2), 0);
+        wait_cycles(IDLE_DELAY + 1);
+        wait_idle();
+      end
+    end
+    $display("lane idle bench: %0d resets of 1 and 2 cycles, %0d votes", resets_applied, votes_seen);
+  endtask
+
+  // Items just inside the stall rule, 1 to 4 ticks short of 2^15 after the time of a CLEAR, at every
+  // value of the low time bits. Each must be taken without waiting for a scrub pass. The ingress output
+  // register holds one more item than the map, so the credit of the fourth word shows that the second
+  // was taken.
+  localparam int STALL_SPAN = 1 << 15;
+  localparam int STALL_CREDIT_LIMIT = 60;
+
+  task automatic run_stall();
+    int clear_time;
+    int late_time;
+    int waited;
+    int rounds_held = 0;
+    for (int low = 0; low < 8; low++) begin
+      for (int ahead = 1; ahead <= 4; ahead++) begin
+        clear_time = ((event_time + 64) & ~7) + low;
+        late_time = clear_time + STALL_SPAN - ahead;
+        send(IN_KIND_CLEAR, 0, 0, clear_time, 0);
+        wait_cycles(IDLE_DELAY + 1);
+        wait_idle();
+        send(IN_KIND_FIT, 12 + low, 40 + ahead, clear_time + 8, 0);
+        send(IN_KIND_FIT, 13 + low, 40 + ahead, late_time, 0);
+        send(IN_KIND_FIT, 14 + low, 40 + ahead, late_time, 0);
+        send(IN_KIND_FIT, 15 + low, 40 + ahead, late_time, 0);
+        waited = 0;
+        while ((outgoing.size() != 0 || sent_edge.size() != 0) && waited < STALL_CREDIT_LIMIT) begin
+          wait_cycles(1);
+          waited++;
+        end
+        if (outgoing.size() != 0 || sent_edge.size() != 0) begin
+          rounds_held++;
+          fail("stall_fresh", $sformatf("an item %0d ticks after its CLEAR (time %0d) still holds a word back after %0d cycles",
+                                        late_time - clear_time, clear_time % 65536, waited));
+        end
+        event_time = late_time;
+        wait_idle();
+      end
+    end
+    $display("lane idle bench: 32 rounds with items 1 to 4 ticks inside the stall rule, %0d held a word back over %0d cycles",
+             rounds_held, STALL_CREDIT_LIMIT);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -360,6 +455,8 @@ module lane_idle_tb;
       "single": run_single();
       "burst": run_burst();
       "random": run_random();
+      "resets": run_resets();
+      "stall": run_stall();
       default: fail("test", $sformatf("no test named %s", test_name));
     endcase
 
@@ -367,17 +464,7 @@ module lane_idle_tb;
     wait_cycles(QUIET_LIMIT + 10);
     run_sweep(20, 60, 0);
     wait_cycles(30);
-    rst_n = 1'b0;
-    outgoing.delete();
-    outgoing_gap.delete();
-    sent_edge.delete();
-    credit_due.delete();
-    in_credits = LANE_IN_DEPTH;
-    clears_pending = 0;
-    reset_edge = cycle + 1;
-    idle_edge = -1;
-    wait_cycles(3);
-    rst_n = 1'b1;
+    reset_lane(3);
     wait_idle();
     send(IN_KIND_FIT, 5, 5, next_time(5), 0);
     wait_idle();
