@@ -352,3 +352,9 @@ says = "check idle vote failed"
 patch = "tests/faults/mutant_ofe_hist_29.patch"
 command = "make hist-vote-bench"
 says = "check silent order failed"
+
+# Mutant 106 of the seed 11 draw: the queues' empty flag ignores every lane's port register
+[[fault]]
+patch = "tests/faults/mutant_ofe_hist_106.patch"
+command = "make hist-vote-bench"
+says = "check idle vote failed"
