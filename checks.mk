@@ -333,10 +333,13 @@ lane-idle-bench:
 # Sequential equivalence, with Yosys and ABC, of each mutant that no test can catch: the RTL against
 # the RTL with the mutant's patch, from one arbitrary power-up state and a reset, in functional mode
 # (scripts/seq_proof.sh). A patch with a lemma file beside it (the same name ending in .lemmas) is
-# proved with those lemmas by property directed reachability, any other by ABC's dprove. Only a proof
-# passes; a difference or no answer within SEQ_BUDGET seconds fails. SEQ_PROOFS lists level:patch.
+# proved with those lemmas by property directed reachability, any other by ABC's dprove. A file of the
+# same name ending in .assume holds the inputs that it names at 0 after a reset edge, as a sender that
+# shares the reset does. Only a proof passes; a difference or no answer within SEQ_BUDGET seconds
+# fails. SEQ_PROOFS lists level:patch.
 SEQ_PROOFS ?= ofe_lane:tests/faults/mutant_ofe_lane_30.patch ofe_lane:tests/faults/mutant_ofe_lane_92.patch \
-  ofe_hist:tests/faults/mutant_ofe_hist_96.patch
+  ofe_hist:tests/faults/mutant_ofe_hist_96.patch ofe_lane:tests/faults/mutant_ofe_lane_8.patch \
+  ofe_lane:tests/faults/mutant_ofe_lane_108.patch
 SEQ_BUDGET ?= 3600
 .PHONY: seq-proofs
 seq-proofs:
@@ -344,7 +347,8 @@ seq-proofs:
 	for proof in $(SEQ_PROOFS); do \
 	  level=$${proof%%:*}; patch=$${proof#*:}; name=$$(basename $$patch .patch); \
 	  lemmas=$${patch%.patch}.lemmas; engine=dprove; [ -f "$$lemmas" ] && engine=pdr || lemmas=""; \
-	  RTL="$(RTL)" SEQ_BUDGET=$(SEQ_BUDGET) SEQ_LEMMAS=$$lemmas SEQ_ENGINE=$$engine \
+	  assume=$${patch%.patch}.assume; [ -f "$$assume" ] || assume=""; \
+	  RTL="$(RTL)" SEQ_BUDGET=$(SEQ_BUDGET) SEQ_LEMMAS=$$lemmas SEQ_ASSUME=$$assume SEQ_ENGINE=$$engine \
 	    scripts/seq_proof.sh $$level $$patch $(CHECKS)/seq_proofs/$${level}_$$name \
 	    || failed="$$failed $${level}:$$name"; \
 	done; \

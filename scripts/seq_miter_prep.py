@@ -14,6 +14,10 @@
 #   "ram:INST.wd_in" as wd_in & {ce & we}. The raw pins are no longer outputs. The macro's read data
 #   stays an input that both copies share.
 # - Undefined constants are 0 in both copies.
+# - Senders (SEQ_ASSUME, optional): each line "after_reset INPUT" of the file holds INPUT at 0 at every
+#   clock edge that follows an edge at which the reset was low, as it is from a sender whose own output
+#   register is cleared by the same reset. This removes behaviours, so a proof that uses it holds only
+#   for such senders.
 # It prints one line "seq_miter_prep: ..." with its counts, and stops with an error on anything that
 # it cannot place.
 import os
@@ -226,6 +230,29 @@ free_reset = module.addWire(ID("\\" + reset + ":free"), 1)
 free_reset.port_input = True
 module.addAnd(ID("\\seq:reset_and"), ys.SigSpec(free_reset), ys.SigSpec(at_end), ys.SigSpec(reset_wire))
 
+# Senders that share the reset: each named input is 0 at an edge that follows a reset edge
+assumed = []
+if os.environ.get("SEQ_ASSUME"):
+    for line in open(os.environ["SEQ_ASSUME"]):
+        line = line.split("#", 1)[0].split()
+        if not line:
+            continue
+        if len(line) != 2 or line[0] != "after_reset":
+            sys.exit(f"seq_miter_prep: FAIL, assumption line {' '.join(line)} is not after_reset INPUT")
+        assumed.append(line[1])
+if assumed:
+    reset_seen = module.addWire(ID("\\seq:reset_seen"), 1)
+    module.addDff(ID("\\seq:reset_seen_ff"), clock, ys.SigSpec(reset_wire), ys.SigSpec(reset_seen))
+    for input_name in assumed:
+        held = wire(input_name)
+        if not held.port_input:
+            sys.exit(f"seq_miter_prep: FAIL, {input_name} is not an input of the level")
+        held.port_input = False
+        free_input = module.addWire(ID("\\" + input_name + ":free"), held.width)
+        free_input.port_input = True
+        module.addAnd(new_id("after_reset"), ys.SigSpec(free_input), ys.SigSpec(reset_seen).repeat(held.width),
+                      ys.SigSpec(held))
+
 # Test inputs at 0
 for input_name in zero_inputs:
     tied = wire(input_name)
@@ -261,7 +288,8 @@ ys.run_pass(f"rename {module.name.str()} {name}", design)
 ys.run_pass(f"write_rtlil {target}", design)
 print(f"seq_miter_prep: {name}: {len(flops)} flip-flops, {init_bits} power-up bits, {len(macros)} SRAM macros, "
       f"reset held for {reset_cycles} cycles, tied to 0: {' '.join(zero_inputs) or 'none'}"
-      + (f", lemmas {lemma_count}, invariants {len(never_rules)}" if os.environ.get("SEQ_LEMMAS") else ""))
+      + (f", lemmas {lemma_count}, invariants {len(never_rules)}" if os.environ.get("SEQ_LEMMAS") else "")
+      + (f", held at 0 after a reset edge: {' '.join(assumed)}" if assumed else ""))
 
 # Leave at once: the interpreter's own teardown of the design crashes Yosys 0.69
 sys.stdout.flush()

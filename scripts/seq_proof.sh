@@ -5,7 +5,9 @@
 #
 # Environment: RTL (the level's sources, package first), SEQ_BUDGET (seconds for the proof engine),
 # SEQ_ZERO (inputs tied to 0, default "scan_en test_mode"), SEQ_ENGINE (ABC's dprove, the default, or
-# pdr) and SEQ_LEMMAS (a file of lemmas that strengthen the property, see scripts/seq_miter_prep.py).
+# pdr), SEQ_LEMMAS (a file of lemmas that strengthen the property) and SEQ_ASSUME (a file of inputs
+# that a sender sharing the reset holds at 0 after a reset edge), both described in
+# scripts/seq_miter_prep.py.
 # PATCH may be "none" for the RTL against itself.
 #
 # Both copies are read from the RTL with Yosys, flattened, their memories turned into flip-flops and
@@ -31,6 +33,11 @@ lemmas=""
 if [ -n "${SEQ_LEMMAS:-}" ]; then
   lemmas=$(realpath "$SEQ_LEMMAS")
   [ -f "$lemmas" ] || { echo "seq proof: FAIL $level, no lemma file $SEQ_LEMMAS"; exit 1; }
+fi
+assume=""
+if [ -n "${SEQ_ASSUME:-}" ]; then
+  assume=$(realpath "$SEQ_ASSUME")
+  [ -f "$assume" ] || { echo "seq proof: FAIL $level, no assumption file $SEQ_ASSUME"; exit 1; }
 fi
 if [ "$patch" = none ]; then
   name=identity
@@ -64,7 +71,7 @@ for copy in gold gate; do
     hierarchy -top $level; proc; flatten; opt_clean; memory -nomap; memory_map; opt -fast; async2sync; dffunmap; \
     opt_clean; expose -evert t:fakeram_256x128; write_rtlil flat.il" > /dev/null 2>&1) \
     || { tail -5 "$work/$copy/read.log"; fail "reading the $copy copy stopped"; }
-  (cd "$work/$copy" && SEQ_LEMMAS=$lemmas SEQ_IN=flat.il SEQ_OUT=prepared.il SEQ_NAME=$copy SEQ_ZERO="$zero" \
+  (cd "$work/$copy" && SEQ_LEMMAS=$lemmas SEQ_ASSUME=$assume SEQ_IN=flat.il SEQ_OUT=prepared.il SEQ_NAME=$copy SEQ_ZERO="$zero" \
     yosys -q -l prep.log -y "$root/scripts/seq_miter_prep.py" > prep.out 2>&1) \
     || { tail -5 "$work/$copy/prep.log"; fail "preparing the $copy copy stopped"; }
   grep -h '^seq_miter_prep:' "$work/$copy/prep.out" | sed 's/^/seq proof: /'
