@@ -220,3 +220,10 @@ says = "check silent order failed"
 patch = "tests/faults/xbar_lane_head_only.patch"
 command = "make stall-probe"
 says = "took no vote from a later slot"
+
+# Surviving mutant 26 of the seed 11 draw: bank 1 of the crossbar clears its pointer out of reset, so the
+# pointer stays on lane 0, caught by the histogram's own testbench
+[[fault]]
+patch = "tests/faults/mutant_cartmel_ofe_26.patch"
+command = "make hist-vote-bench"
+says = "check silent order failed"
