@@ -305,9 +305,10 @@ hist-vote-bench:
 
 # Idle output of one lane alone: each word judged from its acceptance to its credit, each vote word,
 # the reset and initial clear, and the return to idle once the lane has gone quiet. The resets run
-# also judges that no vote follows a short reset before a new item, and the stall run that items just
-# inside the stall rule are taken at once. Each run must end with BENCH PASS.
-LANE_IDLE_RUNS ?= single burst random:1 random:2 resets stall
+# also judges that no vote follows a short reset before a new item, the stall run that items just
+# inside the stall rule are taken at once, and the wrap run that the scrub drops neighbours 2^16 ticks
+# old. Each run must end with BENCH PASS.
+LANE_IDLE_RUNS ?= single burst random:1 random:2 resets stall wrap
 LANE_IDLE_BENCH := $(RTL) model/fakeram_256x128.sv tests/lane_idle_tb.sv
 .PHONY: lane-idle-bench
 lane-idle-bench:
@@ -377,3 +378,12 @@ handoff-sdc:
 handoff-sdc-check:
 	@$(handoff_sdc_env) python3 scripts/handoff_sdc.py check --levels $(LEVELS) --partitions $(PARTITIONS) \
 	  --corners $(HANDOFF_CORNERS) --handoff $(HANDOFF) --out $(HANDOFF_SDC_CHECK)
+
+# Table of a review draw: the windows and mutants of the sign-off runs with --seed DRAW_SEED, one
+# folder a level (build/draw<seed>_<level>), written to a generated file.
+DRAW_SEED ?= 11
+DRAW_TABLE ?= runs/second_draw.txt
+.PHONY: draw-record
+draw-record:
+	@python3 scripts/draw_record.py --seed $(DRAW_SEED) --table $(DRAW_TABLE) \
+	  $(foreach level,ofe_lane ofe_hist cartmel_ofe,$(level)=build/draw$(DRAW_SEED)_$(level))

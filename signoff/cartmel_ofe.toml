@@ -227,3 +227,10 @@ says = "took no vote from a later slot"
 patch = "tests/faults/mutant_cartmel_ofe_26.patch"
 command = "make hist-vote-bench"
 says = "check silent order failed"
+
+# Surviving mutant 5 of the seed 11 draw: every scrub read marks its word as cancelled, so the scrub
+# never writes back and a neighbour 2^16 ticks old reads as fresh, caught by the lane's own testbench
+[[fault]]
+patch = "tests/faults/mutant_cartmel_ofe_seed11_5.patch"
+command = "make lane-idle-bench"
+says = "check wrap_stale failed"

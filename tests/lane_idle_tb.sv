@@ -439,6 +439,41 @@ module lane_idle_tb;
              rounds_held, STALL_CREDIT_LIMIT);
   endtask
 
+  // A moving edge, then lane time carried past 2^16 ticks in steps that the stall rule lets through,
+  // with long waits so that the scrub passes run. A FIT that continues the edge 2^16 ticks later reads
+  // the same 16-bit times, but the scrub must have dropped them, so it finds no neighbour and sends no
+  // vote.
+  localparam int WRAP_SPAN = 1 << 16;
+  localparam int WRAP_STEP = 20000;
+  localparam int WRAP_WAIT = 3000;
+
+  task automatic run_wrap();
+    int edge_time;
+    int votes_before;
+    send(IN_KIND_CLEAR, 0, 0, next_time(10), 0);
+    wait_cycles(IDLE_DELAY + 1);
+    wait_idle();
+    edge_time = event_time;
+    for (int column = 0; column < 3; column++)
+      for (int row = 0; row < 3; row++)
+        send(IN_KIND_FIT, 20 + column, 50 + row, edge_time + 20 * column + row, 0);
+    wait_cycles(IDLE_DELAY + 1);
+    wait_idle();
+    for (int step = 1; step * WRAP_STEP < WRAP_SPAN; step++) begin
+      send(IN_KIND_FIT, 2, 150, edge_time + step * WRAP_STEP, 0);
+      wait_cycles(WRAP_WAIT);
+      wait_idle();
+    end
+    votes_before = votes_seen;
+    send(IN_KIND_FIT, 23, 51, edge_time + WRAP_SPAN + 60, 0);
+    wait_cycles(IDLE_DELAY + 1);
+    wait_idle();
+    if (votes_seen != votes_before)
+      fail("wrap_stale", $sformatf("a FIT 2^16 ticks after its neighbours sent %0d vote words", votes_seen - votes_before));
+    event_time = edge_time + WRAP_SPAN + 60;
+    $display("lane idle bench: a FIT 2^16 ticks after a moving edge sent %0d vote words", votes_seen - votes_before);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -457,6 +492,7 @@ module lane_idle_tb;
       "random": run_random();
       "resets": run_resets();
       "stall": run_stall();
+      "wrap": run_wrap();
       default: fail("test", $sformatf("no test named %s", test_name));
     endcase
 
