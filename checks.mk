@@ -12,7 +12,7 @@ LANE_INSTANCES := u_lane0=ofe_lane u_lane1=ofe_lane u_lane2=ofe_lane u_lane3=ofe
 # Run every check and report each verdict, failing at the end if any failed
 own-checks:
 	@failed=""; \
-	for check in reset-sim slvt-share clock-report flat-timing budget-check ir-split column-density floorplan-final vote-path; do \
+	for check in reset-sim slvt-share clock-report flat-timing budget-check ir-split column-density floorplan-final vote-path counter-bench; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN_CHECKS FAIL$$failed"; exit 1; fi; \
@@ -330,6 +330,31 @@ lane-idle-bench:
 	done; \
 	if [ -n "$$failed" ]; then echo "LANE_IDLE_BENCH FAIL$$failed"; exit 1; fi; \
 	echo "LANE_IDLE_BENCH PASS $(words $(LANE_IDLE_RUNS)) runs"
+
+# Counters at their limits: EVENTS, DROPPED and WINDOWS read through the block's register port across
+# their wrap from values deposited below it, and every counter of a histogram bank driven past 65,535
+# and held there. Each run must end with BENCH PASS.
+COUNTER_RUNS ?= registers histogram
+COUNTER_BENCH := $(RTL) model/fakeram_256x128.sv tests/counter_limits_tb.sv
+.PHONY: counter-bench
+counter-bench:
+	@mkdir -p $(CHECKS)/counter_bench
+	@failed=""; \
+	for run in $(COUNTER_RUNS); do \
+	  log=$(CHECKS)/counter_bench/$$run.log; \
+	  $(call SIM_BENCH,counter_limits_tb,$(COUNTER_BENCH)) +test=$$run > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	    grep -h '^registers: [0-9]\|^histogram: [0-9]' $$log; \
+	    echo "counter bench: +test=$$run passed"; \
+	  else \
+	    grep -h '^check \|^BENCH' $$log | head -20; \
+	    echo "counter bench: +test=$$run FAILED, simulator exit $$status, log $$log"; \
+	    failed="$$failed $$run"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "COUNTER_BENCH FAIL$$failed"; exit 1; fi; \
+	echo "COUNTER_BENCH PASS $(words $(COUNTER_RUNS)) runs"
 
 # Sequential equivalence, with Yosys and ABC, of each mutant that no test can catch: the RTL against
 # the RTL with the mutant's patch, from one arbitrary power-up state and a reset, in functional mode

@@ -234,3 +234,9 @@ says = "check silent order failed"
 patch = "tests/faults/mutant_cartmel_ofe_seed11_5.patch"
 command = "make lane-idle-bench"
 says = "check wrap_stale failed"
+
+# Fault for the counter limits testbench (make counter-bench): the register counters stop at their limit
+[[fault]]
+patch = "tests/faults/counters_saturate.patch"
+command = "make counter-bench"
+says = "check EVENTS count failed"

@@ -358,3 +358,10 @@ says = "check silent order failed"
 patch = "tests/faults/mutant_ofe_hist_106.patch"
 command = "make hist-vote-bench"
 says = "check idle vote failed"
+
+# Fault for the counter limits testbench (make counter-bench): one counter of eight wraps past 65,535,
+# which no run of the block's or the histogram's own testbench drives to the limit
+[[fault]]
+patch = "tests/faults/bank_speed7_wraps.patch"
+command = "make counter-bench"
+says = "check write failed"
