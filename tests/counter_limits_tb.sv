@@ -394,6 +394,28 @@ module counter_limits_tb;
     check_counters($sformatf("%s after 4 words back to back", name));
   endtask
 
+  // One word from 2^k - 1 for k = 1 to 31, so that the carry of every bit is read once
+  task automatic carry_each_bit(int counter);
+    logic [31:0] value;
+    int          wrong;
+    wrong = 0;
+    for (int bit_index = 1; bit_index < 32; bit_index++) begin
+      settle();
+      deposit(counter, (32'd1 << bit_index) - 32'd1);
+      send(counter, bit_index, 0);
+      settle();
+      register_read(counter_addresses[counter], value);
+      if (value !== expected[counter]) begin
+        fail($sformatf("%s carry", counter_names[counter]),
+             $sformatf("%s reads 0x%08h one word after 0x%08h", counter_names[counter], value,
+                       (32'd1 << bit_index) - 32'd1));
+        wrong++;
+      end
+    end
+    $display("registers: %s counted one word from 2^k - 1 for k = 1 to 31, %0d reads wrong", counter_names[counter],
+             wrong);
+  endtask
+
   // DROPPED read again and again while words are counted across the wrap
   // Each read must return the count of some cycle between the rise of reg_req and the rise of reg_ack.
   task automatic read_while_counting();
@@ -459,9 +481,11 @@ module counter_limits_tb;
     register_write(REG_CTRL, 32'd1);
     check_counters("after reset");
 
-    // Each counter across its wrap
+    // Each counter across its wrap, then the carry into each bit
     for (int counter = 0; counter < COUNTERS; counter++)
       wrap_one(counter);
+    for (int counter = 0; counter < COUNTERS; counter++)
+      carry_each_bit(counter);
 
     // All three at the limit, one word each in consecutive cycles
     settle();
