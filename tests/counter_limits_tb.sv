@@ -591,7 +591,11 @@ module counter_limits_tb;
         written_t due;
         int       source;
         due = writes_due.pop_front();
-        source = sources_seen.size() != 0 ? sources_seen.pop_front() : SOURCE_SRAM;
+        source = SOURCE_SRAM;
+        if (sources_seen.size() != 0)
+          source = sources_seen.pop_front();
+        else
+          fail("source", $sformatf("word %0d written with no update seen in stage C", ram_address));
         if (ram_address !== due.address || bank.u_ram.wdata !== due.word)
           fail("write", $sformatf("word %0d written with %s, expected word %0d with %s", ram_address,
                                   word_text(bank.u_ram.wdata), due.address, word_text(due.word)));
