@@ -740,7 +740,8 @@ None of the following is a failed check.
   histogram's five cycles to the SRAM write and the STATUS.IDLE filter are
   checked on the RTL only. STATUS.IDLE is compared with the model only where
   the testbench reads STATUS.
-* The wrap of the 32-bit counters is not simulated.
+* The wrap of the 32-bit counters is simulated from a count deposited just
+  below it (``make counter-bench``), not from 2^32 counted words.
 * The project's constraints depend on the sign-off command's helper for their
   budgets. The hand-off's files do not, but their reference registers are
   those of the project's own checks, and the sign-off command's choice reads

@@ -1587,7 +1587,10 @@ results come from the release run of commit 2d0e9f9 (run record *Release
 Not checked
 -----------
 
-* The wrap of the 32-bit counters, which needs 2^32 events.
+* The wrap of the 32-bit counters after 2^32 counted words. The counter
+  limits testbench (``make counter-bench``) reads each counter across its
+  wrap from a count deposited just below it (run record *Coverage and
+  mutants of the block testbench*, section "Counters at their limits").
 * STATUS.IDLE against the model. The model has no cycle timing, so IDLE is
   compared with the model only where the testbench reads STATUS. At every
   cycle it is checked against the idle inputs of the register file, which
