@@ -12,7 +12,7 @@ LANE_INSTANCES := u_lane0=ofe_lane u_lane1=ofe_lane u_lane2=ofe_lane u_lane3=ofe
 # Run every check and report each verdict, failing at the end if any failed
 own-checks:
 	@failed=""; \
-	for check in reset-sim slvt-share clock-report flat-timing budget-check ir-split column-density floorplan-final vote-path counter-bench; do \
+	for check in reset-sim slvt-share clock-report flat-timing budget-check ir-split column-density floorplan-final vote-path counter-bench router-bench; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN_CHECKS FAIL$$failed"; exit 1; fi; \
@@ -355,6 +355,32 @@ counter-bench:
 	done; \
 	if [ -n "$$failed" ]; then echo "COUNTER_BENCH FAIL$$failed"; exit 1; fi; \
 	echo "COUNTER_BENCH PASS $(words $(COUNTER_RUNS)) runs"
+
+# Event router alone against the specification's items: every lane word in order with its map clears,
+# the counters, the return to idle, and the reset values with port_open and ev_valid held high through
+# each reset. Each run must end with BENCH PASS.
+ROUTER_RUNS ?= clear resets random:1 random:2 random:3
+ROUTER_BENCH := rtl/ofe_pkg.sv rtl/ev_router.sv tests/ev_router_tb.sv
+.PHONY: router-bench
+router-bench:
+	@mkdir -p $(CHECKS)/router_bench
+	@failed=""; \
+	for run in $(ROUTER_RUNS); do \
+	  plusargs="+test=$${run%%:*}"; \
+	  case $$run in *:*) plusargs="$$plusargs +seed=$${run#*:}";; esac; \
+	  log=$(CHECKS)/router_bench/$$(echo $$run | tr ':' '_').log; \
+	  $(call SIM_BENCH,ev_router_tb,$(ROUTER_BENCH)) $$plusargs > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	    echo "router bench: $$plusargs passed"; \
+	  else \
+	    grep -h '^check \|^BENCH' $$log | head -20; \
+	    echo "router bench: $$plusargs FAILED, simulator exit $$status, log $$log"; \
+	    failed="$$failed $$run"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ROUTER_BENCH FAIL$$failed"; exit 1; fi; \
+	echo "ROUTER_BENCH PASS $(words $(ROUTER_RUNS)) runs"
 
 # Sequential equivalence, with Yosys and ABC, of each mutant that no test can catch: the RTL against
 # the RTL with the mutant's patch, from one arbitrary power-up state and a reset, in functional mode

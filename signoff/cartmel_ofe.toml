@@ -240,3 +240,17 @@ says = "check wrap_stale failed"
 patch = "tests/faults/counters_saturate.patch"
 command = "make counter-bench"
 says = "check EVENTS count failed"
+
+# Surviving mutant 107 of the seed 11 draw: the router drops the event item written behind a map clear in
+# the same cycle, so the lane gets whatever the FIFO entry held, caught by the router's own testbench
+[[fault]]
+patch = "tests/faults/mutant_cartmel_ofe_seed11_107.patch"
+command = "make router-bench"
+says = "check lane_word failed"
+
+# Surviving mutant 110 of the seed 11 draw: the router's ready_q loses its reset, so ev_ready follows
+# port_open through a reset, caught by the router's own testbench with port_open held high in reset
+[[fault]]
+patch = "tests/faults/mutant_cartmel_ofe_seed11_110.patch"
+command = "make router-bench"
+says = "check ready_in_reset failed"
