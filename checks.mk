@@ -12,7 +12,7 @@ LANE_INSTANCES := u_lane0=ofe_lane u_lane1=ofe_lane u_lane2=ofe_lane u_lane3=ofe
 # Run every check and report each verdict, failing at the end if any failed
 own-checks:
 	@failed=""; \
-	for check in reset-sim slvt-share clock-report flat-timing budget-check ir-split column-density floorplan-final vote-path counter-bench router-bench; do \
+	for check in reset-sim slvt-share clock-report flat-timing budget-check ir-split column-density floorplan-final vote-path counter-bench router-bench reg-port-bench; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN_CHECKS FAIL$$failed"; exit 1; fi; \
@@ -381,6 +381,30 @@ router-bench:
 	done; \
 	if [ -n "$$failed" ]; then echo "ROUTER_BENCH FAIL$$failed"; exit 1; fi; \
 	echo "ROUTER_BENCH PASS $(words $(ROUTER_RUNS)) runs"
+
+# Register port of the block, with an acknowledged read held across short core resets that each fit
+# inside one reg_clk cycle: reg_ack low until the core-alive level, its rise exactly two reg_clk edges
+# after it, and no fall while reg_req is high out of reset. The run must end with BENCH PASS.
+REG_PORT_RUNS ?= core_resets
+REG_PORT_BENCH := $(RTL) model/fakeram_256x128.sv tests/reg_port_tb.sv
+.PHONY: reg-port-bench
+reg-port-bench:
+	@mkdir -p $(CHECKS)/reg_port_bench
+	@failed=""; \
+	for run in $(REG_PORT_RUNS); do \
+	  log=$(CHECKS)/reg_port_bench/$$run.log; \
+	  $(call SIM_BENCH,reg_port_tb,$(REG_PORT_BENCH)) +test=$$run > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	    echo "register port bench: +test=$$run passed"; \
+	  else \
+	    grep -h '^check \|^BENCH' $$log | head -20; \
+	    echo "register port bench: +test=$$run FAILED, simulator exit $$status, log $$log"; \
+	    failed="$$failed $$run"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "REG_PORT_BENCH FAIL$$failed"; exit 1; fi; \
+	echo "REG_PORT_BENCH PASS $(words $(REG_PORT_RUNS)) runs"
 
 # Sequential equivalence, with Yosys and ABC, of each mutant that no test can catch: the RTL against
 # the RTL with the mutant's patch, from one arbitrary power-up state and a reset, in functional mode

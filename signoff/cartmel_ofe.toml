@@ -254,3 +254,11 @@ says = "check lane_word failed"
 patch = "tests/faults/mutant_cartmel_ofe_seed11_110.patch"
 command = "make router-bench"
 says = "check ready_in_reset failed"
+
+# Surviving mutant 18 of the seed 11 draw: the first flop of the register port's core-alive synchronizer
+# keeps its value through a core reset with no reg_clk edge inside it, so reg_ack rises before the core
+# is out of reset, caught by the register port testbench
+[[fault]]
+patch = "tests/faults/mutant_cartmel_ofe_seed11_18.patch"
+command = "make reg-port-bench"
+says = "check ack_in_core_reset failed"

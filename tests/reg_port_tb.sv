@@ -1,0 +1,219 @@
+// Register port testbench
+
+`timescale 1ns / 1ps
+
+module reg_port_tb;
+
+  import ofe_pkg::*;
+
+  // Core-alive level: seven clk edges after the release of rst_n (two in the synchronizer, three reset
+  // stages and two in the core-alive synchronizer). reg_ack then rises at the second reg_clk edge after it.
+  localparam int ALIVE_EDGES = 7;
+  localparam int ACK_EDGES_AFTER_ALIVE = 2;
+  localparam int ACK_LIMIT = 400;
+
+  // Ports
+  logic                    clk = 1'b0;
+  logic                    rst_n = 1'b0;
+  logic                    reg_clk = 1'b0;
+  logic                    reg_rst_n = 1'b0;
+  logic                    reg_req = 1'b0;
+  logic                    reg_we = 1'b0;
+  logic [7:0]              reg_addr = '0;
+  logic [31:0]             reg_wdata = '0;
+  logic                    reg_ack;
+  logic [31:0]             reg_rdata;
+  logic                    ev_ready;
+  logic [127:0]            hist_data;
+  logic                    hist_valid;
+  logic                    hist_last;
+  logic [BLOCK_CHAINS-1:0] scan_out;
+
+  cartmel_ofe dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .reg_clk    (reg_clk),
+    .reg_rst_n  (reg_rst_n),
+    .ev_data    (64'd0),
+    .ev_valid   (1'b0),
+    .ev_ready   (ev_ready),
+    .hist_data  (hist_data),
+    .hist_valid (hist_valid),
+    .hist_last  (hist_last),
+    .hist_ready (1'b1),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .scan_en    (1'b0),
+    .test_mode  (1'b0),
+    .scan_in    ('0),
+    .scan_out   (scan_out)
+  );
+
+  // Clocks: clk at 1.0 ns, reg_clk at 5 ns with its edges 0.2 ns off those of clk
+  always #0.5 clk = ~clk;
+
+  initial begin
+    #0.2;
+    forever #2.5 reg_clk = ~reg_clk;
+  end
+
+  string test_name = "core_resets";
+  string failed_checks [$];
+  string first_failure = "";
+  int    reg_cycle = 0;
+  int    resets_applied = 0;
+  int    acks_timed = 0;
+
+  function automatic void fail(string check, string message);
+    foreach (failed_checks[index])
+      if (failed_checks[index] == check)
+        return;
+    failed_checks.push_back(check);
+    $display("check %s failed at %0.1f ns, reg_clk cycle %0d: %s", check, $realtime, reg_cycle, message);
+    if (first_failure == "")
+      first_failure = $sformatf("%s: %s (test %s, reg_clk cycle %0d)", check, message, test_name, reg_cycle);
+  endfunction
+
+  function automatic void end_run();
+    $display("register port bench: %0d core resets, %0d acknowledges timed, reg_clk cycle %0d",
+             resets_applied, acks_timed, reg_cycle);
+    if (failed_checks.size() != 0) begin
+      $display("BENCH FAIL %s", first_failure);
+      $error("%s", first_failure);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endfunction
+
+  // Core reset state seen from the pins: in reset from the fall of rst_n to the core-alive level
+  bit core_in_reset = 1'b1;
+  bit rise_due = 1'b0;
+  int clk_edges_after_release = -1;
+  int reg_edges_after_alive = -1;
+
+  always @(negedge rst_n) begin
+    core_in_reset = 1'b1;
+    clk_edges_after_release = -1;
+    reg_edges_after_alive = -1;
+  end
+
+  always @(posedge rst_n)
+    clk_edges_after_release = 0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && clk_edges_after_release >= 0 && core_in_reset) begin
+      clk_edges_after_release++;
+      if (clk_edges_after_release == ALIVE_EDGES) begin
+        core_in_reset = 1'b0;
+        reg_edges_after_alive = 0;
+      end
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    reg_cycle++;
+    if (reg_edges_after_alive >= 0)
+      reg_edges_after_alive++;
+  end
+
+  // reg_ack is low while the core is in reset, and rises at the second reg_clk edge after the core-alive
+  // level when an acknowledged request is held across the reset
+  always @(posedge reg_ack) begin
+    if (core_in_reset && reg_rst_n === 1'b1)
+      fail("ack_in_core_reset", $sformatf("reg_ack rose %0d clk edges after the release of rst_n, before the core-alive level at %0d",
+                                          clk_edges_after_release, ALIVE_EDGES));
+    if (rise_due && !core_in_reset) begin
+      if (reg_edges_after_alive != ACK_EDGES_AFTER_ALIVE)
+        fail("ack_after_core_reset", $sformatf("reg_ack rose at reg_clk edge %0d after the core-alive level, not at edge %0d",
+                                               reg_edges_after_alive, ACK_EDGES_AFTER_ALIVE));
+      acks_timed++;
+      rise_due = 1'b0;
+    end
+  end
+
+  // The block lowers reg_ack only after reg_req falls, or when a reset is asserted
+  always @(negedge reg_ack) begin
+    if (reg_req === 1'b1 && rst_n === 1'b1 && reg_rst_n === 1'b1)
+      fail("ack_fell_with_request", "reg_ack fell while reg_req is high and neither reset is asserted");
+  end
+
+  always @(posedge reg_clk) begin
+    if (reg_ack === 1'b1 && reg_rdata !== BLOCK_ID && reg_addr == REG_ID && !reg_we)
+      fail("read_data", $sformatf("ID read returned %h with reg_ack high", reg_rdata));
+  end
+
+  task automatic wait_reg_cycles(int count);
+    repeat (count)
+      @(negedge reg_clk);
+  endtask
+
+  task automatic wait_ack(bit level);
+    int waited = 0;
+    while (reg_ack !== level && waited < ACK_LIMIT) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (reg_ack !== level)
+      fail("ack_timeout", $sformatf("reg_ack not %b within %0d reg_clk cycles", level, ACK_LIMIT));
+  endtask
+
+  // Short core resets, each inside one reg_clk cycle, with an acknowledged ID read held across them.
+  // The release sweeps the phases of clk against reg_clk.
+  task automatic run_core_resets();
+    reg_we = 1'b0;
+    reg_addr = REG_ID;
+    reg_req = 1'b1;
+    wait_ack(1'b1);
+    for (int step = 0; step < 10; step++) begin
+      real delay = 0.3 + 0.1 * step;
+      real width = (step % 2 == 0) ? 0.4 : 1.3;
+      @(posedge reg_clk);
+      #(delay);
+      rst_n = 1'b0;
+      #(width);
+      rst_n = 1'b1;
+      resets_applied++;
+      rise_due = 1'b1;
+      wait_ack(1'b1);
+      wait_reg_cycles(6);
+      if (rise_due)
+        fail("ack_after_core_reset", "reg_ack did not rise again after the core reset");
+    end
+    $display("register port bench: %0d core resets of 0.4 and 1.3 ns inside one reg_clk cycle, held ID read acknowledged again after each",
+             resets_applied);
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    wait_ack(1'b0);
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    $display("register port bench: test %s", test_name);
+
+    // Both resets, then one plain access
+    #20;
+    @(negedge reg_clk);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    wait_reg_cycles(4);
+    reg_addr = REG_ID;
+    reg_req = 1'b1;
+    wait_ack(1'b1);
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    wait_ack(1'b0);
+    $display("register port bench: first ID read acknowledged with %h", reg_rdata);
+
+    case (test_name)
+      "core_resets": run_core_resets();
+      default: fail("test", $sformatf("no test named %s", test_name));
+    endcase
+    end_run();
+  end
+
+endmodule
