@@ -307,8 +307,9 @@ hist-vote-bench:
 # the reset and initial clear, and the return to idle once the lane has gone quiet. The resets run
 # also judges that no vote follows a short reset before a new item, the stall run that items just
 # inside the stall rule are taken at once, and the wrap run that the scrub drops neighbours 2^16 ticks
-# old. Each run must end with BENCH PASS.
-LANE_IDLE_RUNS ?= single burst random:1 random:2 resets stall wrap
+# old. The busy_wrap run judges the same with event writes to another word of the same bank in every
+# scrub pass. Each run must end with BENCH PASS.
+LANE_IDLE_RUNS ?= single burst random:1 random:2 resets stall wrap busy_wrap
 LANE_IDLE_BENCH := $(RTL) model/fakeram_256x128.sv tests/lane_idle_tb.sv
 .PHONY: lane-idle-bench
 lane-idle-bench:

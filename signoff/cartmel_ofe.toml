@@ -262,3 +262,11 @@ says = "check ready_in_reset failed"
 patch = "tests/faults/mutant_cartmel_ofe_seed11_18.patch"
 command = "make reg-port-bench"
 says = "check ack_in_core_reset failed"
+
+# Surviving mutant 28 of the seed 11 draw: any event write to a bank cancels the scrub write of the word
+# being scrubbed there, so stale slots outlive every pass that meets an event, caught by the lane's own
+# testbench
+[[fault]]
+patch = "tests/faults/mutant_cartmel_ofe_seed11_28.patch"
+command = "make lane-idle-bench"
+says = "check busy_wrap_stale failed"

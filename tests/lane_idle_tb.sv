@@ -474,6 +474,44 @@ module lane_idle_tb;
     $display("lane idle bench: a FIT 2^16 ticks after a moving edge sent %0d vote words", votes_seen - votes_before);
   endtask
 
+  // The same wrap with event writes in every scrub pass: a moving edge in two rows of bank 1, then FIT
+  // items at one far cell of bank 1, one each event slot, until the lane time has passed 2^16 ticks. The
+  // scrub must still drop the edge's slots, so a FIT that continues the edge 2^16 ticks later finds no
+  // neighbour and sends no vote. The far FITs read bank 1 in more cycles of the slot than HALO items do,
+  // which leaves the scrub of each edge word a window that holds a write of the far cell. With HALO items,
+  // a few scrub passes fell between two writes and the run could not tell a cancel of the wrong word.
+  localparam int BUSY_STEP = 40;
+
+  task automatic run_busy_wrap();
+    int edge_time;
+    int votes_before;
+    int far_time;
+    send(IN_KIND_CLEAR, 0, 0, next_time(10), 0);
+    wait_cycles(IDLE_DELAY + 1);
+    wait_idle();
+    edge_time = event_time;
+    for (int column = 23; column < 28; column++) begin
+      send(IN_KIND_FIT, column, 49, edge_time + 20 * (column - 23), 0);
+      send(IN_KIND_FIT, column, 53, edge_time + 20 * (column - 23), 0);
+    end
+    wait_cycles(IDLE_DELAY + 1);
+    wait_idle();
+    for (far_time = edge_time + 200; far_time < edge_time + WRAP_SPAN; far_time += BUSY_STEP)
+      send(IN_KIND_FIT, 2, 149, far_time, 0);
+    wait_cycles(IDLE_DELAY + 1);
+    wait_idle();
+    votes_before = votes_seen;
+    send(IN_KIND_FIT, 25, 51, edge_time + WRAP_SPAN + 40, 0);
+    wait_cycles(IDLE_DELAY + 1);
+    wait_idle();
+    if (votes_seen != votes_before)
+      fail("busy_wrap_stale", $sformatf("a FIT 2^16 ticks after its neighbours, with event writes in every scrub pass, sent %0d vote words",
+                                        votes_seen - votes_before));
+    event_time = edge_time + WRAP_SPAN + 40;
+    $display("lane idle bench: a FIT 2^16 ticks after a moving edge, with event writes in every scrub pass, sent %0d vote words",
+             votes_seen - votes_before);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -493,6 +531,7 @@ module lane_idle_tb;
       "resets": run_resets();
       "stall": run_stall();
       "wrap": run_wrap();
+      "busy_wrap": run_busy_wrap();
       default: fail("test", $sformatf("no test named %s", test_name));
     endcase
 
