@@ -68,18 +68,20 @@ top 5      every scrub read marks its word as           ``make lane-idle-bench``
 top 26     bank 1 of the crossbar clears its pointer    ``make hist-vote-bench``, checks     caught
            out of reset, so it stays on lane 0          ``silent order`` and ``credit
                                                         timing`` (existing)
-top 18     the first flop of the core-alive             none                                 open
-           synchronizer of the register port is never
-           reset by the core reset
-top 28     an event write cancels the scrub write of    none                                 open
-           any word of its bank (lane 1)
+top 18     the first flop of the core-alive             ``make reg-port-bench``, run         caught
+           synchronizer of the register port is never   ``core_resets``, check
+           reset by the core reset                      ``ack_in_core_reset``
+top 28     an event write cancels the scrub write of    ``make lane-idle-bench``, run        caught
+           any word of its bank (lane 1)                ``busy_wrap``, check
+                                                        ``busy_wrap_stale``
 top 31     the map's ``pass_done_changed`` is cleared   none                                 open
            out of reset instead of in it (lane 0)
-top 107    the router's second write of a cycle (the    none                                 open
-           item after a map clear) is not written
+top 107    the router's second write of a cycle (the    ``make router-bench``, every run,    caught
+           item after a map clear) is not written       check ``lane_word``
 top 108    the first flop of the register port's reset  none                                 open
            synchronizer stuck at 1
-top 110    the router's ``ready_q`` loses its reset     none                                 open
+top 110    the router's ``ready_q`` loses its reset     ``make router-bench``, every run,    caught
+                                                        check ``ready_in_reset``
 =========  ===========================================  ===================================  ==========
 
 Lane mutant 17
@@ -224,39 +226,137 @@ seeds 2 and 3), for example::
 Top mutants 5 and 26 are both planted as faults of the top's configuration, each with its partition
 testbench as the command.
 
+Top mutant 107
+~~~~~~~~~~~~~~
+
+With the mutant, the router never writes the second item of a cycle into a lane's FIFO. It writes two
+items only when an event needs a map CLEAR first, so the CLEAR reaches the lane and the event item
+is replaced by whatever its FIFO entry held. That happens at the first event of each lane after reset,
+so the block testbench meets it in every run, but an entry never written reads as a FIT item of
+time 0 in its simulator, and the lost event changes too few votes to show.
+
+The new router testbench (``tests/ev_router_tb.sv``, ``make router-bench``) drives the router alone
+and compares every lane word, in order, with the items that the *Cartmel-OFE design specification*
+gives (sections "Router", "Event time" and "Map clear"): the targets and HALO copies of each
+event, the lane column, the CLEAR before the first event of each lane, after a gap of 2^15 ticks,
+after a time that goes backwards and after an enable rise, and the WINDOW items. It also counts the
+``event_accepted``, ``word_dropped`` and ``window_accepted`` pulses and requires ``idle`` once every
+credit is home. Its runs are ``clear`` (each kind of clear over FIFO entries already used),
+``resets`` and ``random`` with seeds 1 to 3 (3,000 words with random gaps, backward times, window
+ends, reserved kinds, coordinates above 319, enable pulses, ``ts_shift`` and credit delays). On the
+RTL all five pass, for example::
+
+   router bench: 2649 words taken, 3454 lane words received (388 CLEAR), 2242 events, 242 dropped, 165 windows, cycle 8038
+
+With the patch every run fails at the first event, where the entry behind the CLEAR was never
+written::
+
+   check lane_word failed in cycle 14: lane 0 sent xxxxX0xxxx, the specification gives 00000203e8
+
+The same run from a random two-state start of the simulator gives
+``lane 0 sent 1d6eb78e1b, the specification gives 00000203e8``.
+
+Top mutant 110
+~~~~~~~~~~~~~~
+
+With the mutant, ``ready_q`` is loaded from ``port_open`` and the skid count in every cycle, reset
+or not. At the block ``port_open`` comes from a register that the same core reset clears, and
+``ev_ready`` is gated by the reset, so no pin of the block can differ. The router's own reset values
+can differ: with ``port_open`` high through a reset, the mutant raises ``ev_ready`` and takes words.
+The router testbench holds ``port_open`` and ``ev_valid`` high through each of its resets and
+requires ``ev_ready`` and ``lane_valid`` low after every reset edge. With the patch every run fails
+at the first reset edge (``ev_ready is x``) and, from a random two-state start::
+
+   check ready_in_reset failed in cycle 2: ev_ready is 1 after a reset edge, with port_open 1 and ev_valid 1
+
+This catches the mutant at the router's ports only. The block cannot show it.
+
+Top mutant 18
+~~~~~~~~~~~~~
+
+With the mutant, the first flop of the register port's core-alive synchronizer keeps its value
+through a core reset. After a core reset with no ``reg_clk`` edge inside it, the second flop loads
+the stale 1 at the first ``reg_clk`` edge after the core's synchronizer releases, so ``reg_ack``
+rises while the core is still in reset, falls one cycle later and rises again after the core-alive
+level. The plan requires the port to hold ``reg_ack`` low until the core is out of reset (the
+*Cartmel-OFE design specification*, section "Resets"), and its section "Runs" gives the rise after
+such a reset as exactly two ``reg_clk`` edges after the core-alive level, seven ``clk`` edges after the
+release.
+
+The new register port testbench (``tests/reg_port_tb.sv``, ``make reg-port-bench``) drives the
+block's register port with ``clk`` at 1.0 ns and ``reg_clk`` at 5 ns, holds an acknowledged ID read
+across ten core resets of 0.4 and 1.3 ns, each inside one ``reg_clk`` cycle, with the release stepped
+across the phases of ``clk``, and requires ``reg_ack`` low until the seventh ``clk`` edge after the
+release, its rise at the second ``reg_clk`` edge after that, the ID in ``reg_rdata``, and no fall of
+``reg_ack`` while ``reg_req`` is high out of reset. On the RTL::
+
+   register port bench: 10 core resets, 10 acknowledges timed, reg_clk cycle 124
+
+With the patch::
+
+   check ack_in_core_reset failed at 112.7 ns, reg_clk cycle 23: reg_ack rose 5 clk edges after the release of rst_n, before the core-alive level at 7
+   check ack_fell_with_request failed at 117.7 ns, reg_clk cycle 24: reg_ack fell while reg_req is high and neither reset is asserted
+
+Top mutant 28
+~~~~~~~~~~~~~
+
+With the mutant, an event write to a bank cancels the scrub write of the word being scrubbed in that
+bank, whatever word the event writes. A word then keeps its stale slots through every pass whose scrub
+of it meets an event write in its bank. The ``wrap`` run does not show it, because its quiet waits let
+the passes run with no event.
+
+The new ``busy_wrap`` run of the lane idle testbench writes a moving edge in rows 49 and 53 (both in
+bank 1, at lane columns 25 to 29, one word each), then sends a FIT at one far cell of bank 1, cell
+(2, 149), every event slot, 40 ticks apart, until the lane time has passed 2^16 ticks, and then a FIT
+at (25, 51) that continues the edge 2^16 + 40 ticks later. The scrub must have dropped the edge, so the
+check ``busy_wrap_stale`` requires that FIT to send no vote. The far cell has no neighbour and sends
+none either. The same FIT 300 ticks after the edge sends three vote words (a scratch run), so the
+edge is a valid neighbourhood. On the RTL::
+
+   lane idle bench: a FIT 2^16 ticks after a moving edge, with event writes in every scrub pass, sent 0 vote words
+
+With the patch::
+
+   check busy_wrap_stale failed in cycle 10465: a FIT 2^16 ticks after its neighbours, with event writes in every scrub pass, sent 3 vote words
+
+The far items had to be FITs. With HALO items at the same cell, which read bank 1 in fewer cycles of
+the slot, the scrub of an edge word fell between two event writes in one pass of every five to seven,
+and the mutant passed at each of the twelve steps (20 to 80 ticks) and places tried (scratch runs).
+With FIT items the mutant failed at each of the four steps and places tried. Whether a pass escapes depends on where the scrub
+reads fall in the slot, so the run is tied to the event schedule of the lane and can stop catching the
+mutant if that schedule changes.
+
 Top survivors left open
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Six top survivors have neither a test nor a proof. The reasons below come from reading the RTL; none
-was simulated or proved.
+Two top survivors have neither a test nor a proof.
 
-* 18 leaves the first flop of the core-alive synchronizer of the register port out of the core
-  reset, and 108 sticks the first flop of the register port's reset synchronizer at 1, so that the
-  port leaves its own reset one ``reg_clk`` edge early. Either can only move an acknowledge around a
-  reset by one ``reg_clk`` cycle (18 only for a core reset with no ``reg_clk`` edge inside it). A
-  test needs a bench of the register port and its synchronizers that knows the exact cycle of that
-  acknowledge, which the locked block testbench does not judge.
-* 28 lets any event write of a bank cancel the scrub write of the word being scrubbed in that bank,
-  in lane 1. A word then keeps its stale slots until a later pass reaches it with no event write in
-  between. The ``wrap`` run does not show it, because its long quiet waits let later passes clean
-  every word. A test needs events in every scrub pass for 2^16 ticks.
+* 108 sticks the first flop of the register port's reset synchronizer at 1, so that the port leaves
+  its own reset at the first ``reg_clk`` edge after ``reg_rst_n`` rises instead of the second. The
+  port logic, its acknowledge synchronizer and the request register all move one edge earlier
+  together, and the check of the core's acknowledge before a new request still sees that
+  acknowledge sampled after the port reset fell (reading of the RTL). The only change at the pins is
+  that the acknowledge of a request held across a port reset comes one ``reg_clk`` cycle early. The
+  *Cartmel-OFE interface specification* gives that latency only as within 16 cycles, and no document
+  gives an exact figure for it, so a test would judge the RTL's own cycle. The register port testbench
+  passes with the mutant in a scratch copy. The outputs differ, so no equivalence proof is possible.
+  What the mutant loses is the second flop's protection against metastability at the release, which
+  no simulation shows.
 * 31 clears ``pass_done_changed`` of lane 0 in every cycle out of reset, so an item may be taken in
   the cycle in which the scrub reference moves, judged against the reference before the move. The
-  reference moves only to a lane time or a CLEAR time that the item's own time does not precede
-  while the times of a lane never decrease, so by reading the RTL an item fresh against the old
-  reference is fresh against the new one, and no port may differ. No proof was run.
-* 107 stops the router from writing the second item of a cycle into a lane's FIFO, which happens only
-  when the router writes a map CLEAR and the event that caused it in one cycle. The entry then keeps
-  an old word. Only a bench of the router, or a new block testbench run with gaps of 2^15 ticks,
-  could show it, and the block testbench is locked.
-* 110 removes the reset of the router's ``ready_q``. The router's reset lasts at least three edges,
-  and ``ready_q`` reloads from ``port_open`` and the skid count, both cleared by the reset, so by
-  reading the RTL it equals its reset value from the second reset edge on. A proof at the top level
-  was not tried.
+  reference moves to ``Ls_start`` or to a CLEAR time. Both lie between the old reference and the lane
+  time, and the lane time does not lie after the item's time, because the router sends two successive
+  items of a lane less than 2^15 ticks apart or with a CLEAR between them (the *Cartmel-OFE design
+  specification*, section "Why 16 bits are enough"). An item fresh against the old reference is
+  therefore fresh against the new one, and no pin of the block may differ (reading of the RTL). A
+  test at the lane's ports would have to break that input rule. A proof at the lane needs the rule as
+  an assumption, which the proof script's assumption files cannot state (they only hold an input at 0
+  after a reset edge), and a proof at the top, with the router in front of the lanes, was not tried.
 
-The top therefore misses the bar of 26 of 30 on this draw, with 25, and sign-off's own count cannot
-change: its mutant check runs the block testbench alone, and that testbench is locked. The partition
-testbenches that catch mutants 5 and 26 run outside it. The default draw of release 1.1 met the bar
+The top's count under the sign-off command cannot change: its mutant check runs the block testbench
+alone, and that testbench is locked. It stays at 25 of 30, under the bar of 26. Of its eight
+survivors, six (5, 18, 26, 28, 107, 110) are now caught by partition and unit testbenches outside it
+and planted as faults, and two (31, 108) stay open. The default draw of release 1.1 met the bar
 (29 of 30).
 
 Runs after the tests
@@ -304,12 +404,17 @@ top's draw was not run again, for the same reason and for its 40 minutes.
 Not run
 -------
 
-* The lane idle testbench was not built with Verilator for the new runs.
+* The lane idle testbench was not built with Verilator for the new runs, nor were the router and
+  register port testbenches.
 * ``make seq-proofs`` was not run with all five proofs in one call. The two new proofs ran alone,
   each with one thread.
-* The six open top survivors (18, 28, 31, 107, 108, 110) have no test and no proof, and the top's
-  mutant count on this draw stays under its bar. The row ``review_draw:seed_11:cartmel_ofe_mutants``
-  of ``signoff/pending`` lists it.
+* The two open top survivors (31 and 108) have no test and no proof, and the top's mutant count on
+  this draw stays under its bar. The row ``review_draw:seed_11:cartmel_ofe_mutants`` of
+  ``signoff/pending`` lists it. The top's draw was not run again after the new tests, because its
+  count comes from the locked block testbench alone.
+* ``make own-checks`` was not run as a whole after ``router-bench`` and ``reg-port-bench`` joined it.
+  Both ran alone, the router testbench on the router and the register port testbench on the whole
+  block.
 * The proofs are of the functional mode, from a held reset, as described in the run record *Coverage
   and mutants of the block testbench*, section "Sequential proofs of the mutant survivors". The
   proof of lane mutant 108 holds only for senders that share the lane's reset.
