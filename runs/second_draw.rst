@@ -383,6 +383,31 @@ command exited with 2 and printed 'check wrap_stale failed'``. The lane's check 
 ``wrap`` run was added, so its three entries ran six runs each, and the top's ran all seven. The
 runs shared the machine with other work.
 
+The top's faults ran once more after the router, register port and ``busy_wrap`` tests, in a build
+folder that held no copy of the release layout::
+
+   signoff run signoff/cartmel_ofe.toml -j 2 --only faults --out build/faults_top
+
+It ended with ``ERROR faults 17 of 23 items passed, 548 s``. The four new entries passed, each as
+``the command exited with 2 and printed`` its text:
+
+=================================  ========================  ====================================
+Entry                              Command                   Text
+=================================  ========================  ====================================
+``mutant_cartmel_ofe_seed11_107``  ``make router-bench``     ``check lane_word failed``
+``mutant_cartmel_ofe_seed11_110``  ``make router-bench``     ``check ready_in_reset failed``
+``mutant_cartmel_ofe_seed11_18``   ``make reg-port-bench``   ``check ack_in_core_reset failed``
+``mutant_cartmel_ofe_seed11_28``   ``make lane-idle-bench``  ``check busy_wrap_stale failed``
+=================================  ========================  ====================================
+
+The 13 other entries, on the RTL and the testbenches, passed as in the run above. The six entries
+that act on the layout (``scan_flop_bypassed``, ``clock_period_short``, ``hist_moved_east``,
+``lane_clock_loaded``, ``lane_slvt_heavy``, ``hist_column_crowded``) ended in an error, because their
+commands fail without the fault when ``build/flow`` is missing, for example ``FileNotFoundError: [Errno
+2] No such file or directory: 'build/flow/ofe_lane/3_scan.chains'`` and ``FLAT_TIMING FAIL no database
+of cartmel_ofe``. They were not run again, since the layout was not rebuilt for them, so in this run
+they are unchecked.
+
 The two proofs ran through the committed target, each alone::
 
    make seq-proofs SEQ_PROOFS=ofe_lane:tests/faults/mutant_ofe_lane_8.patch
@@ -412,6 +437,9 @@ Not run
   this draw stays under its bar. The row ``review_draw:seed_11:cartmel_ofe_mutants`` of
   ``signoff/pending`` lists it. The top's draw was not run again after the new tests, because its
   count comes from the locked block testbench alone.
+* The six faults of the top that act on the layout were not checked after the new tests, because
+  the build folder of that run held no layout (see above). They last passed in
+  ``build/faults_cartmel_ofe``.
 * ``make own-checks`` was not run as a whole after ``router-bench`` and ``reg-port-bench`` joined it.
   Both ran alone, the router testbench on the router and the register port testbench on the whole
   block.
