@@ -232,8 +232,7 @@ Top mutant 107
 With the mutant, the router never writes the second item of a cycle into a lane's FIFO. It writes two
 items only when an event needs a map CLEAR first, so the CLEAR reaches the lane and the event item
 is replaced by whatever its FIFO entry held. That happens at the first event of each lane after reset,
-so the block testbench meets it in every run, but an entry never written reads as a FIT item of
-time 0 in its simulator, and the lost event changes too few votes to show.
+so the block testbench meets it in every run. Why none of its runs fails was not traced.
 
 The new router testbench (``tests/ev_router_tb.sv``, ``make router-bench``) drives the router alone
 and compares every lane word, in order, with the items that the *Cartmel-OFE design specification*
