@@ -198,8 +198,8 @@ $(foreach l,$(LEVELS),$(eval $(call views,$(l))))
 # from, measured in a session of its own, and its timing view with each port's arcs moved onto the
 # port's budget in its functional constraints
 define budget_view
-$(BUILD)/$(1)/$(1)_budget_$(2).latency: $(BUILD)/$(1)/views.stamp flow/budget_latency.tcl
-	@LEVEL=$(1) CORNER=$(2) LIBS="$$(call cell_libs,$(2)) $(SRAM_LIB)" SDC=$(BUILD)/$(1)/$(1).abstract.sdc \
+$(BUILD)/$(1)/$(1)_budget_$(2).latency: $(BUILD)/$(1)/views.stamp $(BUILD)/$(1)/$(1).func.abstract.sdc flow/budget_latency.tcl
+	@LEVEL=$(1) CORNER=$(2) LIBS="$$(call cell_libs,$(2)) $(SRAM_LIB)" SDC=$(BUILD)/$(1)/$(1).func.abstract.sdc \
 	  IN_DB=$(BUILD)/$(1)/9_eco.odb OUT=$$@ $(PNR) -log $(BUILD)/$(1)/budget_latency_$(2).log flow/budget_latency.tcl > /dev/null \
 	  || { tail -20 $(BUILD)/$(1)/budget_latency_$(2).log; exit 1; }
 
