@@ -241,7 +241,8 @@ views-vs-flat:
 	  $(foreach c,$(CORNERS),LIBS_$(c)="$(call cell_libs,$(c)) $(SRAM_LIB)") PNR="$(CHECK_PNR)" THREADS=$(CHECK_THREADS) \
 	    TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" LIMITS=signoff/cartmel_ofe.limits.toml BLOCK_TOML=signoff/cartmel_ofe.toml \
 	    python3 scripts/views_vs_flat.py --views $(VIEWS_DIR) --flat $(CHECKS)/flat --out $(VIEWS_VS_FLAT)/$$mode \
-	    --instances $(LANE_INSTANCES) --corners $(CORNERS) --mode $$mode --sdc constraints/cartmel_ofe.$$mode.sdc || status=1; \
+	    --instances $(LANE_INSTANCES) --corners $(CORNERS) --mode $$mode --sdc constraints/cartmel_ofe.$$mode.sdc \
+	    --flat-sdc $(HANDOFF)/constraints/cartmel_ofe.$$mode.{corner}.sdc || status=1; \
 	done; \
 	exit $$status
 

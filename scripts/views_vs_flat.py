@@ -168,6 +168,8 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     parser.add_argument("--mode", default="func", help="mode of the views and of the constraints")
     parser.add_argument("--sdc", required=True, help="constraints of flat timing in that mode")
+    parser.add_argument("--flat-sdc", help="constraints of flat timing by corner, {corner} in the path, in place of --sdc; "
+                        "the hand-off's, whose budget reference is the top's own register, as in the views")
     parser.add_argument("--tolerance", type=float, default=5.0, help="ps of view slack over flat that pass")
     parser.add_argument("--flat-tables", help="folder of flat tables already written, so that flat timing is not run")
     parser.add_argument("--timeout", type=int, default=1800)
@@ -209,7 +211,8 @@ def main():
             for kind, set_clear, table in (("plain", "0", flat_table),
                                            ("set_clear", "1", os.path.join(args.out, f"flat_set_clear_{corner}.tsv"))):
                 env = dict(os.environ, CORNER=corner, MODE=args.mode, TOP=args.top, LIBS=os.environ[f"LIBS_{corner}"],
-                           NETLISTS=" ".join(netlists), SPEFS=" ".join(spefs), SDC=args.sdc, OUT=table,
+                           NETLISTS=" ".join(netlists), SPEFS=" ".join(spefs),
+                           SDC=args.flat_sdc.format(corner=corner) if args.flat_sdc else args.sdc, OUT=table,
                            OUT_PAIRS=pair_tables[kind], SET_CLEAR=set_clear)
                 print(f"views vs flat: flat timing at {corner}{' through set and clear' if set_clear == '1' else ''}")
                 log = os.path.join(args.out, f"flat_{kind}_{corner}.log")
