@@ -14,13 +14,17 @@ second, asynchronous clock.
    :alt: Final layout of cartmel_ofe, four lanes and the histogram from west to east
 
 Unless another run is named, the figures below come from the release run of
-1.1, commit c7ed73c (run record *Release 1.1*): the whole sign-off of every
-level with the release bars, ``make scan-sim``, ``make own-checks`` and ``make
-handoff``, on a layout built from an empty build folder. Its figures are kept
-in the runs table (``runs/signoff.csv``). Release 1.1 changes the vote queues
-inside the histogram partition only. The block's pins, outline, supply,
-clocks, resets and constraints are those of release 1.0. Pin positions are
-read from the block's final DEF.
+1.2, commit bdbc2aa (run record *Release 1.2*): the whole sign-off of every
+level with the release bars, ``make scan-sim``, ``make own-checks``, ``make
+handoff`` and ``make views-vs-flat``, on a layout built from an empty build
+folder. Its figures are kept in the runs table (``runs/signoff.csv``). Release
+1.2 keeps the RTL and the partitions' layouts of release 1.1 and lays the top
+out again against the partitions' port budgets. It adds the capture mode and
+hand-off constraints that need no file of the sign-off command. The block's
+pins, outline, supply and clocks are those of release 1.0, and its M9 supply
+pins now end at the outline. Pin positions are read from the block's final DEF.
+Where a figure comes from the layout of release 1.1, the text says so; the
+partitions are the same in both releases.
 
 
 Outline and placement
@@ -455,28 +459,28 @@ that corner alone, because the register differs from corner to corner.
      - Mean arrival
    * - SS
      - ``clk``
-     - ``g_event_link[3].g_stage[0].u_stage.data_q[28]$_DFFE_PP_``
-     - 321.2 ps
+     - ``u_router.lane_data_q[102]$_DFFE_PP_``
+     - 341.0 ps
    * - TT
      - ``clk``
-     - ``u_router.fifo_q[3][9][27]$_DFFE_PP_``
-     - 245.2 ps
+     - ``u_router.fifo_q[2][15][16]$_DFFE_PP_``
+     - 259.5 ps
    * - FF
      - ``clk``
-     - ``g_event_link[1].cfg_q[40]$_DFF_P_``
-     - 202.3 ps
+     - ``u_router.fifo_q[1][4][31]$_DFFE_PP_``
+     - 213.1 ps
    * - SS
      - ``reg_clk``
-     - ``u_reg_port.rdata_q[4]$_DFFE_PP_``
-     - 66.7 ps
+     - ``u_reg_port.state_q[0]$_DFFE_PP_``
+     - 81.4 ps
    * - TT
      - ``reg_clk``
-     - ``u_reg_port.rdata_q[4]$_DFFE_PP_``
-     - 49.2 ps
+     - ``u_reg_port.state_q[1]$_DFFE_PP_``
+     - 59.8 ps
    * - FF
      - ``reg_clk``
-     - ``u_reg_port.addr_q[3]$_DFFE_PP_``
-     - 39.5 ps
+     - ``u_reg_port.rdata_q[27]$_DFFE_PP_``
+     - 48.0 ps
 
 Both modes use the same registers. The names are those of the hand-off
 netlist, so the files hold for this layout only, and ``make handoff`` writes
@@ -487,18 +491,18 @@ at each corner and in each mode, once under the project's constraints and
 once under the hand-off file, in sessions that read the hand-off's netlist and
 parasitics. At the top both sessions read the partitions through their
 Liberty views of that corner. The hand-off session refuses to source any file
-outside ``build/handoff``. On release 1.1's layout the two agree at every
-port: each of the 6,900 slacks with a path is equal to the table's 0.001 ps
-(run record *Hand-off views of the block*, section "Self-contained hand-off
-SDC").
+outside ``build/handoff``. In the release run of 1.2 the two agree at every
+port of 27 level, mode and corner sets, with a worst difference of 0.000 ps
+(run records *Hand-off views*, section "Self-contained hand-off SDC", and
+*Release 1.2*).
 
 The budgets are not neutral to the choice of reference register. Its clock
 path shares part of the tree with that of each port register, and the timer
 removes the pessimism of the shared part. The sign-off command's own timer
 resolves the same constraints to other registers for ``clk`` (the same ones
-for ``reg_clk``), whose arrival at the top at SS is within 0.25 ps of the
-hand-off's. Timed with those registers in place of the hand-off's, port slack
-in the functional mode moves by up to 30.2 ps at the top (``ev_ready`` setup
+for ``reg_clk``). On the layout of release 1.1, whose arrival at the top at SS
+was within 0.25 ps of the hand-off's, timed with those registers in place of
+the hand-off's, port slack in the functional mode moved by up to 30.2 ps at the top (``ev_ready`` setup
 at SS, 68.3 ps with the hand-off's register and 38.1 ps with the sign-off's),
 6.5 ps in the histogram and 5.0 ps in the lane. The hand-off files reproduce
 the project's own checks, not the sign-off command's figures at those ports.
@@ -588,7 +592,7 @@ does with the budgets' reference pin:
      - minimum + early arrival
      - minimum - late arrival
 
-The reference files of the release 1.1 layout give these arrivals, in ps:
+The reference files of the release 1.2 layout give these arrivals, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -601,32 +605,34 @@ The reference files of the release 1.1 layout give these arrivals, in ps:
      - Mean
    * - ``clk``
      - SS
-     - 297.9
-     - 344.5
-     - 321.2
+     - 316.2
+     - 365.7
+     - 341.0
    * - ``clk``
      - FF
-     - 188.1
-     - 216.6
-     - 202.3
+     - 198.2
+     - 228.0
+     - 213.1
    * - ``reg_clk``
      - SS
-     - 60.5
-     - 72.9
-     - 66.7
+     - 74.1
+     - 88.7
+     - 81.4
    * - ``reg_clk``
      - FF
-     - 36.2
-     - 42.7
-     - 39.5
+     - 44.0
+     - 51.9
+     - 48.0
 
-Read this way, through ``make views-vs-flat``, the views read at most 0.8 ps
-more setup slack than flat timing of the same layout at every port, corner
-and mode, and 1.3 ps (SS), 3.8 ps (TT) and 5.2 ps (FF) more hold slack at the
-inputs. The outputs read up to 27 ps less than flat timing, because a view
-cannot credit the clock tree that a port register shares with the reference
-register (run record *Hand-off views of the block*, section "Views against
-flat timing", on views written from the release 1.1 layout).
+Read this way, through ``make views-vs-flat`` with flat timing under the
+hand-off constraints (whose reference is the same register), the views of
+the release 1.2 layout read at most 1.9 ps more slack than flat timing at
+every port, corner and mode (``ev_data[36]`` hold). Outputs can read less
+than flat timing, because a view cannot credit the clock tree that a port
+register shares with the reference register (run records *Hand-off views*
+and *Release 1.2*). Flat timing under the project's own constraints resolves
+the reference among every register of the flat netlist, the partitions'
+included, and on this layout reads the ports up to 18.4 ps differently.
 
 The views also carry the arcs of a reset's assertion through the reset
 synchronizers' clears. The late arcs at SS are 770 ps from ``rst_n`` to
@@ -694,16 +700,19 @@ None of the following is a failed check.
   below 666.0 Mevents/s on streams whose motion sends most votes of all four
   lanes to one direction for hundreds of cycles.
 * The DRC of the sign-off command judges a drawn sample of windows (36 of 143
-  in the lane, 44 of 220 in the histogram and 198 of 988 at the top). A second
-  draw also passed, so at most about two fifths of each die has been judged.
-* Hold slack is 8.9 ps (lane), 10.6 ps (histogram) and 9.0 ps (top) in the
-  sign-off, and flat timing reads +9.2 ps at FF and +5.6 ps of setup at SS.
-* Read against the budgets as above, the views read up to 5.2 ps more hold
-  slack than flat timing at the inputs at FF (``scan_in[4]``), over the
-  5 ps that ``make views-vs-flat`` allows. Flat timing picks its budget
-  reference among every register of the flat netlist, at FF a lane register,
-  and the views, like the top's sign-off, among the top's own registers, which
-  arrive 4.9 ps later.
+  in the lane, 44 of 220 in the histogram and 198 of 988 at the top). Two
+  draws (the release's and ``--seed 11``) passed, so at most about two fifths
+  of each die has been judged.
+* Hold slack is 8.9 ps (lane), 10.6 ps (histogram) and 9.3 ps (top) in the
+  sign-off, and flat timing reads +9.8 ps at FF. The top's setup slack is
+  +14.8 ps at sign-off and flat timing's +1.7 ps at SS, since the top now
+  spends its own share of the port budgets and no more.
+* The block's port budgets count from a reference register that the timer
+  picks near the mean arrival. The views and the block's sign-off pick among
+  the top's own registers; flat timing of the whole block under the
+  project's constraints picks among all, and on this layout reads the ports
+  up to 18.4 ps differently. Use the hand-off constraints, which name the
+  register.
 * A view holds the capture latency inside its setup arcs, so a bound that
   ignores clock latency (the resets' maximum delay) reads up to that latency
   too much slack into the block's registers through a view. Judge the resets'
@@ -715,24 +724,33 @@ None of the following is a failed check.
   does not time through a register's set or clear, so it does not see this
   path. Treat a reset's assertion at these outputs as asynchronous.
 * The partition port budgets are frozen from an earlier layout. Each
-  partition closes against them and flat timing passes, but on the final
-  layout the top's side of 113 partition port checks takes more than its
-  budget (``make budget-slack``, runs/rebudget/release_1_1/). Judge the
-  partition pins by flat timing, not by the budgets.
+  partition closes against them, and the top's layout is built against
+  budget views so that its side closes too. On the final layout the top's
+  side misses at seven histogram port checks, by 0.3 to 8.4 ps
+  (``out_data[5]``, ``[22]``, ``[50]`` and ``vote1_data[16]`` setup,
+  ``vote1_data[9]``, ``[14]`` and ``vote3_data[8]`` hold; ``make
+  budget-check``, rows of ``signoff/pending``, run record *Both sides of the
+  port budgets*). A partition rebuilt to its own budget can lose up to that
+  much at those ports.
 * The capture mode was added after release 1.1. It passes the sign-off
   command's timing at every level and flat timing, with the same slack as
   shift (run record *Capture mode and the test mode budgets*), but no
   capture pattern has been simulated, and the sign-off command takes its
   entry for the bypassed resets on its reason alone.
-* Nine of the 150 mutants that the sign-off draws over the three levels
-  survive its own testbench. Six are caught by the partitions' own
+* Nine of the 150 mutants of the release's draw survive the sign-off
+  command's own testbench. Six are caught by the partitions' own
   testbenches and planted as faults. Three (a held Syy bit and a window
   load in the lane, the reset of the drain address in the histogram) change
   no port by reading the RTL, and the equivalence checker gave no answer
   for them. Yosys and ABC prove each of the three equivalent to the RTL
   in the functional mode from any power-up state and reset
   (``make seq-proofs``); the scan and capture modes are outside those
-  proofs.
+  proofs. A second draw (``--seed 11``) left 13 survivors: eleven are now
+  caught by unit testbenches or proved the same way (lane 108 only for
+  senders that share the lane's reset), and two at the top (31, a pass
+  flag that reading the RTL shows no port can see, and 108, a register port
+  reset released one edge early, which only the metastability margin
+  notices) have neither (run record *Second review draw*).
 * The vote latency, the crossbar wait and the STATUS.IDLE filter are held by
   RTL assertions, which the sign-off command's gate-level runs do not read.
   At gate level, ``make vote-path`` reads the vote latency and the crossbar

@@ -111,3 +111,10 @@ Not run
 * The top times the partitions by their Liberty views in every mode. Flat timing is the check of the
   partition pins in capture, and its figures above are from this layout.
 * Paths through the SRAMs rest on their typical-only view and are estimates.
+
+The top was laid out again after these runs (run record *Both sides of the port budgets*), and the
+partitions' shift and capture budgets were derived once more from that layout (run record *Port
+rebudget*). The release run of 1.2 signed off all three modes at every level on it (run record
+*Release 1.2*): setup +33.6, +38.0 and +14.8 ps and hold +8.9, +10.6 and +9.3 ps (lane, histogram,
+top), the worst over the modes.
+

@@ -422,3 +422,43 @@ are estimates.
      - 0 / 0 / 0
      - 4,158 (53.0%) / 4,503 (52.4%) / 3,186
      - release_1_1
+   * - top against budget views of the partitions, commit 4b75858
+     - top
+     - final, after repair
+     - -23.9 (budget views)
+     - -214.1
+     - -16.1 (budget views)
+     - 0
+     - 0
+     - 3,259
+     - budget_sides
+   * - same, 10 ps setup and 5 ps hold margins in the views (not kept)
+     - top
+     - post-route repair stopped
+     - -35.4 (budget views)
+     - not recorded
+     - -10.4 (budget views)
+     - not recorded
+     - 0
+     - not recorded
+     - budget_sides
+   * - whole sign-off with --record written to runs/signoff.csv in 39b1cb1, top against budget views, three modes
+     - lane / hist / top
+     - sign-off, all groups
+     - +33.6 / +38.0 / +14.8 (sign-off)
+     - 0 / 0 / 0
+     - +8.9 / +10.6 / +9.3 (sign-off)
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 4,158 (53.0%) / 4,503 (52.4%) / 3,259
+     - release_1_2
+   * - release 1.2, fresh clone of bdbc2aa, release bars
+     - lane / hist / top
+     - sign-off, all groups
+     - +33.6 / +38.0 / +14.8 (sign-off)
+     - 0 / 0 / 0
+     - +8.9 / +10.6 / +9.3 (sign-off)
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 4,158 (53.0%) / 4,503 (52.4%) / 3,259
+     - release_1_2

@@ -446,3 +446,17 @@ Not run
   and mutants of the block testbench*, section "Sequential proofs of the mutant survivors". The
   proof of lane mutant 108 holds only for senders that share the lane's reset.
 * Windows outside the default draw and the draws of seeds 2 and 11 are not judged.
+
+The new top
+-----------
+
+The top was laid out again after this draw (run record *Both sides of the port budgets*), with the
+partitions unchanged. Its seed 11 DRC was run again on the new layout (``signoff run
+signoff/cartmel_ofe.toml --seed 11 --only drc --out build/draw11_drc_cartmel_ofe``, 839 s)::
+
+    PASS  drc          3 of 3 items passed, 839 s
+            note: the deck ran on 198 of the die's 988 windows; --seed draws others
+
+The mutant draw depends on the RTL alone, which did not change, so it was not run again. The release
+run of 1.2 judged the default draw's windows on the same layout.
+
