@@ -95,7 +95,7 @@ causes:
 A second attempt took 10 ps off every setup budget and added 5 ps to every hold budget in the views.
 The post-route repair then made setup worse (-35.4 ps) and the stage stopped, so the margins were
 taken out again. Holding the remaining checks needs the skew of the top's tree balanced per corner at
-the histogram, or a second rebudget of these windows, which the specification does not allow.
+the histogram, or a second rebudget of these windows, which the frozen budgets do not allow.
 
 Checks
 ------
