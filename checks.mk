@@ -12,7 +12,7 @@ LANE_INSTANCES := u_lane0=ofe_lane u_lane1=ofe_lane u_lane2=ofe_lane u_lane3=ofe
 # Run every check and report each verdict, failing at the end if any failed
 own-checks:
 	@failed=""; \
-	for check in reset-sim slvt-share clock-report flat-timing budget-check ir-split column-density floorplan-final vote-path counter-bench router-bench reg-port-bench; do \
+	for check in reset-sim slvt-share clock-report flat-timing budget-check ir-split column-density floorplan-final vote-path counter-bench router-bench reg-port-bench lane-trace-bench; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN_CHECKS FAIL$$failed"; exit 1; fi; \
@@ -333,6 +333,48 @@ lane-idle-bench:
 	if [ -n "$$failed" ]; then echo "LANE_IDLE_BENCH FAIL$$failed"; exit 1; fi; \
 	echo "LANE_IDLE_BENCH PASS $(words $(LANE_IDLE_RUNS)) runs"
 
+# The same runs of the lane idle testbench against records of their outputs, cycle by cycle, from the
+# frozen RTL (tests/traces, written by make lane-trace-record). A record judges the RTL's own cycle
+# schedule, not the specification: it fails on any change of the lane that moves an output by a cycle,
+# also one that the specification allows, and is then written again with the reason in the commit.
+# Each run must end with BENCH PASS.
+LANE_TRACE_DIR := tests/traces
+.PHONY: lane-trace-bench lane-trace-record
+lane-trace-bench:
+	@mkdir -p $(CHECKS)/lane_trace_bench
+	@failed=""; \
+	for run in $(LANE_IDLE_RUNS); do \
+	  plusargs="+test=$${run%%:*}"; \
+	  case $$run in *:*) plusargs="$$plusargs +seed=$${run#*:}";; esac; \
+	  name=$$(echo $$run | tr ':' '_'); \
+	  log=$(CHECKS)/lane_trace_bench/$$name.log; \
+	  record=$(LANE_TRACE_DIR)/lane_idle_$$name.trace; \
+	  if [ ! -f $$record ]; then echo "lane trace bench: no record $$record"; failed="$$failed $$run"; continue; fi; \
+	  $(call SIM_BENCH,lane_idle_tb,$(LANE_IDLE_BENCH)) $$plusargs +trace_read=$$record > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && grep -q '^lane idle bench: outputs equal the record' $$log; then \
+	    echo "lane trace bench: $$plusargs equal to $$record"; \
+	  else \
+	    grep -h '^check \|^BENCH' $$log | head -20; \
+	    echo "lane trace bench: $$plusargs FAILED, simulator exit $$status, log $$log"; \
+	    failed="$$failed $$run"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "LANE_TRACE_BENCH FAIL$$failed"; exit 1; fi; \
+	echo "LANE_TRACE_BENCH PASS $(words $(LANE_IDLE_RUNS)) runs"
+
+lane-trace-record:
+	@mkdir -p $(CHECKS)/lane_trace_bench $(LANE_TRACE_DIR)
+	@for run in $(LANE_IDLE_RUNS); do \
+	  plusargs="+test=$${run%%:*}"; \
+	  case $$run in *:*) plusargs="$$plusargs +seed=$${run#*:}";; esac; \
+	  name=$$(echo $$run | tr ':' '_'); \
+	  log=$(CHECKS)/lane_trace_bench/record_$$name.log; \
+	  $(call SIM_BENCH,lane_idle_tb,$(LANE_IDLE_BENCH)) $$plusargs +trace_write=$(LANE_TRACE_DIR)/lane_idle_$$name.trace > $$log 2>&1 \
+	    && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] || { echo "lane trace record: $$plusargs FAILED, log $$log"; exit 1; }; \
+	  echo "lane trace record: $(LANE_TRACE_DIR)/lane_idle_$$name.trace"; \
+	done
+
 # Counters at their limits: EVENTS, DROPPED and WINDOWS read through the block's register port across
 # their wrap from values deposited below it, and every counter of a histogram bank driven past 65,535
 # and held there. Each run must end with BENCH PASS.
@@ -387,7 +429,7 @@ router-bench:
 # Register port of the block, with an acknowledged read held across short core resets that each fit
 # inside one reg_clk cycle: reg_ack low until the core-alive level, its rise exactly two reg_clk edges
 # after it, and no fall while reg_req is high out of reset. The run must end with BENCH PASS.
-REG_PORT_RUNS ?= core_resets
+REG_PORT_RUNS ?= core_resets port_resets
 REG_PORT_BENCH := $(RTL) model/fakeram_256x128.sv tests/reg_port_tb.sv
 .PHONY: reg-port-bench
 reg-port-bench:

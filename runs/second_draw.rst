@@ -74,12 +74,15 @@ top 18     the first flop of the core-alive             ``make reg-port-bench``,
 top 28     an event write cancels the scrub write of    ``make lane-idle-bench``, run        caught
            any word of its bank (lane 1)                ``busy_wrap``, check
                                                         ``busy_wrap_stale``
-top 31     the map's ``pass_done_changed`` is cleared   none                                 open
-           out of reset instead of in it (lane 0)
+top 31     the map's ``pass_done_changed`` is cleared   ``make lane-trace-bench``, runs      caught
+           out of reset instead of in it (lane 0)       ``random:1`` and ``random:2``,       (schedule)
+                                                        check ``trace``
 top 107    the router's second write of a cycle (the    ``make router-bench``, every run,    caught
            item after a map clear) is not written       check ``lane_word``
-top 108    the first flop of the register port's reset  none                                 open
-           synchronizer stuck at 1
+top 108    the first flop of the register port's reset  ``make reg-port-bench``, run         caught
+           synchronizer stuck at 1                      ``port_resets``, checks
+                                                        ``ack_fell_with_request`` and
+                                                        ``port_reset_release``
 top 110    the router's ``ready_q`` loses its reset     ``make router-bench``, every run,    caught
                                                         check ``ready_in_reset``
 =========  ===========================================  ===================================  ==========
@@ -325,37 +328,78 @@ With FIT items the mutant failed at each of the four steps and places tried. Whe
 reads fall in the slot, so the run is tied to the event schedule of the lane and can stop catching the
 mutant if that schedule changes.
 
-Top survivors left open
-~~~~~~~~~~~~~~~~~~~~~~~
+Top survivors 31 and 108
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two top survivors have neither a test nor a proof.
+Both were first left open with neither a test nor a proof, on a reading of the RTL that each changes
+at most the cycle of an acknowledge or a take. Simulation then showed that 108 breaks the register
+port's handshake at the block's pins, and that 31 moves the lane's outputs by a cycle.
 
-* 108 sticks the first flop of the register port's reset synchronizer at 1, so that the port leaves
-  its own reset at the first ``reg_clk`` edge after ``reg_rst_n`` rises instead of the second. The
-  port logic, its acknowledge synchronizer and the request register all move one edge earlier
-  together, and the check of the core's acknowledge before a new request still sees that
-  acknowledge sampled after the port reset fell (reading of the RTL). The only change at the pins is
-  that the acknowledge of a request held across a port reset comes one ``reg_clk`` cycle early. The
-  *Cartmel-OFE interface specification* gives that latency only as within 16 cycles, and no document
-  gives an exact figure for it, so a test would judge the RTL's own cycle. The register port testbench
-  passes with the mutant in a scratch copy. The outputs differ, so no equivalence proof is possible.
-  What the mutant loses is the second flop's protection against metastability at the release, which
-  no simulation shows.
-* 31 clears ``pass_done_changed`` of lane 0 in every cycle out of reset, so an item may be taken in
-  the cycle in which the scrub reference moves, judged against the reference before the move. The
-  reference moves to ``Ls_start`` or to a CLEAR time. Both lie between the old reference and the lane
-  time, and the lane time does not lie after the item's time, because the router sends two successive
-  items of a lane less than 2^15 ticks apart or with a CLEAR between them (the *Cartmel-OFE design
-  specification*, section "Why 16 bits are enough"). An item fresh against the old reference is
-  therefore fresh against the new one, and no pin of the block may differ (reading of the RTL). A
-  test at the lane's ports would have to break that input rule. A proof at the lane needs the rule as
-  an assumption, which the proof script's assumption files cannot state (they only hold an input at 0
-  after a reset edge), and a proof at the top, with the router in front of the lanes, was not tried.
+* 108 sticks the first flop of the register port's reset synchronizer at 1, so that the port's
+  synchronized reset rises at the first ``reg_clk`` edge after ``reg_rst_n`` rises instead of the
+  second. ``reg_ack`` is the port's acknowledge register gated by that reset, and the register is
+  cleared by the reset stage behind the synchronizer, one edge later. After a port reset shorter than
+  a ``reg_clk`` cycle, with an acknowledged request held, the mutant lets ``reg_ack`` rise again for
+  one cycle before the stage clears the register, and ``reg_ack`` then falls with ``reg_req`` still
+  high and neither reset asserted. The *Cartmel-OFE interface specification* (sections "Register
+  port" and "Reset behaviour") allows a reset at any time and lets ``reg_ack`` fall only after
+  ``reg_req`` falls or at a reset. The earlier reading missed the reset stage, and the register port
+  testbench then applied only core resets.
+
+  The new ``port_resets`` run of the register port testbench holds an acknowledged ID read and
+  applies twelve port resets of 0.4 ns, 3.1 ns and 14.7 ns, released at phases that sweep a
+  ``reg_clk`` cycle. Every run of that testbench now also checks the documented two-flop release of
+  the port's reset (the integration notes, section "Resets"): the synchronized reset falls at once with
+  ``reg_rst_n``, is still low after the first ``reg_clk`` edge that follows its rise and is high after
+  the second (check ``port_reset_release``, which reads the block's ``reg_rst_n_sync``). On the RTL::
+
+     register port bench: 12 port resets of 0.4 to 14.7 ns, 12 releases timed, held ID read acknowledged again after each
+     REG_PORT_BENCH PASS 2 runs
+
+  With the patch ``tests/faults/mutant_cartmel_ofe_seed11_108.patch``, which makes the change in the
+  register port's instance alone, both runs fail (a scratch copy)::
+
+     check port_reset_release failed at 25.2 ns, reg_clk cycle 5: the port's synchronized reset is 1 after the first reg_clk edge since reg_rst_n rose, not 0 until the second
+     check ack_fell_with_request failed at 117.7 ns, reg_clk cycle 24: reg_ack fell while reg_req is high and neither reset is asserted
+     check ack_after_port_reset failed at 130.2 ns, reg_clk cycle 26: reg_ack did not stay high for the held request after the port reset
+
+  The handshake failure is a fault at the pins that the specification forbids; the release check
+  reads an internal net and holds the documented synchronizer depth.
+
+* 31 clears ``pass_done_changed`` of lane 0 in every cycle out of reset, so that the map may take a
+  FIT or HALO item in the cycle after a clear ends or a scrub pass completes, where the RTL waits one
+  cycle for the stall rule to be judged against the new scrub reference. The reference moves to
+  ``Ls_start`` or to a CLEAR time, both between the old reference and the lane time, and the lane time
+  does not lie after the item's time, because the router sends two successive items of a lane less
+  than 2^15 ticks apart or with a CLEAR between them (the *Cartmel-OFE design specification*, section
+  "Why 16 bits are enough"). An item fresh against the old reference is therefore fresh against the new
+  one: the mutant takes the same items with the same results, one cycle earlier after some clears and
+  pass ends (reading of the RTL). The specification leaves that cycle free, since it gives the stall
+  rule and not the cycle of a take, so no check of the specification can catch it, and no equivalence
+  proof is possible because the outputs move.
+
+  The new ``make lane-trace-bench`` runs the eight runs of the lane idle testbench with a digest of
+  every lane output in every cycle, compared each 1,000 cycles and at the end with records of the same
+  runs on the frozen RTL (``tests/traces``, written by ``make lane-trace-record``). It judges the RTL's
+  own schedule and not the specification: a change of the lane that moves any output by a cycle fails
+  it, also one that the specification allows, and the records are then written again with the reason in
+  the commit. On the RTL every run equals its record. With the patch
+  ``tests/faults/mutant_cartmel_ofe_seed11_31.patch`` (every lane) the runs ``random:1`` and
+  ``random:2`` fail in their first thousand cycles, and the other six equal their records, so in them
+  no take fell in a cycle after a clear or pass end (a scratch copy)::
+
+     check trace failed in cycle 1000: outputs differ from the record tests/traces/lane_idle_random_1.trace at line 1: step 1000 607865fa recorded, step 1000 d85c6b16 here
+     LANE_TRACE_BENCH FAIL random:1 random:2
+
+  A run with a digest line every cycle, in a scratch copy, put the first difference in seed 1 at cycle
+  860: the CLEAR's clear ends at cycle 858, the RTL takes the next FIT at cycle 860, and the mutant at
+  859.
 
 The top's count under the sign-off command cannot change: its mutant check runs the block testbench
-alone, and that testbench is locked. It stays at 25 of 30, under the bar of 26. Of its eight
-survivors, six (5, 18, 26, 28, 107, 110) are now caught by partition and unit testbenches outside it
-and planted as faults, and two (31, 108) stay open. The default draw of release 1.1 met the bar
+alone, and that testbench is locked. It stays at 25 of 30, under the bar of 26. All eight of its
+survivors are now caught by partition and unit testbenches outside it and planted as faults: 5, 18,
+26, 28, 107 and 110 first, then 108 and 31 (31 only by the lane trace testbench, which judges the
+RTL's own schedule). The default draw of release 1.1 met the bar
 (29 of 30).
 
 Runs after the tests
@@ -432,9 +476,10 @@ Not run
   register port testbenches.
 * ``make seq-proofs`` was not run with all five proofs in one call. The two new proofs ran alone,
   each with one thread.
-* The two open top survivors (31 and 108) have no test and no proof, and the top's mutant count on
-  this draw stays under its bar. The row ``review_draw:seed_11:cartmel_ofe_mutants`` of
-  ``signoff/pending`` lists it. The top's draw was not run again after the new tests, because its
+* The top's mutant count on this draw stays under its bar, because sign-off's mutant check reads
+  the locked block testbench alone. The row ``review_draw:seed_11:cartmel_ofe_mutants`` of
+  ``signoff/pending`` lists it. Top survivor 31 is caught only by a test of the RTL's own cycle
+  schedule, not by a check of the specification. The top's draw was not run again after the new tests, because its
   count comes from the locked block testbench alone.
 * The six faults of the top that act on the layout were not checked after the new tests, because
   the build folder of that run held no layout (see above). They last passed in

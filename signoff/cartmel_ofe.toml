@@ -270,3 +270,19 @@ says = "check ack_in_core_reset failed"
 patch = "tests/faults/mutant_cartmel_ofe_seed11_28.patch"
 command = "make lane-idle-bench"
 says = "check busy_wrap_stale failed"
+
+# Surviving mutant 108 of the seed 11 draw: the first flop of the register port's reset synchronizer is
+# stuck at 1, so after a port reset shorter than a reg_clk cycle reg_ack rises again for the abandoned
+# access and then falls with reg_req still high, caught by the register port testbench
+[[fault]]
+patch = "tests/faults/mutant_cartmel_ofe_seed11_108.patch"
+command = "make reg-port-bench REG_PORT_RUNS=port_resets"
+says = "check ack_fell_with_request failed"
+
+# Surviving mutant 31 of the seed 11 draw: the map takes an item in the cycle after a clear or a scrub
+# pass ends, one cycle before the RTL does, which the specification allows; caught by the lane trace
+# testbench, which compares the lane's outputs cycle by cycle with records from the frozen RTL
+[[fault]]
+patch = "tests/faults/mutant_cartmel_ofe_seed11_31.patch"
+command = "make lane-trace-bench"
+says = "outputs differ from the record"

@@ -79,7 +79,7 @@ module reg_port_tb;
   endfunction
 
   function automatic void end_run();
-    $display("register port bench: %0d core resets, %0d acknowledges timed, reg_clk cycle %0d",
+    $display("register port bench: %0d resets applied, %0d acknowledges timed after a core reset, reg_clk cycle %0d",
              resets_applied, acks_timed, reg_cycle);
     if (failed_checks.size() != 0) begin
       $display("BENCH FAIL %s", first_failure);
@@ -147,6 +147,42 @@ module reg_port_tb;
       fail("read_data", $sformatf("ID read returned %h with reg_ack high", reg_rdata));
   end
 
+  // Register port reset: asserted at once, and released through the block's two-flop reset
+  // synchronizer on reg_clk (integration notes, section Resets), whose output reg_rst_n_sync is still
+  // low after the first reg_clk edge that follows the rise of reg_rst_n and high after the second.
+  // reg_ack falls as soon as reg_rst_n is asserted (interface specification, section Reset behaviour).
+  int port_edges_after_release = -1;
+  int port_releases_timed = 0;
+
+  always @(negedge reg_rst_n) begin
+    port_edges_after_release = -1;
+    #0.01;
+    if (dut.reg_rst_n_sync !== 1'b0)
+      fail("port_reset_assert", $sformatf("the port's synchronized reset is %b just after reg_rst_n fell", dut.reg_rst_n_sync));
+    if (reg_ack !== 1'b0)
+      fail("port_reset_ack", $sformatf("reg_ack is %b just after reg_rst_n fell", reg_ack));
+  end
+
+  always @(posedge reg_rst_n)
+    port_edges_after_release = 0;
+
+  always @(posedge reg_clk) begin
+    if (reg_rst_n === 1'b1 && port_edges_after_release >= 0)
+      port_edges_after_release++;
+  end
+
+  always @(negedge reg_clk) begin
+    if (reg_rst_n === 1'b1 && port_edges_after_release == 1 && dut.reg_rst_n_sync !== 1'b0)
+      fail("port_reset_release", $sformatf("the port's synchronized reset is %b after the first reg_clk edge since reg_rst_n rose, not 0 until the second",
+                                           dut.reg_rst_n_sync));
+    if (reg_rst_n === 1'b1 && port_edges_after_release == 2) begin
+      if (dut.reg_rst_n_sync !== 1'b1)
+        fail("port_reset_release", $sformatf("the port's synchronized reset is %b after the second reg_clk edge since reg_rst_n rose", dut.reg_rst_n_sync));
+      port_releases_timed++;
+      port_edges_after_release = -1;
+    end
+  end
+
   task automatic wait_reg_cycles(int count);
     repeat (count)
       @(negedge reg_clk);
@@ -191,6 +227,38 @@ module reg_port_tb;
     wait_ack(1'b0);
   endtask
 
+  // Register port resets of 0.4 ns to three reg_clk cycles, with an ID read held across them, released
+  // at phases that sweep a reg_clk cycle. The held request is a new access once the port is out of
+  // reset, so reg_ack rises again after each.
+  task automatic run_port_resets();
+    int timed_before = port_releases_timed;
+    reg_we = 1'b0;
+    reg_addr = REG_ID;
+    reg_req = 1'b1;
+    wait_ack(1'b1);
+    for (int step = 0; step < 12; step++) begin
+      real delay = 0.3 + 0.4 * step;
+      real width = (step % 3 == 0) ? 0.4 : (step % 3 == 1) ? 3.1 : 14.7;
+      @(posedge reg_clk);
+      #(delay);
+      reg_rst_n = 1'b0;
+      #(width);
+      reg_rst_n = 1'b1;
+      resets_applied++;
+      wait_ack(1'b1);
+      wait_reg_cycles(3);
+      if (reg_ack !== 1'b1)
+        fail("ack_after_port_reset", "reg_ack did not stay high for the held request after the port reset");
+    end
+    if (port_releases_timed - timed_before != resets_applied)
+      fail("port_reset_release", $sformatf("%0d of %0d port reset releases timed", port_releases_timed - timed_before, resets_applied));
+    $display("register port bench: %0d port resets of 0.4 to 14.7 ns, %0d releases timed, held ID read acknowledged again after each",
+             resets_applied, port_releases_timed - timed_before);
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    wait_ack(1'b0);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     $display("register port bench: test %s", test_name);
@@ -211,6 +279,7 @@ module reg_port_tb;
 
     case (test_name)
       "core_resets": run_core_resets();
+      "port_resets": run_port_resets();
       default: fail("test", $sformatf("no test named %s", test_name));
     endcase
     end_run();
