@@ -9,14 +9,14 @@ RTL was tightest.
 Results
 -------
 
-============  ======================  ============  ========  ==============  =====
-Level         Synthesized cells       Outline (um)  Placed    WNS / TNS (ps)  SLVT
-              (registers)                           util.
-============  ======================  ============  ========  ==============  =====
-ofe_lane      25,076 (6,160)          151.2 x 100.4 45.5%     +25.9 / 0       7.3%
-ofe_hist      24,398 (6,128)          215.5 x 95.3  45.3%     +62.6 / 0       6.3%
-cartmel_ofe   17,227 (4,650)          854.8 x 120.7 (top)     -9.4 / -9.4     5.7%
-============  ======================  ============  ========  ==============  =====
+============  ======================  ===================  ========  ==============  =====
+Level         Synthesized cells       Outline (um)         Placed    WNS / TNS (ps)  SLVT
+              (registers)                                  util.
+============  ======================  ===================  ========  ==============  =====
+ofe_lane      25,076 (6,160)          151.2 x 100.4        45.5%     +25.9 / 0       7.3%
+ofe_hist      24,398 (6,128)          215.5 x 95.3         45.3%     +62.6 / 0       6.3%
+cartmel_ofe   17,227 (4,650)          854.8 x 120.7        (top)     -9.4 / -9.4     5.7%
+============  ======================  ===================  ========  ==============  =====
 
 The placed utilization leaves room for the clock tree, hold buffers and repair, which added about 14%
 of cell area in the allowance the outlines were sized with, so that the final layout lands at 52%.

@@ -23,15 +23,15 @@ and port buffers) against the 1,000 ps clock. The ideal-clock column is the
 worst slack of the synthesis timing report before any repair.
 
 ==  =  ===========  ======  =========  ========  ===================  =====================
-P   S  4 lanes       Cells   Registers  Area      Estimate, spare      Worst slack, ideal
-                                        (um2)     (ps)                 clocks (ps)
+P   S  4 lanes      Cells   Registers  Area      Estimate, spare      Worst slack, ideal
+                                       (um2)     (ps)                 clocks (ps)
 ==  =  ===========  ======  =========  ========  ===================  =====================
-3   9  444 M/s       22,404  5,251      8,782.5   2                    -67.0
-4   7  571 M/s       22,726  5,301      8,826.5   2                    -53.1
-5   6  667 M/s       23,504  5,469      8,930.9   0                    -61.6
-6   5  800 M/s       23,356  5,531      8,934.8   3                    -83.1
-7   5  800 M/s       23,926  5,614      8,998.6   3                    -96.5
-8   5  800 M/s       23,922  5,670      9,022.6   1                    -59.7
+3   9  444 M/s      22,404  5,251      8,782.5   2                    -67.0
+4   7  571 M/s      22,726  5,301      8,826.5   2                    -53.1
+5   6  667 M/s      23,504  5,469      8,930.9   0                    -61.6
+6   5  800 M/s      23,356  5,531      8,934.8   3                    -83.1
+7   5  800 M/s      23,926  5,614      8,998.6   3                    -96.5
+8   5  800 M/s      23,922  5,670      9,022.6   1                    -59.7
 ==  =  ===========  ======  =========  ========  ===================  =====================
 
 The first synthesis of the committed RTL at P = 5 gave 25,076 cells and 6,160
