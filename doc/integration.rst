@@ -14,10 +14,11 @@ second, asynchronous clock.
    :alt: Final layout of cartmel_ofe, four lanes and the histogram from west to east
 
 Unless another run is named, the figures below come from the release run of
-1.2, commit bdbc2aa (run record *Release 1.2*): the whole sign-off of every
+1.2, commit e9903f1 (run record *Release 1.2*): the whole sign-off of every
 level with the release bars, ``make scan-sim``, ``make own-checks``, ``make
-handoff`` and ``make views-vs-flat``, on a layout built from an empty build
-folder. Its figures are kept in the runs table (``runs/signoff.csv``). Release
+handoff``, ``make views-vs-flat`` and ``make handoff-sdc-check``, on a layout
+built from an empty build folder. A first release run of commit bdbc2aa gave
+the same figures on the same layout. Its figures are kept in the runs table (``runs/signoff.csv``). Release
 1.2 keeps the RTL and the partitions' layouts of release 1.1 and lays the top
 out again against the partitions' port budgets. It adds the capture mode and
 hand-off constraints that need no file of the sign-off command. The block's
@@ -745,12 +746,15 @@ None of the following is a failed check.
   for them. Yosys and ABC prove each of the three equivalent to the RTL
   in the functional mode from any power-up state and reset
   (``make seq-proofs``); the scan and capture modes are outside those
-  proofs. A second draw (``--seed 11``) left 13 survivors: eleven are now
-  caught by unit testbenches or proved the same way (lane 108 only for
-  senders that share the lane's reset), and two at the top (31, a pass
-  flag that reading the RTL shows no port can see, and 108, a register port
-  reset released one edge early, which only the metastability margin
-  notices) have neither (run record *Second review draw*).
+  proofs. A second draw (``--seed 11``) left 13 survivors, each now caught
+  by a unit testbench or proved the same way (lane 108 only for senders
+  that share the lane's reset). Top survivor 108, a register port reset
+  released one edge early, breaks the handshake after a port reset shorter
+  than a ``reg_clk`` cycle and is caught at the pins. Top survivor 31 takes
+  an item one cycle earlier after a clear or a scrub pass, which the
+  specification allows; only the lane trace testbench, which compares the
+  lane's outputs with records of the frozen RTL, catches it (run record
+  *Second review draw*).
 * The vote latency, the crossbar wait and the STATUS.IDLE filter are held by
   RTL assertions, which the sign-off command's gate-level runs do not read.
   At gate level, ``make vote-path`` reads the vote latency and the crossbar

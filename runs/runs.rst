@@ -462,3 +462,13 @@ are estimates.
      - 0 / 0 / 0
      - 4,158 (53.0%) / 4,503 (52.4%) / 3,259
      - release_1_2
+   * - release 1.2, fresh clone of e9903f1, release bars, sign-off command 1.6d, faults for the seed 11 survivors 31 and 108
+     - lane / hist / top
+     - sign-off, all groups
+     - +33.6 / +38.0 / +14.8 (sign-off)
+     - 0 / 0 / 0
+     - +8.9 / +10.6 / +9.3 (sign-off)
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 4,158 (53.0%) / 4,503 (52.4%) / 3,259
+     - release_1_2

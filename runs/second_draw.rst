@@ -451,6 +451,12 @@ commands fail without the fault when ``build/flow`` is missing, for example ``Fi
 of cartmel_ofe``. They were not run again, since the layout was not rebuilt for them, so in this run
 they are unchecked.
 
+The entries of top survivors 108 and 31 were planted first in the release run of commit e9903f1
+(run record *Release 1.2*), whose faults check at the top passed 26 of 26 items::
+
+   mutant_cartmel_ofe_seed11_108: the command exited with 2 and printed 'check ack_fell_with_request failed'
+   mutant_cartmel_ofe_seed11_31: the command exited with 2 and printed 'outputs differ from the record'
+
 The two proofs ran through the committed target, each alone::
 
    make seq-proofs SEQ_PROOFS=ofe_lane:tests/faults/mutant_ofe_lane_8.patch
