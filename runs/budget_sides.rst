@@ -94,8 +94,27 @@ causes:
 
 A second attempt took 10 ps off every setup budget and added 5 ps to every hold budget in the views.
 The post-route repair then made setup worse (-35.4 ps) and the stage stopped, so the margins were
-taken out again. Holding the remaining checks needs the skew of the top's tree balanced per corner at
-the histogram, or a second rebudget of these windows, which the frozen budgets do not allow.
+taken out again. Holding the remaining checks then seemed to need the skew of the top's tree balanced
+per corner at the histogram, or a second rebudget of these windows, which the frozen budgets do not
+allow. A later reading of the same table (``build/checks/budget_slack/ofe_hist.tsv`` of the release
+run of commit e9903f1) shows spare on the other side of each of the seven ports:
+
+==================  ==================  ==================
+Port, check         Missed side (ps)    Other side (ps)
+==================  ==================  ==================
+``out_data[50]``    setup -8.4          hold +61.2
+``out_data[22]``    setup -0.3          hold +57.1
+``out_data[5]``     setup -2.1          hold +50.9
+``vote1_data[16]``  setup -2.5          hold +13.3
+``vote1_data[14]``  hold -0.5           setup +48.7
+``vote1_data[9]``   hold -2.6           setup +44.4
+``vote3_data[8]``   hold -5.7           setup +71.0
+==================  ==================  ==================
+
+The window between the two budgets of each port therefore does not bind it alone. The top's
+post-route repair works against the budget views, in which it ended with misses of its own (setup
+-23.9 ps, hold -16.1 ps), and a repair of the top's side aimed at these checks' own figures was not
+tried.
 
 Checks
 ------
