@@ -113,8 +113,21 @@ Port, check         Missed side (ps)    Other side (ps)
 
 The window between the two budgets of each port therefore does not bind it alone. The top's
 post-route repair works against the budget views, in which it ended with misses of its own (setup
--23.9 ps, hold -16.1 ps), and a repair of the top's side aimed at these checks' own figures was not
-tried.
+-23.9 ps, hold -16.1 ps). Read in the repair's own session, the views give ``vote3_data[8]`` hold
+-16.1 ps at FF with setup +48.1 ps at SS, ``vote1_data[16]`` setup -23.9 ps with hold +2.9 ps, and
+``out_data[50]`` setup -0.8 ps: 10 to 21 ps more pessimistic than the check at the vote inputs and
+7.6 ps less at ``out_data[50]``, so the repair sees other ports as the worst.
+
+A third attempt, in a scratch copy of commit 3b82620 with the partitions unchanged, added a hold
+repair to the post-route stage (``repair_timing -hold -hold_margin 0`` after the setup repair, the
+stage run when hold misses too). The stage added 48 cells, resized 77 and rerouted 235 nets, and
+ended at setup -33.4 ps and hold -8.4 ps in the budget views. ``make budget-check`` then held the
+three hold misses and ``vote1_data[16]``'s old figure, but failed on four setup checks
+(``vote1_data[6]`` -11.9 ps, ``vote1_data[16]`` -3.6, ``vote1_data[8]`` -3.1, ``out_data[18]`` -0.1
+ps, with ``out_data[5]``, ``[22]`` and ``[50]`` as before), and flat timing failed at SS by 1.0 ps.
+The hold buffers that the views ask for on the vote words take the setup side that the check
+gives them. The attempt was not kept; a repair aimed at this check's own figures, with the
+partitions' timing in the session, was not tried.
 
 Checks
 ------

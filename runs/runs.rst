@@ -472,3 +472,13 @@ are estimates.
      - 0 / 0 / 0
      - 4,158 (53.0%) / 4,503 (52.4%) / 3,259
      - release_1_2
+   * - top with a post-route hold repair against the budget views (scratch copy of 3b82620, not kept)
+     - top
+     - post-route repair, flat timing, budget check
+     - -33.4 (budget views); flat -1.0 (SS)
+     - not recorded
+     - -8.4 (budget views); flat +9.8 (FF)
+     - not recorded
+     - 0
+     - not recorded
+     - budget_sides
