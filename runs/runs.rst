@@ -482,3 +482,13 @@ are estimates.
      - 0
      - not recorded
      - budget_sides
+   * - DRC draw of seed 23 on the release 1.2 layout
+     - lane / hist / top
+     - sign-off drc only
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 / 0 / 0 judged
+     - not recorded
+     - second_draw

@@ -511,3 +511,28 @@ signoff/cartmel_ofe.toml --seed 11 --only drc --out build/draw11_drc_cartmel_ofe
 The mutant draw depends on the RTL alone, which did not change, so it was not run again. The release
 run of 1.2 judged the default draw's windows on the same layout.
 
+
+DRC draw of seed 23
+-------------------
+
+After the release run of commit e9903f1, the DRC check alone ran once more at every level with a seed
+not used before, on a build of the same layout (its final DEFs have the release's SHA-256)::
+
+   signoff run signoff/ofe_lane.toml -j 4 --seed 23 --only drc --out DIR
+   signoff run signoff/ofe_hist.toml -j 4 --seed 23 --only drc --out DIR
+   signoff run signoff/cartmel_ofe.toml -j 4 --seed 23 --only drc --out DIR
+
+The three ran side by side, each in a folder of its own outside the project:
+
+=============  ==================  =======================  ====================================
+Level          DRC windows         Check                    Markers of rules that stock blocks
+                                                            break too (not judged)
+=============  ==================  =======================  ====================================
+ofe_lane       36 of 143           3 of 3 passed, 379 s     14,159 in 15 rules
+ofe_hist       44 of 220           3 of 3 passed, 406 s     20,003 in 10 rules
+cartmel_ofe    198 of 988          3 of 3 passed, 1607 s    104,207 in 17 rules
+=============  ==================  =======================  ====================================
+
+No judged marker was found. The windows' places were not written into a table, since the record
+script also reads a mutant draw, which this run did not make, so the overlap with the draws of the
+default seed and of seeds 2 and 11 is not known.
