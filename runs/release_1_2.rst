@@ -151,3 +151,7 @@ What was not run
 * ``make seed-sweep`` and ``make stall-probe`` were not repeated; the RTL is that of release 1.1.
 * The sign-off command's mutant check of seed 11 was not run again after the new tests, since it
   reads the locked block testbench alone; its count at the top stays 25 of 30.
+* The commits after e9903f1 (to c91cd57) change run records, the README, the integration notes and the
+  text of ``signoff/pending`` rows only. They were not released again; a fresh-clone ``sh .ci/run`` of
+  commit c91cd57 with an empty ``HOME`` passed in 15 minutes 44 s, and ``make budget-check`` passed on
+  the main build with the rows' new text.
