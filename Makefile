@@ -228,16 +228,25 @@ endef
 
 $(foreach l,$(LEVELS),$(eval $(call chains,$(l))))
 
-# Scan shift simulation of each level's placed netlist, the top's with its partitions' netlists.
-# scan-shift runs it on the netlists already placed, for the levels in SCAN_LEVELS.
+# Scan shift simulation of each level's final netlist, the one that ships, the top's with its
+# partitions' final netlists. scan-shift runs it on the netlists already built, for the levels in
+# SCAN_LEVELS. SCAN_TOP_NETLIST and SCAN_TOP_CHAINS name another netlist and chain file for the top,
+# such as those of an ECO stage after the post-route repair.
 SCAN_LEVELS ?= $(LEVELS)
+SCAN_TOP_NETLIST ?= $(BUILD)/cartmel_ofe/9_eco.v
+SCAN_TOP_CHAINS ?= $(BUILD)/cartmel_ofe/3_scan.chains
 .PHONY: scan-sim scan-shift
-scan-sim: $(foreach l,$(LEVELS),$(BUILD)/$(l)/4_place.odb)
+
+# Take each final netlist from its repair stage, which writes it beside the database
+$(foreach l,$(LEVELS),$(BUILD)/$(l)/9_eco.v): %.v: %.odb ;
+
+scan-sim: $(foreach l,$(LEVELS),$(BUILD)/$(l)/9_eco.v) $(SCAN_TOP_NETLIST)
 	@$(MAKE) --no-print-directory scan-shift
 
 scan-shift:
 	@$(foreach l,$(SCAN_LEVELS),SIM="$(SIM)" LIBS="$(call cell_libs,SS)" python3 scripts/scan_shift.py --level $(l) \
-	  --build $(BUILD) --out $(BUILD)/$(l)/scan_shift &&) true
+	  --build $(BUILD) $(if $(filter cartmel_ofe,$(l)),--netlist cartmel_ofe=$(SCAN_TOP_NETLIST) \
+	  --chains cartmel_ofe=$(SCAN_TOP_CHAINS)) --out $(BUILD)/$(l)/scan_shift &&) true
 
 synth: $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth.v)
 place: $(foreach l,$(LEVELS),$(BUILD)/$(l)/4_place.odb)

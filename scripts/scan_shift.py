@@ -88,9 +88,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=PARTITIONS + ("cartmel_ofe",))
     parser.add_argument("--build", required=True, help="flow build folder with a folder for each level")
-    parser.add_argument("--stage", default="4_place", help="netlist stage to simulate")
+    parser.add_argument("--stage", default="9_eco", help="netlist stage to simulate, the final one by default")
     parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=FILE",
-                        help="another netlist for a level, such as a scratch copy")
+                        help="another netlist for a level, such as a later ECO stage or a scratch copy")
+    parser.add_argument("--chains", action="append", default=[], metavar="LEVEL=FILE",
+                        help="another chain file for a level, in the form that stitching writes")
     parser.add_argument("--out", required=True, help="work folder")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds")
     args = parser.parse_args()
@@ -98,7 +100,14 @@ def main():
     build = Path(args.build)
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    overrides = dict(entry.split("=", 1) for entry in args.netlist)
+    overrides = {}
+    chain_overrides = {}
+    for option, entries, table in (("--netlist", args.netlist, overrides), ("--chains", args.chains, chain_overrides)):
+        for entry in entries:
+            level, separator, path = entry.partition("=")
+            if not separator or level not in PARTITIONS + ("cartmel_ofe",) or not path:
+                sys.exit(f"scan shift: {option} {entry} is not LEVEL=FILE")
+            table[level] = path
     simulator = shlex.split(os.environ.get("SIM", ""))
     libraries = os.environ.get("LIBS", "").split()
     if not simulator or not libraries:
@@ -112,8 +121,12 @@ def main():
     chains = {}
     for level in levels:
         netlists[level] = Path(overrides.get(level, build / level / f"{args.stage}.v"))
-        chains[level] = read_chains(build / level / "3_scan.chains")
-    print(f"scan shift: {args.level}, netlists {' '.join(str(netlists[level]) for level in levels)}")
+        chain_file = Path(chain_overrides.get(level, build / level / "3_scan.chains"))
+        for path in (netlists[level], chain_file):
+            if not path.is_file():
+                sys.exit(f"scan shift: FAIL, {path} is missing")
+        chains[level] = read_chains(chain_file)
+        print(f"scan shift: {level}, netlist {netlists[level]}, chains {chain_file}")
 
     # Check that the own chains hold every scan flop of their netlist exactly once
     read = {level: read_netlist(netlists[level]) for level in levels}

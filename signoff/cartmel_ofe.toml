@@ -137,7 +137,7 @@ name = "scan_flop_bypassed"
 build = "python3 tests/faults/skip_scan_flop.py"
 command = "make scan-shift SCAN_LEVELS=ofe_lane"
 says = "bits lost, added or wrong"
-needs = ["build/flow/ofe_lane/4_place.v"]
+needs = ["build/flow/ofe_lane/9_eco.v"]
 
 [[fault]]
 patch = "tests/faults/clock_period_short.patch"

@@ -4,7 +4,7 @@
 import re
 import sys
 
-NETLIST = "build/flow/ofe_lane/4_place.v"
+NETLIST = sys.argv[1] if len(sys.argv) > 1 else "build/flow/ofe_lane/9_eco.v"
 FLOP = re.compile(r"^\s*(SDFH\w+)\s+(\\\S+|\w+)\s*\(")
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 
