@@ -184,7 +184,8 @@ Event word
      - Sensor row, 0 to 319.
    * - ``[50]``
      - polarity
-     - Carried and not used.
+     - Polarity of the event, 0 or 1. POLARITY selects the polarities that
+       are processed.
    * - ``[61:51]``
      - zero
      - Should be 0. Not checked.
@@ -210,10 +211,14 @@ word that has not been transferred. The port takes at most one word a cycle.
 * when the lanes cannot take more work (back-pressure)
 
 Every transferred word is processed. An event of kind 0 with x and y at most
-319 is counted in EVENTS and processed. A window-end word is counted in
-WINDOWS and ends the current histogram window. A word of a reserved kind, or
-an event with x or y above 319, is counted in DROPPED and has no other
-effect.
+319 and polarity p is counted in EVENTS and processed when bit p of POLARITY
+is 1. A window-end word is counted in WINDOWS and ends the current histogram
+window. A word of a reserved kind, or an event with x or y above 319, is
+counted in DROPPED and has no other effect. An event of kind 0 with x and y at
+most 319 and bit p of POLARITY at 0 is filtered. It is counted in DROPPED,
+reaches no lane and no histogram, and has no other effect. Every transferred
+word is counted in exactly one of EVENTS, WINDOWS and DROPPED. At the reset
+value of POLARITY (3) no event is filtered.
 
 Event timestamps must not decrease from one event to the next. Equal
 timestamps are allowed. When a timestamp decreases, each lane that the
@@ -395,18 +400,25 @@ are ignored on write. Addresses not listed read 0 and ignore writes.
      - 8
      - Speed scale. Speed s counts octaves above ``2^-SPEED_SHIFT`` pixels
        per event time unit.
+   * - 0x07
+     - POLARITY
+     - ``[1:0]``
+     - config
+     - 3
+     - Events of polarity p are processed while bit p is 1 and filtered
+       while it is 0 (see "Event transfers"). Added in release 1.3.
    * - 0x10
      - EVENTS
      - ``[31:0]``
      - RO
      - 0
-     - Accepted events of kind 0 in range.
+     - Accepted events of kind 0 in range that were not filtered.
    * - 0x11
      - DROPPED
      - ``[31:0]``
      - RO
      - 0
-     - Accepted words that were dropped.
+     - Accepted words that were dropped, filtered events included.
    * - 0x12
      - WINDOWS
      - ``[31:0]``
@@ -422,7 +434,7 @@ are ignored on write. Addresses not listed read 0 and ignore writes.
 
 Access rules:
 
-* A configuration register (0x02 to 0x06) takes a write only while ENABLE is
+* A configuration register (0x02 to 0x07) takes a write only while ENABLE is
   0 and IDLE is 1. Any other write to it is acknowledged, ignored, and sets
   CFG_REJECTED. A read returns the value in use.
 * A write to a read-only register is acknowledged and ignored, and does not
@@ -441,6 +453,15 @@ Access rules:
 
 After a core reset you should wait for INIT_BUSY to read 0, write the
 configuration, and then set ENABLE.
+
+POLARITY arrives in release 1.3 as a functional ECO on the routed release
+1.2 layout, because the RTL of release 1.2 is frozen. Up to release 1.2,
+address 0x07 is unused. It reads 0, ignores writes and never sets
+CFG_REJECTED, and the polarity bit of the event word is not read. From
+release 1.3, 0x07 reads the value in use and follows the configuration
+access rule above, so a write to it while ENABLE is 1 or IDLE is 0 sets
+CFG_REJECTED. With POLARITY at its reset value the block behaves as release
+1.2 in every other respect.
 
 
 Partition ports

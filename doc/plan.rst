@@ -195,11 +195,17 @@ follows:
 * A word of a reserved kind (2 or 3), or an event with x or y above 319, is
   dropped and counted in DROPPED. It is accepted at the port and has no other
   effect.
-* An event in range is counted in EVENTS and sent as a FIT item to the lane
-  of its stripe, and as a HALO item to a neighbouring lane when it lies
+* An event in range whose polarity p (bit 50 of the word) has bit p of
+  POLARITY at 0 is filtered. It is dropped and counted in DROPPED in the same
+  way, and sends no item to any lane.
+* Any other event in range is counted in EVENTS and sent as a FIT item to the
+  lane of its stripe, and as a HALO item to a neighbouring lane when it lies
   within two columns of a stripe boundary.
 * A window-end word is counted in WINDOWS and sent as a WINDOW item to all
   four lanes. It carries no time and never causes a map clear.
+
+Each accepted word is therefore counted in exactly one of EVENTS, WINDOWS and
+DROPPED.
 
 Grid coordinates are ``gx = x >> 1`` and ``gy = y >> 1`` (0 to 159). The
 stripe is ``k = gx / 40``. A lane j that receives an item stores it at the
@@ -224,6 +230,28 @@ vote, so each event is voted once. A word is accepted only when each lane
 it goes to has room in its router FIFO for all the items that the word
 generates there (one, or two with a map clear). Copies are therefore never
 split, and the items of each lane stay in port order.
+
+Polarity filter
+---------------
+
+The filter is applied as a word enters the router's skid buffer at the port.
+An event of kind 0 with a polarity that POLARITY does not select is stored
+there as kind 2, and from then on the router handles it as a reserved word.
+It sends no item, so it neither clears a map nor changes ``last_time`` or
+``has_time`` (section "Map clear"). When it is the first word taken after a
+rise of ENABLE, it still carries the mark that clears the ``has_time`` flags.
+POLARITY can change only while ENABLE is 0 and IDLE is 1. The port still
+takes a word for two cycles after ENABLE falls, and IDLE falls a few cycles
+after that word arrives, but the register port cannot deliver another access
+within that time. Every word is therefore filtered with the value in use.
+
+POLARITY arrives in release 1.3 as a functional ECO on the routed release 1.2
+layout of the top, because the RTL of release 1.2 is frozen. The change adds
+the two flops of POLARITY to ``reg_file`` and the filter logic in front of the
+upper kind bit of the skid buffer, and widens the configuration address range
+to 0x07. The partitions are not touched. At its reset value of 3 the block
+behaves as release 1.2, apart from reads and writes of 0x07, which release
+1.2 treats as an unused address.
 
 Event time
 ----------
