@@ -274,3 +274,5 @@ clean:
 include ci.mk
 
 include checks.mk
+
+include eco.mk

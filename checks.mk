@@ -2,9 +2,21 @@
 
 include tools/checks.mk
 
+comma := ,
+space := $(empty) $(empty)
+
 CHECKS := build/checks
-LATEST_DB = $(firstword $(wildcard $(foreach stage,9_eco 8_final 7_route 6_groute 5_cts,$(BUILD)/$(1)/$(stage).odb)))
-LATEST_SPEF = $(if $(filter %9_eco.odb %8_final.odb,$(call LATEST_DB,$(1))),$(patsubst %.odb,%.spef,$(call LATEST_DB,$(1))))
+
+# The block that the checks read: by default release 1.2's levels as built. make signoff and make
+# handoff name the block as it ships, with the ECO'd top, its patched RTL and its testbench.
+BLOCK_BUILD ?= $(BUILD)
+BLOCK_RTL ?= $(RTL)
+BLOCK_BENCH ?= model/ofe_model_pkg.sv tb/cartmel_ofe_tb.sv
+SIGNOFF_TOP ?= cartmel_ofe
+FINAL_STAGES = $(ECO_STAGE) 9_eco
+final_stages = $(subst $(space),$(comma),$(strip $(FINAL_STAGES)))
+LATEST_DB = $(firstword $(wildcard $(foreach stage,$(FINAL_STAGES) 8_final 7_route 6_groute 5_cts,$(BLOCK_BUILD)/$(1)/$(stage).odb)))
+LATEST_SPEF = $(if $(filter $(foreach stage,$(FINAL_STAGES) 8_final,%$(stage).odb),$(call LATEST_DB,$(1))),$(patsubst %.odb,%.spef,$(call LATEST_DB,$(1))))
 LANE_INSTANCES := u_lane0=ofe_lane u_lane1=ofe_lane u_lane2=ofe_lane u_lane3=ofe_lane u_hist=ofe_hist
 
 .PHONY: own-checks reset-sim slvt-share clock-report flat-timing ir-split column-density floorplan-final
@@ -21,27 +33,27 @@ own-checks:
 # Four-state simulation of the block from an unknown start through both resets
 reset-sim:
 	@SIM_FOUR_STATE="$(SIM_FOUR_STATE)" python3 scripts/reset_xcheck.py --log $(CHECKS)/reset_sim.log \
-	  $(RTL) model/fakeram_256x128.sv tests/reset_xcheck_tb.sv
+	  $(BLOCK_RTL) model/fakeram_256x128.sv tests/reset_xcheck_tb.sv
 
 # Vote latency and crossbar wait read at the partition pins, with the checker bound into the testbench,
 # first on the RTL and then on the final netlists of the top and both partitions
 VOTE_PATH_RUNS ?= workload throughput directed window backpressure edges config resets saturate random
-VOTE_PATH_BENCH := model/ofe_model_pkg.sv tb/cartmel_ofe_tb.sv tests/vote_path_checker.sv
+VOTE_PATH_BENCH = $(BLOCK_BENCH) tests/vote_path_checker.sv
 .PHONY: vote-path vote-path-rtl vote-path-netlist
 vote-path: vote-path-rtl vote-path-netlist
 
 vote-path-rtl:
 	@SIM="$(SIM_FOUR_STATE)" python3 scripts/vote_path.py --out $(CHECKS)/vote_path/rtl \
-	  --design $(RTL) model/fakeram_256x128.sv --bench $(VOTE_PATH_BENCH) $(foreach run,$(VOTE_PATH_RUNS),--run +test=$(run))
+	  --design $(BLOCK_RTL) model/fakeram_256x128.sv --bench $(VOTE_PATH_BENCH) $(foreach run,$(VOTE_PATH_RUNS),--run +test=$(run))
 
 vote-path-netlist:
 	@SIM="$(SIM_FOUR_STATE)" LIBS="$(call cell_libs,SS)" python3 scripts/vote_path.py --out $(CHECKS)/vote_path/netlist \
-	  --netlists $(BUILD) --stage 9_eco --design rtl/ofe_pkg.sv --bench $(VOTE_PATH_BENCH) \
+	  --netlists $(BLOCK_BUILD) --stage $(final_stages) --design $(firstword $(BLOCK_RTL)) --bench $(VOTE_PATH_BENCH) \
 	  $(foreach run,$(VOTE_PATH_RUNS),--run +test=$(run))
 
 # SLVT share of the latest placed or routed layout of each level
 slvt-share:
-	@python3 scripts/slvt_share.py --build $(BUILD) --top cartmel_ofe --partitions $(PARTITIONS)
+	@python3 scripts/slvt_share.py --build $(BLOCK_BUILD) --top cartmel_ofe --partitions $(PARTITIONS)
 
 # Clock insertion and link skew: each partition's own latencies first, then the top
 clock-report:
@@ -69,11 +81,12 @@ clock-report:
 flat-timing:
 	@PNR="$(CHECK_PNR)" PNR_LINK_ERRORS='$(CHECK_PNR_LINK_ERRORS)' THREADS=$(CHECK_THREADS) KIT_RCX=$(KIT_RCX) KIT_RC=$(KIT_RC) \
 	  LIBS="$(call cell_libs,SS) $(SRAM_LIB)" LIBS_FAST="$(call cell_libs,FF) $(SRAM_LIB)" \
-	  python3 scripts/flat_timing.py --build $(BUILD) --out $(CHECKS)/flat --top cartmel_ofe --instances $(LANE_INSTANCES)
+	  python3 scripts/flat_timing.py --build $(BLOCK_BUILD) --stages $(final_stages) \
+	  --out $(CHECKS)/flat --top cartmel_ofe --instances $(LANE_INSTANCES)
 
 # IR drop shared between the top and the partitions
 ir-split:
-	@python3 scripts/ir_split.py --signoff build/signoff --top cartmel_ofe --partitions $(PARTITIONS)
+	@python3 scripts/ir_split.py --signoff build/signoff --top $(SIGNOFF_TOP) --partitions $(PARTITIONS)
 
 # Placed density of the histogram's logic columns and the overflow of its global routing (DR-9)
 column-density: $(BUILD)/ofe_hist/4_place.def
@@ -90,7 +103,7 @@ floorplan-final: $(foreach l,$(LEVELS),$(BUILD)/$(l)/6_final.gds)
 floorplan-check:
 	@for level in $(FLOORPLAN_LEVELS); do \
 	  case $$level in cartmel_ofe) views="$(PARTITION_LEFS)";; *) views="";; esac; \
-	  python3 scripts/check_floorplan.py --final --level $$level --def $(BUILD)/$$level/6_final.def \
+	  python3 scripts/check_floorplan.py --final --level $$level --def $(BLOCK_BUILD)/$$level/6_final.def \
 	    --settings flow/settings.mk --chains 0 --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $$views || exit 1; \
 	done
 
@@ -213,12 +226,12 @@ rebudget-check:
 # from the budget reference recorded beside each view
 BLOCK_VIEWS := $(CHECKS)/block_views
 .PHONY: block-views
-block-views: $(BUILD)/cartmel_ofe/cartmel_ofe.lef $(foreach corner,SS FF,$(BUILD)/cartmel_ofe/cartmel_ofe_$(corner).reference)
+block-views: $(BLOCK_BUILD)/cartmel_ofe/cartmel_ofe.lef $(foreach corner,SS FF,$(BLOCK_BUILD)/cartmel_ofe/cartmel_ofe_$(corner).reference)
 	@mkdir -p $(BLOCK_VIEWS)
 	@$(foreach corner,SS FF,\
 	  LEVEL=cartmel_ofe CORNER=$(corner) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
-	    BLOCK_LEF=$(BUILD)/cartmel_ofe/cartmel_ofe.lef BLOCK_LIB=$(BUILD)/cartmel_ofe/cartmel_ofe_$(corner).lib \
-	    BLOCK_REFERENCE=$(BUILD)/cartmel_ofe/cartmel_ofe_$(corner).reference SDC=$(call SDC_FUNC,cartmel_ofe) \
+	    BLOCK_LEF=$(BLOCK_BUILD)/cartmel_ofe/cartmel_ofe.lef BLOCK_LIB=$(BLOCK_BUILD)/cartmel_ofe/cartmel_ofe_$(corner).lib \
+	    BLOCK_REFERENCE=$(BLOCK_BUILD)/cartmel_ofe/cartmel_ofe_$(corner).reference SDC=$(call SDC_FUNC,cartmel_ofe) \
 	    LIBS="$(call cell_libs,$(corner))" LIMITS=signoff/cartmel_ofe.limits.toml BLOCK_TOML=signoff/cartmel_ofe.toml \
 	    OUT_DIR=$(BLOCK_VIEWS) OUT=$(BLOCK_VIEWS)/cartmel_ofe_$(corner).tsv THREADS=$(CHECK_THREADS) \
 	    $(CHECK_PNR) -log $(BLOCK_VIEWS)/cartmel_ofe_$(corner).log scripts/check_block_views.tcl > /dev/null; \
@@ -232,7 +245,7 @@ block-views: $(BUILD)/cartmel_ofe/cartmel_ofe.lef $(foreach corner,SS FF,$(BUILD
 # Port slack and port pairs of the block's views against flat timing of the same layout, at every
 # corner and in each mode of the views. It reads the netlists and parasitics that flat timing
 # extracted, and the views in VIEWS_DIR, which a scratch run of the view writer can stand in for.
-VIEWS_DIR ?= $(BUILD)/cartmel_ofe
+VIEWS_DIR ?= $(HANDOFF)/cartmel_ofe
 VIEWS_VS_FLAT := $(CHECKS)/views_vs_flat
 .PHONY: views-vs-flat
 views-vs-flat:
@@ -379,7 +392,7 @@ lane-trace-record:
 # their wrap from values deposited below it, and every counter of a histogram bank driven past 65,535
 # and held there. Each run must end with BENCH PASS.
 COUNTER_RUNS ?= registers histogram
-COUNTER_BENCH := $(RTL) model/fakeram_256x128.sv tests/counter_limits_tb.sv
+COUNTER_BENCH = $(BLOCK_RTL) model/fakeram_256x128.sv tests/counter_limits_tb.sv
 .PHONY: counter-bench
 counter-bench:
 	@mkdir -p $(CHECKS)/counter_bench
@@ -430,7 +443,7 @@ router-bench:
 # inside one reg_clk cycle: reg_ack low until the core-alive level, its rise exactly two reg_clk edges
 # after it, and no fall while reg_req is high out of reset. The run must end with BENCH PASS.
 REG_PORT_RUNS ?= core_resets port_resets
-REG_PORT_BENCH := $(RTL) model/fakeram_256x128.sv tests/reg_port_tb.sv
+REG_PORT_BENCH = $(BLOCK_RTL) model/fakeram_256x128.sv tests/reg_port_tb.sv
 .PHONY: reg-port-bench
 reg-port-bench:
 	@mkdir -p $(CHECKS)/reg_port_bench
@@ -487,7 +500,7 @@ handoff_sdc_env = PNR="$(CHECK_PNR)" PNR_LINK_ERRORS='$(CHECK_PNR_LINK_ERRORS)' 
 .PHONY: handoff-sdc handoff-sdc-check
 handoff-sdc:
 	@$(handoff_sdc_env) python3 scripts/handoff_sdc.py generate --levels $(LEVELS) --partitions $(PARTITIONS) \
-	  --corners $(HANDOFF_CORNERS) --build $(BUILD) --out $(HANDOFF)/constraints --logs $(HANDOFF_SDC_CHECK)/generate \
+	  --corners $(HANDOFF_CORNERS) --build $(BLOCK_BUILD) --stages $(final_stages) --out $(HANDOFF)/constraints --logs $(HANDOFF_SDC_CHECK)/generate \
 	  $(if $(HANDOFF_SDC_MADE_BY),--made-by $(HANDOFF_SDC_MADE_BY))
 
 # Port slack of the hand-off against the project: at each corner and in each mode, the worst setup and

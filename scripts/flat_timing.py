@@ -28,6 +28,7 @@ def run(command, env, log_path, timeout):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", required=True)
+    parser.add_argument("--stages", default="9_eco", help="final stages of the levels, the first found of a comma list")
     parser.add_argument("--out", required=True)
     parser.add_argument("--top", default="cartmel_ofe")
     parser.add_argument("--instances", nargs="+", required=True, help="INSTANCE=LEVEL")
@@ -51,7 +52,8 @@ def main():
     levels = [args.top] + sorted(set(instances.values()))
     databases = {}
     for level in levels:
-        found = [stage for stage in ROUTED if os.path.isfile(os.path.join(args.build, level, stage))]
+        routed = [f"{stage}.odb" for stage in args.stages.split(",")] + list(ROUTED)
+        found = [stage for stage in routed if os.path.isfile(os.path.join(args.build, level, stage))]
         if found:
             databases[level] = os.path.join(args.build, level, found[0])
             continue

@@ -65,8 +65,10 @@ def generate(args):
         if not modes:
             failures.append(f"no constraints of {level} in {args.constraints}")
             continue
-        netlist = Path(args.build) / level / "9_eco.v"
-        spef = Path(args.build) / level / "9_eco.spef"
+        stages = [stage for stage in args.stages.split(",") if (Path(args.build) / level / f"{stage}.v").is_file()]
+        stage = stages[0] if stages else args.stages.split(",")[-1]
+        netlist = Path(args.build) / level / f"{stage}.v"
+        spef = Path(args.build) / level / f"{stage}.spef"
         for path in [netlist, spef]:
             if not path.is_file():
                 failures.append(f"no {path}")
@@ -97,7 +99,7 @@ def generate(args):
                 if trouble:
                     failures.append(f"{name} link problems, first: {trouble[0]}")
                 print(f"handoff sdc: {name} took {seconds:.1f} s")
-                made_by.append(f"constraints/{name}\thandoff-sdc (scripts/handoff_sdc.tcl, {sdc} on 9_eco at {corner})")
+                made_by.append(f"constraints/{name}\thandoff-sdc (scripts/handoff_sdc.tcl, {sdc} on {stage} at {corner})")
 
     # Note the target of each file for the manifest
     if args.made_by:
@@ -281,6 +283,7 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--build", help="layout of every level (generate)")
+    parser.add_argument("--stages", default="9_eco", help="final stages of the levels, the first found of a comma list")
     parser.add_argument("--out", required=True, help="constraint folder (generate) or check folder (check)")
     parser.add_argument("--logs", help="session logs (generate)")
     parser.add_argument("--made-by", help="list of hand-off files and targets to add to (generate)")

@@ -26,7 +26,10 @@ SUMMARY = re.compile(r"^VOTE_PATH (PASS|FAIL) (\d+) votes checked, (\d+) pop wai
 def netlist_sources(build, stage, libraries, out):
     """The top's and partitions' netlists, their cell models, and a check that the checker's pins are there"""
     levels = ["cartmel_ofe", "ofe_lane", "ofe_hist"]
-    netlists = {level: build / level / f"{stage}.v" for level in levels}
+    netlists = {}
+    for level in levels:
+        found = [build / level / f"{name}.v" for name in stage.split(",") if (build / level / f"{name}.v").is_file()]
+        netlists[level] = found[0] if found else build / level / f"{stage.split(',')[-1]}.v"
     for level, path in netlists.items():
         if not path.is_file():
             sys.exit(f"vote path: FAIL, no netlist {path}")
@@ -79,7 +82,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True, help="work folder")
     parser.add_argument("--netlists", metavar="BUILD", help="flow build folder; without it the RTL runs")
-    parser.add_argument("--stage", default="9_eco", help="netlist stage to simulate")
+    parser.add_argument("--stage", default="9_eco", help="netlist stages to simulate, the first found of a comma list")
     parser.add_argument("--design", nargs="*", default=[], help="RTL, or the package alone with --netlists")
     parser.add_argument("--bench", nargs="+", required=True, help="testbench files and the checker")
     parser.add_argument("--run", action="append", required=True, help="plusargs of one run")
