@@ -35,7 +35,119 @@
      end
    endfunction
  
-@@ -583,6 +590,13 @@
+@@ -496,44 +503,79 @@
+   // Register port master
+   // Drive and sample on the falling edge of reg_clk. Inputs changed at the rising edge from a task
+   // race the port's registers, and a netlist can then see a new request with an old address.
++  // One process serves the accesses of every task. A task is compiled into each place that calls it,
++  // and with the handshake in every copy the bench took more than twice as long to compile.
++  typedef struct {
++    bit write;
++    logic [7:0] address;
++    logic [31:0] data;
++  } register_request_t;
++
++  register_request_t register_requests[$];
++  logic [31:0] register_replies[$];
++  event register_requested;
++  event register_replied;
++
+   task automatic register_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                                  output logic [31:0] read_data);
++    register_requests.push_back('{write, address, data});
++    -> register_requested;
++    while (register_replies.size() == 0)
++      @(register_replied);
++    read_data = register_replies.pop_front();
++  endtask
++
++  initial begin
++    register_request_t request;
++    logic [31:0] read_data;
+     int waited;
+-    @(negedge reg_clk);
+-    reg_we = write;
+-    reg_addr = address;
+-    reg_wdata = data;
+-    reg_req = 1'b1;
+-    waited = 0;
+-    do begin
+-      @(negedge reg_clk);
+-      waited++;
+-      if (waited > REG_ACK_CYCLES)
+-        fail($sformatf("no reg_ack within %0d reg_clk cycles for address 0x%02h", REG_ACK_CYCLES, address));
+-    end while (reg_ack !== 1'b1);
+-    read_data = reg_rdata;
+-    register_accesses++;
+-    if (waited > slowest_ack_rise)
+-      slowest_ack_rise = waited;
++    forever begin
++      while (register_requests.size() == 0)
++        @(register_requested);
++      request = register_requests[0];
+ 
+-    // Hold the request a little longer: the acknowledge and the read data must stay
+-    repeat (2) begin
++      // Raise the request and wait for the acknowledge
+       @(negedge reg_clk);
+-      if (reg_ack !== 1'b1 || reg_rdata !== read_data)
+-        fail($sformatf("reg_ack or reg_rdata changed while reg_req was high, address 0x%02h", address));
++      reg_we = request.write;
++      reg_addr = request.address;
++      reg_wdata = request.data;
++      reg_req = 1'b1;
++      waited = 0;
++      do begin
++        @(negedge reg_clk);
++        waited++;
++        if (waited > REG_ACK_CYCLES)
++          fail($sformatf("no reg_ack within %0d reg_clk cycles for address 0x%02h", REG_ACK_CYCLES, request.address));
++      end while (reg_ack !== 1'b1);
++      read_data = reg_rdata;
++      register_accesses++;
++      if (waited > slowest_ack_rise)
++        slowest_ack_rise = waited;
++
++      // Hold the request a little longer: the acknowledge and the read data must stay
++      repeat (2) begin
++        @(negedge reg_clk);
++        if (reg_ack !== 1'b1 || reg_rdata !== read_data)
++          fail($sformatf("reg_ack or reg_rdata changed while reg_req was high, address 0x%02h", request.address));
++      end
++      reg_req = 1'b0;
++      waited = 0;
++      do begin
++        @(negedge reg_clk);
++        waited++;
++        if (waited > REG_ACK_CYCLES)
++          fail($sformatf("reg_ack still high %0d reg_clk cycles after the request fell, address 0x%02h",
++                         REG_ACK_CYCLES, request.address));
++      end while (reg_ack !== 1'b0);
++      if (waited > slowest_ack_fall)
++        slowest_ack_fall = waited;
++
++      // Hand the result back
++      void'(register_requests.pop_front());
++      register_replies.push_back(read_data);
++      -> register_replied;
+     end
+-    reg_req = 1'b0;
+-    waited = 0;
+-    do begin
+-      @(negedge reg_clk);
+-      waited++;
+-      if (waited > REG_ACK_CYCLES)
+-        fail($sformatf("reg_ack still high %0d reg_clk cycles after the request fell, address 0x%02h",
+-                       REG_ACK_CYCLES, address));
+-    end while (reg_ack !== 1'b0);
+-    if (waited > slowest_ack_fall)
+-      slowest_ack_fall = waited;
+-  endtask
++  end
+ 
+   // The bench states whether STATUS.IDLE is 1 when the write lands
+   // The port may open as soon as ENABLE is written 1, and must be shut once a write of 0 is acknowledged
+@@ -583,6 +625,13 @@
      ev_queue.push_back(event_word(gx, gy, timestamp, stimulus_random));
    endtask
  
@@ -49,27 +161,34 @@
    task automatic push_window(output int index);
      ev_queue.push_back(window_word());
      index = windows_pushed;
-@@ -639,6 +653,19 @@
+@@ -639,6 +688,26 @@
      end
    endtask
  
-+  // Every accepted word is counted in exactly one of EVENTS, DROPPED and WINDOWS
-+  task automatic check_word_total();
-+    logic [31:0] events;
-+    logic [31:0] dropped;
-+    logic [31:0] windows;
-+    register_access(1'b0, REG_EVENTS, '0, events);
-+    register_access(1'b0, REG_DROPPED, '0, dropped);
-+    register_access(1'b0, REG_WINDOWS, '0, windows);
-+    if (events + dropped + windows !== words_accepted)
-+      fail($sformatf("EVENTS %0d, DROPPED %0d and WINDOWS %0d do not add up to the %0d words accepted",
-+                     events, dropped, windows, words_accepted));
++  // Compare POLARITY and the counters with the model. Every accepted word is counted in exactly one of
++  // EVENTS, DROPPED and WINDOWS.
++  task automatic check_counters();
++    logic [7:0] addresses [4] = '{POLARITY_ADDRESS, REG_EVENTS, REG_DROPPED, REG_WINDOWS};
++    logic [31:0] value;
++    logic [31:0] expected;
++    logic [31:0] total;
++    total = 0;
++    foreach (addresses[index]) begin
++      register_access(1'b0, addresses[index], '0, value);
++      expected = model.register_read(addresses[index], 1'b1, 1'b0);
++      if (value !== expected)
++        fail($sformatf("register 0x%02h: expected %h, got %h", addresses[index], expected, value));
++      if (index > 0)
++        total += value;
++    end
++    if (total !== words_accepted)
++      fail($sformatf("EVENTS, DROPPED and WINDOWS add up to %0d, not to the %0d words accepted", total, words_accepted));
 +  endtask
 +
    // Reset, initial clear, configuration and enable
    task automatic status_after_core_reset();
      register_check(REG_STATUS, 1'b0, 1'b1);
-@@ -667,18 +694,32 @@
+@@ -667,6 +736,7 @@
      rst_n = 1'b1;
      reg_rst_n = 1'b1;
      model.reset();
@@ -77,16 +196,7 @@
      $display("reset released at cycle %0d", cycle);
      status_after_core_reset();
    endtask
- 
-   // Stop, wait for everything in flight, and start again with a cleared map
--  task automatic restart(int ts_shift, int stale_age, int outlier_step, int min_neighbours, int speed_shift);
-+  task automatic restart(int ts_shift, int stale_age, int outlier_step, int min_neighbours, int speed_shift,
-+                         int polarity = -1);
-     wait_drained();
-     wait_idle();
-     register_write(REG_CTRL, 0);
-+    if (polarity >= 0)
-+      register_write(POLARITY_ADDRESS, polarity);
+@@ -679,6 +749,16 @@
      configure(ts_shift, stale_age, outlier_step, min_neighbours, speed_shift);
    endtask
  
@@ -103,23 +213,19 @@
    task automatic finish_run();
      wait_drained();
      push_window_only();
-@@ -686,11 +727,13 @@
-     wait_idle();
-     register_check(REG_STATUS, 1'b1, 1'b0);
-     register_check(REG_CTRL);
-+    register_check(POLARITY_ADDRESS);
+@@ -689,8 +769,9 @@
      register_check(REG_EVENTS);
      register_check(REG_DROPPED);
      register_check(REG_WINDOWS);
 -    $display("events %0d, dropped %0d, windows %0d, voting fits %0d, lane items %0d, cycles %0d",
 -             model.events, model.dropped, model.windows, model.fits_voted, items_total, cycle);
-+    check_word_total();
++    check_counters();
 +    $display("events %0d, dropped %0d (%0d by polarity), windows %0d, voting fits %0d, lane items %0d, cycles %0d",
 +             model.events, model.dropped, model.filtered, model.windows, model.fits_voted, items_total, cycle);
      $display("register accesses %0d, slowest reg_ack rise %0d and fall %0d reg_clk cycles",
               register_accesses, slowest_ack_rise, slowest_ack_fall);
      $display("BENCH PASS");
-@@ -842,20 +885,23 @@
+@@ -842,20 +923,23 @@
      $display("directed %s: as expected", label);
    endtask
  
@@ -144,7 +250,7 @@
      slot = schedule.size();
      while (slot > 0 && schedule[slot - 1].timestamp > timestamp)
        slot--;
-@@ -863,17 +909,43 @@
+@@ -863,19 +947,45 @@
    endtask
  
    task automatic push_schedule();
@@ -162,24 +268,24 @@
    // Edge moving east (step ticks a pixel): two columns west of the centre, five rows each
 -  task automatic plan_east(int gx, int gy, int unsigned start, int step);
 +  task automatic plan_east(int gx, int gy, int unsigned start, int step, int polarity = -1);
-+    for (int dy = -2; dy <= 2; dy++) begin
+     for (int dy = -2; dy <= 2; dy++) begin
+-      plan_event(gx - 2, gy + dy, start);
+-      plan_event(gx - 1, gy + dy, start + step);
 +      plan_event(gx - 2, gy + dy, start, polarity);
 +      plan_event(gx - 1, gy + dy, start + step, polarity);
-+    end
-+  endtask
-+
+     end
+   endtask
+ 
 +  // In lane 0 an edge moving east of the kept polarity, with events of the other polarity in the two
 +  // columns east of the centre that would turn the fit if they reached the map. In lane 2 the same
 +  // edge of the other polarity under a centre of the kept one, and in lane 3 an edge of the kept
 +  // polarity under a centre of the other. Only lane 0 votes.
 +  task automatic polarity_edges(bit kept, int unsigned start, output int window);
 +    plan_east(24, 100, start, 10, kept);
-     for (int dy = -2; dy <= 2; dy++) begin
--      plan_event(gx - 2, gy + dy, start);
--      plan_event(gx - 1, gy + dy, start + step);
++    for (int dy = -2; dy <= 2; dy++) begin
 +      plan_event(25, 100 + dy, start, !kept);
 +      plan_event(26, 100 + dy, start, !kept);
-     end
++    end
 +    plan_east(104, 100, start, 10, !kept);
 +    plan_east(144, 100, start, 10, kept);
 +    push_schedule();
@@ -190,35 +296,36 @@
 +    push_schedule();
 +    push_window(window);
 +    wait_drained();
-   endtask
- 
++  endtask
++
    // Edge moving east at 10 ticks a pixel in the column west of the centre, and one older neighbour
-@@ -1215,6 +1287,50 @@
+   task automatic plan_beside(int gx, int gy, int unsigned time_stamp, int dx, int dy, int age);
+     for (int row = -2; row <= 2; row++)
+@@ -962,6 +1072,7 @@
+     int unsigned wrap_time;
+     int unsigned revisit_time;
+     int unsigned held_base;
++    logic [1:0] polarity_values [3] = '{2'b10, 2'b00, 2'b01};
+ 
+     keep_words = 1'b1;
+     bring_up();
+@@ -1215,6 +1326,41 @@
      wait_drained();
      expect_votes(window, none, "event held behind a jump of the lane time");
  
-+    // Each polarity kept alone, then neither
-+    set_polarity(2'b01);
-+    polarity_edges(1'b0, 110000, window);
++    // Polarity 1 alone, neither, then polarity 0 alone
 +    cases = '{'{61, 0, 4}};
-+    expect_votes(window, cases, "POLARITY 1 with events of both polarities");
-+    set_polarity(2'b10);
-+    polarity_edges(1'b1, 110100, window);
-+    expect_votes(window, cases, "POLARITY 2 with events of both polarities");
-+    set_polarity(2'b00);
-+    plan_east(24, 100, 110200, 10);
-+    push_schedule();
-+    push_window_only();
-+    push_event(24, 100, 110220);
-+    push_window(window);
-+    wait_drained();
-+    expect_votes(window, none, "POLARITY 0");
++    foreach (polarity_values[index]) begin
++      set_polarity(polarity_values[index]);
++      polarity_edges(!polarity_values[index][0], 110000 + 100 * index, window);
++      expect_votes(window, polarity_values[index] == 2'b00 ? none : cases,
++                   $sformatf("POLARITY %0d with events of both polarities", polarity_values[index]));
++    end
 +
 +    // The first word after ENABLE rises is filtered, and a filtered event reaches lane 2 before its
 +    // first kept one. Both maps must still be cleared before the centres.
-+    set_polarity(2'b11);
-+    plan_east(64, 130, 110300, 10);
-+    plan_east(104, 130, 110300, 10);
++    plan_east(64, 130, 110300, 10, 0);
++    plan_east(104, 130, 110300, 10, 0);
 +    push_schedule();
 +    push_window_only();
 +    set_polarity(2'b01);
@@ -244,7 +351,17 @@
      finish_run();
    endtask
  
-@@ -1375,7 +1491,8 @@
+@@ -1358,6 +1504,9 @@
+   endtask
+ 
+   task automatic run_config();
++    logic [31:0] polarity_writes [3] = '{32'hffff_fffe, 32'h7fff_fffd, 32'hffff_ffff};
++    logic [1:0] polarity_values [4] = '{2'b01, 2'b10, 2'b00, 2'b11};
++    int polarity_counts [4] = '{1200, 1200, 800, 800};
+     bring_up();
+ 
+     // Events offered from here on must wait for the first write of ENABLE = 1
+@@ -1375,7 +1524,8 @@
      register_check(REG_DROPPED);
      register_check(REG_WINDOWS);
      register_check(REG_ID);
@@ -254,7 +371,7 @@
      register_check(8'h0f);
      register_check(8'h13);
      register_check(8'h1e);
-@@ -1385,11 +1502,17 @@
+@@ -1385,11 +1535,15 @@
      // Writes to read-only and unused addresses are ignored, unused field bits read 0
      register_write(REG_ID, 32'h0);
      register_write(REG_EVENTS, 32'h1234);
@@ -265,16 +382,14 @@
      register_check(REG_EVENTS);
 -    register_check(8'h07);
 +    register_check(8'h08);
-+    register_write(POLARITY_ADDRESS, 32'hffff_fffe);
-+    register_check(POLARITY_ADDRESS);
-+    register_write(POLARITY_ADDRESS, 32'h7fff_fffd);
-+    register_check(POLARITY_ADDRESS);
-+    register_write(POLARITY_ADDRESS, 32'hffff_ffff);
-+    register_check(POLARITY_ADDRESS);
++    foreach (polarity_writes[index]) begin
++      register_write(POLARITY_ADDRESS, polarity_writes[index]);
++      register_check(POLARITY_ADDRESS);
++    end
      register_write(REG_TS_SHIFT, 32'hffff_fff1);
      register_write(REG_STALE_AGE, 32'hffff_8258);
      register_write(REG_OUTLIER_STEP, 32'h7fff_0096);
-@@ -1421,6 +1544,12 @@
+@@ -1421,6 +1575,12 @@
      register_check(REG_STATUS, 1'b0, 1'b0, 32'hffff_fffe);
      register_write(REG_STATUS, 32'h4);
      register_check(REG_STATUS, 1'b0, 1'b0, 32'hffff_fffe);
@@ -287,7 +402,7 @@
      stream(500);
  
      // Drain held with events queued, then ENABLE = 0 and a configuration write that must not land
-@@ -1451,6 +1580,10 @@
+@@ -1451,6 +1611,10 @@
      register_check(REG_STATUS, 1'b0, 1'b0);
      register_check(REG_STALE_AGE);
      register_check(REG_CTRL);
@@ -298,7 +413,7 @@
      hist_hold_low = 1'b0;
      while (model.expected.size() != 0)
        @(posedge clk);
-@@ -1478,6 +1611,10 @@
+@@ -1478,6 +1642,10 @@
      register_write(REG_SPEED_SHIFT, 3, 1'b0);
      register_check(REG_STATUS, 1'b0, 1'b0);
      register_check(REG_SPEED_SHIFT);
@@ -309,7 +424,7 @@
      hist_hold_low = 1'b0;
      while (model.expected.size() != 0)
        @(posedge clk);
-@@ -1507,15 +1644,76 @@
+@@ -1507,15 +1675,70 @@
      stream(1500);
      restart(0, 1000, 200, 25, 8);
      stream(300);
@@ -319,10 +434,8 @@
 +    restart(0, 1000, 200, 3, 8);
 +    window_every = 400;
 +    gap_per_mille = 2;
-+    polarity_phase(2'b01, 1200);
-+    polarity_phase(2'b10, 1200);
-+    polarity_phase(2'b00, 800);
-+    polarity_phase(2'b11, 800);
++    foreach (polarity_values[index])
++      polarity_phase(polarity_values[index], polarity_counts[index]);
 +    gap_per_mille = 0;
      finish_run();
    endtask
@@ -348,11 +461,7 @@
 +    wait_drained();
 +    wait_idle();
 +
-+    // Compare the counters
-+    register_check(REG_EVENTS);
-+    register_check(REG_DROPPED);
-+    register_check(REG_WINDOWS);
-+    check_word_total();
++    check_counters();
 +
 +    // See that the phase had both polarities, filtered what it should and voted
 +    for (int polarity = 0; polarity < 2; polarity++)
@@ -387,7 +496,7 @@
  
      register_write(REG_STALE_AGE, 500, 1'b0);
      waited = 0;
-@@ -1524,8 +1722,9 @@
+@@ -1524,8 +1747,9 @@
        waited++;
      end
      @(negedge reg_clk);
@@ -399,7 +508,7 @@
      reg_req = 1'b1;
      hist_ready_percent = 100;
      hist_hold_low = hold_ready || word_held;
-@@ -1549,6 +1748,7 @@
+@@ -1549,6 +1773,7 @@
      port_closed = 1'b1;
      test_mode = scan_mode;
      model.reset();
@@ -407,7 +516,7 @@
      rx_index = 0;
      $display("core reset asserted at cycle %0d with %0d words queued%s%s", cycle, ev_queue.size(),
               scan_mode ? string'(", test_mode high") : string'(""),
-@@ -1566,8 +1766,13 @@
+@@ -1566,8 +1791,13 @@
        if (waited > REG_TIMEOUT)
          fail("no reg_ack for the access across the core reset");
      end while (reg_ack !== 1'b1);
@@ -423,7 +532,7 @@
      reg_req = 1'b0;
      do
        @(negedge reg_clk);
-@@ -1576,6 +1781,8 @@
+@@ -1576,6 +1806,8 @@
      status_after_core_reset();
      register_check(REG_STALE_AGE);
      register_check(REG_EVENTS);
@@ -432,7 +541,7 @@
      configure(0, 900, 200, 3, 8);
      hist_ready_percent = 70;
    endtask
-@@ -1605,6 +1812,7 @@
+@@ -1605,6 +1837,7 @@
        rst_n = 1'b0;
        port_closed = 1'b1;
        model.reset();
@@ -440,7 +549,7 @@
        rx_index = 0;
        repeat (3)
          @(posedge clk);
-@@ -1633,12 +1841,14 @@
+@@ -1633,12 +1866,14 @@
      while (reg_ack !== 1'b0);
      status_after_core_reset();
      register_check(REG_EVENTS);
@@ -456,7 +565,7 @@
      @(negedge reg_clk);
      reg_we = 1'b0;
      reg_addr = REG_CTRL;
-@@ -1654,7 +1864,7 @@
+@@ -1654,7 +1889,7 @@
        @(posedge reg_clk);
      @(negedge reg_clk);
      reg_rst_n = 1'b1;
@@ -465,7 +574,7 @@
      reg_req = 1'b1;
      waited = 0;
      do begin
-@@ -1663,8 +1873,9 @@
+@@ -1663,8 +1898,9 @@
        if (waited > REG_TIMEOUT)
          fail("no reg_ack for the access after the register port reset");
      end while (reg_ack !== 1'b1);
@@ -477,7 +586,7 @@
      reg_req = 1'b0;
      do
        @(negedge reg_clk);
-@@ -1676,6 +1887,7 @@
+@@ -1676,6 +1912,7 @@
  
    task automatic run_resets();
      bring_up();
@@ -485,7 +594,7 @@
      configure(0, 900, 200, 3, 8);
      source = texture_source::new(stimulus_random, 3, 8, 1'b0);
      window_every = 500;
-@@ -1689,22 +1901,28 @@
+@@ -1689,24 +1926,30 @@
          register_reset_in_traffic(4);
          repeat (1500)
            @(posedge clk);
@@ -502,24 +611,26 @@
            @(posedge clk);
 -        register_reset_in_traffic(9);
 +        register_reset_in_traffic(9, POLARITY_ADDRESS);
-+        repeat (800)
-+          @(posedge clk);
-+        core_reset_in_traffic(1, 1'b1, 1'b0, 1'b0, 1'b1, .polarity_after(2'b01));
          repeat (800)
            @(posedge clk);
 -        core_reset_in_traffic(1, 1'b1, 1'b0, 1'b0, 1'b1);
-+        core_reset_in_traffic(4, 1'b0, 1'b1, .polarity_after(2'b10));
++        core_reset_in_traffic(1, 1'b1, 1'b0, 1'b0, 1'b1, .polarity_after(2'b01));
          repeat (800)
            @(posedge clk);
 -        core_reset_in_traffic(4, 1'b0, 1'b1);
-+        core_reset_in_traffic(2, 1'b0, .pending_address(POLARITY_ADDRESS), .polarity_after(2'b01));
-+        repeat (800)
-+          @(posedge clk);
-+        core_reset_in_traffic(6, .pending_address(POLARITY_ADDRESS), .pending_write(1'b1), .polarity_after(2'b10));
++        core_reset_in_traffic(4, 1'b0, 1'b1, .polarity_after(2'b10));
          repeat (800)
            @(posedge clk);
++        for (int pending_write = 0; pending_write < 2; pending_write++) begin
++          core_reset_in_traffic(2 + 4 * pending_write, pending_write == 1, .pending_address(POLARITY_ADDRESS),
++                                .pending_write(pending_write == 1), .polarity_after(pending_write == 1 ? 2'b10 : 2'b01));
++          repeat (800)
++            @(posedge clk);
++        end
          acknowledged_read_across_resets();
-@@ -1756,11 +1974,13 @@
+       end
+     join
+@@ -1756,11 +1999,13 @@
  
    task automatic run_random();
      int phases;
@@ -533,7 +644,7 @@
      for (int phase = 0; phase < phases; phase++) begin
        source.balanced = stimulus_random.chance(50);
        window_every = stimulus_random.range(200, 1500);
-@@ -1771,12 +1991,16 @@
+@@ -1771,12 +2016,17 @@
        step_max = step_min + stimulus_random.range(0, 12);
        ev_idle_percent = stimulus_random.chance(50) ? 0 : stimulus_random.range(5, 60);
        hist_ready_percent = stimulus_random.chance(50) ? 100 : stimulus_random.range(20, 95);
@@ -547,14 +658,14 @@
 +      // Draw POLARITY apart from the stream, so that the stream stays that of release 1.2
 +      if (phase < phases - 1 && stimulus_random.chance(70)) begin
 +        polarity = polarity_random.chance(50) ? 3 : polarity_random.range(0, 2);
++        set_polarity(polarity);
          restart(stimulus_random.range(0, 3), stimulus_random.range(50, 4000), stimulus_random.range(10, 600),
--                stimulus_random.range(1, 8), stimulus_random.range(4, 12));
-+                stimulus_random.range(1, 8), stimulus_random.range(4, 12), polarity);
+                 stimulus_random.range(1, 8), stimulus_random.range(4, 12));
 +      end
      end
      ev_idle_percent = 0;
      hist_ready_percent = 100;
-@@ -1790,6 +2014,7 @@
+@@ -1790,6 +2040,7 @@
      driver_random = new(seed * 7 + 2);
      ready_random = new(seed * 7 + 3);
      probe_random = new(seed * 7 + 4);

@@ -59,6 +59,7 @@ def main():
 
     # Sources of each level of the design: the patched RTL, then the netlists with their cell models
     package = [path for path in args.rtl if path.endswith("ofe_pkg.sv")]
+    (out / "netlist").mkdir(parents=True, exist_ok=True)
     levels = {
         "rtl": [Path(path) for path in args.rtl] + [Path("model/fakeram_256x128.sv")],
         "netlist": [Path(path) for path in package]
