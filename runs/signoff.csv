@@ -18,6 +18,25 @@ cartmel_ofe,setup_slack_ns,0.014816
 cartmel_ofe,synth_cells,15434
 cartmel_ofe,timed_endpoints,26693
 cartmel_ofe,wire_length_um,175035
+cartmel_ofe_eco,bench_cycles,51328
+cartmel_ofe_eco,bench_lane_mevents_min_per_s,666.5
+cartmel_ofe_eco,bench_lane_mevents_per_s,666.6
+cartmel_ofe_eco,bench_pan_lane_mevents_per_s,666.6
+cartmel_ofe_eco,bench_random_mevents_per_s,606.8
+cartmel_ofe_eco,cell_area_um2,3087.01
+cartmel_ofe_eco,core_area_um2,95732.9
+cartmel_ofe_eco,die_area_um2,95732.9
+cartmel_ofe_eco,die_aspect,5.99573
+cartmel_ofe_eco,excepted_endpoints,814
+cartmel_ofe_eco,exceptions,30
+cartmel_ofe_eco,hold_slack_ns,0.008687
+cartmel_ofe_eco,max_delays_ns,16
+cartmel_ofe_eco,period_ns,1
+cartmel_ofe_eco,power_mw,63.2555
+cartmel_ofe_eco,setup_slack_ns,0.017717
+cartmel_ofe_eco,synth_cells,15280
+cartmel_ofe_eco,timed_endpoints,26705
+cartmel_ofe_eco,wire_length_um,176849
 ofe_hist,bench_cycles,51328
 ofe_hist,bench_lane_mevents_min_per_s,666.5
 ofe_hist,bench_lane_mevents_per_s,666.6
