@@ -1356,6 +1356,17 @@ register reads with the model's values. Because the model and the RTL are
 written from the same text, the directed run also compares counters with
 values typed in by hand from the formulas.
 
+From release 1.3 the testbench of the ECO is a patched copy of this one
+(``eco/tb.patch``), with the model's POLARITY (``eco/model.patch``). It keeps
+every run and check below and checks 0x07 as POLARITY. Run ``config`` writes
+each value of POLARITY between windows with traffic of both polarities, and
+writes it while ENABLE is 1 and while the block is busy, expecting
+CFG_REJECTED. Run ``directed`` types in the votes of each value by hand, run
+``resets`` reads POLARITY as 3 after core resets in mid-traffic with an access
+to it in flight or in the first cycle after the reset, and the random runs
+draw POLARITY at each restart. Every run ends by checking that EVENTS, DROPPED
+and WINDOWS add up to the words accepted.
+
 The testbench fails a run when any of the following is seen:
 
 * an event accepted while ``rst_n`` is asserted or while CTRL.ENABLE is 0

@@ -4,7 +4,8 @@ Scan chains
 Chains are stitched by location after global placement (``flow/scan_stitch.tcl``) and flushed at
 netlist level by ``make scan-sim``, on the placed netlists of each level, the top with the
 partitions' netlists, at a 10 ns shift period with ``reg_clk`` 6 ns behind ``clk`` and then at
-10.01 ns (DR-7).
+10.01 ns (DR-7). The runs below read the placed netlists; ``make scan-sim`` reads the final
+netlists since release 1.3 (run record *Scan shift on the final netlists*).
 
 ============  =======================================  ======================================
 Level         Chain lengths                            Result
