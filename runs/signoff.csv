@@ -32,7 +32,7 @@ cartmel_ofe_eco,exceptions,30
 cartmel_ofe_eco,hold_slack_ns,0.008687
 cartmel_ofe_eco,max_delays_ns,16
 cartmel_ofe_eco,period_ns,1
-cartmel_ofe_eco,power_mw,63.2555
+cartmel_ofe_eco,power_mw,195.445
 cartmel_ofe_eco,setup_slack_ns,0.017717
 cartmel_ofe_eco,synth_cells,15280
 cartmel_ofe_eco,timed_endpoints,26705
