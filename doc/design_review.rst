@@ -444,3 +444,79 @@ Release 1.1 has two, a choice that followed finding R11-6.
      - Reworded, and the parameter is ``VOTE_SLOTS``.
      - None needed.
      - Fixed in the text.
+
+Review of the release 1.3 polarity filter
+=========================================
+
+The POLARITY register of release 1.3 and its ECO plan were reviewed before the RTL change was
+committed, by one reader who had the specification change and the plan only. The reader worked the
+cases through the frozen RTL and the block testbench, and simulated a sketch of the planned RTL
+written for the review. No timing analysis was run in the review. The ECO is described in the run
+record *Release 1.3 functional ECO*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 7 21 22 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - The block testbench of release 1.2 reads 0x07 as an unused address after bring-up and expects
+       0. With POLARITY there it reads 3, and run ``config`` fails at cycle 921. The plan had no step
+       for the model and the testbench.
+     - high
+     - The model and a patched copy of the block testbench carry POLARITY (``eco/model.patch``,
+       ``eco/tb.patch``), and the unused-address checks move to 0x08. The locked testbench is kept
+       unchanged and run on the patched design, with its ``config`` run listed as a miss that no
+       design can pass.
+     - The ECO's sign-off bench, gatesim and mutants; ``make eco-locked-bench``.
+     - Open as a listed miss of the locked testbench (``signoff/pending``, ``eco_locked_bench``); the
+       ECO's own testbench passes.
+   * - P2
+     - The router's unit testbench leaves the new ``polarity`` input open, so on the patched router
+       every run goes to x.
+     - medium
+     - The unit testbenches run on the frozen RTL of release 1.2. The patched router is tested
+       through the block by the ECO's testbench and its mutants.
+     - ``make router-bench`` on the frozen RTL.
+     - Not fixed: no unit testbench of the patched router.
+   * - P3
+     - The plan did not say where the patch is applied. Applied in ``rtl/``, every level would be
+       synthesized and laid out again, and release 1.2's synthesized netlist overwritten.
+     - medium
+     - The patch is applied to a copy in ``build/eco/source``, synthesis and the ECO stage have a
+       folder of their own, and equivalence of the ECO'd netlist with the patched RTL is judged.
+     - Sign-off ``equiv`` and ``rtl`` of ``cartmel_ofe_eco``; partitions' databases byte-equal.
+     - Closed.
+   * - P4
+     - "The nearest clock leaf" and "the nearest scan chain" can be those of ``reg_clk``, which
+       share the west band with ``clk``. A POLARITY flop on ``reg_clk`` loses most writes, and
+       stitched into chain 7 it mixes the two shift clocks.
+     - high
+     - The ECO traces each leaf and each scan flop to its clock port and uses only those of ``clk``.
+       Both flops go into chain 6 (4,085 flops) with ``SE`` on the ``scan_en`` tree, and the
+       frozen check names them as clock tree exceptions.
+     - ``make eco-scan-sim``; sign-off ``clocks`` and ``frozen``.
+     - Closed.
+   * - P5
+     - At its reset value the block differs from release 1.2 in writes to 0x07 too: a write while
+       enabled sets CFG_REJECTED, and a driver that writes 0 there while stopped drops every event.
+       Five passages of the interface specification contradicted the change.
+     - medium
+     - The interface and design specifications say that reads and writes of 0x07 differ, and the
+       passages were rewritten.
+     - Run ``config`` of the ECO's testbench (rejected writes while enabled and while busy, a write
+       to 0x08 while enabled not rejected).
+     - Closed.
+   * - P6
+     - The plan said that the port is closed and the skid buffer empty whenever POLARITY can change.
+       The port still takes a word for two cycles after ENABLE falls.
+     - low
+     - No design change. The register port cannot deliver the next access within that time, so every
+       word is filtered with the value in use. The specification gives this reason.
+     - Runs ``config`` and ``resets`` of the ECO's testbench against the model.
+     - Closed.

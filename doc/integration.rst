@@ -13,6 +13,18 @@ second, asynchronous clock.
 .. image:: layout.png
    :alt: Final layout of cartmel_ofe, four lanes and the histogram from west to east
 
+Release 1.3 (commit 5d84273, run record *Release 1.3*) adds the POLARITY
+register as a functional ECO on the top's release 1.2 layout. What you must
+take again from its hand-off is the top's GDS, netlist, parasitics, Liberty
+views, budget references, constraints and scan chain file, and the block's
+flat netlist: 115 cells were added, 26 removed and one changed to another
+threshold of the same footprint, and chain 6 holds two more flops. What stays
+equal is the outline, every pin's shape and place, the supply straps, the
+clock tree but for the two new sinks, the partitions (their GDS, netlists and
+views are byte-equal to release 1.2's) and the block's LEF. Bit 50 of
+``ev_data`` is now read. Where release 1.3 moved a figure below, the text gives
+the new one; the others come from the release run of 1.2.
+
 Unless another run is named, the figures below come from the release run of
 1.2, commit e9903f1 (run record *Release 1.2*): the whole sign-off of every
 level with the release bars, ``make scan-sim``, ``make own-checks``, ``make
@@ -101,12 +113,14 @@ from the block origin.
      - M9
      - every M9 strap (see "Power")
 
-The unread inputs (``ev_data[32]``, ``ev_data[41]``, ``ev_data[61:50]`` and
+The unread inputs (``ev_data[32]``, ``ev_data[41]``, ``ev_data[61:51]`` and
 ``reg_wdata[31:15]``) were placed apart from the rest of their groups.
 ``ev_data[61]`` lies at x = 0.78 um and the other unread event bits at
 x = 250.6 to 252.3 um. ``reg_wdata[31:21]`` lie at y = 0.78 to 1.74 um and
 ``reg_wdata[20:15]`` at y = 124.7 to 125.6 um. They connect to nothing inside,
-so you can drive them or tie them as suits your routing.
+so you can drive them or tie them as suits your routing. From release 1.3
+``ev_data[50]``, the polarity bit, is read through an input buffer of its own
+and must be driven.
 
 
 Layers
@@ -297,9 +311,10 @@ Every flop is a scan flop, except the reset synchronizers, the reset stages
 and the crossing synchronizers. The block has eight chains. Each of chains 0
 to 5 runs from the block's ``scan_in`` pin straight into one chain of a
 partition and from its ``scan_out`` straight back out, with no top flop in
-it. The lengths come from the scan stitching of each level and were read
-again by ``make scan-sim`` on the placed netlists of the same layout, which
-shifted every chain in both phases of ``reg_clk`` against ``clk``.
+it. The lengths come from the scan stitching of each level and from the
+release 1.3 ECO, which stitched its two new flops into chain 6, and were read
+again by ``make eco-scan-sim`` on the final netlists, which shifted every
+chain in both phases of ``reg_clk`` against ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -328,7 +343,7 @@ shifted every chain in both phases of ``reg_clk`` against ``clk``.
    * - 6
      - ``clk``
      - the top's flops on ``clk``
-     - 4,083
+     - 4,085 (4,083 up to release 1.2)
      - inverted
    * - 7
      - ``reg_clk``

@@ -492,3 +492,43 @@ are estimates.
      - 0 / 0 / 0 judged
      - not recorded
      - second_draw
+   * - ECO trial 1: cones tapped from their start nets (scratch, not kept)
+     - top (ECO)
+     - ECO stage, extraction
+     - -34.9 (budget views)
+     - not recorded
+     - -3.1 (budget views)
+     - 0
+     - 0
+     - not recorded
+     - eco_polarity
+   * - ECO trial 2: nearest buffered copies, unescaped flop names (scratch, not kept)
+     - top (ECO)
+     - sign-off without bench, drc and faults
+     - -24.0 (budget views); sign-off parasitics and port buffers fail
+     - not recorded
+     - -16.1 (budget views)
+     - 0
+     - 0
+     - not recorded
+     - eco_polarity
+   * - ECO trial 3: escaped names, input buffer, placement by drivers and loads (scratch, not kept)
+     - top (ECO)
+     - ECO stage, flat timing
+     - -24.0 (budget views); flat +1.4 (SS)
+     - not recorded
+     - -16.1 (budget views); flat +9.8 (FF)
+     - 0
+     - 0
+     - not recorded
+     - eco_polarity
+   * - ECO kept: clk leaf with 20 ps of slack, M2 to M4, LVT launch of the worst flat path
+     - top (ECO)
+     - sign-off, all groups (first whole run, --record)
+     - +17.7 (sign-off); flat +4.7 (SS)
+     - 0
+     - +8.7 (sign-off); flat +9.8 (FF)
+     - 0
+     - 0
+     - 3,087 (sign-off cell area)
+     - eco_polarity
