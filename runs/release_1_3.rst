@@ -43,7 +43,26 @@ It took 87 minutes 41 s and ended with exit 2, because one check failed::
 The ECO's recorded figures came from its first whole run in the working build, where the partitions'
 own reports were stale, so its power counted the top alone. ``--only power --record`` in the release
 clone renewed the figure (commit e35f69c), and the ECO's configuration was run again there with the
-release bars; its result is below. ``frozen`` was judged and passed in both runs. The scan simulation
+release bars, on the same built layout, in 20 minutes 2 s::
+
+    SIGNOFF PASS cartmel_ofe_eco: 31 passed; not applicable: lock, antenna, rebuilt
+
+The mutant check of that run left one survivor of 30, mutant 5: ``request[...]`` stuck at 0 in the
+winner index of bank 2 of the crossbar in ``vote_xbar.sv``, which the patch does not change. It is the
+survivor 5 of release 1.1, caught by ``make hist-vote-bench`` and planted as a fault of release 1.2's
+top; it is not planted again in the ECO's configuration.
+
+After the sign-off, ``make handoff``, ``make views-vs-flat`` and ``make handoff-sdc-check`` passed
+in the same clone in 6 minutes 34 s. The hand-off takes the top's GDS, netlist, parasitics, views
+and scan chain file from the ECO (``MANIFEST.txt`` names ``eco-layout`` and ``eco-block`` for them).
+``make views-vs-flat`` read at most 2.2 ps more slack through the views than flat timing
+(``ev_data[63]`` hold at TT, tolerance 5 ps), and ``make handoff-sdc-check`` 27 level, mode and
+corner sets with a worst difference of 0.000 ps.
+
+The block's LEF is not byte-equal to release 1.2's. The abstract keeps the shapes within its edge
+detail as they are drawn, so the new wire stub at ``ev_data[50]``, a wire at ``ev_data[63]`` that was
+routed again, and changed wires near the north edge appear in it. Pin shapes, pin order and the
+outline are unchanged, as the frozen check judged. ``frozen`` was judged and passed in both runs. The scan simulation
 of every level, the block through the ECO'd top (chain 6 of 4,085 flops), ``make own-checks`` and
 ``make eco-locked-bench`` passed in the same run::
 

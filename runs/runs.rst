@@ -532,3 +532,13 @@ are estimates.
      - 0
      - 3,087 (sign-off cell area)
      - eco_polarity
+   * - release 1.3, fresh clone of 5d84273, release bars (ECO configuration again at e35f69c)
+     - lane / hist / top / ECO'd top
+     - sign-off, all groups
+     - +33.6 / +38.0 / +14.8 / +17.7 (sign-off); flat +4.7 (SS)
+     - 0 / 0 / 0 / 0
+     - +8.9 / +10.6 / +9.3 / +8.7 (sign-off); flat +9.8 (FF)
+     - 0 / 0 / 0 / 0
+     - 0 / 0 / 0 / 0
+     - 4,158 (53.0%) / 4,503 (52.4%) / 3,259 / 3,087 (sign-off cell area)
+     - release_1_3
