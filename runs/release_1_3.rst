@@ -120,3 +120,11 @@ those of a rebuild of the same commit in the working build (lane ``68e76813...``
 writer stamps; with those records zeroed, the SHA-256 of the lane's is ``3d6f7b84...`` and the
 histogram's ``01ca8def...`` in both builds. That comparison was made with a short scratch script, not
 kept in the project.
+
+Continuous integration
+----------------------
+
+``sh .ci/run`` (``make ci``) passed from fresh clones with an empty ``HOME`` and an empty build
+folder: of commit b2e33ec in 33 minutes 20 s, while the ECO's first whole sign-off and two other runs
+shared the machine, and of commit 40b8cc5 in 20 minutes 19 s, beside the ECO's release sign-off for
+its first 11 minutes. No run of ``make ci`` alone on the machine was made for release 1.3.
