@@ -11,7 +11,7 @@ CHECKS := build/checks
 # handoff name the block as it ships, with the ECO'd top, its patched RTL and its testbench.
 BLOCK_BUILD ?= $(BUILD)
 BLOCK_RTL ?= $(RTL)
-BLOCK_BENCH ?= model/ofe_model_pkg.sv tb/cartmel_ofe_tb.sv
+BLOCK_BENCH ?= model/ofe_model_pkg.sv tb/block_tb.sv
 SIGNOFF_TOP ?= cartmel_ofe
 FINAL_STAGES = $(ECO_STAGE) 9_eco
 final_stages = $(subst $(space),$(comma),$(strip $(FINAL_STAGES)))
@@ -268,7 +268,7 @@ STALL_TABLE := runs/throughput_stalls.txt
 stall-probe:
 	@mkdir -p $(CHECKS)
 	@echo "stall probe: throughput run with the vote path monitors, log $(CHECKS)/stall_probe.log"
-	@$(call SIM_PROBE,cartmel_ofe_tb,$(RTL) model/fakeram_256x128.sv model/ofe_model_pkg.sv tb/cartmel_ofe_tb.sv \
+	@$(call SIM_PROBE,cartmel_ofe_tb,$(RTL) model/fakeram_256x128.sv model/ofe_model_pkg.sv tb/block_tb.sv \
 	  tests/vote_stall_probe.sv) +test=throughput > $(CHECKS)/stall_probe.log 2>&1 \
 	  || { status=$$?; tail -20 $(CHECKS)/stall_probe.log; echo "STALL_PROBE FAIL simulator exit $$status"; exit 1; }
 	@grep -q '^BENCH PASS' $(CHECKS)/stall_probe.log || { echo "STALL_PROBE FAIL the throughput run did not pass"; exit 1; }
@@ -287,7 +287,7 @@ SEED_TABLE := runs/throughput_sweep.txt
 .PHONY: seed-sweep
 seed-sweep:
 	@SIM="$(SIM_FOUR_STATE)" python3 scripts/seed_sweep.py --out $(CHECKS)/seed_sweep --table $(SEED_TABLE) \
-	  --jobs 4 $(RTL) model/fakeram_256x128.sv model/ofe_model_pkg.sv tb/cartmel_ofe_tb.sv
+	  --jobs 4 $(RTL) model/fakeram_256x128.sv model/ofe_model_pkg.sv tb/block_tb.sv
 
 # Vote path of the histogram alone: four lane senders within their credits, out_ready held as each run
 # needs, and every drained word, credit cycle and credit gap judged at the ports. Each run must end

@@ -54,7 +54,7 @@
     "top": "cartmel_ofe_tb",
     "files": [
       "model/ofe_model_pkg.sv",
-      "tb/cartmel_ofe_tb.sv"
+      "tb/block_tb.sv"
     ],
     "inc": [],
     "seconds": 40,

@@ -76,6 +76,7 @@ module cartmel_ofe
   logic [STALE_BITS-1:0]              cfg_outlier_step;
   logic [CFG_MIN_NEIGHBOURS_BITS-1:0] cfg_min_neighbours;
   logic [CFG_SPEED_SHIFT_BITS-1:0]    cfg_speed_shift;
+  logic [1:0]                         cfg_polarity;
 
   // Histogram
   logic                              hist_out_valid;
@@ -137,6 +138,7 @@ module cartmel_ofe
     .port_open       (port_open),
     .enable          (enable),
     .ts_shift        (cfg_ts_shift),
+    .polarity        (cfg_polarity),
     .lane_valid      (router_valid),
     .lane_data       (router_data),
     .lane_credit     (router_credit),
@@ -416,7 +418,8 @@ module cartmel_ofe
     .cfg_stale_age      (cfg_stale_age),
     .cfg_outlier_step   (cfg_outlier_step),
     .cfg_min_neighbours (cfg_min_neighbours),
-    .cfg_speed_shift    (cfg_speed_shift)
+    .cfg_speed_shift    (cfg_speed_shift),
+    .cfg_polarity       (cfg_polarity)
   );
 
   // Scan chains are stitched in the layout flow

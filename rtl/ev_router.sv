@@ -11,6 +11,7 @@ module ev_router
   input  logic                             port_open,
   input  logic                             enable,
   input  logic [CFG_TS_SHIFT_BITS-1:0]     ts_shift,
+  input  logic [1:0]                       polarity,
   output logic [LANES-1:0]                 lane_valid,
   output logic [LANES-1:0][IN_WIDTH-1:0]   lane_data,
   input  logic [LANES-1:0]                 lane_credit,
@@ -36,6 +37,7 @@ module ev_router
   logic [1:0]                  skid_count_q;
   logic [1:0]                  skid_count_next;
   logic                        push_in;
+  logic [1:0]                  push_kind;
   logic                        pop_skid;
 
   // Map-clear after an enable rise
@@ -114,9 +116,20 @@ module ev_router
     end
   end
 
+  // Store an event of a polarity that is not processed as a reserved kind, so that it is dropped.
+  // POLARITY is written only while stopped and idle, and no access can follow the one that cleared
+  // ENABLE before a word still taken then has reached the skid buffer, so every word sees the value
+  // that a read returns.
+  always_comb begin
+    push_kind = ev_data[EV_KIND_LSB +: 2];
+    if (push_kind == EV_KIND_EVENT && !polarity[ev_data[EV_POLARITY]]) begin
+      push_kind = EV_KIND_FILTERED;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (push_in) begin
-      skid_data_q[skid_write_q] <= {ev_data[EV_KIND_LSB +: 2], ev_data[EV_Y_LSB +: 9], ev_data[EV_X_LSB +: 9],
+      skid_data_q[skid_write_q] <= {push_kind, ev_data[EV_Y_LSB +: 9], ev_data[EV_X_LSB +: 9],
                                     ev_data[EV_TIME_LSB +: 32]};
       skid_fresh_q[skid_write_q] <= fresh_pending_q;
     end

@@ -27,6 +27,7 @@ package ofe_pkg;
   localparam int EV_KIND_LSB = 62;
   localparam logic [1:0] EV_KIND_EVENT = 2'd0;
   localparam logic [1:0] EV_KIND_WINDOW_END = 2'd1;
+  localparam logic [1:0] EV_KIND_FILTERED = 2'd2;
 
   // Router to lane link word
   localparam int IN_WIDTH = 40;
@@ -89,6 +90,7 @@ package ofe_pkg;
   localparam logic [14:0] RESET_OUTLIER_STEP = 15'd200;
   localparam logic [4:0] RESET_MIN_NEIGHBOURS = 5'd3;
   localparam logic [3:0] RESET_SPEED_SHIFT = 4'd8;
+  localparam logic [1:0] RESET_POLARITY = 2'b11;
 
   // Direction sector thresholds: round(4096 * tan(11.25 + 22.5 k degrees))
   localparam int TAN_SCALE_BITS = 12;
@@ -105,6 +107,7 @@ package ofe_pkg;
   localparam logic [7:0] REG_OUTLIER_STEP = 8'h04;
   localparam logic [7:0] REG_MIN_NEIGHBOURS = 8'h05;
   localparam logic [7:0] REG_SPEED_SHIFT = 8'h06;
+  localparam logic [7:0] REG_POLARITY = 8'h07;
   localparam logic [7:0] REG_EVENTS = 8'h10;
   localparam logic [7:0] REG_DROPPED = 8'h11;
   localparam logic [7:0] REG_WINDOWS = 8'h12;

@@ -26,7 +26,8 @@ module reg_file
   output logic [STALE_BITS-1:0]              cfg_stale_age,
   output logic [STALE_BITS-1:0]              cfg_outlier_step,
   output logic [CFG_MIN_NEIGHBOURS_BITS-1:0] cfg_min_neighbours,
-  output logic [CFG_SPEED_SHIFT_BITS-1:0]    cfg_speed_shift
+  output logic [CFG_SPEED_SHIFT_BITS-1:0]    cfg_speed_shift,
+  output logic [1:0]                         cfg_polarity
 );
 
   // Cycles that every idle input must hold before STATUS.IDLE rises. It covers
@@ -97,6 +98,7 @@ module reg_file
       REG_OUTLIER_STEP:   read_value = 32'(cfg_outlier_step);
       REG_MIN_NEIGHBOURS: read_value = 32'(cfg_min_neighbours);
       REG_SPEED_SHIFT:    read_value = 32'(cfg_speed_shift);
+      REG_POLARITY:       read_value = 32'(cfg_polarity);
       REG_EVENTS:         read_value = events_q;
       REG_DROPPED:        read_value = dropped_q;
       REG_WINDOWS:        read_value = windows_q;
@@ -122,7 +124,7 @@ module reg_file
     end
   end
 
-  assign config_address = req_addr >= REG_TS_SHIFT && req_addr <= REG_SPEED_SHIFT;
+  assign config_address = req_addr >= REG_TS_SHIFT && req_addr <= REG_POLARITY;
   assign config_allowed = !enable_q && idle_q;
 
   always_ff @(posedge clk) begin
@@ -143,6 +145,7 @@ module reg_file
       cfg_outlier_step <= RESET_OUTLIER_STEP;
       cfg_min_neighbours <= RESET_MIN_NEIGHBOURS;
       cfg_speed_shift <= RESET_SPEED_SHIFT;
+      cfg_polarity <= RESET_POLARITY;
     end else if (write && config_allowed) begin
       case (req_addr)
         REG_TS_SHIFT:       cfg_ts_shift <= req_wdata[CFG_TS_SHIFT_BITS-1:0];
@@ -150,6 +153,7 @@ module reg_file
         REG_OUTLIER_STEP:   cfg_outlier_step <= req_wdata[STALE_BITS-1:0];
         REG_MIN_NEIGHBOURS: cfg_min_neighbours <= req_wdata[CFG_MIN_NEIGHBOURS_BITS-1:0];
         REG_SPEED_SHIFT:    cfg_speed_shift <= req_wdata[CFG_SPEED_SHIFT_BITS-1:0];
+        REG_POLARITY:       cfg_polarity <= req_wdata[1:0];
         default:            ;
       endcase
     end
