@@ -305,7 +305,9 @@ scan flop takes its functional input and every clock gate follows its enable.
 Both clocks again run at 100 MHz and are asynchronous to each other, because
 you pulse each from its own pin and every path between them passes a
 ``sync_2ff`` or is held by the register port handshake. The resets stay under
-the tester's control as in shift.
+the tester's control as in shift. The block then works as in func at these
+clock rates, apart from the register port reset rule, which needs ``clk``
+three times as fast as ``reg_clk``.
 
 Every flop is a scan flop, except the reset synchronizers, the reset stages
 and the crossing synchronizers. The block has eight chains. Each of chains 0

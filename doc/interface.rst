@@ -46,7 +46,7 @@ clock arrival at the registers.
      - 1
      -
      -
-     - Register port clock, 5.0 ns, asynchronous to ``clk``.
+     - Register port clock, 5.0 ns or longer, asynchronous to ``clk``.
    * - ``reg_rst_n``
      - in
      - 1
@@ -213,17 +213,20 @@ word that has not been transferred. The port takes at most one word a cycle.
 Every transferred word is processed. An event of kind 0 with x and y at most
 319 and polarity p is counted in EVENTS and processed when bit p of POLARITY
 is 1. A window-end word is counted in WINDOWS and ends the current histogram
-window. A word of a reserved kind, or an event with x or y above 319, is
-counted in DROPPED and has no other effect. An event of kind 0 with x and y at
-most 319 and bit p of POLARITY at 0 is filtered. It is counted in DROPPED,
-reaches no lane and no histogram, and has no other effect. Every transferred
-word is counted in exactly one of EVENTS, WINDOWS and DROPPED. At the reset
-value of POLARITY (3) no event is filtered.
+window, whatever its other fields hold. A word of a reserved kind, or an event
+with x or y above 319, is counted in DROPPED and has no other effect. An event
+of kind 0 with x and y at most 319 and bit p of POLARITY at 0 is filtered. It
+is counted in DROPPED, reaches no lane and no histogram, and has no other
+effect. Every transferred word is counted in exactly one of EVENTS, WINDOWS
+and DROPPED. At the reset value of POLARITY (3) no event is filtered.
 
 Event timestamps must not decrease from one event to the next. Equal
-timestamps are allowed. When a timestamp decreases, each lane that the
-event reaches clears its timestamp map before taking it, as after a long gap
-(see the *Cartmel-OFE design specification*, section "Map clear").
+timestamps are allowed. At the wrap of the timestamp from 2^32 - 1 to 0 the
+maps are kept at TS_SHIFT 0 and cleared at a larger TS_SHIFT. The timestamps
+of dropped and filtered words are not read and need not be in order. When an
+event's time is below the last time sent to a lane that it reaches, that lane
+clears its map before taking it, as after a long gap (see the *Cartmel-OFE
+design specification*, section "Map clear").
 
 
 Histogram port
@@ -240,8 +243,9 @@ transferred. ``hist_ready`` may stay low for any length of time. No word is
 lost, and the event port stops taking words once the lane queues behind the
 histogram fill.
 ``hist_valid`` is low from the moment ``rst_n`` is asserted until the core
-logic behind the port has left reset. ``hist_last`` is 0 after a core reset
-until the first word of a histogram reaches the port.
+logic behind the port has left reset. ``hist_last`` is 0 from the second
+rising ``clk`` edge after ``rst_n`` is asserted until the first word of a
+histogram reaches the port.
 
 Histogram
 ---------
@@ -292,11 +296,12 @@ write. The block carries one access at a time.
 The request and acknowledge cross between the clocks through two-flop
 synchronizers, so the latency is not fixed. With both domains out of reset,
 ``reg_ack`` rises within 16 ``reg_clk`` cycles after ``reg_req`` rises and
-falls within 16 ``reg_clk`` cycles after ``reg_req`` falls. A write takes
-effect in the core before ``reg_ack`` rises. ``reg_ack`` falls without
-waiting for the core side, so you may raise the next request at once. It is
-then served as soon as the core side has dropped its acknowledge of the
-previous access.
+falls within 16 ``reg_clk`` cycles after ``reg_req`` falls. A request that
+is high while either domain is in reset is acknowledged within 16 ``reg_clk``
+cycles after that reset is released. A write takes effect in the core before
+``reg_ack`` rises. ``reg_ack`` falls without waiting for the core side, so you
+may raise the next request at once. It is then served as soon as the core side
+has dropped its acknowledge of the previous access.
 
 Reset behaviour
 ---------------
@@ -445,8 +450,12 @@ Access rules:
   credits returned), the link stages are empty, and every lane and the
   histogram partition are idle. The scrub of the maps does not count as work,
   and neither do words waiting in the output FIFO of the histogram port.
-  Every one of these conditions must hold for 16 cycles, so IDLE rises about
-  17 cycles after the block goes quiet.
+  Every one of these conditions must hold for 16 cycles. IDLE is 1 within 30
+  cycles after the last word of the last histogram is offered at the
+  histogram port, if no word has been taken at the event port since its
+  window end. With ``hist_ready`` low, the drain finishes into that FIFO, and
+  IDLE can rise, when at most two words of the histogram remain
+  untransferred. With more, IDLE may stay 0 until ``hist_ready`` rises.
 * INIT_BUSY is 1 from a core reset until every partition has reported idle
   once. IDLE stays 0 while the initial clear runs, so configuration writes
   are rejected until it is done.
