@@ -7,13 +7,12 @@ space := $(empty) $(empty)
 
 CHECKS := build/checks
 
-# The block that the checks read: by default release 1.2's levels as built. make signoff and make
-# handoff name the block as it ships, with the ECO'd top, its patched RTL and its testbench.
+# The block that the checks read: the levels as built, the RTL and the block testbench
 BLOCK_BUILD ?= $(BUILD)
 BLOCK_RTL ?= $(RTL)
 BLOCK_BENCH ?= model/ofe_model_pkg.sv tb/block_tb.sv
 SIGNOFF_TOP ?= cartmel_ofe
-FINAL_STAGES = $(ECO_STAGE) 9_eco
+FINAL_STAGES = 9_eco
 final_stages = $(subst $(space),$(comma),$(strip $(FINAL_STAGES)))
 LATEST_DB = $(firstword $(wildcard $(foreach stage,$(FINAL_STAGES) 8_final 7_route 6_groute 5_cts,$(BLOCK_BUILD)/$(1)/$(stage).odb)))
 LATEST_SPEF = $(if $(filter $(foreach stage,$(FINAL_STAGES) 8_final,%$(stage).odb),$(call LATEST_DB,$(1))),$(patsubst %.odb,%.spef,$(call LATEST_DB,$(1))))
@@ -24,16 +23,20 @@ LANE_INSTANCES := u_lane0=ofe_lane u_lane1=ofe_lane u_lane2=ofe_lane u_lane3=ofe
 # Run every check and report each verdict, failing at the end if any failed
 own-checks:
 	@failed=""; \
-	for check in reset-sim slvt-share clock-report flat-timing budget-check ir-split column-density floorplan-final vote-path counter-bench router-bench reg-port-bench lane-trace-bench; do \
+	for check in reset-sim slvt-share clock-report flat-timing budget-check ir-split column-density floorplan-final vote-path counter-bench router-bench reg-port-bench hist-vote-bench lane-trace-bench; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN_CHECKS FAIL$$failed"; exit 1; fi; \
 	echo "OWN_CHECKS PASS"
 
-# Four-state simulation of the block from an unknown start through both resets
+# Four-state simulation of the block from an unknown start through both resets, once for each bring-up
+# order: both clocks running through both resets (default), and both clocks stopped at power-up with
+# the core brought up first and the register port 770 ns later, its reset released 10 ns after reg_clk
+# starts (late_port) or before the first rising edge of reg_clk (early_port)
+RESET_SIM_ORDERS ?= default late_port early_port
 reset-sim:
 	@SIM_FOUR_STATE="$(SIM_FOUR_STATE)" python3 scripts/reset_xcheck.py --log $(CHECKS)/reset_sim.log \
-	  $(BLOCK_RTL) model/fakeram_256x128.sv tests/reset_xcheck_tb.sv
+	  --orders $(subst $(space),$(comma),$(strip $(RESET_SIM_ORDERS))) $(BLOCK_RTL) model/fakeram_256x128.sv tests/reset_xcheck_tb.sv
 
 # Vote latency and crossbar wait read at the partition pins, with the checker bound into the testbench,
 # first on the RTL and then on the final netlists of the top and both partitions
@@ -290,32 +293,42 @@ seed-sweep:
 	  --jobs 4 $(RTL) model/fakeram_256x128.sv model/ofe_model_pkg.sv tb/block_tb.sv
 
 # Vote path of the histogram alone: four lane senders within their credits, out_ready held as each run
-# needs, and every drained word, credit cycle and credit gap judged at the ports. Each run must end
-# with BENCH PASS.
+# needs, and every drained word, credit cycle and credit gap judged at the ports. The short_resets runs
+# judge the histogram's own assertions across short core resets. They run in the block, because the
+# partition's rst_n comes only from the top's reset stages. Each gives 60 pulses of rst_n at the block's
+# pin, each inside one clk cycle or across one rising edge, with voting traffic in all four lanes, and
+# checks the recovery and one window's histogram against the model after each pulse. Each run must end
+# with BENCH PASS, and the simulator must exit 0, which it does not after a failed assertion.
 HIST_VOTE_RUNS ?= latency pointer silent overtake merge window adjacent saturate random:1 random:2 random:3
 HIST_VOTE_BENCH := $(RTL) model/fakeram_256x128.sv tests/ofe_hist_vote_tb.sv
+HIST_RESET_SEEDS ?= 1 2 3
+HIST_RESET_BENCH = $(BLOCK_RTL) model/fakeram_256x128.sv model/ofe_model_pkg.sv tests/short_reset_tb.sv
 .PHONY: hist-vote-bench
 hist-vote-bench:
 	@mkdir -p $(CHECKS)/hist_vote_bench
 	@failed=""; \
-	for run in $(HIST_VOTE_RUNS); do \
+	for run in $(HIST_VOTE_RUNS) $(foreach seed,$(HIST_RESET_SEEDS),short_resets:$(seed)); do \
 	  plusargs="+test=$${run%%:*}"; \
 	  case $$run in *:*) plusargs="$$plusargs +seed=$${run#*:}";; esac; \
 	  log=$(CHECKS)/hist_vote_bench/$$(echo $$run | tr ':' '_').log; \
 	  start=$$(date +%s.%N); \
-	  $(call SIM_BENCH,ofe_hist_vote_tb,$(HIST_VOTE_BENCH)) $$plusargs > $$log 2>&1; \
+	  case $$run in \
+	    short_resets:*) $(call SIM_BENCH,short_reset_tb,$(HIST_RESET_BENCH)) +test=pulses +seed=$${run#*:} > $$log 2>&1;; \
+	    *) $(call SIM_BENCH,ofe_hist_vote_tb,$(HIST_VOTE_BENCH)) $$plusargs > $$log 2>&1;; \
+	  esac; \
 	  status=$$?; \
 	  seconds=$$(echo "$$start $$(date +%s.%N)" | awk '{printf "%.1f", $$2 - $$1}'); \
 	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	    grep -h '^short resets:' $$log; \
 	    echo "hist vote bench: $$plusargs passed in $$seconds s"; \
 	  else \
-	    grep -h '^check \|^BENCH' $$log | head -20; \
+	    { grep -h '^check \|^BENCH' $$log; grep -h -A1 'ofe_hist\.sv:' $$log | grep -v '^--'; } | head -20; \
 	    echo "hist vote bench: $$plusargs FAILED in $$seconds s, simulator exit $$status, log $$log"; \
 	    failed="$$failed $$run"; \
 	  fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "HIST_VOTE_BENCH FAIL$$failed"; exit 1; fi; \
-	echo "HIST_VOTE_BENCH PASS $(words $(HIST_VOTE_RUNS)) runs"
+	echo "HIST_VOTE_BENCH PASS $(words $(HIST_VOTE_RUNS) $(HIST_RESET_SEEDS)) runs"
 
 # Idle output of one lane alone: each word judged from its acceptance to its credit, each vote word,
 # the reset and initial clear, and the return to idle once the lane has gone quiet. The resets run
@@ -390,23 +403,30 @@ lane-trace-record:
 
 # Counters at their limits: EVENTS, DROPPED and WINDOWS read through the block's register port across
 # their wrap from values deposited below it, and every counter of a histogram bank driven past 65,535
-# and held there. Each run must end with BENCH PASS.
-COUNTER_RUNS ?= registers histogram
+# and held there. The stalls runs read the three counters while the lanes are full: with hist_ready
+# held low behind a window end and 200 pairs of words offered (an event of lane 0 with a reserved word,
+# then with a filtered event), each read 8,000 cycles after the port stopped must hold every word
+# taken, and reads at random times in mixed traffic with random hist_ready stalls must lie between the
+# words taken before reg_req rose and those taken before reg_ack was seen. Each run must end with
+# BENCH PASS.
+COUNTER_RUNS ?= registers histogram stalls:1 stalls:2 stalls:3
 COUNTER_BENCH = $(BLOCK_RTL) model/fakeram_256x128.sv tests/counter_limits_tb.sv
 .PHONY: counter-bench
 counter-bench:
 	@mkdir -p $(CHECKS)/counter_bench
 	@failed=""; \
 	for run in $(COUNTER_RUNS); do \
-	  log=$(CHECKS)/counter_bench/$$run.log; \
-	  $(call SIM_BENCH,counter_limits_tb,$(COUNTER_BENCH)) +test=$$run > $$log 2>&1; \
+	  plusargs="+test=$${run%%:*}"; \
+	  case $$run in *:*) plusargs="$$plusargs +seed=$${run#*:}";; esac; \
+	  log=$(CHECKS)/counter_bench/$$(echo $$run | tr ':' '_').log; \
+	  $(call SIM_BENCH,counter_limits_tb,$(COUNTER_BENCH)) $$plusargs > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
-	    grep -h '^registers: [0-9]\|^histogram: [0-9]' $$log; \
-	    echo "counter bench: +test=$$run passed"; \
+	    grep -h '^registers: [0-9]\|^registers: reads judged\|^histogram: [0-9]' $$log; \
+	    echo "counter bench: $$plusargs passed"; \
 	  else \
 	    grep -h '^check \|^BENCH' $$log | head -20; \
-	    echo "counter bench: +test=$$run FAILED, simulator exit $$status, log $$log"; \
+	    echo "counter bench: $$plusargs FAILED, simulator exit $$status, log $$log"; \
 	    failed="$$failed $$run"; \
 	  fi; \
 	done; \
@@ -415,9 +435,11 @@ counter-bench:
 
 # Event router alone against the specification's items: every lane word in order with its map clears,
 # the counters, the return to idle, and the reset values with port_open and ev_valid held high through
-# each reset. Each run must end with BENCH PASS.
-ROUTER_RUNS ?= clear resets random:1 random:2 random:3
-ROUTER_BENCH := rtl/ofe_pkg.sv rtl/ev_router.sv tests/ev_router_tb.sv
+# each reset. Every taken word must show on its count output within two edges, also in the held run,
+# where the lanes withhold their credits until the skid buffer and the decode register hold words.
+# Each run must end with BENCH PASS.
+ROUTER_RUNS ?= clear resets held random:1 random:2 random:3
+ROUTER_BENCH = $(filter %/ofe_pkg.sv %/ev_router.sv,$(BLOCK_RTL)) tests/ev_router_tb.sv
 .PHONY: router-bench
 router-bench:
 	@mkdir -p $(CHECKS)/router_bench
@@ -441,22 +463,43 @@ router-bench:
 
 # Register port of the block, with an acknowledged read held across short core resets that each fit
 # inside one reg_clk cycle: reg_ack low until the core-alive level, its rise exactly two reg_clk edges
-# after it, and no fall while reg_req is high out of reset. The run must end with BENCH PASS.
-REG_PORT_RUNS ?= core_resets port_resets
-REG_PORT_BENCH = $(BLOCK_RTL) model/fakeram_256x128.sv tests/reg_port_tb.sv
+# after it, no fall while reg_req is high out of reset, and a new read served after them, at 200 MHz and
+# with reg_clk at 50 MHz (slow),
+# where a core reset can end between two reg_clk edges. The bring_up runs start from power-up with
+# both clocks stopped, the core brought up 770 ns before the register port, whose reset is released 10 ns
+# after reg_clk starts (late_port) or before its first rising edge (early_port). No access may reach the
+# core before the first STATUS read, which must show CFG_REJECTED = 0, and CTRL must read 0. Seed 0 leaves
+# every flop unknown at power-up, any other seed draws the flops' values. The split runs assert rst_n
+# 1 ps before each reg_clk edge of a CTRL write and of a read, and apply every combination of old and
+# new values of the reg_clk flops that take different values with rst_n 1 ps before and 1 ps after the
+# edge. scripts/flop_list.py lists the flops from the RTL under test. Each run must end with BENCH PASS.
+REG_PORT_SEEDS ?= 0 1 2 3 4 5 6 7 8
+REG_PORT_RUNS ?= core_resets core_resets:slow port_resets split $(foreach order,late_port early_port,$(foreach seed,$(REG_PORT_SEEDS),bring_up:$(order):$(seed)))
+REG_PORT_FLOPS = $(CHECKS)/reg_port_bench/dut_flops.sv
+REG_PORT_BENCH = $(BLOCK_RTL) model/fakeram_256x128.sv $(REG_PORT_FLOPS) tests/reg_port_tb.sv
+REG_PORT_SPLIT_BENCH = $(BLOCK_RTL) model/fakeram_256x128.sv $(REG_PORT_FLOPS) tests/reg_port_split_tb.sv
 .PHONY: reg-port-bench
 reg-port-bench:
 	@mkdir -p $(CHECKS)/reg_port_bench
+	@python3 scripts/flop_list.py --out $(REG_PORT_FLOPS) $(BLOCK_RTL) || { echo "REG_PORT_BENCH FAIL no flop list"; exit 1; }
 	@failed=""; \
 	for run in $(REG_PORT_RUNS); do \
-	  log=$(CHECKS)/reg_port_bench/$$run.log; \
-	  $(call SIM_BENCH,reg_port_tb,$(REG_PORT_BENCH)) +test=$$run > $$log 2>&1; \
+	  log=$(CHECKS)/reg_port_bench/$$(echo $$run | tr ':' '_').log; \
+	  case $$run in \
+	    split) plusargs="+test=split"; $(call SIM_BENCH,reg_port_split_tb,$(REG_PORT_SPLIT_BENCH)) $$plusargs > $$log 2>&1;; \
+	    bring_up:*) rest=$${run#*:}; plusargs="+test=bring_up +order=$${rest%%:*} +seed=$${rest#*:}"; \
+	      $(call SIM_BENCH,reg_port_tb,$(REG_PORT_BENCH)) $$plusargs > $$log 2>&1;; \
+	    core_resets:slow) plusargs="+test=core_resets +reg_half_ns=10"; \
+	      $(call SIM_BENCH,reg_port_tb,$(REG_PORT_BENCH)) $$plusargs > $$log 2>&1;; \
+	    *) plusargs="+test=$$run"; $(call SIM_BENCH,reg_port_tb,$(REG_PORT_BENCH)) $$plusargs > $$log 2>&1;; \
+	  esac; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
-	    echo "register port bench: +test=$$run passed"; \
+	    grep -h '^register port split: .*combinations' $$log; \
+	    echo "register port bench: $$plusargs passed"; \
 	  else \
 	    grep -h '^check \|^BENCH' $$log | head -20; \
-	    echo "register port bench: +test=$$run FAILED, simulator exit $$status, log $$log"; \
+	    echo "register port bench: $$plusargs FAILED, simulator exit $$status, log $$log"; \
 	    failed="$$failed $$run"; \
 	  fi; \
 	done; \
@@ -519,3 +562,12 @@ DRAW_TABLE ?= runs/second_draw.txt
 draw-record:
 	@python3 scripts/draw_record.py --seed $(DRAW_SEED) --table $(DRAW_TABLE) \
 	  $(foreach level,ofe_lane ofe_hist cartmel_ofe,$(level)=build/draw$(DRAW_SEED)_$(level))
+
+# The locked block testbench, unchanged, on the RTL and on the final netlists. Its runs that fail are
+# listed in signoff/pending under locked_bench with their cause; any other failure, or a listed run
+# that passes, fails the check.
+.PHONY: locked-bench
+locked-bench: $(foreach l,$(LEVELS),$(BUILD)/$(l)/9_eco.v)
+	@SIM="$(SIM_FOUR_STATE)" LIBS="$(call cell_libs,SS)" python3 scripts/locked_bench.py --out $(CHECKS)/locked_bench \
+	  --design design.json --bench model/ofe_model_pkg.sv tb/cartmel_ofe_tb.sv --rtl $(RTL) \
+	  --netlists $(BUILD) --stage 9_eco --pending signoff/pending

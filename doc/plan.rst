@@ -111,8 +111,9 @@ partition, and each path into a partition starts at a top-level register.
      - Function and pipeline
    * - top
      - ``ev_router``
-     - Two-entry skid buffer on the event port, decode, drop and count, time
-       conversion, stripe and halo decode, map-clear rule, window tokens.
+     - Two-entry skid buffer on the event port, with each word counted in
+       the cycle after the port takes it, decode and drop, time conversion,
+       stripe and halo decode, map-clear rule, window tokens.
        A 16-entry FIFO and a credit counter per lane. The FIFO entries leave
        out the lane column ``lc``, which is rebuilt from gx as an entry
        leaves. Takes at most one word a cycle.
@@ -983,8 +984,15 @@ Setup is closed at the SS corner (0.63 V, 100 C) and hold at SS and FF, with
 The only crossing is between ``reg_port`` and ``reg_file``. It carries the
 request level to ``clk`` and the acknowledge level back to ``reg_clk``, each
 through a ``sync_2ff``, while the address, write data and read data are held
-stable in registers of the sending side. Two more synchronizers tell the
-register port whether the core is out of reset.
+stable in registers of the sending side. Two levels tell the register port
+that the core is out of reset, each cleared at once by the core reset. The
+core-alive level (the core's staged reset, delayed two ``clk`` edges) crosses
+to ``reg_clk`` through a synchronizer that the core reset clears, and gates
+only ``reg_ack``. The serving level rises only once the register port has
+seen it low, and crosses through a synchronizer that only the register port
+reset clears, so the handshake sees a core reset at a ``reg_clk`` edge, two or
+three edges after it is asserted. The handshake's copy crosses back to ``clk``
+through one more ``sync_2ff``.
 
 Resets
 ------
@@ -1008,9 +1016,21 @@ configuration returns to its reset values, ENABLE to 0 and the counters to 0.
 The maps and the histogram banks are cleared again, a drain in progress is
 cut short, and the votes of the current window are lost. The register port
 keeps running and holds ``reg_ack`` low until the core is out of reset.
+An acknowledge that the register port takes before it sees the reset counts
+only if the core-alive level was still high at the ``reg_clk`` edge that
+raised ``reg_ack``. Otherwise the access is served again after the reset.
+After a reset the core serves no request until the register port has seen
+the core-alive level low, so that a request held or raised again across the
+reset is carried out once. The serving level rises again only after the
+register port has seen it low, so the register port sees every core reset,
+whatever the ratio of the clocks.
 
 A register port reset alone returns ``reg_port`` to idle and leaves the core
-running. Registers, counters, events and drains are not affected.
+running. Registers, counters, events and drains are not affected. The
+register port's reset stage clears at once and releases one ``reg_clk`` edge
+after its ``rst_sync``. It holds the request to the core low, so no access
+reaches the core before the register port logic has left reset, whichever
+clock starts first and whichever reset is released first.
 
 ``ev_ready`` and ``hist_valid`` are gated by the output of the core
 ``rst_sync`` and by the last stage of the staged reset. They fall as soon as

@@ -90,6 +90,8 @@ module cartmel_ofe
 
   // Register port crossing
   logic                              core_alive;
+  logic                              core_serving;
+  logic                              core_seen;
   logic                              access_req;
   logic                              access_we;
   logic [7:0]                        access_addr;
@@ -376,22 +378,24 @@ module cartmel_ofe
 
   // Register port and register file
   reg_port u_reg_port (
-    .reg_clk    (reg_clk),
-    .rst_n      (reg_rst_n_sync),
-    .core_rst_n (core_rst_n_sync),
-    .core_alive (core_alive),
-    .reg_req    (reg_req),
-    .reg_we     (reg_we),
-    .reg_addr   (reg_addr),
-    .reg_wdata  (reg_wdata[STALE_BITS-1:0]),
-    .reg_ack    (reg_ack),
-    .reg_rdata  (reg_rdata),
-    .req        (access_req),
-    .req_we     (access_we),
-    .req_addr   (access_addr),
-    .req_wdata  (access_wdata),
-    .ack        (access_ack),
-    .ack_rdata  (access_rdata)
+    .reg_clk      (reg_clk),
+    .rst_n        (reg_rst_n_sync),
+    .core_rst_n   (core_rst_n_sync),
+    .core_alive   (core_alive),
+    .core_serving (core_serving),
+    .core_seen    (core_seen),
+    .reg_req      (reg_req),
+    .reg_we       (reg_we),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata[STALE_BITS-1:0]),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .req          (access_req),
+    .req_we       (access_we),
+    .req_addr     (access_addr),
+    .req_wdata    (access_wdata),
+    .ack          (access_ack),
+    .ack_rdata    (access_rdata)
   );
 
   reg_file u_reg_file (
@@ -399,6 +403,8 @@ module cartmel_ofe
     .rst_n              (core_rst_n),
     .port_rst_n         (core_rst_n_sync),
     .core_alive         (core_alive),
+    .core_serving       (core_serving),
+    .core_seen          (core_seen),
     .req                (access_req),
     .req_we             (access_we),
     .req_addr           (access_addr),

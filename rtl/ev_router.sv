@@ -40,6 +40,14 @@ module ev_router
   logic [1:0]                  push_kind;
   logic                        pop_skid;
 
+  // Count of the words taken
+  logic                        taken_q;
+  logic [1:0]                  taken_kind;
+  logic [8:0]                  taken_x;
+  logic [8:0]                  taken_y;
+  logic                        taken_event;
+  logic                        taken_window;
+
   // Map-clear after an enable rise
   logic                        enable_q;
   logic                        fresh_pending_q;
@@ -136,6 +144,33 @@ module ev_router
   end
 
   assign ev_ready = ready_q;
+
+  // Count each word in the cycle after the port takes it, from the skid entry just written
+  // Words are counted here and not at dispatch, because full lanes can hold a taken word in the router
+  // for any time, and a counter read must include every word taken before the request.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_q <= 1'b0;
+    end else begin
+      taken_q <= push_in;
+    end
+  end
+
+  assign {taken_kind, taken_y, taken_x} = skid_data_q[!skid_write_q][WORD_BITS-1:32];
+  assign taken_event = taken_kind == EV_KIND_EVENT && taken_x < 9'd320 && taken_y < 9'd320;
+  assign taken_window = taken_kind == EV_KIND_WINDOW_END;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_accepted <= 1'b0;
+      word_dropped <= 1'b0;
+      window_accepted <= 1'b0;
+    end else begin
+      event_accepted <= taken_q && taken_event;
+      word_dropped <= taken_q && !taken_event && !taken_window;
+      window_accepted <= taken_q && taken_window;
+    end
+  end
 
   // Tag the first word after each enable rise
   // The tag travels with the word, so that words taken before the rise and still queued keep the old map.
@@ -242,19 +277,6 @@ module ev_router
       if (accept && decoded_event_q && decoded_target_q[lane]) begin
         last_time_q[lane] <= decoded_time_q;
       end
-    end
-  end
-
-  // Count the words taken
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      event_accepted <= 1'b0;
-      word_dropped <= 1'b0;
-      window_accepted <= 1'b0;
-    end else begin
-      event_accepted <= accept && decoded_event_q;
-      word_dropped <= accept && !decoded_event_q && !decoded_window_q;
-      window_accepted <= accept && decoded_window_q;
     end
   end
 

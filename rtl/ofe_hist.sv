@@ -319,6 +319,19 @@ module ofe_hist
   assign idle = idle_q;
   assign scan_out = '0;
 
+  // Count the edges since the last one that sampled the reset
+  // The checks that look back wait for this count, because disable iff ends with the reset while their
+  // look-back can still reach the first edge of a short reset, whose samples show the state from before it.
+  int unsigned edges_out_of_reset = 0;
+
+  always @(posedge clk or negedge rst_n_q) begin
+    if (!rst_n_q) begin
+      edges_out_of_reset <= 0;
+    end else if (edges_out_of_reset < HIST_VOTE_WRITE_CYCLES) begin
+      edges_out_of_reset <= edges_out_of_reset + 1;
+    end
+  end
+
   // Check the uncontended vote latency, from the vote port to the SRAM write edge of the word
   // The antecedent holds for a vote that enters an empty queue while no other vote is queued, arriving or in flight for its bank.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_latency
@@ -350,7 +363,8 @@ module ofe_hist
       end
 
       assert property (@(posedge clk) disable iff (!rst_n_q || !checks_on)
-        $past(uncontended && port_bank[lane] == 3'(bank), HIST_VOTE_WRITE_CYCLES - PORT_CYCLES)
+        edges_out_of_reset >= HIST_VOTE_WRITE_CYCLES - PORT_CYCLES
+        && $past(uncontended && port_bank[lane] == 3'(bank), HIST_VOTE_WRITE_CYCLES - PORT_CYCLES)
         |-> bank_write[bank]
             && bank_write_address[bank] == $past(port_address[lane], HIST_VOTE_WRITE_CYCLES - PORT_CYCLES));
     end
@@ -366,7 +380,8 @@ module ofe_hist
     end
 
     assert property (@(posedge clk) disable iff (!rst_n_q || !port_checks_on)
-      port_vote[lane] == $past(vote_valid[lane] && vote_data[lane][VOTE_KIND_LSB] == VOTE_KIND_VOTE, PORT_CYCLES));
+      edges_out_of_reset >= PORT_CYCLES
+      |-> port_vote[lane] == $past(vote_valid[lane] && vote_data[lane][VOTE_KIND_LSB] == VOTE_KIND_VOTE, PORT_CYCLES));
   end
 
 endmodule

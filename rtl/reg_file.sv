@@ -7,6 +7,8 @@ module reg_file
   input  logic                               rst_n,
   input  logic                               port_rst_n,
   output logic                               core_alive,
+  output logic                               core_serving,
+  input  logic                               core_seen,
   input  logic                               req,
   input  logic                               req_we,
   input  logic [7:0]                         req_addr,
@@ -37,6 +39,8 @@ module reg_file
   localparam int QUIET_BITS = $clog2(QUIET_CYCLES + 1);
 
   logic                  req_sync;
+  logic                  seen_sync;
+  logic                  armed_q;
   logic                  access;
   logic                  write;
   logic                  config_address;
@@ -64,6 +68,16 @@ module reg_file
     .q     (core_alive)
   );
 
+  // Tell the register port's handshake when the core serves requests
+  // This level clears at once on the unstaged reset like core_alive, but rises only once the register
+  // port has seen it low, so that the handshake sees every core reset, however slow reg_clk is.
+  sync_2ff u_serving (
+    .clk   (clk),
+    .rst_n (port_rst_n),
+    .d     (armed_q),
+    .q     (core_serving)
+  );
+
   // Take the request level across
   sync_2ff u_req_sync (
     .clk   (clk),
@@ -72,9 +86,28 @@ module reg_file
     .q     (req_sync)
   );
 
+  // Bring back the register port's view of the core-alive level
+  sync_2ff u_seen_sync (
+    .clk   (clk),
+    .rst_n (port_rst_n),
+    .d     (core_seen),
+    .q     (seen_sync)
+  );
+
+  // Serve no request after a reset until the register port has seen the core down
+  // Until then the port may still hold a request whose acknowledge it took from before the reset, and
+  // would raise it again once it sees the reset. seen_sync holds samples taken after the reset here.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed_q <= 1'b0;
+    end else if (!seen_sync) begin
+      armed_q <= 1'b1;
+    end
+  end
+
   // Serve each request once, hold the acknowledge until the request falls
   // The address and data from the port are stable from before the request rises until the acknowledge is seen.
-  assign access = req_sync && !ack;
+  assign access = req_sync && armed_q && !ack;
   assign write = access && req_we;
 
   always_ff @(posedge clk) begin

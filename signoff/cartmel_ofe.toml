@@ -73,11 +73,6 @@ reason = "events are binned 2x2 onto the 160x160 grid, so the lowest bit of x an
 
 [[allow]]
 what = "unread_input"
-names = ["ev_data[50]"]
-reason = "the polarity bit is specified as not used by the fit"
-
-[[allow]]
-what = "unread_input"
 names = ["ev_data[51]", "ev_data[52]", "ev_data[53]", "ev_data[54]", "ev_data[55]", "ev_data[56]", "ev_data[57]", "ev_data[58]", "ev_data[59]", "ev_data[60]", "ev_data[61]"]
 reason = "bits 61 to 51 of an event word are specified as zero and are not checked"
 
@@ -89,19 +84,20 @@ reason = "no register field is wider than 15 bits, so the high write-data bits a
 # Register port crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_file.ack", "u_reg_port.req_q"]
-reason = "the four-phase request and acknowledge levels, each through a two-flop synchronizer"
+from = ["u_reg_file.ack", "u_reg_port.req_q", "u_reg_port.u_core_up_sync.q"]
+gated_by = ["u_reg_port.reset_n_q"]
+reason = "the four-phase request and acknowledge levels and the port's view of the core-alive level, each through a two-flop synchronizer; the port's reset stage holds the request low while the port is in reset"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
-to = ["u_reg_port.u_ack_sync.meta", "u_reg_port.u_ack_sync.q", "u_reg_reset.meta", "u_reg_reset.synced", "u_reg_port.reset_n_q"]
-reason = "the register port reset clears its synchronizers at once and is released through u_reg_reset"
+to = ["u_reg_port.u_ack_sync.meta", "u_reg_port.u_ack_sync.q", "u_reg_port.u_core_up_sync.meta", "u_reg_port.u_core_up_sync.q", "u_reg_reset.meta", "u_reg_reset.synced", "u_reg_port.reset_n_q", "u_reg_file.u_req_sync.meta"]
+reason = "the register port reset clears its synchronizers and its reset stage at once and is released through u_reg_reset; the reset stage lowers the request into the core's request synchronizer"
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "u_core_reset.synced", "u_reg_file.u_alive.q"]
-reason = "the core reset clears the request synchronizer and the register port's copy of the core state at once; the core-alive level rises through a two-flop synchronizer"
+from = ["rst_n", "u_core_reset.synced", "u_reg_file.u_alive.q", "u_reg_file.u_serving.q"]
+reason = "the core reset clears the request and port-view synchronizers and the copy of the core state that gates reg_ack at once; the core-alive level rises through a two-flop synchronizer into that copy, and the serving level into the handshake's copy, which only the register port reset clears"
 
 [[crossing]]
 scheme = "qualified"
@@ -119,6 +115,15 @@ scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["capture"]
 reason = "with test_mode at 1 each reset synchronizer passes its pin through, so in capture the tester drives the clear of every reset stage and synchronizer straight from rst_n and reg_rst_n, and times their release itself"
+
+# Faults in the polarity filter, caught by the block testbench
+[[fault]]
+patch = "tests/faults/polarity_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/polarity_swapped.patch"
+fails = "bench"
 
 # Histogram port hazard, caught by its assertion
 [[fault]]

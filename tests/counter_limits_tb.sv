@@ -8,8 +8,7 @@ module counter_limits_tb;
 
   // Register port bounds
   // reg_ack rises and falls within 16 reg_clk cycles of reg_req. A word taken at the event port is counted
-  // three clock edges later when the router has room for it, so eight cycles after the last transfer
-  // every counter is settled.
+  // within three clock edges, so eight cycles after the last transfer every counter is settled.
   localparam int REG_ACK_CYCLES = 16;
   localparam int SETTLE_CYCLES = 8;
   localparam int RESET_CYCLES = 12;
@@ -33,6 +32,7 @@ module counter_limits_tb;
   logic [127:0]            hist_data;
   logic                    hist_valid;
   logic                    hist_last;
+  logic                    hist_ready = 1'b1;
   logic                    reg_req = 1'b0;
   logic                    reg_we = 1'b0;
   logic [7:0]              reg_addr = '0;
@@ -52,7 +52,7 @@ module counter_limits_tb;
     .hist_data  (hist_data),
     .hist_valid (hist_valid),
     .hist_last  (hist_last),
-    .hist_ready (1'b1),
+    .hist_ready (hist_ready),
     .reg_req    (reg_req),
     .reg_we     (reg_we),
     .reg_addr   (reg_addr),
@@ -187,6 +187,7 @@ module counter_limits_tb;
   logic [31:0] expected [COUNTERS];
   int          transfers [COUNTERS];
   int          event_time = 1000;
+  logic [1:0]  polarity = 2'b11;
   string       counter_names [COUNTERS] = '{"EVENTS", "DROPPED", "WINDOWS"};
   logic [7:0]  counter_addresses [COUNTERS] = '{REG_EVENTS, REG_DROPPED, REG_WINDOWS};
   int          reads_done = 0;
@@ -204,13 +205,14 @@ module counter_limits_tb;
     return word;
   endfunction
 
-  // The counter that a word goes to, by the event port's rules
+  // The counter that a word goes to, by the event port's rules and the POLARITY in use
   function automatic int counter_of(logic [63:0] word);
     logic [1:0] kind;
     kind = word[EV_KIND_LSB +: 2];
     if (kind == EV_KIND_WINDOW_END)
       return WINDOWS;
-    if (kind == EV_KIND_EVENT && word[EV_X_LSB +: 9] < 9'd320 && word[EV_Y_LSB +: 9] < 9'd320)
+    if (kind == EV_KIND_EVENT && word[EV_X_LSB +: 9] < 9'd320 && word[EV_Y_LSB +: 9] < 9'd320
+        && polarity[word[EV_POLARITY]])
       return EVENTS;
     return DROPPED;
   endfunction
@@ -242,14 +244,17 @@ module counter_limits_tb;
   endfunction
 
   // Count each transfer at the edge that takes it, and offer the next word at the falling edge
+  // A transfer is counted from the port's pins, so that words can be withdrawn from the feed at any time.
+  int last_transfer = 0;
+
   always @(posedge clk) begin
-    if (feed.size() != 0 && (feed[0].bubble || (ev_valid && ev_ready === 1'b1))) begin
-      if (!feed[0].bubble) begin
-        transfers[counter_of(feed[0].word)]++;
-        expected[counter_of(feed[0].word)] += 32'd1;
-      end
-      void'(feed.pop_front());
+    if (ev_valid && ev_ready === 1'b1) begin
+      transfers[counter_of(ev_data)]++;
+      expected[counter_of(ev_data)] += 32'd1;
+      last_transfer = cycle;
     end
+    if (feed.size() != 0 && (feed[0].bubble || (ev_valid && ev_ready === 1'b1)))
+      void'(feed.pop_front());
   end
 
   always @(negedge clk) begin
@@ -258,10 +263,12 @@ module counter_limits_tb;
   end
 
   // Four-phase access at the register port, driven and sampled at the falling edge of reg_clk
-  // The transfer counts of DROPPED as the request rises and as the acknowledge is seen bound the count
-  // that a read taken while words are counted may return.
+  // The transfer counts as the request rises and as the acknowledge is seen bound the count that a read
+  // taken while words are counted may return.
   int dropped_at_request;
   int dropped_at_ack;
+  int taken_at_request [COUNTERS];
+  int taken_at_ack [COUNTERS];
 
   task automatic register_access(input bit write, input logic [7:0] address, input logic [31:0] data,
                                  output logic [31:0] read_data);
@@ -272,6 +279,7 @@ module counter_limits_tb;
     reg_wdata = data;
     reg_req = 1'b1;
     dropped_at_request = transfers[DROPPED];
+    taken_at_request = transfers;
     waited = 0;
     do begin
       @(negedge reg_clk);
@@ -282,6 +290,7 @@ module counter_limits_tb;
       end
     end while (reg_ack !== 1'b1);
     dropped_at_ack = transfers[DROPPED];
+    taken_at_ack = transfers;
     read_data = reg_rdata;
     if (waited > slowest_ack)
       slowest_ack = waited;
@@ -517,6 +526,233 @@ module counter_limits_tb;
 
     $display("registers: %0d events, %0d dropped and %0d window words taken, %0d register accesses, slowest reg_ack %0d reg_clk cycles",
              transfers[EVENTS], transfers[DROPPED], transfers[WINDOWS], reads_done, slowest_ack);
+    end_run();
+  endtask
+
+  // Counters while the lanes are full
+
+  // Voting events: one edge per stripe sweeping east, a column of SWEEP_ROWS cells at a time, so that
+  // each event finds the cells of the columns to its west a few hundred ticks older and votes
+  localparam int SWEEP_ROWS = 16;
+  localparam int STALL_READ_WAIT = 8000;
+  localparam int STOP_EDGES = 400;
+
+  int sweep_column [LANES] = '{0, 0, 0, 0};
+  int sweep_row [LANES] = '{0, 0, 0, 0};
+  int reads_checked [COUNTERS] = '{0, 0, 0};
+  int reads_stalled = 0;
+  int reads_behind = 0;
+
+  function automatic logic [63:0] sweep_event(int lane, bit polarity_bit);
+    logic [63:0] word;
+    int          gx;
+    gx = STRIPE_WIDTH * lane + HALO + sweep_column[lane];
+    word = port_word(EV_KIND_EVENT, 2 * gx + random_numbers.range(0, 1), 2 * (40 + sweep_row[lane]));
+    word[EV_POLARITY] = polarity_bit;
+    sweep_row[lane]++;
+    if (sweep_row[lane] == SWEEP_ROWS) begin
+      sweep_row[lane] = 0;
+      sweep_column[lane] = (sweep_column[lane] + 1) % (STRIPE_WIDTH - 2 * HALO);
+    end
+    return word;
+  endfunction
+
+  // A counter read, judged against the words taken before reg_req rose and before reg_ack was seen
+  task automatic bounded_read(int counter, string phase, string step, output logic [31:0] value);
+    register_read(counter_addresses[counter], value);
+    reads_checked[counter]++;
+    if (int'(value) < taken_at_request[counter] || int'(value) > taken_at_ack[counter])
+      fail($sformatf("%s read %s", counter_names[counter], phase),
+           $sformatf("%s: %s reads %0d, but %0d words were taken before reg_req rose and %0d before reg_ack was seen",
+                     step, counter_names[counter], value, taken_at_request[counter], taken_at_ack[counter]));
+    if (int'(value) < taken_at_request[counter])
+      reads_behind++;
+  endtask
+
+  // Configuration writes need ENABLE at 0 and IDLE at 1
+  task automatic write_polarity(logic [1:0] value);
+    logic [31:0] status;
+    int          polls;
+    settle();
+    register_write(REG_CTRL, 32'd0);
+    polls = 0;
+    do begin
+      register_read(REG_STATUS, status);
+      polls++;
+      if (polls > 2000) begin
+        fail("bring-up", "STATUS.IDLE never rose");
+        end_run();
+      end
+    end while (status[0] !== 1'b1);
+    register_write(REG_POLARITY, 32'(value));
+    register_read(REG_POLARITY, status);
+    if (status[1:0] !== value)
+      fail("bring-up", $sformatf("POLARITY reads %b after a write of %b", status[1:0], value));
+    polarity = value;
+    register_write(REG_CTRL, 32'd1);
+  endtask
+
+  // A window end with hist_ready held low stops the drain, and the lane queues fill behind it. Then 200
+  // pairs are offered back to back, an event of lane 0 and a partner word, until the port stops. Every
+  // counter read 8,000 cycles later must hold every word taken.
+  task automatic full_lanes(string partner_name, bit filtered_partner);
+    logic [31:0] value [COUNTERS];
+    int          offered;
+    int          partners_taken;
+
+    settle();
+    hist_ready = 1'b0;
+    send(WINDOWS, 0, 0);
+    settle();
+    offered = 0;
+    for (int index = 0; index < 200; index++) begin
+      feed_t entry;
+      entry.bubble = 1'b0;
+      entry.word = sweep_event(0, 1'b0);
+      feed.push_back(entry);
+      if (filtered_partner) begin
+        entry.word = sweep_event(0, 1'b1);
+      end else begin
+        entry.word = port_word(2'd3, 10, 10);
+      end
+      feed.push_back(entry);
+      offered += 2;
+    end
+    partners_taken = transfers[DROPPED];
+
+    // Take until the port stops, then withdraw the rest
+    last_transfer = cycle;
+    while (feed.size() != 0 && cycle - last_transfer < STOP_EDGES)
+      @(negedge clk);
+    partners_taken = transfers[DROPPED] - partners_taken;
+    $display("registers: %s: the port took %0d of %0d words (%0d %s) and stopped, %0d left",
+             partner_name, offered - feed.size(), offered, partners_taken, partner_name, feed.size());
+    if (feed.size() == 0)
+      fail("full lanes", $sformatf("%s: the port took every word with hist_ready low", partner_name));
+    feed.delete();
+
+    repeat (STALL_READ_WAIT)
+      @(negedge clk);
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      bounded_read(counter, $sformatf("with %s", partner_name), $sformatf("%s, port stopped", partner_name),
+                   value[counter]);
+      reads_stalled++;
+    end
+    $display("registers: %s: %0d cycles after the last transfer EVENTS %0d, DROPPED %0d, WINDOWS %0d, taken %0d, %0d, %0d",
+             partner_name, cycle - last_transfer, value[EVENTS], value[DROPPED], value[WINDOWS], transfers[EVENTS],
+             transfers[DROPPED], transfers[WINDOWS]);
+
+    // Let the drain run and every word through
+    hist_ready = 1'b1;
+    settle();
+    repeat (4000)
+      @(negedge clk);
+    check_counters($sformatf("%s, after the stall", partner_name));
+  endtask
+
+  // Mixed words in every lane, window ends, drops and filtered events, with hist_ready stalls of random
+  // length, and counter reads at random times
+  bit mixed_on = 1'b0;
+  bit stalls_on = 1'b0;
+  int stall_cycles = 0;
+
+  task automatic mixed_feed();
+    while (mixed_on) begin
+      if (feed.size() < 8) begin
+        feed_t entry;
+        int    choice;
+        entry.bubble = 1'b0;
+        choice = random_numbers.range(0, 99);
+        if (choice < 80)
+          entry.word = sweep_event(random_numbers.range(0, LANES - 1), random_numbers.range(0, 99) < 80 ? 1'b0 : 1'b1);
+        else if (choice < 81)
+          entry.word = port_word(EV_KIND_WINDOW_END, 0, 0);
+        else
+          entry.word = word_for(DROPPED, random_numbers.range(0, 3));
+        feed.push_back(entry);
+        if (random_numbers.range(0, 9) == 0) begin
+          entry.bubble = 1'b1;
+          repeat (random_numbers.range(1, 20))
+            feed.push_back(entry);
+        end
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic ready_stalls();
+    while (stalls_on) begin
+      hist_ready = 1'b1;
+      repeat (random_numbers.range(20, 2000))
+        @(negedge clk);
+      if (!stalls_on)
+        break;
+      hist_ready = 1'b0;
+      repeat (random_numbers.range(20, 1200)) begin
+        @(negedge clk);
+        stall_cycles++;
+      end
+    end
+    hist_ready = 1'b1;
+  endtask
+
+  task automatic mixed_reads(int count);
+    logic [31:0] value;
+    mixed_on = 1'b1;
+    stalls_on = 1'b1;
+    fork
+      mixed_feed();
+      ready_stalls();
+    join_none
+    for (int index = 0; index < count; index++) begin
+      repeat (random_numbers.range(0, 600))
+        @(negedge clk);
+      bounded_read(random_numbers.range(0, COUNTERS - 1), "in mixed traffic", $sformatf("read %0d in mixed traffic", index),
+                   value);
+      if (cycle - last_transfer > 20)
+        reads_stalled++;
+      if (index % 25 == 24)
+        $display("registers: mixed traffic: %0d reads by cycle %0d, %0d words taken, hist_ready low for %0d cycles",
+                 index + 1, cycle, transfers[EVENTS] + transfers[DROPPED] + transfers[WINDOWS], stall_cycles);
+    end
+    mixed_on = 1'b0;
+    stalls_on = 1'b0;
+    wait fork;
+    feed.delete();
+    settle();
+    repeat (4000)
+      @(negedge clk);
+    check_counters("after mixed traffic");
+  endtask
+
+  task automatic run_stalls();
+    block_clocks = 1'b1;
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      expected[counter] = '0;
+      transfers[counter] = 0;
+    end
+
+    // Bring the block up and open the event port
+    #0.1;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    repeat (RESET_CYCLES)
+      @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    wait_init_done();
+    register_write(REG_CTRL, 32'd1);
+
+    full_lanes("reserved words of kind 3", 1'b0);
+    write_polarity(2'b01);
+    full_lanes("filtered events", 1'b1);
+    mixed_reads(150);
+
+    $display("registers: reads judged: EVENTS %0d, DROPPED %0d, WINDOWS %0d, %0d with the port stopped, %0d short of the words taken before reg_req",
+             reads_checked[EVENTS], reads_checked[DROPPED], reads_checked[WINDOWS], reads_stalled, reads_behind);
+    $display("registers: %0d events, %0d dropped and %0d window words taken, hist_ready low for %0d cycles, slowest reg_ack %0d reg_clk cycles",
+             transfers[EVENTS], transfers[DROPPED], transfers[WINDOWS], stall_cycles, slowest_ack);
     end_run();
   endtask
 
@@ -888,6 +1124,7 @@ module counter_limits_tb;
     case (test_name)
       "registers": run_registers();
       "histogram": run_histogram();
+      "stalls": run_stalls();
       default: begin
         fail("test", $sformatf("no test named %s", test_name));
         end_run();

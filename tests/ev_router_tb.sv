@@ -9,6 +9,17 @@ module ev_router_tb;
   localparam int CYCLE_LIMIT = 60000;
   localparam int DRAIN_LIMIT = 2000;
 
+  // Count lag
+  // The register port can raise its request just after edge T, and the register file then takes a
+  // counter into its read data at edge T + 3 (two edges through its request synchronizer, one for the
+  // read data), with the count pulses sampled up to edge T + 2. A word taken at edge T must therefore
+  // show on its count output at edge T + 2 at the latest, however long the lanes hold back their credits.
+  localparam int COUNT_LAG = 2;
+
+  localparam int EVENTS = 0;
+  localparam int DROPPED = 1;
+  localparam int WINDOWS = 2;
+
   // Ports
   logic                           clk = 1'b0;
   logic                           rst_n = 1'b0;
@@ -18,6 +29,7 @@ module ev_router_tb;
   logic                           port_open = 1'b1;
   logic                           enable = 1'b1;
   logic [CFG_TS_SHIFT_BITS-1:0]   ts_shift = '0;
+  logic [1:0]                     polarity = 2'b11;
   logic [LANES-1:0]               lane_valid;
   logic [LANES-1:0][IN_WIDTH-1:0] lane_data;
   logic [LANES-1:0]               lane_credit = '0;
@@ -35,6 +47,7 @@ module ev_router_tb;
     .port_open       (port_open),
     .enable          (enable),
     .ts_shift        (ts_shift),
+    .polarity        (polarity),
     .lane_valid      (lane_valid),
     .lane_data       (lane_data),
     .lane_credit     (lane_credit),
@@ -96,10 +109,17 @@ module ev_router_tb;
   int                  windows_counted = 0;
   int                  words_received = 0;
   int                  clears_received = 0;
+  int                  filtered_expected = 0;
 
-  // Lane side: credits owed and the cycle each one is due
+  // Edges at which the words not yet counted were taken, one queue per counter
+  int                  uncounted [3][$];
+  int                  longest_lag = 0;
+  int                  lag_judged = 0;
+
+  // Lane side: credits owed and the cycle each one is due, and whether the lanes hold them back
   int                  credit_due [LANES][$];
   int                  credit_delay_max = 4;
+  bit                  credits_withheld = 1'b0;
 
   // Failures
   // Each check reports its first failure at once, and the run ends with the first failure.
@@ -114,8 +134,11 @@ module ev_router_tb;
   endfunction
 
   function automatic void end_run();
-    $display("router bench: %0d words taken, %0d lane words received (%0d CLEAR), %0d events, %0d dropped, %0d windows, cycle %0d",
-             words_taken, words_received, clears_received, events_counted, dropped_counted, windows_counted, cycle);
+    $display("router bench: %0d words taken, %0d lane words received (%0d CLEAR), %0d events, %0d dropped (%0d filtered), %0d windows, cycle %0d",
+             words_taken, words_received, clears_received, events_counted, dropped_counted, filtered_expected,
+             windows_counted, cycle);
+    $display("router bench: %0d counts timed, longest lag from take to count %0d edges (bound %0d)", lag_judged,
+             longest_lag, COUNT_LAG);
     if (failed_checks.size() != 0) begin
       $display("BENCH FAIL %s", first_failure);
       $error("%s", first_failure);
@@ -161,10 +184,12 @@ module ev_router_tb;
 
     if (kind == EV_KIND_WINDOW_END) begin
       windows_expected++;
+      uncounted[WINDOWS].push_back(cycle);
       for (int lane = 0; lane < LANES; lane++)
         expected[lane].push_back(link_word(IN_KIND_WINDOW, 0, 0, 0, 16'd0));
-    end else if (kind == EV_KIND_EVENT && x < 320 && y < 320) begin
+    end else if (kind == EV_KIND_EVENT && x < 320 && y < 320 && polarity[word[EV_POLARITY]]) begin
       events_expected++;
+      uncounted[EVENTS].push_back(cycle);
       for (int lane = 0; lane < LANES; lane++) begin
         int  column = gx - STRIPE_WIDTH * lane + HALO;
         bit  halo = gx / STRIPE_WIDTH != lane;
@@ -178,12 +203,16 @@ module ev_router_tb;
       end
     end else begin
       dropped_expected++;
+      uncounted[DROPPED].push_back(cycle);
+      if (kind == EV_KIND_EVENT && x < 320 && y < 320)
+        filtered_expected++;
     end
 
     // A fresh word clears the flag of every lane that it does not reach
     if (fresh)
       for (int lane = 0; lane < LANES; lane++)
-        if (!(kind == EV_KIND_EVENT && x < 320 && y < 320 && gx - STRIPE_WIDTH * lane + HALO >= 0
+        if (!(kind == EV_KIND_EVENT && x < 320 && y < 320 && polarity[word[EV_POLARITY]]
+              && gx - STRIPE_WIDTH * lane + HALO >= 0
               && gx - STRIPE_WIDTH * lane + HALO < LANE_COLUMNS))
           has_time[lane] = 1'b0;
   endfunction
@@ -202,6 +231,29 @@ module ev_router_tb;
     events_counted = 0;
     dropped_counted = 0;
     windows_counted = 0;
+    filtered_expected = 0;
+    for (int counter = 0; counter < 3; counter++)
+      uncounted[counter].delete();
+  endfunction
+
+  // Match the count pulses of this edge with the oldest uncounted takes, then judge the lag of the rest
+  function automatic void check_count_lag(logic [2:0] pulses);
+    string names [3] = '{"event_accepted", "word_dropped", "window_accepted"};
+    for (int counter = 0; counter < 3; counter++) begin
+      if (pulses[counter]) begin
+        if (uncounted[counter].size() == 0) begin
+          fail("count_lag", $sformatf("%s pulsed with no word taken for it", names[counter]));
+        end else begin
+          if (cycle - uncounted[counter][0] > longest_lag)
+            longest_lag = cycle - uncounted[counter][0];
+          lag_judged++;
+          void'(uncounted[counter].pop_front());
+        end
+      end
+      if (uncounted[counter].size() != 0 && cycle - uncounted[counter][0] >= COUNT_LAG)
+        fail("count_lag", $sformatf("a word taken at cycle %0d shows no %s pulse by cycle %0d, %0d edges after the take",
+                                    uncounted[counter][0], names[counter], cycle, COUNT_LAG));
+    end
   endfunction
 
   // Sample the ports at each edge, before the edge takes effect
@@ -222,6 +274,9 @@ module ev_router_tb;
     if (rst_n !== 1'b1) begin
       model_reset();
     end else begin
+      // Count pulses against the words taken up to the edge before
+      check_count_lag({window_accepted === 1'b1, word_dropped === 1'b1, event_accepted === 1'b1});
+
       // Words taken, with the mark of the first word after an enable rise
       if (ev_valid && ev_ready === 1'b1) begin
         model_take(ev_data, fresh_pending);
@@ -266,8 +321,8 @@ module ev_router_tb;
   // Drive the inputs between edges
   always @(negedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_credit[lane] <= credit_due[lane].size() != 0 && credit_due[lane][0] <= cycle;
-      if (credit_due[lane].size() != 0 && credit_due[lane][0] <= cycle)
+      lane_credit[lane] <= !credits_withheld && credit_due[lane].size() != 0 && credit_due[lane][0] <= cycle;
+      if (!credits_withheld && credit_due[lane].size() != 0 && credit_due[lane][0] <= cycle)
         void'(credit_due[lane].pop_front());
     end
   end
@@ -285,6 +340,27 @@ module ev_router_tb;
     do
       @(posedge clk);
     while (ev_ready !== 1'b1);
+    @(negedge clk);
+    ev_valid = 1'b0;
+    ev_data = '0;
+  endtask
+
+  // Offer words back to back until all are taken or the port has taken none for idle_limit edges, and
+  // withdraw the rest
+  task automatic feed(ref logic [63:0] words [$], input int idle_limit);
+    int idle_edges = 0;
+    while (words.size() != 0 && idle_edges < idle_limit) begin
+      @(negedge clk);
+      ev_data = words[0];
+      ev_valid = 1'b1;
+      @(posedge clk);
+      if (ev_ready === 1'b1) begin
+        void'(words.pop_front());
+        idle_edges = 0;
+      end else begin
+        idle_edges++;
+      end
+    end
     @(negedge clk);
     ev_valid = 1'b0;
     ev_data = '0;
@@ -370,13 +446,71 @@ module ev_router_tb;
     $display("router bench: 6 resets of 1 to 4 edges in the middle of traffic");
   endtask
 
+  // Lane credits withheld until the FIFOs, the decode register and the skid buffer are full, with the
+  // port offered pairs of words back to back: an event of lane 0 and a word of another counter. The count
+  // lag is judged at every edge, and the router must count every word it took while the lanes hold their
+  // credits for 600 cycles. Polarity 1 is filtered throughout.
+  task automatic run_held();
+    logic [31:0] now = 32'd500;
+    logic [63:0] words [$];
+    logic [63:0] partner;
+    string       partners [5] = '{"reserved kind 3", "filtered events", "window ends", "reserved kind 2 and events out of range", "a mix"};
+    int          taken;
+
+    polarity = 2'b01;
+    credit_delay_max = 3;
+    for (int round = 0; round < 5; round++) begin
+      credits_withheld = 1'b1;
+      words.delete();
+      for (int index = 0; index < 200; index++) begin
+        now += 32'(random_numbers.range(1, 6));
+        words.push_back(event_word(EV_KIND_EVENT, random_numbers.range(0, 75), random_numbers.range(0, 319), now));
+        case (round == 4 ? random_numbers.range(0, 4) : round)
+          0: partner = event_word(2'd3, 10, 10, now);
+          1: begin
+            partner = event_word(EV_KIND_EVENT, random_numbers.range(0, 75), random_numbers.range(0, 319), now);
+            partner[EV_POLARITY] = 1'b1;
+          end
+          2: partner = event_word(EV_KIND_WINDOW_END, 0, 0, now);
+          default: begin
+            if (random_numbers.chance(50))
+              partner = event_word(2'd2, 10, 10, now);
+            else
+              partner = event_word(EV_KIND_EVENT, random_numbers.range(320, 511), random_numbers.range(0, 511), now);
+          end
+        endcase
+        words.push_back(partner);
+      end
+
+      // Offer until the port stops, then hold the credits back a while longer
+      taken = words_taken;
+      feed(words, 40);
+      taken = words_taken - taken;
+      if (words.size() == 0)
+        fail("held", $sformatf("round %0d: the port took all 400 words with every lane credit withheld", round));
+      wait_cycles(600);
+      $display("router bench: held round %0d with %s: the port took %0d words and stopped, %0d counted so far",
+               round, partners[round], taken, events_counted + dropped_counted + windows_counted);
+      if (events_counted != events_expected || dropped_counted != dropped_expected || windows_counted != windows_expected)
+        fail("held counts", $sformatf("round %0d, credits withheld: %0d events, %0d dropped, %0d windows counted, the words taken give %0d, %0d, %0d",
+                                      round, events_counted, dropped_counted, windows_counted,
+                                      events_expected, dropped_expected, windows_expected));
+
+      // Give the credits back and let every item reach its lane
+      credits_withheld = 1'b0;
+      drain();
+    end
+  endtask
+
   // Random words, gaps, credits, enable pulses and timestamp shift
   task automatic run_random();
     logic [31:0] now = 32'(random_numbers.next());
     ts_shift = CFG_TS_SHIFT_BITS'(random_numbers.range(0, 3));
     credit_delay_max = random_numbers.range(1, 12);
+    polarity = 2'(random_numbers.range(1, 3));
     for (int index = 0; index < 3000; index++) begin
       int choice = random_numbers.range(0, 99);
+      logic [63:0] word;
       if (choice < 80) begin
         if (random_numbers.chance(3))
           now += 32'(CLEAR_GAP) << ts_shift;
@@ -384,7 +518,9 @@ module ev_router_tb;
           now -= 32'(random_numbers.range(1, 100));
         else
           now += 32'(random_numbers.range(0, 200));
-        offer(event_word(EV_KIND_EVENT, random_numbers.range(0, 330), random_numbers.range(0, 330), now));
+        word = event_word(EV_KIND_EVENT, random_numbers.range(0, 330), random_numbers.range(0, 330), now);
+        word[EV_POLARITY] = random_numbers.chance(50);
+        offer(word);
       end else if (choice < 86) begin
         offer(event_word(EV_KIND_WINDOW_END, 0, 0, now));
       end else if (choice < 89) begin
@@ -399,7 +535,8 @@ module ev_router_tb;
     @(negedge clk);
     enable = 1'b1;
     drain();
-    $display("router bench: random run, ts_shift %0d, credits back within %0d cycles", ts_shift, credit_delay_max);
+    $display("router bench: random run, ts_shift %0d, credits back within %0d cycles, polarity %b", ts_shift,
+             credit_delay_max, polarity);
   endtask
 
   initial begin
@@ -415,6 +552,7 @@ module ev_router_tb;
       "clear": run_clear();
       "resets": run_resets();
       "random": run_random();
+      "held": run_held();
       default: fail("test", $sformatf("no test named %s", test_name));
     endcase
 

@@ -53,12 +53,23 @@ module reg_port_tb;
     .scan_out   (scan_out)
   );
 
-  // Clocks: clk at 1.0 ns, reg_clk at 5 ns with its edges 0.2 ns off those of clk
-  always #0.5 clk = ~clk;
+  // Flops of the RTL under test, listed from it before the run, for a drawn power-up state
+  dut_flops flops ();
+
+  // Clocks: clk at 1.0 ns, reg_clk at 5 ns with its edges 0.2 ns off those of clk. A stopped clock
+  // stays low and starts with a rising edge.
+  bit clk_running = 1'b1;
+  bit reg_clk_running = 1'b1;
+
+  always #0.5 clk = clk_running ? ~clk : 1'b0;
+
+  // Run reg_clk at 200 MHz, or slower with +reg_half_ns
+  realtime reg_half = 2.5;
 
   initial begin
+    void'($value$plusargs("reg_half_ns=%f", reg_half));
     #0.2;
-    forever #2.5 reg_clk = ~reg_clk;
+    forever #(reg_half) reg_clk = reg_clk_running ? ~reg_clk : 1'b0;
   end
 
   string test_name = "core_resets";
@@ -123,8 +134,11 @@ module reg_port_tb;
 
   // reg_ack is low while the core is in reset, and rises at the second reg_clk edge after the core-alive
   // level when an acknowledged request is held across the reset
+  // Judge reg_ack only once the resets have been asserted, since a drawn power-up state can hold it high
+  bit powered = 1'b1;
+
   always @(posedge reg_ack) begin
-    if (core_in_reset && reg_rst_n === 1'b1)
+    if (powered && core_in_reset && reg_rst_n === 1'b1)
       fail("ack_in_core_reset", $sformatf("reg_ack rose %0d clk edges after the release of rst_n, before the core-alive level at %0d",
                                           clk_edges_after_release, ALIVE_EDGES));
     if (rise_due && !core_in_reset) begin
@@ -225,6 +239,15 @@ module reg_port_tb;
     @(negedge reg_clk);
     reg_req = 1'b0;
     wait_ack(1'b0);
+
+    // Serve a new read after the resets
+    @(negedge reg_clk);
+    reg_req = 1'b1;
+    wait_ack(1'b1);
+    $display("register port bench: a new ID read after the core resets acknowledged");
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    wait_ack(1'b0);
   endtask
 
   // Register port resets of 0.4 ns to three reg_clk cycles, with an ID read held across them, released
@@ -259,9 +282,125 @@ module reg_port_tb;
     wait_ack(1'b0);
   endtask
 
+  // Bring-up from power-up with both clocks stopped and both resets asserted. clk starts, rst_n is
+  // released 4 to 12 clk cycles later and the core runs for 770 ns with reg_clk stopped. reg_clk then
+  // starts and reg_rst_n is released 10 ns later (order late_port) or before the first rising edge of
+  // reg_clk (order early_port). reg_req stays low until the first STATUS read, so no access may reach
+  // the core before it. A seed of 0 leaves every flop unknown at power-up, any other draws its value.
+  localparam int BRING_UP_ACK_CYCLES = 16;
+
+  bit bring_up_watch = 1'b0;
+  int power_up_accesses = 0;
+
+  always @(negedge clk) begin
+    if (bring_up_watch && rst_n === 1'b1 && (dut.u_reg_file.access !== 1'b0 || dut.u_reg_file.ack !== 1'b0)) begin
+      power_up_accesses++;
+      fail("access_at_power_up", $sformatf("the core's access strobe is %b and its acknowledge %b with reg_req low since power-up",
+                                           dut.u_reg_file.access, dut.u_reg_file.ack));
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    if (test_name == "bring_up" && port_releases_timed > 0 && $isunknown(reg_ack))
+      fail("ack_unknown", "reg_ack is unknown after the port reset");
+  end
+
+  task automatic bring_up_read(logic [7:0] address, string name, output logic [31:0] value);
+    int waited = 0;
+    @(negedge reg_clk);
+    reg_we = 1'b0;
+    reg_addr = address;
+    reg_req = 1'b1;
+    while (reg_ack !== 1'b1 && waited < BRING_UP_ACK_CYCLES) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    value = reg_rdata;
+    if (reg_ack !== 1'b1)
+      fail("bring_up_ack", $sformatf("%s not acknowledged within %0d reg_clk cycles", name, BRING_UP_ACK_CYCLES));
+    else if ($isunknown(value))
+      fail("bring_up_data", $sformatf("%s returned %h", name, value));
+    reg_req = 1'b0;
+    wait_ack(1'b0);
+  endtask
+
+  task automatic run_bring_up();
+    string   order = "late_port";
+    int      seed = 0;
+    int      release_cycles;
+    realtime first_edge;
+    logic [31:0] value;
+
+    void'($value$plusargs("order=%s", order));
+    void'($value$plusargs("seed=%d", seed));
+    if (order != "late_port" && order != "early_port")
+      fail("test", $sformatf("no bring-up order named %s", order));
+
+    // Power up: both clocks stopped, the flops unknown or drawn, then both resets asserted
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    if (seed != 0) begin
+      void'($urandom(seed));
+      flops.power_up();
+    end
+    #0.001;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    powered = 1'b1;
+    release_cycles = 4 + (seed % 9);
+    $display("register port bench: bring-up %s, %s power-up state, rst_n released %0d clk cycles after clk starts",
+             order, seed == 0 ? "unknown" : $sformatf("drawn (seed %0d)", seed), release_cycles);
+
+    // Start clk and release the core reset
+    #5;
+    bring_up_watch = 1'b1;
+    clk_running = 1'b1;
+    repeat (release_cycles)
+      @(posedge clk);
+    #0.3;
+    rst_n = 1'b1;
+
+    // Run the core alone, then start reg_clk and release the port reset
+    #770;
+    first_edge = 0.2 + 2.5 * ($floor(($realtime - 0.2) / 2.5) + 2);
+    #(first_edge - 2.4 - $realtime);
+    reg_clk_running = 1'b1;
+    if (order == "early_port") begin
+      #(first_edge - 1.0 - $realtime);
+      reg_rst_n = 1'b1;
+    end else begin
+      #10;
+      reg_rst_n = 1'b1;
+    end
+    $display("register port bench: reg_clk first rising edge at %0.1f ns, reg_rst_n released at %0.1f ns",
+             first_edge, $realtime);
+
+    // First STATUS read, then CTRL and ID
+    wait_reg_cycles(4);
+    bring_up_watch = 1'b0;
+    bring_up_read(REG_STATUS, "the first STATUS read", value);
+    $display("register port bench: STATUS reads %h, %0d clk cycles with a core access before it", value, power_up_accesses);
+    if (value[2] !== 1'b0)
+      fail("cfg_rejected", $sformatf("STATUS reads CFG_REJECTED = %b after bring-up", value[2]));
+    bring_up_read(REG_CTRL, "the CTRL read", value);
+    $display("register port bench: CTRL reads %h", value);
+    if (value !== 32'd0)
+      fail("ctrl_after_bring_up", $sformatf("CTRL reads %h after bring-up", value));
+    bring_up_read(REG_ID, "the ID read", value);
+    if (value !== BLOCK_ID)
+      fail("id_after_bring_up", $sformatf("ID reads %h after bring-up", value));
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     $display("register port bench: test %s", test_name);
+    if (test_name == "bring_up") begin
+      powered = 1'b0;
+      clk_running = 1'b0;
+      reg_clk_running = 1'b0;
+      run_bring_up();
+      end_run();
+    end
 
     // Both resets, then one plain access
     #20;

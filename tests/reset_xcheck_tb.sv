@@ -46,6 +46,13 @@ module reset_xcheck_tb;
   int events_sent;
   int hist_words;
   int run_core_cycles;
+  int reg_edges_after_release;
+  int reads;
+  bit clk_running;
+  bit reg_clk_running;
+  bit reading;
+  string order;
+  realtime release_time;
 
   cartmel_ofe dut (
     .clk        (clk),
@@ -71,14 +78,14 @@ module reset_xcheck_tb;
     .scan_out   (scan_out)
   );
 
-  // Clocks, asynchronous to each other
+  // Clocks, asynchronous to each other. A stopped clock stays low.
   initial begin
     clk = 1'bx;
     #(CORE_PERIOD);
     forever begin
       clk = 1'b0;
       #(CORE_PERIOD / 2);
-      clk = 1'b1;
+      clk = clk_running;
       #(CORE_PERIOD / 2);
     end
   end
@@ -89,7 +96,7 @@ module reset_xcheck_tb;
     forever begin
       reg_clk = 1'b0;
       #(REG_PERIOD / 2);
-      reg_clk = 1'b1;
+      reg_clk = reg_clk_running;
       #(REG_PERIOD / 2);
     end
   end
@@ -104,6 +111,8 @@ module reset_xcheck_tb;
   always @(posedge reg_clk) begin
     if (reg_rst_n === 1'b0) begin
       reg_edges_in_reset <= reg_edges_in_reset + 1;
+    end else if (reg_rst_n === 1'b1) begin
+      reg_edges_after_release <= reg_edges_after_release + 1;
     end
   end
 
@@ -123,6 +132,12 @@ module reset_xcheck_tb;
         unknowns++;
         $error("reset xcheck: hist_last is %b at %0t", hist_last, $realtime);
       end
+      // The register file's access strobe must be known once the core is out of reset. Its if
+      // statements take an unknown strobe as false, so the outputs alone can hide an unknown request.
+      if (rst_n === 1'b1 && dut.u_reg_file.rst_n === 1'b1 && $isunknown(dut.u_reg_file.access)) begin
+        unknowns++;
+        $error("reset xcheck: the register file's access strobe is %b at %0t", dut.u_reg_file.access, $realtime);
+      end
       if ($isunknown(scan_out)) begin
         unknowns++;
         $error("reset xcheck: scan_out is %b at %0t", scan_out, $realtime);
@@ -133,13 +148,19 @@ module reset_xcheck_tb;
     end
   end
 
-  // Sample the register port acknowledge at every register clock edge
+  // Sample the register port acknowledge at every register clock edge, and the read data while a read
+  // is acknowledged. A port reset released before the settle edges is judged from the synchronizer's
+  // release on.
   always @(posedge reg_clk) begin
-    if (reg_edges_in_reset >= SETTLE_EDGES) begin
+    if (reg_edges_in_reset >= SETTLE_EDGES || reg_edges_after_release >= 2) begin
       reg_samples++;
       if ($isunknown(reg_ack)) begin
         unknowns++;
         $error("reset xcheck: reg_ack is %b at %0t", reg_ack, $realtime);
+      end
+      if (reading && reg_ack === 1'b1 && $isunknown(reg_rdata)) begin
+        unknowns++;
+        $error("reset xcheck: reg_rdata is %h at %0t", reg_rdata, $realtime);
       end
     end
   end
@@ -171,6 +192,34 @@ module reset_xcheck_tb;
     reg_wdata <= 'x;
   endtask
 
+  task automatic register_read(input logic [7:0] address);
+    int waited;
+    @(posedge reg_clk);
+    reg_we <= 1'b0;
+    reg_addr <= address;
+    reg_req <= 1'b1;
+    reading = 1'b1;
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < ACK_TIMEOUT) begin
+      @(posedge reg_clk);
+      waited++;
+    end
+    if (reg_ack !== 1'b1) begin
+      unknowns++;
+      $error("reset xcheck: no acknowledge to the read of 0x%02h", address);
+    end
+    reads++;
+    $display("reset xcheck: read of 0x%02h returned %h at %0t", address, reg_rdata, $realtime);
+    reg_req <= 1'b0;
+    waited = 0;
+    while (reg_ack !== 1'b0 && waited < ACK_TIMEOUT) begin
+      @(posedge reg_clk);
+      waited++;
+    end
+    reading = 1'b0;
+    reg_addr <= 'x;
+  endtask
+
   task automatic send_word(input logic [63:0] word);
     int waited;
     ev_data <= word;
@@ -195,6 +244,17 @@ module reset_xcheck_tb;
     unknowns = 0;
     events_sent = 0;
     hist_words = 0;
+    reg_edges_after_release = 0;
+    reads = 0;
+    reading = 1'b0;
+    order = "default";
+    void'($value$plusargs("order=%s", order));
+    if (order != "default" && order != "late_port" && order != "early_port") begin
+      $error("reset xcheck: no order named %s", order);
+      $finish;
+    end
+    clk_running = order == "default";
+    reg_clk_running = order == "default";
     if (!$value$plusargs("cycles=%d", run_core_cycles)) begin
       run_core_cycles = 800;
     end
@@ -223,18 +283,45 @@ module reset_xcheck_tb;
     reg_req = 1'b0;
     scan_en = 1'b0;
     test_mode = 1'b0;
-    repeat (RESET_CORE_CYCLES) @(posedge clk);
+    if (order == "default") begin
+      repeat (RESET_CORE_CYCLES) @(posedge clk);
 
-    // Release the core reset, then the register port reset on its own clock
-    @(negedge clk);
-    rst_n = 1'b1;
-    @(negedge reg_clk);
-    reg_rst_n = 1'b1;
-    $display("reset xcheck: resets released at %0t after %0d core and %0d register clock edges",
-             $realtime, core_edges_in_reset, reg_edges_in_reset);
+      // Release the core reset, then the register port reset on its own clock
+      @(negedge clk);
+      rst_n = 1'b1;
+      @(negedge reg_clk);
+      reg_rst_n = 1'b1;
+    end else begin
+      // Bring up from stopped clocks: start clk and release the core reset, run the core alone for
+      // 770 ns, then start reg_clk and release the port reset 10 ns later (late_port) or before the
+      // first rising edge of reg_clk (early_port)
+      #(10 * CORE_PERIOD);
+      clk_running = 1'b1;
+      repeat (8) @(posedge clk);
+      @(negedge clk);
+      rst_n = 1'b1;
+      #770;
+
+      // Start reg_clk just after a rising tick of its generator, so that its first rising edge comes
+      // one period later
+      #(REG_PHASE + REG_PERIOD / 2 + REG_PERIOD * ($floor(($realtime - REG_PHASE - REG_PERIOD / 2) / REG_PERIOD) + 1)
+        + 0.5 - $realtime);
+      reg_clk_running = 1'b1;
+      if (order == "early_port") begin
+        #1.0;
+      end else begin
+        #10;
+      end
+      reg_rst_n = 1'b1;
+    end
+    release_time = $realtime;
+    $display("reset xcheck: order %s, resets released by %0t after %0d core and %0d register clock edges",
+             order, $realtime, core_edges_in_reset, reg_edges_in_reset);
 
     // Wait for the map clears, then enable and send a few events and a window end
     repeat (MAP_CLEAR_CYCLES) @(posedge clk);
+    register_read(8'h01);
+    register_read(8'h00);
     register_write(8'h00, 32'd1);
     $display("reset xcheck: ENABLE written at %0t", $realtime);
     for (int index = 0; index < EVENTS; index++) begin
@@ -244,7 +331,7 @@ module reset_xcheck_tb;
     $display("reset xcheck: %0d words taken by %0t", events_sent, $realtime);
 
     // Run on into the drain, so that the histogram port is seen in use
-    while ($realtime < (RESET_CORE_CYCLES + run_core_cycles + 2) * CORE_PERIOD) begin
+    while ($realtime < release_time + run_core_cycles * CORE_PERIOD) begin
       @(posedge clk);
     end
 
@@ -256,6 +343,10 @@ module reset_xcheck_tb;
     end
     if (hist_words == 0) begin
       $error("reset xcheck: no histogram word left the block, so its port was not seen in use");
+      unknowns++;
+    end
+    if (reads != 2) begin
+      $error("reset xcheck: %0d of 2 reads made", reads);
       unknowns++;
     end
     if (unknowns == 0 && core_samples > 0 && reg_samples > 0) begin
