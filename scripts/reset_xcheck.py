@@ -17,10 +17,54 @@ def fail(reason):
     return 1
 
 
+def run_order(simulator, args, order):
+    # Run one bring-up order, keeping its output; the verdict is None on a pass
+    command = []
+    for word in simulator:
+        command += args.files if word == "{files}" else [word.replace("{top}", args.top)]
+    command.append(f"+order={order}")
+    base, extension = os.path.splitext(args.log)
+    log_path = f"{base}_{order}{extension or '.log'}"
+    print(f"reset sim: order {order}, {len(args.files)} files, top {args.top}")
+    start = time.monotonic()
+    try:
+        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=600)
+    except FileNotFoundError:
+        return f"simulator {simulator[0]} not found"
+    except subprocess.TimeoutExpired:
+        return f"order {order} timed out after 600 s"
+    seconds = time.monotonic() - start
+    with open(log_path, "w") as log:
+        log.write(result.stdout)
+
+    # Show progress lines and the first errors
+    lines = result.stdout.splitlines()
+    errors = [line for line in lines if line.startswith("ERROR") or "Error" in line or "error:" in line]
+    for line in lines:
+        if line.startswith("reset xcheck:"):
+            print(line)
+    for line in errors[:10]:
+        print(line)
+    if len(errors) > 10:
+        print(f"... {len(errors) - 10} more errors in {log_path}")
+    print(f"reset sim: order {order} took {seconds:.1f} s, log {log_path}")
+
+    # Judge by exit code, errors and the testbench's own verdict line
+    if result.returncode != 0:
+        return f"order {order}, simulator exit {result.returncode}, {len(errors)} errors"
+    if errors:
+        return f"order {order}, {len(errors)} errors"
+    if VERDICT not in lines:
+        return f"order {order}, the testbench gave no verdict"
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", default="reset_xcheck_tb")
     parser.add_argument("--log", required=True)
+    parser.add_argument("--orders", default="default",
+                        help="bring-up orders of the testbench, separated by commas, each run from power-up on its own")
     parser.add_argument("files", nargs="+")
     args = parser.parse_args()
 
@@ -33,44 +77,14 @@ def main():
     missing = [path for path in args.files if not os.path.isfile(path)]
     if missing:
         return fail(f"missing source {missing[0]}")
-
-    # Run the simulation, keeping its output
-    command = []
-    for word in simulator:
-        command += args.files if word == "{files}" else [word.replace("{top}", args.top)]
-    print(f"reset sim: {len(args.files)} files, top {args.top}")
     os.makedirs(os.path.dirname(os.path.abspath(args.log)), exist_ok=True)
-    start = time.monotonic()
-    try:
-        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=600)
-    except FileNotFoundError:
-        return fail(f"simulator {simulator[0]} not found")
-    except subprocess.TimeoutExpired:
-        return fail("simulation timed out after 600 s")
-    seconds = time.monotonic() - start
-    with open(args.log, "w") as log:
-        log.write(result.stdout)
 
-    # Show progress lines and the first errors
-    lines = result.stdout.splitlines()
-    errors = [line for line in lines if line.startswith("ERROR") or "Error" in line or "error:" in line]
-    for line in lines:
-        if line.startswith("reset xcheck:"):
-            print(line)
-    for line in errors[:10]:
-        print(line)
-    if len(errors) > 10:
-        print(f"... {len(errors) - 10} more errors in {args.log}")
-    print(f"reset sim: simulation took {seconds:.1f} s, log {args.log}")
-
-    # Judge by exit code, errors and the testbench's own verdict line
-    if result.returncode != 0:
-        return fail(f"simulator exit {result.returncode}, {len(errors)} errors")
-    if errors:
-        return fail(f"{len(errors)} errors")
-    if VERDICT not in lines:
-        return fail("the testbench gave no verdict")
-    print(f"{NAME} PASS")
+    # Run every order, then give one verdict
+    orders = [order for order in args.orders.split(",") if order]
+    failures = [reason for reason in (run_order(simulator, args, order) for order in orders) if reason]
+    if failures:
+        return fail("; ".join(failures))
+    print(f"{NAME} PASS {len(orders)} orders")
     return 0
 
 
