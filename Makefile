@@ -275,4 +275,3 @@ include ci.mk
 
 include checks.mk
 
-include eco.mk
