@@ -163,7 +163,8 @@ global_connect
 check_placement -verbose
 
 # Extract again and compare. A repair that makes setup or hold fail stops the flow, and its layout is
-# kept apart for a look.
+# kept apart for a look. The fill placed again moves the extracted slack by a few tenths of a ps, which
+# the comparison allows.
 extract $spef
 lassign [limits] slew_after cap_after
 set setup_after [slack max]
@@ -172,7 +173,8 @@ note [format "after: %d slew and %d load violations, setup %.1f ps, hold %.1f ps
   $slew_after $cap_after $setup_after $hold_after]
 report_check_types -max_slew -max_capacitance -violators > [file join $::env(REPORTS) ${stage}_after.rpt]
 close $report
-if {$setup_after < min($setup_before, 0.0) || $hold_after < min($hold_before, 0.0)} {
+set noise 0.5
+if {$setup_after < min($setup_before, 0.0) - $noise || $hold_after < min($hold_before, 0.0) - $noise} {
   write_db [file rootname $::env(OUT_DB)]_failed.odb
   error "eco: $::env(LEVEL) setup or hold fails after the repair"
 }
