@@ -85,14 +85,25 @@ reason = "no register field is wider than 15 bits, so the high write-data bits a
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_file.ack", "u_reg_port.req_q", "u_reg_port.u_core_up_sync.q"]
-gated_by = ["u_reg_port.reset_n_q"]
-reason = "the four-phase request and acknowledge levels and the port's view of the core-alive level, each through a two-flop synchronizer; the port's reset stage holds the request low while the port is in reset"
+reason = "the four-phase request and acknowledge levels and the port's view of the core's serving level, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
-to = ["u_reg_port.u_ack_sync.meta", "u_reg_port.u_ack_sync.q", "u_reg_port.u_core_up_sync.meta", "u_reg_port.u_core_up_sync.q", "u_reg_reset.meta", "u_reg_reset.synced", "u_reg_port.reset_n_q", "u_reg_file.u_req_sync.meta"]
-reason = "the register port reset clears its synchronizers and its reset stage at once and is released through u_reg_reset; the reset stage lowers the request into the core's request synchronizer"
+to = ["u_reg_port.u_ack_sync.meta", "u_reg_port.u_ack_sync.q", "u_reg_port.u_core_up_sync.meta", "u_reg_port.u_core_up_sync.q", "u_reg_reset.meta", "u_reg_reset.synced"]
+reason = "the register port reset clears its synchronizers and its reset stage at once and is released through u_reg_reset"
+
+[[crossing]]
+scheme = "other"
+from = ["reg_rst_n"]
+to = ["u_reg_port.reset_n_q"]
+reason = "the register port's reset stage is cleared by the port's synchronized reset, which reg_rst_n asserts at once through u_reg_reset's clear and u_reg_reset releases on a reg_clk edge, so the stage's clear is released synchronously to its clock; it is a single flop that holds the handshake and the request in reset for one more edge, not a synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reg_port.reset_n_q"]
+to = ["u_reg_file.u_req_sync.meta"]
+reason = "the register port's reset stage holds the request low from the moment reg_rst_n is asserted until the port logic has left reset, and reaches only the first stage of the core's request synchronizer, as the request does"
 
 [[crossing]]
 scheme = "reset"
@@ -277,12 +288,12 @@ command = "make lane-idle-bench"
 says = "check busy_wrap_stale failed"
 
 # Surviving mutant 108 of the seed 11 draw: the first flop of the register port's reset synchronizer is
-# stuck at 1, so after a port reset shorter than a reg_clk cycle reg_ack rises again for the abandoned
-# access and then falls with reg_req still high, caught by the register port testbench
+# stuck at 1, so that the port leaves its reset at the first reg_clk edge after reg_rst_n rises instead of
+# the second, caught by the register port testbench, which watches that release
 [[fault]]
 patch = "tests/faults/mutant_cartmel_ofe_seed11_108.patch"
 command = "make reg-port-bench REG_PORT_RUNS=port_resets"
-says = "check ack_fell_with_request failed"
+says = "check port_reset_release failed"
 
 # Surviving mutant 31 of the seed 11 draw: the map takes an item in the cycle after a clear or a scrub
 # pass ends, one cycle before the RTL does, which the specification allows; caught by the lane trace
