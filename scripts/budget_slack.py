@@ -10,7 +10,8 @@ instances is written in the rebudget table's format. A port where the partition'
 has no slack fails, since each partition closes against its budget and flat timing closes the whole.
 A port where the outside delay is over its budget fails too, unless the open items list it under the
 key budget:LEVEL:PORT:CHECK with its best figure in ps, and the layout does no worse than that figure;
-such a port is reported as a listed miss.
+such a port is reported as a listed miss. LEVEL is the partition, joined to the test mode by a hyphen
+for the budgets of a test mode (ofe_lane-shift).
 """
 
 import argparse
@@ -80,7 +81,7 @@ def main():
     listed = {}
     with open(args.pending) as pending:
         for line in pending:
-            if not line.startswith(f"budget:{args.level}:"):
+            if not line.startswith(f"budget:{args.level.replace(' ', '-')}:"):
                 continue
             fields = line.split()
             if len(fields) < 2:
