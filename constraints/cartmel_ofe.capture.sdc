@@ -17,7 +17,7 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Scan capture: scan enable low, so every scan flop and clock gate takes its functional input
+# Scan capture: scan enable low, so every scan flop takes its functional input. The block has no clock gates.
 set_case_analysis 0 [get_ports scan_en]
 # Scan capture: test mode on, so the reset synchronizers are bypassed as in shift
 set_case_analysis 1 [get_ports test_mode]

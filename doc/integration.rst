@@ -301,7 +301,7 @@ the reset of every register from ``rst_n`` and ``reg_rst_n``. In the
 functional mode both pins must be held at 0.
 
 In the capture mode ``test_mode`` stays at 1 and ``scan_en`` is 0, so every
-scan flop takes its functional input and every clock gate follows its enable.
+scan flop takes its functional input. The block has no clock gates.
 Both clocks again run at 100 MHz and are asynchronous to each other, because
 you pulse each from its own pin and every path between them passes a
 ``sync_2ff`` or is held by the register port handshake. The resets stay under
@@ -345,13 +345,13 @@ chain in both phases of ``reg_clk`` against ``clk``.
    * - 6
      - ``clk``
      - the top's flops on ``clk``
-     - 4,085 (4,083 up to release 1.2)
+     - 4,087
      - inverted
    * - 7
      - ``reg_clk``
      - the top's flops on ``reg_clk``
-     - 62
-     - unchanged
+     - 63
+     - inverted
 
 The ASAP7 scan flop has only an inverting output, so a chain with an odd
 number of flops returns its input pattern inverted. Chain 7 has a clock of its

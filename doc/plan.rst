@@ -134,7 +134,7 @@ partition, and each path into a partition starts at a top-level register.
    * - top
      - ``rst_sync``, ``sync_2ff``, ``clk_gate``
      - Wrappers for reset synchronizers, crossing synchronizers and the
-       kit's clock gate.
+       kit's clock gate. No module instantiates ``clk_gate``.
    * - lane
      - ``lane_ingress``
      - Eight-entry input FIFO, credit return, decode of the link word.
@@ -1097,10 +1097,10 @@ chain, the histogram two and the block eight.
      - 3,077 and 3,078
    * - 6
      - top flops on ``clk``
-     - 4,083
+     - 4,087
    * - 7
      - flops on ``reg_clk`` only
-     - 62
+     - 63
 
 The lengths are those of the signed-off layout, as the scan chain files of
 ``make handoff`` trace them (run record *Hand-off views of the block*).
@@ -1110,13 +1110,12 @@ No chain crosses between the clock tree of the top and that of a partition,
 so no lockup latch is needed. The ASAP7 scan flop (SDFH) has only a QN
 output, so each flop passes on the inverse of the bit it holds. A chain with
 an even number of inversions returns its input pattern unchanged, and one
-with an odd number, as chains 0 to 4 and 6 have, returns it inverted. The
+with an odd number, as chains 0 to 4, 6 and 7 have, returns it inverted. The
 scan chain files give each chain's inversions.
 
-Clock gates are the kit's integrated clock gate behind ``clk_gate``, with SE
-driven by ``scan_en`` so that gated flops shift. Synthesis infers gates
-on registers with a load enable, and the RTL instantiates ``clk_gate`` where a
-wide register group is gated as a whole.
+The block has no clock gates. Synthesis infers none, and no module
+instantiates ``clk_gate``, so every flop is clocked in every cycle. Clock
+gating, which the requirements list among the modes, is not met.
 
 
 Floorplan

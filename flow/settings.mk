@@ -13,7 +13,7 @@ SRAM_LIB := $(KIT)/lib/NLDM/fakeram_256x128.lib
 cell_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(KIT)/lib/NLDM/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
 
 # Synthesis and repair: no x1p/xp cells (pin access), no DFFHQx4 (it has no scan twin), no scan flops
-# before the swap, no latches and only the ICG that the RTL names
+# before the swap, no latches and no clock gate but the ICG of clk_gate, which no module instantiates
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* DHL* DLL* ICGx1_* ICGx2p67DC* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 
 # Floorplan: partition outlines in um (width height) at 52% utilization, from the final cell area of
