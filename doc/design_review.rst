@@ -469,21 +469,20 @@ record *Release 1.3 functional ECO*.
        0. With POLARITY there it reads 3, and run ``config`` fails at cycle 921. The plan had no step
        for the model and the testbench.
      - high
-     - The model and a patched copy of the block testbench carry POLARITY (``eco/model.patch``,
-       ``eco/tb.patch``), and the unused-address checks move to 0x08. The locked testbench is kept
-       unchanged and run on the patched design, with its ``config`` run listed as a miss that no
-       design can pass.
-     - The ECO's sign-off bench, gatesim and mutants; ``make eco-locked-bench``.
-     - Open as a listed miss of the locked testbench (``signoff/pending``, ``eco_locked_bench``); the
-       ECO's own testbench passes.
+     - The model and a copy of the block testbench (``tb/block_tb.sv``) carry POLARITY, and the
+       unused-address checks move to 0x08. The locked testbench is kept unchanged and run on the
+       design, with its ``config`` run listed as a miss that no design can pass.
+     - Sign-off bench, gatesim and mutants; ``make locked-bench``.
+     - Open as a listed miss of the locked testbench (``signoff/pending``, ``locked_bench``); the
+       block testbench passes.
    * - P2
      - The router's unit testbench leaves the new ``polarity`` input open, so on the patched router
        every run goes to x.
      - medium
      - The unit testbenches run on the frozen RTL of release 1.2. The patched router is tested
        through the block by the ECO's testbench and its mutants.
-     - ``make router-bench`` on the frozen RTL.
-     - Not fixed: no unit testbench of the patched router.
+     - ``make router-bench``, which runs on the RTL with POLARITY from release 1.4.
+     - Closed in release 1.4.
    * - P3
      - The plan did not say where the patch is applied. Applied in ``rtl/``, every level would be
        synthesized and laid out again, and release 1.2's synthesized netlist overwritten.
@@ -491,7 +490,7 @@ record *Release 1.3 functional ECO*.
      - The patch is applied to a copy in ``build/eco/source``, synthesis and the ECO stage have a
        folder of their own, and equivalence of the ECO'd netlist with the patched RTL is judged.
      - Sign-off ``equiv`` and ``rtl`` of ``cartmel_ofe_eco``; partitions' databases byte-equal.
-     - Closed.
+     - Closed for release 1.3. Release 1.4 has POLARITY in the RTL and lays out every level from it.
    * - P4
      - "The nearest clock leaf" and "the nearest scan chain" can be those of ``reg_clk``, which
        share the west band with ``clk``. A POLARITY flop on ``reg_clk`` loses most writes, and
@@ -519,4 +518,68 @@ record *Release 1.3 functional ECO*.
      - No design change. The register port cannot deliver the next access within that time, so every
        word is filtered with the value in use. The specification gives this reason.
      - Runs ``config`` and ``resets`` of the ECO's testbench against the model.
+     - Closed.
+
+Faults found after release 1.3
+==============================
+
+Four faults of the RTL of releases 1.2 and 1.3 were found after release 1.3 and mended in release
+1.4 (run record *Register port resets, counters and a look-back assertion*). The fifth case was
+found while the mend of the first was tested. The changed register port was not reviewed by a
+reader other than its writer before it was committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 7 21 22 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - ``rst_n`` asserted within the setup and hold window of the ``reg_clk`` edge at which the
+       register port takes a request or the core's acknowledge splits ``state_q``, ``req_q``,
+       ``ack_q`` and ``rdata_q``, whose next state read a copy of the core state that the core reset
+       clears at once. The port hangs until ``reg_rst_n``.
+     - high
+     - The handshake sees the core only through a synchronizer that the port's reset alone clears.
+       An acknowledge taken while that copy lags a reset counts only if it holds for two more edges,
+       and the core serves no request after a reset until the port has seen it.
+     - ``make reg-port-bench`` run ``split``: every split outcome at each edge of a write and a read.
+     - Closed.
+   * - F2
+     - With both clocks stopped at power-up and the core brought up first, the register port's
+       power-up request reached the core through ``u_req_sync``, and a write that nobody requested
+       was carried out.
+     - high
+     - The port's reset stage clears at once and holds the request to the core low until the port
+       logic has left reset.
+     - ``make reg-port-bench`` runs ``bring_up``; ``make reset-sim`` orders ``late_port`` and
+       ``early_port``.
+     - Closed.
+   * - F3
+     - EVENTS, DROPPED and WINDOWS counted a word at its dispatch to the lanes, so a read missed
+       words that the port had taken for as long as ``hist_ready`` held the lanes full.
+     - medium
+     - Each word is counted in the cycle after the port takes it.
+     - ``make counter-bench`` runs ``stalls``; ``make router-bench`` run ``held`` and the count lag of
+       every run.
+     - Closed.
+   * - F4
+     - After a core reset with no or one sampled edge, the histogram's vote latency assertion looked
+       back to samples from before the reset and fired, though the block recovered correctly.
+     - low
+     - The look-back checks wait until their look-back lies after the reset.
+     - ``make hist-vote-bench`` runs ``short_resets``.
+     - Closed.
+   * - F5
+     - A first mend of F1 fed the handshake's copy from ``core_alive``, which stays low for about
+       seven ``clk`` cycles after a short core reset. With ``reg_clk`` slower than that, the port can
+       miss the reset, and the core then waits for it forever.
+     - high
+     - The core drives the handshake's copy from a serving level that rises again only after the
+       port's view has fallen.
+     - ``make reg-port-bench`` run ``core_resets:slow`` (``reg_clk`` at 50 MHz).
      - Closed.
