@@ -8,7 +8,7 @@ cartmel_ofe,cell_area_um2,3080.04
 cartmel_ofe,core_area_um2,95732.9
 cartmel_ofe,die_area_um2,95732.9
 cartmel_ofe,die_aspect,5.99573
-cartmel_ofe,excepted_endpoints,802
+cartmel_ofe,excepted_endpoints,862
 cartmel_ofe,exceptions,30
 cartmel_ofe,hold_slack_ns,0.009285
 cartmel_ofe,max_delays_ns,16
@@ -16,7 +16,7 @@ cartmel_ofe,period_ns,1
 cartmel_ofe,power_mw,195.44
 cartmel_ofe,setup_slack_ns,0.014816
 cartmel_ofe,synth_cells,15434
-cartmel_ofe,timed_endpoints,26693
+cartmel_ofe,timed_endpoints,26762
 cartmel_ofe,wire_length_um,175035
 cartmel_ofe_eco,bench_cycles,51328
 cartmel_ofe_eco,bench_lane_mevents_min_per_s,666.5
