@@ -473,8 +473,8 @@ record *Release 1.3 functional ECO*.
        unused-address checks move to 0x08. The locked testbench is kept unchanged and run on the
        design, with its ``config`` run listed as a miss that no design can pass.
      - Sign-off bench, gatesim and mutants; ``make locked-bench``.
-     - Open as a listed miss of the locked testbench (``signoff/pending``, ``locked_bench``); the
-       block testbench passes.
+     - Closed in release 1.4. With the model carrying POLARITY, the locked testbench passes all
+       twelve runs on the RTL and the final netlists.
    * - P2
      - The router's unit testbench leaves the new ``polarity`` input open, so on the patched router
        every run goes to x.
