@@ -13,17 +13,17 @@ second, asynchronous clock.
 .. image:: layout.png
    :alt: Final layout of cartmel_ofe, four lanes and the histogram from west to east
 
-Release 1.3 (commit 5d84273, run record *Release 1.3*) adds the POLARITY
-register as a functional ECO on the top's release 1.2 layout. What you must
-take again from its hand-off is the top's GDS, netlist, parasitics, Liberty
-views, budget references, constraints and scan chain file, and the block's
-flat netlist: 115 cells were added, 26 removed and one changed to another
-threshold of the same footprint, and chain 6 holds two more flops. What stays
-equal is the outline, every pin's shape and place, the supply straps, the
-clock tree but for the two new sinks, the partitions (their GDS, netlists and
-views are byte-equal to release 1.2's) and the block's LEF. Bit 50 of
-``ev_data`` is now read. Where release 1.3 moved a figure below, the text gives
-the new one; the others come from the release run of 1.2.
+Release 1.4 (commit 280f21a, run record *Release 1.4*) lays the top out
+again from its RTL, which mends the register port's handling of resets and
+the counters and holds the POLARITY register that release 1.3 added by ECO.
+What you must take again from its hand-off is the top's GDS, netlist,
+parasitics, Liberty views, budget references, constraints and scan chain file,
+the block's LEF and the block's flat netlist. The partitions' GDS, netlists and
+views are those of release 1.2. The outline, the ports and the supply straps
+come from the same scripts and settings as before; the pins' shapes and places
+were not compared with release 1.3's. Bit 50 of ``ev_data`` is read. Where
+release 1.4 moved a figure below, the text gives the new one; the others come
+from the release run of 1.2.
 
 Unless another run is named, the figures below come from the release run of
 1.2, commit e9903f1 (run record *Release 1.2*): the whole sign-off of every
@@ -274,7 +274,10 @@ and ``hist_valid`` fall as soon as ``rst_n`` is asserted and stay low until the
 staged reset has released the logic behind them. A core reset alone clears
 the configuration, the counters and the histogram of the current window, while
 the register port keeps running. A register port reset alone abandons the
-access in progress and leaves the core running. A request raised in the first
+access in progress and leaves the core running. The register port sees every
+core reset, whatever the ratio of the clocks, and no access reaches the core
+before the register port logic has left reset, whichever clock starts first
+and whichever reset is released first. A request raised in the first
 ``reg_clk`` cycle after that release is served normally only while ``clk``
 runs at least three times as fast as ``reg_clk``. The access rules around a
 reset are given in the *Cartmel-OFE interface specification*, section
@@ -313,10 +316,9 @@ Every flop is a scan flop, except the reset synchronizers, the reset stages
 and the crossing synchronizers. The block has eight chains. Each of chains 0
 to 5 runs from the block's ``scan_in`` pin straight into one chain of a
 partition and from its ``scan_out`` straight back out, with no top flop in
-it. The lengths come from the scan stitching of each level and from the
-release 1.3 ECO, which stitched its two new flops into chain 6, and were read
-again by ``make eco-scan-sim`` on the final netlists, which shifted every
-chain in both phases of ``reg_clk`` against ``clk``.
+it. The lengths come from the scan stitching of each level and were read
+again by ``make scan-sim`` on the final netlists, which shifted every chain in
+both phases of ``reg_clk`` against ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -744,12 +746,16 @@ None of the following is a failed check.
 * The partition port budgets are frozen from an earlier layout. Each
   partition closes against them, and the top's layout is built against
   budget views so that its side closes too. On the final layout the top's
-  side misses at seven histogram port checks, by 0.3 to 8.4 ps
-  (``out_data[5]``, ``[22]``, ``[50]`` and ``vote1_data[16]`` setup,
-  ``vote1_data[9]``, ``[14]`` and ``vote3_data[8]`` hold; ``make
-  budget-check``, rows of ``signoff/pending``, run record *Both sides of the
-  port budgets*). A partition rebuilt to its own budget can lose up to that
-  much at those ports.
+  side misses at nine histogram ``out_data`` setup checks in func, by 0.3 to
+  5.3 ps, and in shift and capture at nine lane checks (up to 48.3 ps at
+  ``vote_data[3]``) and four histogram checks (up to 15.5 ps), where the
+  test-mode budgets are tighter than the functional ones that the top's
+  budget views carry (``make budget-check``, rows of ``signoff/pending``, run
+  record *Register port resets, counters and a look-back assertion*). A
+  partition rebuilt to its own budget can lose up to that much at those
+  ports.
+* The block has no clock gates, so every flop is clocked in every cycle
+  (run record *Clock gating*).
 * The capture mode was added after release 1.1. It passes the sign-off
   command's timing at every level and flat timing, with the same slack as
   shift (run record *Capture mode and the test mode budgets*), but no

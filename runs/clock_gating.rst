@@ -55,7 +55,9 @@ Why it was not taken
   histogram checks. Gating moved the partitions' mean register arrival that the budgets count from
   (lane 136.9 to 168.7 ps, histogram 164.0 to 189.6 ps).
 * The histogram's equivalence is inconclusive gated and ungated, and the sequential proof of mutant
-  30 of the lane came back inconclusive with gated registers. The full sign-off of the gated levels
-  was not run.
+  30 of the lane came back inconclusive with gated registers. The whole sign-off of the gated lane
+  passed every check but record, whose figures moved with the gates (29 passed; cells 19,069 against
+  23,221 synthesized, cell area 3,896.9 against 4,124.5 um2, power 29.94 against 33.05 mW). That of
+  the gated histogram and top was not run.
 
 The next attempt starts from the branch, with the chain end and the reset path to ``hist_valid``.

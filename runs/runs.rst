@@ -542,3 +542,63 @@ are estimates.
      - 0 / 0 / 0 / 0
      - 4,158 (53.0%) / 4,503 (52.4%) / 3,259 / 3,087 (sign-off cell area)
      - release_1_3
+   * - top from the RTL of release 1.4, first layout
+     - top
+     - post-route repair (stopped)
+     - -37.7 (budget views)
+     - -255.1
+     - -10.8 (budget views)
+     - 0
+     - 0
+     - not recorded
+     - register_port_resets
+   * - 25 ps flow margin on hist_ready
+     - top
+     - post-route repair (stopped)
+     - -91.9 (global route); -6.0 after repair
+     - -22,483.0 (global route)
+     - -10.5
+     - 0
+     - 0
+     - not recorded
+     - register_port_resets
+   * - held buffer on ports the placed repair leaves bare
+     - top
+     - sign-off, all groups
+     - -21.9 (budget views); +20.6 (sign-off); flat +10.4 (SS)
+     - -93.8 (budget views)
+     - -11.1 (budget views); +10.4 (sign-off); flat +9.8 (FF)
+     - 0
+     - 0
+     - 3,105 (sign-off cell area)
+     - register_port_resets
+   * - clock gating, first attempt
+     - lane / hist / top
+     - post-route repair (top stopped)
+     - +20.0 / +12.5 / -296.0
+     - not recorded
+     - +10.2 / +11.0 / -11.5
+     - 0
+     - 0
+     - not recorded
+     - clock_gating
+   * - clock gating, second attempt: histogram port registers by their pins
+     - lane / hist / top
+     - sign-off slack, clocks and electrical (lane whole)
+     - +26.0 / +47.3 / +30.7 (sign-off); flat -8.5 (SS)
+     - 0
+     - +9.5 / +9.9 / +4.9 (sign-off)
+     - 0
+     - 0
+     - 3,897 lane (sign-off cell area)
+     - clock_gating
+   * - release 1.4, fresh clone of 280f21a, release bars
+     - lane / hist / top
+     - sign-off, all groups
+     - +33.6 / +38.0 / +20.6 (sign-off); flat +10.4 (SS)
+     - 0 / 0 / 0
+     - +8.9 / +10.6 / +10.4 (sign-off); flat +9.8 (FF)
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 4,158 (53.0%) / 4,503 (52.4%) / 3,284
+     - release_1_4

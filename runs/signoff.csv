@@ -13,7 +13,7 @@ cartmel_ofe,exceptions,30
 cartmel_ofe,hold_slack_ns,0.009285
 cartmel_ofe,max_delays_ns,16
 cartmel_ofe,period_ns,1
-cartmel_ofe,power_mw,195.44
+cartmel_ofe,power_mw,195.331
 cartmel_ofe,setup_slack_ns,0.014816
 cartmel_ofe,synth_cells,15434
 cartmel_ofe,timed_endpoints,26762
