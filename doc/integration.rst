@@ -756,6 +756,11 @@ None of the following is a failed check.
   ports.
 * The block has no clock gates, so every flop is clocked in every cycle
   (run record *Clock gating*).
+* The block's views have no arc from ``reg_rst_n`` to ``clk``. Flat timing
+  finds a path through the clear of the register port's reset stage into the
+  first stage of the core's request synchronizer, a reset crossing into a
+  synchronizer that you should not time. ``make views-vs-flat`` reports it as
+  its only finding (run record *Release 1.4*).
 * The capture mode was added after release 1.1. It passes the sign-off
   command's timing at every level and flat timing, with the same slack as
   shift (run record *Capture mode and the test mode budgets*), but no

@@ -60,5 +60,24 @@ spread of 33.7 ps. SLVT share 7.4% of the block. Utilization 53.0% in the lane a
 histogram. The top's 6_final.def has the same SHA-256 (ac78071f...) as the layout built in the
 working tree with the same thread count.
 
-Not run in this release: ``make handoff``, ``make views-vs-flat`` and ``make handoff-sdc-check`` on the
-new top, the seed 11 review draw, the seed sweep and the sequential proofs.
+Hand-off
+--------
+
+In the same clone, ``make handoff`` passed (flat timing, the block's views read back, 27 constraint
+files written and read back)::
+
+    HANDOFF_SDC_CHECK PASS 27 level, mode and corner sets within 1.0 ps
+
+``make views-vs-flat`` failed with one finding at each corner of each mode::
+
+    views vs flat: SS reg_rst_n to clk: flat timing through set and clear has a path, the view no arc
+    VIEWS_VS_FLAT FAIL func: 3 findings
+    VIEWS_VS_FLAT FAIL shift: 3 findings
+
+The path runs from ``reg_rst_n`` through the clear of the register port's reset stage
+(``u_reg_port.reset_n_q``), which now gates the request, into the first stage of the core's request
+synchronizer. The views take only the unclocked arcs of a reset's assertion, so they carry no check
+for it. It is a reset crossing into a synchronizer, listed in the top's sign-off configuration. On
+every port the views read at most 0.6 ps more slack than flat timing.
+
+Not run in this release: the seed 11 review draw, the seed sweep and the sequential proofs.
